@@ -1,0 +1,132 @@
+==============================
+Gaillardia-HMA design review
+==============================
+
+Gaillardia-HMA was reviewed as a plan before design work, against the requirements and the
+plan alone, by working concrete cases through it. Cases R1 to R9 come from that review. Cases
+S1 and S2 come from a second review of the refit arithmetic and of the reset scheme between
+the core and lite domains. Each fix is part of *Gaillardia-HMA specification*. The last column
+names the test or run that must cover the case. Test names are runs of the top-level
+testbench unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a core reset the partition clocks stayed gated unless a channel was enabled,
+       so the sweep never reached 16 banks and the first wafer added onto their power-up
+       contents.
+     - high
+     - Every partition gate and the coverage gate are open during reset and the sweep,
+       whatever the enables, and ``smp_ready`` waits until every bank has finished.
+     - ``resets``: a reset from a random start state with the channels disabled, then a
+       wafer on all channels compared with the model. Gate-level runs start from random
+       memory contents.
+   * - R2
+     - Back-to-back samples on one footprint made operation i + 2 read an address on port A
+       at the edge where operation i wrote it on port B. The macro does not define that
+       case, and its model would not show a lost write.
+     - high
+     - A read that a forwarded sum replaces is not issued, which removes every same-edge
+       pair.
+     - The assertion in ``hma_bank_ram`` that port A never reads the address port B writes
+       on that edge, active in every run, and ``overflow``, which hits one footprint for
+       thousands of samples.
+   * - R3
+     - The first ring of a wafer refitted on zero sums after reset (0/0 gives NaN, which
+       spreads to coefficients and covariance) or on the previous wafer's last partial ring
+       after a readout, with a pending switch that could fire in the new wafer.
+     - high
+     - The first sample of a wafer loads coefficients and covariance, clears the sums,
+       cancels a pending switch and runs no refit. A ring needs at least 512 samples.
+     - ``rings``: two wafers back to back with a ring boundary shortly before the readout,
+       compared with the model.
+   * - R4
+     - A 0.15 mm spine lane had 625 tracks on Metal2 and Metal4 for about 600 to 730 wires,
+       before repeaters and the pass-through flops.
+     - high
+     - A 0.3 mm lane, one shared scatter bus to the south with per-channel registers at
+       the south end and one muxed readout bus, about 420 wires on 1,250 tracks.
+     - The floorplan script's lane track count, and the first global route of the top
+       showing no overflow in the lane.
+   * - R5
+     - With Q1.16 weights every sample added 2^16 to coverage, so a central pixel
+       overflowed after about 70 ms of scanning.
+     - high
+     - 4-bit offsets and Q1.8 weights that still add up to exactly 1.0. The specification
+       states the longest scan without overflow for both kinds of map.
+     - ``overflow``: a pixel of a channel map driven to the stated count (no flag) and one
+       sample past it (flag set). The coverage count of 2^24 samples is too long for the
+       testbench and is not driven.
+   * - R6
+     - A refit that used its full time delivered coefficients two or three cycles after
+       the switch sample, and a ring start exactly 512 samples later found the engine busy.
+     - medium
+     - Latch, refit, conversion and write take at most 480 cycles from the ring-start
+       sample, the switch is at its 512th successor, and ring starts are at least 512
+       samples apart.
+     - ``rings``: rings of 512 and 513 samples at order 3, compared with the model, and RTL
+       assertions that the refit engine is idle at a ring start and writes before the
+       switch sample.
+   * - R7
+     - An asynchronous lite reset between core edges could clear the lite request's address
+       but not its valid bit as the core captured them, writing to the wrong register, and a
+       core reset could change the acknowledge under a lite read.
+     - medium
+     - Registers that the other domain samples take a synchronous reset from their own
+       domain (completed by S2).
+     - ``resets``: each reset asserted in each cycle of a core/lite register write and
+       read, with the configuration read back afterwards.
+   * - R8
+     - The plan both refused AXI4-Lite accesses during the sweep and answered them with
+       SLVERR, and a readout command counted as configuration, so it could never close a
+       wafer.
+     - medium
+     - Nothing is accepted while the core domain is in reset. During the sweep accesses
+       are accepted, reads answered, and configuration writes and commands refused with
+       SLVERR. ``CMD`` is not configuration.
+     - ``registers``: each access kind in reset, in the sweep, with a wafer open, during a
+       readout and idle, against *Gaillardia-HMA interface*.
+   * - R9
+     - With taps only on the north and south edges, all vertical current of the top runs on
+       TopMetal1 in the spine, and a 1.0% top budget needed about half the spine's width.
+     - medium
+     - At least 35% of the spine's width for each rail on TopMetal1, the wider spine of R4,
+       and the 1.6% shared as 1.2% for the top and 0.4% for a partition.
+     - The static IR runs of the top and of the partition, with the taps as sources,
+       recorded in runs/.
+   * - S1
+     - Single-precision RLS with forgetting diverges on a long spiral. At order 2, lambda
+       0.95 and 2,000 rings with the mean rho moving by 0.0005 a ring, the covariance entry
+       of c2 grows towards about 1.25e6, rounding makes x'Px negative, the update then drives
+       P negative and the coefficients lose all meaning. A model with the same arithmetic
+       agrees with the RTL, so short tests pass.
+     - high
+     - P is stored once as a symmetric matrix, ``s = x'Px`` is clamped at +0, and lambda is
+       replaced by 1.0 while the trace of P exceeds 2^20.
+     - ``tests/test_refit_precision.py``: the refit against double precision over a
+       2,000-ring spiral at every order, and the trace guard in the microprogram, checked bit
+       for bit against the model in ``rings`` and ``workload``.
+   * - S2
+     - The synchronous resets of the core/lite crossing registers came from a reset that
+       asserts asynchronously, so an assertion just before a lite edge could load a partial
+       request (valid with some address bits cleared) or leave a register metastable.
+     - medium
+     - The crossing registers and all state that feeds them take a reset whose assertion
+       and release both pass a two-flop synchronizer with no asynchronous clear. The
+       minimum reset lengths include its delay.
+     - ``resets``: each reset alone, in mid-traffic, at its minimum length, all together,
+       from a random start and in each cycle of a core/lite transfer.
+
+Checked and found sound in the first review: the pixel split and bank mapping (map centre and
+clamped edges included), forwarding at distances 1 to 3, the SRAM read path and hold, the
+latency of 15 of 20 cycles, the gate opening before the first sample, the readout mapping, the
+pin counts on the north, south and partition edges, the AXI4-Lite pins at the channel mouth
+(tight), the port budgets after uncertainty, the pass-through span, and the idle and
+two-channel power estimates (the latter with a thin margin).

@@ -1,0 +1,645 @@
+==========================
+Gaillardia-HMA interface
+==========================
+
+Gaillardia-HMA has five neighbours. The front-end sends haze samples on a valid/ready stream,
+the host DMA takes finished maps on AXI4-Stream, and the host configures the block over
+AXI4-Lite. The acquisition block to the north and the classifier to the south are joined by
+the pass-through bus, which the block only delays. Inside, the top drives four identical
+partitions over registered buses. Formats and arithmetic are defined in *Gaillardia-HMA
+specification*.
+
+A domain is in reset while its synchronized reset is asserted. Transfers take place at
+rising clock edges of the port's own clock.
+
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``lite_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, core divided by two, rising edges aligned
+   * - ``pt_clk``
+     - in
+     - 1
+     -
+     - pass-through clock, asynchronous
+   * - ``core_rst_n``, ``lite_rst_n``, ``pt_rst_n``
+     - in
+     - 1 each
+     - async
+     - active-low resets of the three domains
+   * - ``smp_valid``
+     - in
+     - 1
+     - core
+     - a sample is offered
+   * - ``smp_ready``
+     - out
+     - 1
+     - core
+     - the block takes a sample
+   * - ``smp_data``
+     - in
+     - 96
+     - core
+     - ``[15:0]`` radius, ``[31:16]`` angle, ``[47:32]`` to ``[95:80]`` haze of channels 0
+       to 3
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - core
+     - two pixels of one map row
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core
+     - beat offered
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core
+     - beat taken
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core
+     - last beat of a map
+   * - ``m_axis_tuser``
+     - out
+     - 3
+     - core
+     - map number
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1 each
+     - lite
+     - write address handshake
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - lite
+     - byte address
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1 each
+     - lite
+     - write data handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - lite
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - lite
+     - byte strobes
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1 each
+     - lite
+     - write response handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - lite
+     - write response
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1 each
+     - lite
+     - read address handshake
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - lite
+     - byte address
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1 each
+     - lite
+     - read data handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - lite
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - lite
+     - read response
+   * - ``pt_in``
+     - in
+     - 192
+     - pt
+     - pass-through bus from the acquisition block
+   * - ``pt_out``
+     - out
+     - 192
+     - pt
+     - pass-through bus to the classifier
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - static
+     - mode select
+   * - ``scan_in``
+     - in
+     - 22
+     - shift
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 22
+     - shift
+     - scan chain outputs
+
+The AXI4-Lite port has no protection signals. The 98 ``s_axil_*`` signals are its whole
+interface.
+
+
+Sample stream
+=============
+
+A sample is transferred at a rising edge of ``core_clk`` at which ``smp_valid`` and
+``smp_ready`` are both high. The block reads ``smp_data`` only then, and it does not require
+``smp_valid`` to stay high until the transfer. ``smp_ready`` is low while the core domain is
+in reset, during the clear sweep, and from the cycle after a readout command is taken until
+the readout ends. It is high at every other time, because the block never stalls internally,
+so the stream runs at one sample per cycle.
+
+
+Readout stream
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Signal
+     - Content
+   * - ``m_axis_tdata[31:0]``
+     - sum of pixel (2c, y), beat index ``i = 32*y + c``
+   * - ``m_axis_tdata[63:32]``
+     - sum of pixel (2c + 1, y)
+   * - ``m_axis_tuser[2:0]``
+     - map number, 0 for coverage and c + 1 for channel c
+   * - ``m_axis_tlast``
+     - high on beat 2047 of every map
+
+Coverage words are unsigned sums and channel words are signed two's complement sums. A
+readout sends map 0 and then the map of each enabled channel in increasing channel order,
+2048 beats each, in raster order (y from 0 to 63, and within a row c from 0 to 31). Every
+pixel that is sent is cleared to zero.
+
+The stream follows the AXI4-Stream rules. Once ``m_axis_tvalid`` is high, it stays high with a
+stable payload until the beat is taken. ``m_axis_tready`` may be low for any number of cycles,
+and no beat is lost or sent twice. ``m_axis_tvalid`` is low while the core domain is in
+reset.
+
+
+Registers
+=========
+
+Registers sit in the core domain and are reached through the AXI4-Lite slave in the lite
+domain. Addresses are byte addresses of 32-bit words, and ``s_axil_awaddr[1:0]`` and
+``s_axil_araddr[1:0]`` are ignored. Writes to writable registers honour ``s_axil_wstrb`` byte
+by byte. Reset values are those after a core reset.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 14 16 12 18 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Fields
+   * - 0x00
+     - ``CTRL``
+     - read, write (configuration)
+     - 0x00000000
+     - ``[3:0]`` channel enables; other bits read 0
+   * - 0x04
+     - ``CMD``
+     - write
+     - reads 0
+     - ``[0]`` start a readout
+   * - 0x08
+     - ``STATUS``
+     - read
+     - live
+     - ``[0]`` clear sweep running, ``[1]`` wafer open, ``[2]`` readout running, ``[3]``
+       busy; other bits 0
+   * - 0x0C
+     - ``OVERFLOW``
+     - read
+     - 0x00000000
+     - ``[0]`` coverage, ``[4:1]`` channels 0 to 3; sticky
+   * - 0x10
+     - ``RING_COUNT``
+     - read
+     - 0x00000000
+     - ring starts taken in the current or last wafer
+   * - 0x14
+     - ``SAMPLE_COUNT``
+     - read
+     - 0x00000000
+     - samples accepted in the current or last wafer
+   * - base + 0x00 to + 0x0C
+     - ``COEF_INIT0`` to ``COEF_INIT3``
+     - read, write (configuration)
+     - 0x00000000
+     - initial coefficients, Q20.12
+   * - base + 0x10
+     - ``PSCALE``
+     - read, write (configuration)
+     - 0x447A0000 (1000.0)
+     - initial covariance scale, binary32
+   * - base + 0x14
+     - ``LAMBDA``
+     - read, write (configuration)
+     - 0x3F800000 (1.0)
+     - forgetting factor, binary32
+   * - base + 0x18 to + 0x24
+     - ``COEF_CUR0`` to ``COEF_CUR3``
+     - read
+     - 0x00000000
+     - the partition's active coefficients, Q20.12
+
+The channel words of channel c start at base = 0x40 + 0x30 * c, which is 0x40, 0x70, 0xA0
+and 0xD0 for channels 0 to 3. All other addresses are unmapped (0x18 to 0x3C, and base + 0x28
+and base + 0x2C of each channel).
+
+``STATUS`` bit 3 is set while a sample is in the top's pipeline or any partition is busy
+(sweep, a sample in its pipeline, a refit, or a readout in flight). Bit 1 is set from the edge
+that accepts the first sample of a wafer until its readout ends. Bit 2 is set from the edge
+that takes a readout command until the last beat has been transferred. ``STATUS`` shows a
+command or a configuration write from the edge after the one that takes it.
+
+``OVERFLOW``, ``RING_COUNT`` and ``SAMPLE_COUNT`` are cleared when a wafer opens and keep their
+values after its readout until the next wafer opens. The first sample of a wafer counts, so
+``SAMPLE_COUNT`` reads 1 after it. Both counters are 32 bits and wrap.
+
+``COEF_INIT`` words above ``POLY_ORDER`` read back as written and are not used.
+``COEF_CUR`` words above ``POLY_ORDER`` read 0. ``COEF_CUR`` of a partition reads its initial
+coefficients from the first sample of a wafer, and a refit's result from the sample with index
+512 of the ring that started it.
+
+AXI4-Lite handshake
+-------------------
+
+The slave holds at most one write and one read. It takes the write address and the write
+data independently, and a write is waiting once it holds both. A read is waiting once it holds
+the address. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the
+slave holds the item or its response has not yet been taken, while the lite domain is in
+reset and while the core domain is in reset. ``s_axil_bvalid`` and ``s_axil_rvalid`` stay high
+until taken. The core serves one access at a time, and when a write and a read are both
+waiting, the write is served first. Response latency is given in *Gaillardia-HMA
+specification*, section Pipeline and latency.
+
+Responses
+---------
+
+The configuration registers are ``CTRL``, ``COEF_INIT0`` to ``COEF_INIT3``, ``PSCALE`` and
+``LAMBDA``. ``CMD`` is not configuration. The core decides an access from the state before the
+edge that takes it, except that the first sample of a wafer accepted at that same edge already
+counts as an open wafer.
+
+.. list-table:: AXI4-Lite responses
+   :header-rows: 1
+   :widths: 26 34 12 28
+
+   * - Access
+     - Condition
+     - Response
+     - Effect
+   * - read of a mapped register
+     - core domain out of reset
+     - OKAY
+     - register value; ``CMD`` reads 0
+   * - read of an unmapped address
+     - core domain out of reset
+     - OKAY
+     - reads 0
+   * - write of a configuration register
+     - no wafer open, no readout, no clear sweep
+     - OKAY
+     - bytes with their strobe set are written
+   * - write of a configuration register
+     - a wafer open (including one opened at the same edge), a readout running or the
+       clear sweep running
+     - SLVERR
+     - none
+   * - write of ``CMD``
+     - no readout and no clear sweep running
+     - OKAY
+     - a readout starts if ``wstrb[0]`` and ``wdata[0]`` are both 1, otherwise none
+   * - write of ``CMD``
+     - a readout or the clear sweep running
+     - SLVERR
+     - none, whatever the data
+   * - write of a read-only register or an unmapped address
+     - any
+     - SLVERR
+     - none
+   * - read or write waiting when the core domain enters reset, not yet acknowledged
+     - see section Resets at the ports
+     - SLVERR, read data 0
+     - none
+   * - any
+     - core domain in reset
+     - not accepted
+     -
+
+
+Partition ports
+===============
+
+All partition ports sit on its spine-facing edge, and every input and output is registered
+inside the partition. Edges below are edges of the partition's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - gated core clock from the top's root gate
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized core reset, asynchronous assertion
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - mode select
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - scan chains
+   * - ``bg_valid``
+     - in
+     - 1
+     - a sample for this channel, 0 while the channel is disabled
+   * - ``bg_first``
+     - in
+     - 1
+     - with ``bg_valid``, first sample of a wafer
+   * - ``bg_ring_start``
+     - in
+     - 1
+     - with ``bg_valid``, a ring start taken by the top; never with ``bg_first``
+   * - ``bg_radius``
+     - in
+     - 16
+     - radius, unsigned
+   * - ``bg_haze``
+     - in
+     - 16
+     - this channel's haze, unsigned
+   * - ``sc_valid``
+     - in
+     - 1
+     - scatter for the sample whose ``bg_*`` came 10 cycles earlier
+   * - ``sc_addr``
+     - in
+     - 40
+     - address of bank b in ``[10b+9:10b]``
+   * - ``sc_weight``
+     - in
+     - 36
+     - weight of bank b (Q1.8, 0 to 256) in ``[9b+8:9b]``
+   * - ``cfg_write``
+     - in
+     - 1
+     - write ``cfg_wdata`` into configuration word ``cfg_addr``
+   * - ``cfg_addr``
+     - in
+     - 3
+     - 0 to 3 initial coefficients, 4 ``PSCALE``, 5 ``LAMBDA``
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - configuration data
+   * - ``cfg_coef_sel``
+     - in
+     - 2
+     - which active coefficient appears on ``st_coef``
+   * - ``st_coef``
+     - out
+     - 32
+     - active coefficient ``cfg_coef_sel``, Q20.12, 0 above the order
+   * - ``ro_req``
+     - in
+     - 1
+     - read and clear one beat of this partition's map
+   * - ``ro_row_parity``
+     - in
+     - 1
+     - ``y[0]`` of the beat's row
+   * - ``ro_addr``
+     - in
+     - 10
+     - ``{y[5:1], c[4:0]}`` for the beat covering columns 2c and 2c + 1
+   * - ``ro_data``
+     - out
+     - 64
+     - ``[31:0]`` word of bank ``{p, 0}``, ``[63:32]`` word of bank ``{p, 1}``
+   * - ``st_busy``
+     - out
+     - 1
+     - sweep running, a sample in the pipeline, a refit running or a readout in flight
+   * - ``st_overflow``
+     - out
+     - 1
+     - sticky signed overflow of this map, cleared by ``bg_first``
+
+.. list-table:: Partition port timing
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Group
+     - Timing
+   * - ``bg_*``
+     - driven by the top's register at E1 and captured by the partition at E2
+   * - ``sc_*``
+     - driven by the top's last scatter register at E11 and captured at E12
+   * - ``ro_*``
+     - if ``ro_req`` is captured at edge R, ``ro_data`` is the output of a register loaded at
+       R + 3 and valid until R + 4, where the top captures it
+   * - ``cfg_*``
+     - driven by a top register and captured at the next edge
+   * - ``st_coef``
+     - follows ``cfg_coef_sel`` after two edges (input register, output register)
+   * - ``st_busy``, ``st_overflow``
+     - registered outputs
+
+The partition applies the pixel and bank rules of the top only through ``sc_addr`` and
+``sc_weight``, so a bank operation with weight 0 adds 0. ``sc_valid`` and ``bg_valid`` of a
+disabled channel stay 0.
+
+
+Pass-through
+============
+
+``pt_in[i]`` appears on ``pt_out[i]`` exactly two ``pt_clk`` cycles later, through a stage at
+the north end of the spine and a stage at the south end. The bus has no handshake and no
+valid bit, and every word is passed.
+
+
+Resets at the ports
+===================
+
+No port accepts a transfer while the logic behind it is in reset. The crossing registers
+between the core and lite domains, and the state that feeds them, are cleared at the third
+rising edge of their own clock after their reset pin falls. The rest of a domain is cleared as
+soon as the pin falls.
+
+.. list-table:: Core reset
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Port
+     - During reset, and transfers in flight
+     - After release
+   * - samples
+     - ``smp_ready`` low. Samples already accepted are lost and write nothing.
+     - ``smp_ready`` stays low through the clear sweep and rises within the bound of the
+       specification. A sample offered in the first cycle after release waits and is taken
+       when ``smp_ready`` rises.
+   * - readout
+     - ``m_axis_tvalid`` falls at once. A readout in progress ends without ``tlast``, and its
+       partial map is lost, so the receiver must be reset with the block or discard it.
+     - No beat is sent until the next readout command.
+   * - AXI4-Lite
+     - Nothing is accepted. An access that the core has not acknowledged is answered with
+       SLVERR and read data 0 and has no effect. One that the lite side has already seen
+       acknowledged gets its normal response. Nothing written before the reset survives it,
+       since the configuration returns to its reset values.
+     - An access offered in the first cycle after release is accepted once the lite side
+       sees the core domain out of reset, and is served under the clear-sweep rules (reads
+       answered, configuration writes and commands refused with SLVERR).
+   * - pass-through
+     - unaffected
+     - unaffected
+
+.. list-table:: Lite reset
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Port
+     - During reset, and transfers in flight
+     - After release
+   * - AXI4-Lite
+     - The slave may still complete a handshake at the first two ``lite_clk`` edges after
+       the pin falls, and from the third it is idle with every ready and valid output low.
+       For a transfer in flight, no response is given (the master is reset too). A write that
+       the core side has already acknowledged has taken effect, otherwise it has not. No
+       other register changes and the configuration is kept.
+     - The slave accepts nothing before the third ``lite_clk`` rising edge after the pin
+       rises. An access offered in the first cycle after release waits and is then served
+       normally.
+   * - samples, readout
+     - unaffected, and a readout in progress continues
+     - unaffected
+   * - pass-through
+     - unaffected
+     - unaffected
+
+.. list-table:: Pass-through reset
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Port
+     - During reset, and transfers in flight
+     - After release
+   * - pass-through
+     - Both stages are zero and ``pt_out`` is 0. Words in the stages are lost.
+     - The first word passed is the one on ``pt_in`` at the third ``pt_clk`` rising edge
+       after the pin rises (the fourth if the synchronizer's first flop resolves late). A
+       simulation that releases the reset between edges sees the third. Until that word
+       arrives ``pt_out`` stays 0.
+   * - all others
+     - unaffected
+     - unaffected
+
+Resets asserted together act as each does alone. A core and a lite reset together end an
+AXI4-Lite transfer with no response and leave the configuration at its reset values. Each
+reset must be held low for its minimum length (*Gaillardia-HMA specification*, section
+Resets).
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Samples hitting the same pixel at distance 1, 2, or 3 or more
+     - Every map word equals the exact sum, modulo 2^32, of all terms added to it, in any
+       spacing. Forwarding replaces the read at distances 1 and 2, and port A never reads
+       the address that port B writes on the same edge.
+   * - The four footprint pixels of one sample
+     - Always in four different banks, also at the map edge.
+   * - A register read and a register write waiting together
+     - The write is served first. A read of the written register returns the new value if
+       the write was answered OKAY.
+   * - AXI4-Lite write address and write data in different cycles
+     - The write waits until both are held. A read that is waiting before that may be served
+       first.
+   * - A read of ``STATUS``, ``OVERFLOW``, a counter or ``COEF_CUR`` at an edge where the
+       value changes
+     - The value before or after the change; the order is free. Each ``COEF_CUR`` word comes
+       from one coefficient set.
+   * - Readout command during a readout or the clear sweep
+     - SLVERR, no effect.
+   * - Readout command with a wafer open
+     - Taken. A sample accepted at the same edge belongs to the wafer that is read out.
+   * - Readout command with no wafer open
+     - Taken, and maps of zeros are sent. A sample accepted at the same edge opens a wafer of
+       one sample, which is read out.
+   * - Configuration write while a wafer is open, a readout runs or the clear sweep runs
+     - SLVERR, nothing changes.
+   * - Configuration write taken at the edge that accepts a wafer's first sample
+     - SLVERR, nothing changes.
+   * - Configuration write after a readout has ended
+     - OKAY. The value is used from the next wafer.
+   * - Samples offered during the drain or the readout
+     - Not accepted (``smp_ready`` low).
+   * - A readout read and a sample write on the same pixel
+     - Cannot meet, because the readout waits until every pipeline is empty.
+   * - A ring boundary shortly before a readout command
+     - The ring start is taken or ignored by the 512-sample rule. A refit that it starts
+       finishes during the readout, its result is never used, and the next wafer's first
+       sample cancels it.
+   * - A refit result and the switch sample
+     - The new set is used from index 512 of the ring, whatever the gaps in the stream.
+   * - A core reset, lite reset or pass-through reset during a transfer
+     - As in section Resets at the ports.
