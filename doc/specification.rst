@@ -540,8 +540,8 @@ the ring starts it takes (``RING_COUNT``).
 
 The first sample of a wafer loads the active coefficient set from the configuration (initial
 coefficients 0 to N), loads the refit state (``theta_i = i2f(coef_init_i) * 2^-12`` and
-``P = PSCALE * I`` with +0 off the diagonal), clears the ring sums, cancels any pending coefficient switch and runs no
-refit. It is counted in the ring sums of the new ring.
+``P = PSCALE * I`` with +0 off the diagonal), clears the ring sums, cancels any pending
+coefficient switch and runs no refit. It is counted in the ring sums of the new ring.
 
 Every sample adds to the ring sums: the count (32 bits), the sum of radius (48 bits) and the
 sum of the channel's haze (48 bits), all unsigned and wrapping. A ring-start sample latches
