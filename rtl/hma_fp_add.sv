@@ -1,8 +1,8 @@
 // Single-precision adder and subtractor, round to nearest even, denormals flushed.
 // The first stage orders the operands by magnitude and aligns the smaller one with
 // guard, round and sticky bits, the second adds and counts leading zeros, and the
-// last normalizes and rounds. The result is combinational from the second register,
-// three edges after the operands.
+// last normalizes and rounds combinationally from the second register, so the
+// caller captures the result at the third edge after the operands.
 module hma_fp_add (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,8 +1,8 @@
 // Single-precision divider, round to nearest even, denormals flushed.
 // A start loads the significands and the special-case flags, then a radix-2
 // restoring loop makes 25 quotient bits (24 and a guard bit), one a cycle; the
-// sticky bit is the final remainder. The rounded result is combinational while
-// done is high, 27 edges after start, and the caller captures it at the next edge.
+// sticky bit is the final remainder. done is high for one cycle, 25 edges after the
+// edge that takes start, and the rounded result is combinational during that cycle.
 module hma_fp_div (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
-// Single-precision multiplier, round to nearest even, denormals flushed
-// Two stages: the significand product is registered, then normalized and rounded.
-// The result is combinational from the product register and valid two edges
-// after the operands, so the caller captures it at the following edge.
+// Single-precision multiplier, round to nearest even, denormals flushed.
+// The significand product is registered one edge after the operands, then
+// normalized and rounded combinationally, so the caller captures the result at
+// the second edge.
 module hma_fp_mul (
   input  logic        clk,
   input  logic        rst_n,

@@ -29,21 +29,20 @@ module hma_refit #(parameter int ORDER = 2) (
   localparam int THETA_BASE = 0;
   localparam int COVARIANCE_BASE = THETA_BASE + TERMS;
   localparam int SCALAR_BASE = COVARIANCE_BASE + COVARIANCE_WORDS;
-  localparam int PHI_BASE = SCALAR_BASE + 7;
+  localparam int PHI_BASE = SCALAR_BASE + 5;
   localparam int G_BASE = PHI_BASE + ORDER;
-  localparam int GAIN_BASE = G_BASE + TERMS;
-  localparam int TEMPORARY_BASE = GAIN_BASE + TERMS;
+  localparam int TEMPORARY_BASE = G_BASE + TERMS;
   localparam int REGISTER_COUNT = TEMPORARY_BASE + TERMS;
   localparam int INDEX_WIDTH = $clog2(REGISTER_COUNT);
 
-  // Scalars are shared between steps whose lifetimes do not overlap.
+  // Scalars are shared by values whose lifetimes do not overlap:
+  // A holds fn, then yh, then each coefficient product; B holds fsr, q, d, then rr;
+  // C holds fsh, y, then e; M holds m, then s, then k_0; L holds the trace, lam, then il.
   localparam int R_A = SCALAR_BASE + 0;
   localparam int R_B = SCALAR_BASE + 1;
   localparam int R_C = SCALAR_BASE + 2;
   localparam int R_M = SCALAR_BASE + 3;
-  localparam int R_Y = SCALAR_BASE + 4;
-  localparam int R_L = SCALAR_BASE + 5;
-  localparam int R_I = SCALAR_BASE + 6;
+  localparam int R_L = SCALAR_BASE + 4;
 
   // constant and port sources
   localparam int SOURCE_ONE = 48;
@@ -117,8 +116,9 @@ module hma_refit #(parameter int ORDER = 2) (
     return G_BASE + i;
   endfunction
 
+  // k_1..k_N take the registers of phi_1..phi_N, which are last read before step 8.
   function automatic int gain(input int i);
-    return GAIN_BASE + i;
+    return (i == 0) ? R_M : PHI_BASE + i - 1;
   endfunction
 
   function automatic int temporary(input int i);
@@ -128,6 +128,10 @@ module hma_refit #(parameter int ORDER = 2) (
   function automatic logic [INSTRUCTION_WIDTH-1:0] encode(input logic [3:0] op, input int destination,
                                                           input int source_a, input int source_b);
     return {op, 6'(destination), 6'(source_a), 6'(source_b)};
+  endfunction
+
+  function automatic logic op_uses_b(input logic [3:0] op);
+    return (op == OP_MUL) || (op == OP_ADD) || (op == OP_SUB) || (op == OP_DIV) || (op == OP_LAMBDA_SELECT);
   endfunction
 
   // Both sections follow the refit steps of the specification. Independent steps
@@ -159,7 +163,7 @@ module hma_refit #(parameter int ORDER = 2) (
       address++;
     end
     for (int i = 0; i <= ORDER; i++) begin
-      words[address] = encode(OP_MUL, theta(i), temporary(i), SOURCE_TWO_M12);
+      words[address] = encode(OP_MUL, theta(i), SOURCE_TWO_M12, temporary(i));
       address++;
     end
     for (int e = 0; e < COVARIANCE_WORDS; e++) begin
@@ -182,7 +186,7 @@ module hma_refit #(parameter int ORDER = 2) (
     words[address] = encode(OP_ADD, R_L, covariance(0, 0), covariance(1, 1));
     address++;
     for (int i = 2; i <= ORDER; i++) begin
-      words[address] = encode(OP_ADD, R_L, R_L, covariance(i, i));
+      words[address] = encode(OP_ADD, R_L, covariance(i, i), R_L);
       address++;
     end
 
@@ -197,12 +201,12 @@ module hma_refit #(parameter int ORDER = 2) (
     address++;
     words[address] = encode(OP_MUL, R_M, R_B, SOURCE_TWO_M16);
     address++;
-    words[address] = encode(OP_DIV, R_Y, R_C, R_A);
+    words[address] = encode(OP_DIV, R_C, R_C, R_A);
     address++;
 
     // step 3: powers of the mean radius
     for (int k = 1; k <= ORDER; k++) begin
-      words[address] = encode(OP_MUL, phi(k), phi(k - 1), R_M);
+      words[address] = encode(OP_MUL, phi(k), R_M, phi(k - 1));
       address++;
     end
 
@@ -251,26 +255,26 @@ module hma_refit #(parameter int ORDER = 2) (
     // step 7: rr = 1 / (lam + s)
     words[address] = encode(OP_ADD, R_B, R_L, R_M);
     address++;
-    words[address] = encode(OP_DIV, R_C, SOURCE_ONE, R_B);
+    words[address] = encode(OP_DIV, R_B, SOURCE_ONE, R_B);
     address++;
 
     // step 9: error
-    words[address] = encode(OP_SUB, R_Y, R_Y, R_A);
+    words[address] = encode(OP_SUB, R_C, R_C, R_A);
     address++;
 
     // step 11: il = 1 / lam
-    words[address] = encode(OP_DIV, R_I, SOURCE_ONE, R_L);
+    words[address] = encode(OP_DIV, R_L, SOURCE_ONE, R_L);
     address++;
 
     // step 8: gain
     for (int i = 0; i <= ORDER; i++) begin
-      words[address] = encode(OP_MUL, gain(i), g(i), R_C);
+      words[address] = encode(OP_MUL, gain(i), g(i), R_B);
       address++;
     end
 
     // step 10: theta update
     for (int i = 0; i <= ORDER; i++) begin
-      words[address] = encode(OP_MUL, temporary(i), gain(i), R_Y);
+      words[address] = encode(OP_MUL, temporary(i), R_C, gain(i));
       address++;
     end
     for (int i = 0; i <= ORDER; i++) begin
@@ -282,7 +286,7 @@ module hma_refit #(parameter int ORDER = 2) (
     for (int first = 0; first < COVARIANCE_WORDS; first += TERMS) begin
       group_end = (first + TERMS < COVARIANCE_WORDS) ? first + TERMS : COVARIANCE_WORDS;
       for (int e = first; e < group_end; e++) begin
-        words[address] = encode(OP_MUL, temporary(e), gain(entry_row[e]), g(entry_column[e]));
+        words[address] = encode(OP_MUL, temporary(e), g(entry_column[e]), gain(entry_row[e]));
         address++;
       end
       for (int e = first; e < group_end; e++) begin
@@ -294,18 +298,16 @@ module hma_refit #(parameter int ORDER = 2) (
 
     // step 13: coefficients, kept in g until the end
     for (int i = 0; i <= ORDER; i++) begin
-      words[address] = encode(OP_MUL, temporary(i), theta(i), SOURCE_4096);
+      words[address] = encode(OP_MUL, R_A, theta(i), SOURCE_4096);
       address++;
-    end
-    for (int i = 0; i <= ORDER; i++) begin
-      words[address] = encode(OP_F2FIX, g(i), temporary(i), 0);
+      words[address] = encode(OP_F2FIX, g(i), R_A, 0);
       address++;
     end
 
     // step 12: scale by il
     for (int e = 0; e < COVARIANCE_WORDS; e++) begin
       words[address] = encode(OP_MUL, covariance(entry_row[e], entry_column[e]),
-                              covariance(entry_row[e], entry_column[e]), R_I);
+                              covariance(entry_row[e], entry_column[e]), R_L);
       address++;
     end
 
@@ -314,6 +316,28 @@ module hma_refit #(parameter int ORDER = 2) (
   endfunction
 
   localparam logic [PROGRAM_LENGTH-1:0][INSTRUCTION_WIDTH-1:0] PROGRAM = build_program();
+
+  // Each operand port is wired only to the sources that the program reads through it.
+  function automatic logic [63:0] port_sources(input logic second);
+    logic [63:0] mask;
+    logic [3:0]  word_op;
+
+    mask = '0;
+    for (int address = 0; address < PROGRAM_LENGTH; address++) begin
+      word_op = PROGRAM[address][21:18];
+      if (word_op != OP_END) begin
+        if (!second) begin
+          mask[PROGRAM[address][11:6]] = 1'b1;
+        end else if (op_uses_b(word_op)) begin
+          mask[PROGRAM[address][5:0]] = 1'b1;
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  localparam logic [63:0] PORT_A_SOURCES = port_sources(1'b0);
+  localparam logic [63:0] PORT_B_SOURCES = port_sources(1'b1);
 
   // sequencer state
   logic                         refitting;
@@ -339,6 +363,8 @@ module hma_refit #(parameter int ORDER = 2) (
 
   // readable sources
   logic [47:0] sources [64];
+  logic [47:0] port_a [64];
+  logic [31:0] port_b [64];
 
   always_comb begin
     for (int index = 0; index < 64; index++) begin
@@ -358,6 +384,10 @@ module hma_refit #(parameter int ORDER = 2) (
     sources[SOURCE_HAZE] = latched_haze;
     for (int i = 0; i <= ORDER; i++) begin
       sources[SOURCE_COEF_INIT + i] = {16'd0, coef_init[32*i +: 32]};
+    end
+    for (int index = 0; index < 64; index++) begin
+      port_a[index] = PORT_A_SOURCES[index] ? sources[index] : '0;
+      port_b[index] = PORT_B_SOURCES[index] ? sources[index][31:0] : '0;
     end
   end
 
@@ -381,8 +411,7 @@ module hma_refit #(parameter int ORDER = 2) (
   logic [5:0]        divider_destination;
 
   assign pending_sources = 64'(pending);
-  assign uses_b = (op == OP_MUL) || (op == OP_ADD) || (op == OP_SUB) || (op == OP_DIV)
-                  || (op == OP_LAMBDA_SELECT);
+  assign uses_b = op_uses_b(op);
   assign operands_ready = !pending_sources[source_a] && !(uses_b && pending_sources[source_b]);
   assign destination_ready = !pending_sources[destination];
 
@@ -545,8 +574,8 @@ module hma_refit #(parameter int ORDER = 2) (
     end else begin
       divider_start <= issue && !load && (op == OP_DIV);
       if (issue) begin
-        operand_a <= sources[source_a];
-        operand_b <= sources[source_b][31:0];
+        operand_a <= port_a[source_a];
+        operand_b <= port_b[source_b];
         operand_subtract <= (op == OP_SUB);
         operand_signed <= (op == OP_I2F_SIGNED);
         operand_op <= op;
