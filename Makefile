@@ -1,0 +1,100 @@
+# Gaillardia-HMA build
+
+THREADS ?= 4
+BUILD ?= build
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+STAMP = $(PYTHON) flow/stamp.py
+# $(call run,LOG,COMMAND): run a step into its log and show the log's tail when it fails
+run = ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+
+.PHONY: all synth-chan floorplan-chan place-chan early-chan eqcheck-chan checks-chan tool-versions clean FORCE
+all: place-chan
+
+# hma_chan
+
+CHAN := $(BUILD)/hma_chan
+CHAN_FILES ?= $(if $(wildcard designs/hma_chan.json),$(shell $(PYTHON) flow/design_files.py designs/hma_chan.json),$(wildcard rtl/*.sv))
+CHAN_FLOW_SDC := constraints/hma_chan_flow.sdc constraints/hma_chan_func.sdc
+CHAN_SETTINGS := flow/hma_chan.tcl flow/setup.tcl
+CHAN_ENV = FLOW_DESIGN=hma_chan THREADS=$(THREADS) FLOW_SDC=constraints/hma_chan_flow.sdc
+
+synth-chan: $(CHAN)/synth/hma_chan.v
+floorplan-chan: $(CHAN)/floorplan/floorplan.odb
+place-chan: $(CHAN)/place/place.odb
+early-chan: $(CHAN)/early/verdict.txt
+eqcheck-chan: $(CHAN)/eqcheck/verdict.txt
+checks-chan: $(CHAN)/checks/verdict.txt
+
+$(CHAN)/synth/inputs.hash: FORCE
+	@$(STAMP) $@ --set "files=$(CHAN_FILES)" $(CHAN_FILES) tools/synth.tcl constraints/hma_chan_func.sdc
+
+$(CHAN)/synth/hma_chan.v: $(CHAN)/synth/inputs.hash
+	$(call run,$(CHAN)/synth/synth.log,env SYNTH_TOP=hma_chan SYNTH_FILES="$(CHAN_FILES)" \
+	  SYNTH_SDC=constraints/hma_chan_func.sdc SYNTH_OUT=$(CHAN)/synth THREADS=$(THREADS) $(SYNTH))
+	@grep -E '^(cells|registers|area|worst slack) ' $(CHAN)/synth/synth.log
+
+$(CHAN)/floorplan/inputs.hash: $(CHAN)/synth/hma_chan.v FORCE
+	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/floorplan.tcl flow/macros.tcl \
+	  flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+$(CHAN)/floorplan/floorplan.odb: $(CHAN)/floorplan/inputs.hash
+	$(call run,$(CHAN)/floorplan/floorplan.log,env $(CHAN_ENV) FLOW_OUT=$(CHAN)/floorplan \
+	  FLOW_NETLIST=$(CHAN)/synth/hma_chan.v $(PNR) flow/floorplan.tcl)
+	@grep -E '^(scan|pins|Design area)' $(CHAN)/floorplan/floorplan.log
+
+$(CHAN)/place/inputs.hash: $(CHAN)/floorplan/floorplan.odb FORCE
+	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/place.tcl flow/scan_stitch.tcl
+
+$(CHAN)/place/place.odb: $(CHAN)/place/inputs.hash
+	$(call run,$(CHAN)/place/place.log,env $(CHAN_ENV) FLOW_OUT=$(CHAN)/place \
+	  FLOW_FLOORPLAN=$(CHAN)/floorplan/floorplan.odb $(PNR) flow/place.tcl)
+	$(call run,$(CHAN)/place/picture.log,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHAN)/place/place.def \
+	  PICTURE_PNG=$(CHAN)/place/place.png PICTURE_WIDTH=480 $(OPENROAD) -no_splash -no_init -exit flow/picture.tcl)
+	@grep -E '^(scan|worst slack|tns|Design area)' $(CHAN)/place/place.log
+
+# Constraints and taps on the placed design, by the sign-off command
+$(CHAN)/early/inputs.hash: $(CHAN)/place/place.odb FORCE
+	@$(STAMP) $@ $(CHAN)/place/place.def signoff/hma_chan.toml signoff/hma_chan.limits.toml \
+	  constraints/hma_chan_func.sdc constraints/hma_chan_shift.sdc $(wildcard designs/hma_chan.json)
+
+$(CHAN)/early/verdict.txt: $(CHAN)/early/inputs.hash
+	$(call run,$(CHAN)/early.log,signoff run signoff/hma_chan.toml -D build=$(BUILD) \
+	  --early $(CHAN)/place/place.def --out $(CHAN)/early)
+	@tail -n 1 $(CHAN)/early.log | tee $@
+
+# Equivalence of the placed netlist with the RTL
+$(CHAN)/eqcheck/inputs.hash: $(CHAN)/place/place.odb FORCE
+	@$(STAMP) $@ --set "files=$(CHAN_FILES)" $(CHAN_FILES) $(CHAN)/place/place.v \
+	  tools/eqcheck_chan.yaml tools/tools.mk flow/strip_ports.py
+
+$(CHAN)/eqcheck/verdict.txt: $(CHAN)/eqcheck/inputs.hash
+	@rm -rf $(CHAN)/eqcheck/in && mkdir -p $(CHAN)/eqcheck/in && cp -r $(CHAN)/synth/hints $(CHAN)/eqcheck/in/hints
+	$(PYTHON) flow/strip_ports.py $(CHAN)/place/place.v $(CHAN)/eqcheck/in/hma_chan.v scan_out
+	$(call run,$(CHAN)/eqcheck/ref.log,$(EQREF_CHAN))
+	$(call run,$(CHAN)/eqcheck/eqcheck.log,$(EQCHECK_CHAN))
+	@tail -n 3 $(CHAN)/eqcheck/eqcheck.log | tee $@
+
+# Floorplan and scan rules on the placed design
+$(CHAN)/checks/inputs.hash: $(CHAN)/place/place.odb FORCE
+	@$(STAMP) $@ $(CHAN)/place/place.def $(CHAN_SETTINGS) flow/check_floorplan.py
+
+$(CHAN)/checks/verdict.txt: $(CHAN)/checks/inputs.hash
+	$(call run,$(CHAN)/checks/check_floorplan.log,$(OPENROAD) -python -no_splash -no_init -exit \
+	  flow/check_floorplan.py $(CHAN)/place/place.def flow/hma_chan.tcl)
+	$(call run,$(CHAN)/checks/test_check_floorplan.log,$(PYTHON) tests/test_check_floorplan.py $(CHAN)/place/place.def)
+	@tail -n 1 $(CHAN)/checks/check_floorplan.log | tee $@
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(CHAN)
+
+FORCE:
+
+# The top level's stages
+-include flow/top.mk

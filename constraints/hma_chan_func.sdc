@@ -1,0 +1,42 @@
+# hma_chan, functional mode
+
+# Core clock
+create_clock -name core_clk -period 9.7087 [get_ports core_clk]
+set_clock_uncertainty -setup 0.2913 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Test controls are low in functional operation
+set_case_analysis 0 [get_ports scan_en]
+# Reset bypass and memory-enable hold are off in functional operation
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Port budgets
+# Every signal that crosses the partition edge is registered on both sides. Of the
+# 9.4174 ns left after setup uncertainty, the top keeps 4.5 ns for its register and
+# the wire across the spine, and the partition gets the rest for its own port paths.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set data_inputs [get_ports {bg_* sc_* cfg_* ro_req ro_row_parity ro_addr* scan_in* scan_en test_mode}]
+set data_outputs [get_ports {st_* ro_data* scan_out*}]
+set_input_delay {*}$outside -max 4.5 $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_output_delay {*}$outside -max 4.5 $data_outputs
+set_output_delay {*}$outside -min 0.0 $data_outputs
+
+# Reset
+# rst_n comes from the top's reset synchronizer and clears the registers asynchronously, so
+# it has no clocked budget. Its release is bounded by the same 4.5 ns share as other inputs,
+# and its hold check is dropped because assertion is asynchronous by design.
+set_max_delay 4.5 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

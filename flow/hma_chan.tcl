@@ -1,0 +1,59 @@
+# hma_chan layout settings
+
+# Outline
+# Cells and SRAMs over the core at 53% (derived in the floorplan document), with the
+# die on the site grid in x (0.48 um) and on the row and Metal1/Metal3 track grid in y
+# (3.78 um, nine tracks of 0.42 um).
+set die_width 1460.16
+set die_height 1852.20
+set core_margin_x 4.80
+set core_margin_y 3.78
+set target_utilization 53.0
+
+# SRAM strips
+# Two strips of two banks along the north and south edges. The macro's pins lie on its
+# bottom edge, so the north strip stands R0 and the south strip MX, both facing the band.
+set sram_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set sram_halo_x 10.0
+set sram_halo_y 15.0
+
+# Ports
+# Every port sits on the east edge, which faces the spine. Groups run north to south.
+# A bus slice is {name low high}; the north scatter group feeds banks 0 and 1.
+set pin_layer Metal3
+set pin_group_gap 4
+set pin_groups {
+  configuration {cfg_write {cfg_addr 0 2} {cfg_wdata 0 31} {cfg_coef_sel 0 1} {st_coef 0 31}}
+  scatter_north {{sc_addr 0 19} {sc_weight 0 17}}
+  background    {bg_valid bg_first bg_ring_start {bg_radius 0 15} core_clk rst_n sc_valid {bg_haze 0 15}}
+  scatter_south {{sc_addr 20 39} {sc_weight 18 35}}
+  readout       {ro_req ro_row_parity {ro_addr 0 9} {ro_data 0 63} st_busy st_overflow}
+  test          {scan_en test_mode {scan_in 0 3} {scan_out 0 3}}
+}
+
+# Power grid
+# Metal1 rails under the rows and TopMetal1 straps, which are the supply pins, with stacked
+# vias between them. Over the SRAM strips Metal5 straps cross the macros' Metal4 supply pins
+# and join TopMetal1. The band has no Metal5 straps: they would run parallel to the rails,
+# and the rails' via stacks cannot pass a strap of the other net.
+set rail_width 0.44
+set sram_metal5_width 2.0
+set sram_metal5_pitch 30.0
+set sram_metal5_offset 10.0
+set topmetal1_width 3.6
+set topmetal1_pitch 75.6
+set topmetal1_offset 18.0
+
+# Routing
+set min_route_layer Metal2
+set max_route_layer TopMetal1
+
+# Placement
+set place_density 0.65
+
+# Scan
+set scan_master sg13g2_sdfrbpq_1
+set scan_chains 4
+set scan_bin_height 60.0
+# First stage of the wrapper's synchronizer; no chain may end on it
+set sync_first_stage_pattern {*stage1*}

@@ -1,0 +1,40 @@
+# Libraries, settings and timing set-up shared by the layout stages
+
+set design $::env(FLOW_DESIGN)
+set out $::env(FLOW_OUT)
+set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] $design.tcl]
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Libraries
+# The cells' views are the flow platform's, as sign-off reads them; the SRAM's are the kit's.
+# Placement is timed at the slow corner only; hold comes with the clock tree.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/$sram_master.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+
+# Every register stays the scan flop of the specification, so repair may not resize it.
+# Latches and clock gates are never added.
+set_dont_use {
+  sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+  sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+}
+
+proc read_constraints {} {
+  global platform
+  read_sdc $::env(FLOW_SDC)
+  source $platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  global out design
+  write_db $out/$name.odb
+  write_def $out/$name.def
+  write_verilog $out/$name.v
+}

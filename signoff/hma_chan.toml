@@ -1,0 +1,41 @@
+# hma_chan sign-off configuration
+include = "signoff/hma_chan.limits.toml"
+design = "designs/hma_chan.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/hma_chan/synth/hma_chan.v"
+def = "$build/hma_chan/place/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hma_chan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hma_chan_shift.sdc"]
+
+# Port budgets of the partition, from the top's timing (every crossing registered on both sides)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after the first placement; the RTL ties scan_out low and leaves scan_in unread"
