@@ -95,6 +95,7 @@ module hma_refit #(parameter int ORDER = 2) (
   localparam int REFIT_START = LOAD_LENGTH;
   localparam int PROGRAM_LENGTH = LOAD_LENGTH + REFIT_LENGTH;
   localparam int PC_WIDTH = $clog2(PROGRAM_LENGTH + 1);
+  localparam int PROGRAM_DEPTH = 1 << PC_WIDTH;
 
   function automatic int theta(input int i);
     return THETA_BASE + i;
@@ -137,8 +138,8 @@ module hma_refit #(parameter int ORDER = 2) (
   // Both sections follow the refit steps of the specification. Independent steps
   // are placed so that divisions overlap with other work; every operation keeps
   // its operands and its place in each accumulation.
-  function automatic logic [PROGRAM_LENGTH-1:0][INSTRUCTION_WIDTH-1:0] build_program();
-    logic [PROGRAM_LENGTH-1:0][INSTRUCTION_WIDTH-1:0] words;
+  function automatic logic [PROGRAM_DEPTH-1:0][INSTRUCTION_WIDTH-1:0] build_program();
+    logic [PROGRAM_DEPTH-1:0][INSTRUCTION_WIDTH-1:0] words;
     int address;
     int entry_row [COVARIANCE_WORDS];
     int entry_column [COVARIANCE_WORDS];
@@ -315,7 +316,7 @@ module hma_refit #(parameter int ORDER = 2) (
     return words;
   endfunction
 
-  localparam logic [PROGRAM_LENGTH-1:0][INSTRUCTION_WIDTH-1:0] PROGRAM = build_program();
+  localparam logic [PROGRAM_DEPTH-1:0][INSTRUCTION_WIDTH-1:0] PROGRAM = build_program();
 
   // Each operand port is wired only to the sources that the program reads through it.
   function automatic logic [63:0] port_sources(input logic second);
@@ -536,6 +537,9 @@ module hma_refit #(parameter int ORDER = 2) (
   end
 
   logic [2:0] issue_kind;
+  logic [1:0] slot_index;
+
+  assign slot_index = (latency == 5'(LATENCY_ADD)) ? 2'(LATENCY_ADD - 1) : 2'(LATENCY_SHORT - 1);
 
   always_comb begin
     case (op)
@@ -649,9 +653,9 @@ module hma_refit #(parameter int ORDER = 2) (
           divider_countdown <= 5'(LATENCY_DIV - 1);
           divider_destination <= destination;
         end else begin
-          slot_valid[latency - 5'd1] <= 1'b1;
-          slot_destination[latency - 5'd1] <= destination;
-          slot_kind[latency - 5'd1] <= issue_kind;
+          slot_valid[slot_index] <= 1'b1;
+          slot_destination[slot_index] <= destination;
+          slot_kind[slot_index] <= issue_kind;
         end
       end else if (finish) begin
         busy <= 1'b0;

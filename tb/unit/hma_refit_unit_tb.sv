@@ -2,7 +2,7 @@
 
 module hma_refit_unit_tb;
 
-  localparam int UNIT_LIMIT = 65536;
+  localparam int UNIT_LIMIT = 1 << 18;
   localparam int REFIT_LIMIT = 4096;
   localparam int CYCLE_LIMIT = 460;
 
