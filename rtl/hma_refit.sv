@@ -1,11 +1,10 @@
 // Recursive least-squares refit engine of a partition, in single precision.
-// A microprogram built from ORDER at elaboration drives one multiplier, one adder,
-// one divider and the integer conversions over a small register file. Instructions
-// issue in order, one a cycle, and wait while an operand or the destination is
-// still being computed or while their result would meet another at the write port.
-// Every operation has the operands and order of the reference model, so the
-// coefficients match it bit for bit. Lambda is taken at load; coef_init and pscale
-// are read by the load sequence and must hold still until busy falls.
+// A microprogram built from ORDER drives one multiplier, one adder, one divider and the
+// integer conversions over a small register file, with the operands and operation order
+// of the reference model, so the coefficients match it bit for bit. Instructions issue
+// in order, one a cycle, and wait while an operand or the destination is still being
+// computed or while their result would meet another at the write port. Lambda is taken
+// at load, and coef_init and pscale must hold still until the load sequence ends.
 module hma_refit #(parameter int ORDER = 2) (
   input  logic                      clk,
   input  logic                      rst_n,
