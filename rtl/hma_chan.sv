@@ -237,10 +237,11 @@ module hma_chan #(
   );
 
   // Weighting and banks
+  // The rounding constant goes into the product's own sum, so no second carry chain follows it.
   // Samples and readout never share a cycle: readout starts after the pipeline has drained.
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    assign weighted[b] = $signed(residual) * $signed({1'b0, sc_weight_q[9*b +: 9]});
-    assign term[b] = weighted[b][25:8] + 18'(weighted[b][7]);
+    assign weighted[b] = $signed(residual) * $signed({1'b0, sc_weight_q[9*b +: 9]}) + 28'sd128;
+    assign term[b] = weighted[b][25:8];
     assign bank_valid[b] = sc_valid_q | (ro_req_q & (ro_row_parity_q == 1'(b / 2)));
     assign bank_addr[b] = ro_req_q ? ro_addr_q : sc_addr_q[10*b +: 10];
 
