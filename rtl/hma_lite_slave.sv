@@ -1,0 +1,150 @@
+// AXI4-Lite slave in the lite clock domain.
+// The slave holds at most one write and one read; write address and write data are taken
+// independently, and each channel's ready stays low from its handshake until the response has
+// been taken. A waiting access goes to the core-side register file over a four-phase handshake: a
+// level request with direction, address, data and strobes held stable, answered by a level
+// acknowledge with read data and an error flag. When a write and a read both wait, the write goes
+// first. Every register here takes the synchronous reset, so a reset of either domain never
+// changes the handshake between clock edges.
+module hma_lite_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_in_reset,
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [7:0]  s_axil_awaddr,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  output logic [1:0]  s_axil_bresp,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  input  logic [7:0]  s_axil_araddr,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        request,
+  output logic        request_write,
+  output logic [5:0]  request_address,
+  output logic [31:0] request_data,
+  output logic [3:0]  request_strobe,
+  input  logic        acknowledge,
+  input  logic [31:0] acknowledge_data,
+  input  logic        acknowledge_error
+);
+
+  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+
+  logic       accepting;
+  logic       write_address_held;
+  logic       write_data_held;
+  logic       read_address_held;
+  logic [5:0] write_address;
+  logic [5:0] read_address;
+  logic       write_waiting;
+  logic       read_waiting;
+  logic       idle;
+
+  // Ready while the item is free and both domains are out of reset
+  assign accepting = rst_n & ~core_in_reset;
+  assign s_axil_awready = accepting & ~write_address_held;
+  assign s_axil_wready = accepting & ~write_data_held;
+  assign s_axil_arready = accepting & ~read_address_held;
+
+  // Held items stay until their response has been taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_address_held <= 1'b0;
+      write_data_held <= 1'b0;
+      read_address_held <= 1'b0;
+      write_address <= '0;
+      read_address <= '0;
+      request_data <= '0;
+      request_strobe <= '0;
+    end else begin
+      if (s_axil_awvalid && s_axil_awready) begin
+        write_address_held <= 1'b1;
+        write_address <= s_axil_awaddr[7:2];
+      end else if (s_axil_bvalid && s_axil_bready) begin
+        write_address_held <= 1'b0;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        write_data_held <= 1'b1;
+        request_data <= s_axil_wdata;
+        request_strobe <= s_axil_wstrb;
+      end else if (s_axil_bvalid && s_axil_bready) begin
+        write_data_held <= 1'b0;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        read_address_held <= 1'b1;
+        read_address <= s_axil_araddr[7:2];
+      end else if (s_axil_rvalid && s_axil_rready) begin
+        read_address_held <= 1'b0;
+      end
+    end
+  end
+
+  // Waiting for service: held and not yet answered
+  assign write_waiting = write_address_held & write_data_held & ~s_axil_bvalid;
+  assign read_waiting = read_address_held & ~s_axil_rvalid;
+  assign idle = ~request & ~acknowledge;
+
+  // The held address is stable for the whole request
+  assign request_address = request_write ? write_address : read_address;
+
+  // Service: an access waiting when the core domain is in reset, or whose request the reset
+  // meets before the acknowledge, is answered with SLVERR and read data 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      request_write <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      s_axil_bresp <= RESPONSE_OKAY;
+      s_axil_rvalid <= 1'b0;
+      s_axil_rresp <= RESPONSE_OKAY;
+      s_axil_rdata <= '0;
+    end else begin
+      if (request && (acknowledge || core_in_reset)) begin
+        request <= 1'b0;
+        if (request_write) begin
+          s_axil_bvalid <= 1'b1;
+          s_axil_bresp <= (acknowledge && !acknowledge_error) ? RESPONSE_OKAY : RESPONSE_SLVERR;
+        end else begin
+          s_axil_rvalid <= 1'b1;
+          s_axil_rresp <= (acknowledge && !acknowledge_error) ? RESPONSE_OKAY : RESPONSE_SLVERR;
+          s_axil_rdata <= acknowledge ? acknowledge_data : 32'd0;
+        end
+      end else if (idle && write_waiting) begin
+        if (core_in_reset) begin
+          s_axil_bvalid <= 1'b1;
+          s_axil_bresp <= RESPONSE_SLVERR;
+        end else begin
+          request <= 1'b1;
+          request_write <= 1'b1;
+        end
+      end else if (idle && read_waiting) begin
+        if (core_in_reset) begin
+          s_axil_rvalid <= 1'b1;
+          s_axil_rresp <= RESPONSE_SLVERR;
+          s_axil_rdata <= '0;
+        end else begin
+          request <= 1'b1;
+          request_write <= 1'b0;
+        end
+      end
+
+      if (s_axil_bvalid && s_axil_bready) begin
+        s_axil_bvalid <= 1'b0;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        s_axil_rvalid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
