@@ -1,7 +1,9 @@
 # Synthesis of one level to a flat gate netlist for the layout flow
 #
 # Environment: SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT (folder), THREADS, and optionally
-# SYNTH_DONT_USE (extra cell patterns) and SYNTH_PARAMS (NAME=VALUE words).
+# SYNTH_DONT_USE (extra cell patterns), SYNTH_PARAMS (NAME=VALUE words), SYNTH_LIBS (further
+# Liberty files, such as a hardened block's view) and SYNTH_BLACKBOX (modules that stay
+# instances, such as a hardened block).
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
@@ -18,6 +20,9 @@ read_lef -library $platform/lef/sg13g2_stdcell.lef
 read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+if {[info exists ::env(SYNTH_LIBS)]} {
+  foreach lib $::env(SYNTH_LIBS) { read_liberty $lib }
+}
 
 # Every register maps to the reset flop without Q_N, so that the layout can swap it for
 # sg13g2_sdfrbpq_1 pin for pin. Latches, scan flops and clock gates are barred from mapping;
@@ -40,6 +45,9 @@ set_keep_registers
 set params {}
 if {[info exists ::env(SYNTH_PARAMS)]} {
   foreach word $::env(SYNTH_PARAMS) { lappend params -parameter $word }
+}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+  foreach module $::env(SYNTH_BLACKBOX) { lappend params -blackbox $module }
 }
 read_rtl -top $top {*}$params {*}$::env(SYNTH_FILES)
 link_design $top
