@@ -47,14 +47,20 @@ $(CHAN)/floorplan/floorplan.odb: $(CHAN)/floorplan/inputs.hash
 	@grep -E '^(scan|pins|Design area)' $(CHAN)/floorplan/floorplan.log
 
 $(CHAN)/place/inputs.hash: $(CHAN)/floorplan/floorplan.odb FORCE
-	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/place.tcl flow/scan_stitch.tcl
+	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) constraints/hma_chan_shift.sdc \
+	  flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/picture.tcl
 
 $(CHAN)/place/place.odb: $(CHAN)/place/inputs.hash
 	$(call run,$(CHAN)/place/place.log,env $(CHAN_ENV) FLOW_OUT=$(CHAN)/place \
 	  FLOW_FLOORPLAN=$(CHAN)/floorplan/floorplan.odb $(PNR) flow/place.tcl)
 	$(call run,$(CHAN)/place/picture.log,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHAN)/place/place.def \
 	  PICTURE_PNG=$(CHAN)/place/place.png PICTURE_WIDTH=480 $(OPENROAD) -no_splash -no_init -exit flow/picture.tcl)
-	@grep -E '^(scan|worst slack|tns|Design area)' $(CHAN)/place/place.log
+	$(call run,$(CHAN)/place/timing_func.rpt,env $(CHAN_ENV) FLOW_OUT=$(CHAN)/place FLOW_DB=$(CHAN)/place/place.odb \
+	  FLOW_SDC=constraints/hma_chan_func.sdc $(PNR) flow/report.tcl)
+	$(call run,$(CHAN)/place/timing_shift.rpt,env $(CHAN_ENV) FLOW_OUT=$(CHAN)/place FLOW_DB=$(CHAN)/place/place.odb \
+	  FLOW_SDC=constraints/hma_chan_shift.sdc $(PNR) flow/report.tcl)
+	@grep -E '^scan: chain' $(CHAN)/place/place.log
+	@grep -E '^(worst slack|tns|Design area)' $(CHAN)/place/timing_func.rpt
 
 # Constraints and taps on the placed design, by the sign-off command
 $(CHAN)/early/inputs.hash: $(CHAN)/place/place.odb FORCE

@@ -1,11 +1,14 @@
 # hma_chan layout settings
 
 # Outline
-# Cells and SRAMs over the core at 53% (derived in the floorplan document), with the
-# die on the site grid in x (0.48 um) and on the row and Metal1/Metal3 track grid in y
-# (3.78 um, nine tracks of 0.42 um).
+# Sized for 53% of the core in cells and SRAMs once routed. The first synthesis gave
+# 347,500 um2 of cells; scan flops, port buffers and placement repair bring that to
+# 419,000 um2, and the clock tree and hold repair about 5% more, so with the SRAMs'
+# 1,056,700 um2 the core needs 2.82 mm2. The width is two SRAMs and a channel for the port
+# logic; the height follows. The die lies on the site grid in x (0.48 um) and on the row and
+# Metal1/Metal3 track grid in y (3.78 um, nine tracks of 0.42 um).
 set die_width 1460.16
-set die_height 1852.20
+set die_height 1954.26
 set core_margin_x 4.80
 set core_margin_y 3.78
 set target_utilization 53.0

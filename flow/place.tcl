@@ -23,12 +23,6 @@ check_placement
 
 # Reports
 estimate_parasitics -placement
-set report $out/place_timing.rpt
-report_worst_slack -max -digits 3 > $report
-report_tns -digits 3 >> $report
-report_design_area >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_design_area
