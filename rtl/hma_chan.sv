@@ -70,6 +70,7 @@ module hma_chan #(
   logic [32*COEFS-1:0] coef_new;
   logic [31:0]         coef_selected;
 
+  logic        wafer_open;
   logic        refit_load;
   logic        refit_start;
   logic        refit_busy;
@@ -262,10 +263,12 @@ module hma_chan #(
   end
 
   // Overflow flag
+  assign wafer_open = bg_valid_q & bg_first_q;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       st_overflow <= 1'b0;
-    end else if (refit_load) begin
+    end else if (wafer_open) begin
       st_overflow <= 1'b0;
     end else if (|bank_overflow) begin
       st_overflow <= 1'b1;
