@@ -90,6 +90,7 @@ module hma_chan #(
   logic [3:0]        bank_overflow;
   logic [3:0]        bank_sweep;
 
+  logic        operation;
   logic        operation_read;
   logic        operation_add;
   logic        readout_read;
@@ -303,12 +304,14 @@ module hma_chan #(
   end
 
   // Busy flag
+  assign operation = sc_valid_q | ro_req_q;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       operation_read <= 1'b0;
       operation_add <= 1'b0;
     end else begin
-      operation_read <= sc_valid_q | ro_req_q;
+      operation_read <= operation;
       operation_add <= operation_read;
     end
   end
@@ -317,7 +320,7 @@ module hma_chan #(
     if (!rst_n) begin
       st_busy <= 1'b1;
     end else begin
-      st_busy <= (|bank_sweep) | bg_valid_q | background_busy | sc_valid_q | operation_read
+      st_busy <= (|bank_sweep) | bg_valid_q | background_busy | operation | operation_read
                | operation_add | (|bank_overflow) | refit_busy;
     end
   end
