@@ -21,6 +21,9 @@ repair_design
 detailed_placement
 check_placement
 
+# Supplies of the cells added by placement
+global_connect
+
 # Reports
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

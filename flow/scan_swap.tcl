@@ -39,4 +39,5 @@ foreach inst [$block getInsts] {
 if {[llength $left]} {
   error "registers of other kinds, not swapped: [join $left {, }]"
 }
+global_connect
 puts "scan: $swapped registers now $scan_master"
