@@ -273,6 +273,19 @@ module hma_tb;
       config_shadow[index] = config_default(index);
   endtask
 
+  task automatic shadow_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes);
+    int index;
+
+    index = config_index(address);
+    if (index < 0)
+      return;
+    for (int lane = 0; lane < 4; lane++)
+      if (strobes[lane])
+        config_shadow[index][8 * lane +: 8] = data[8 * lane +: 8];
+    if (index == 0)
+      config_shadow[0] &= 32'hf;
+  endtask
+
   // Samples
   task automatic send_sample(input logic [95:0] data, input int reset_mark, output bit aborted);
     aborted = 1'b0;
@@ -339,6 +352,7 @@ module hma_tb;
 
   // Register port master
   localparam int LITE_TIMEOUT = 600;
+  localparam int LITE_RESPONSE_LIMIT = 8;
 
   bit lite_lock = 1'b0;
   bit lite_start_now = 1'b0;
@@ -360,7 +374,7 @@ module hma_tb;
   endtask
 
   // Returns completed = 0 when a lite reset cut the transfer short
-  task automatic lite_write(input logic [7:0] address, input logic [31:0] data,
+  task automatic lite_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes,
                             output logic [1:0] response, output bit completed);
     int reset_mark;
     bit address_done;
@@ -388,7 +402,7 @@ module hma_tb;
     s_axil_awaddr_drive = address;
     s_axil_wvalid_drive = 1'b1;
     s_axil_wdata_drive = data;
-    s_axil_wstrb_drive = 4'hf;
+    s_axil_wstrb_drive = strobes;
 
     while (!(address_done && data_done)) begin
       @(posedge lite_clk);
@@ -517,15 +531,14 @@ module hma_tb;
     bit completed;
     int index;
 
-    lite_write(address, data, response, completed);
+    lite_write(address, data, 4'hf, response, completed);
     if (!completed)
       fail($sformatf("%s: write to 0x%02h did not complete", context_text, address));
     else if (response !== expected)
       fail($sformatf("%s: write 0x%08h to 0x%02h answered %0d, expected %0d",
                      context_text, data, address, response, expected));
-    index = config_index(address);
-    if (completed && response === RESP_OKAY && index >= 0)
-      config_shadow[index] = data;
+    if (completed && response === RESP_OKAY)
+      shadow_write(address, data, 4'hf);
   endtask
 
   task automatic expect_read(input logic [7:0] address, input logic [31:0] expected_data,
@@ -568,7 +581,6 @@ module hma_tb;
   logic [3:0] frame_enables = '0;
   longint last_beat_cycle = 0;
   bit awaiting_first_beat = 1'b0;
-  longint readout_command_cycle = 0;
   int readout_latency = -1;
   int beat_mismatches = 0;
 
@@ -595,11 +607,40 @@ module hma_tb;
     return 7;
   endfunction
 
+  // The command is taken by the core at most 8 lite cycles after its handshake, and the
+  // first beat is offered at most 40 core cycles later
+  localparam int READOUT_LATENCY_LIMIT = 40 + 2 * LITE_RESPONSE_LIMIT;
+  localparam int MAP_GAP_LIMIT = 8;
+
+  int beat_gap = 0;
+
   always @(posedge core_clk) begin
     if (awaiting_first_beat && m_axis_tvalid) begin
-      awaiting_first_beat <= 1'b0;
-      if (readout_latency < 0)
-        readout_latency <= int'(core_cycle - readout_command_cycle);
+      int latency;
+
+      latency = int'(core_cycle - write_accept_cycle);
+      awaiting_first_beat = 1'b0;
+      if (latency > readout_latency)
+        readout_latency = latency;
+      if (latency > READOUT_LATENCY_LIMIT)
+        fail($sformatf("first beat offered %0d core cycles after the readout command, limit %0d",
+                       latency, READOUT_LATENCY_LIMIT));
+    end
+
+    // With m_axis_tready held high, beats of a map follow back to back
+    if (ready_mode == READY_ALWAYS && beats_expected > 0 && readout_beat > 0 && core_rst_n) begin
+      if (m_axis_tvalid) begin
+        if (beat_gap > 0 && readout_beat % BEATS_PER_MAP != 0)
+          fail($sformatf("%0d idle cycles inside a map before beat %0d", beat_gap, readout_beat));
+        if (beat_gap > MAP_GAP_LIMIT)
+          fail($sformatf("%0d idle cycles between maps before beat %0d, limit %0d",
+                         beat_gap, readout_beat, MAP_GAP_LIMIT));
+        beat_gap = 0;
+      end else begin
+        beat_gap++;
+      end
+    end else begin
+      beat_gap = 0;
     end
 
     if (m_axis_tvalid && m_axis_tready) begin
@@ -751,6 +792,19 @@ module hma_tb;
 
   // Protocol assertions
   bit checks_on = 1'b0;
+  int lite_edges_in_reset = 0;
+  int lite_edges_since_release = 0;
+
+  always @(posedge lite_clk) begin
+    if (!lite_rst_n) begin
+      lite_edges_in_reset <= lite_edges_in_reset + 1;
+      lite_edges_since_release <= 0;
+    end else begin
+      lite_edges_in_reset <= 0;
+      if (checks_on)
+        lite_edges_since_release <= lite_edges_since_release + 1;
+    end
+  end
 
   a_sample_ready_in_reset: assert property (@(posedge core_clk) !core_rst_n |-> !smp_ready)
     else fail("smp_ready high while core_rst_n is low");
@@ -767,13 +821,19 @@ module hma_tb;
                                           && $stable(m_axis_tuser) && $stable(m_axis_tlast))
     else fail("m_axis_tvalid dropped or its payload changed before m_axis_tready");
 
-  a_lite_in_lite_reset: assert property (@(posedge lite_clk) !lite_rst_n
+  a_lite_in_lite_reset: assert property (@(posedge lite_clk) lite_edges_in_reset >= 3
       |-> !s_axil_awready && !s_axil_wready && !s_axil_arready && !s_axil_bvalid && !s_axil_rvalid)
-    else fail("AXI4-Lite ready or response valid high while lite_rst_n is low");
+    else fail("AXI4-Lite ready or response valid high from the fourth lite edge of a lite reset");
+
+  a_lite_after_lite_reset: assert property (@(posedge lite_clk) checks_on && lite_rst_n && lite_edges_since_release inside {[0:1]}
+      |-> !(s_axil_awvalid && s_axil_awready) && !(s_axil_wvalid && s_axil_wready)
+          && !(s_axil_arvalid && s_axil_arready))
+    else fail("AXI4-Lite transfer accepted before the third lite edge after lite_rst_n rose");
 
   a_lite_in_core_reset: assert property (@(posedge lite_clk) !core_rst_n
-      |-> !s_axil_awready && !s_axil_wready && !s_axil_arready)
-    else fail("AXI4-Lite ready high while core_rst_n is low");
+      |-> !(s_axil_awvalid && s_axil_awready) && !(s_axil_wvalid && s_axil_wready)
+          && !(s_axil_arvalid && s_axil_arready))
+    else fail("AXI4-Lite transfer accepted while core_rst_n is low");
 
   a_write_response_hold: assert property (@(posedge lite_clk) disable iff (!lite_rst_n)
       s_axil_bvalid && !s_axil_bready |=> s_axil_bvalid && $stable(s_axil_bresp))
@@ -804,6 +864,49 @@ module hma_tb;
       fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
       finish_run();
     end
+
+  // Response time: at most 8 lite cycles from the request to its response while the
+  // core domain stays out of reset
+
+  int write_wait = -1;
+  int read_wait = -1;
+  int write_reset_mark = 0;
+  int read_reset_mark = 0;
+  int longest_write_wait = 0;
+  int longest_read_wait = 0;
+
+  always @(posedge lite_clk) begin
+    if (write_wait >= 0)
+      write_wait++;
+    if (read_wait >= 0)
+      read_wait++;
+    if (s_axil_awvalid && write_wait < 0) begin
+      write_wait = 0;
+      write_reset_mark = core_reset_count + lite_reset_count;
+    end
+    if (s_axil_arvalid && read_wait < 0) begin
+      read_wait = 0;
+      read_reset_mark = core_reset_count + lite_reset_count;
+    end
+    if (write_reset_mark != core_reset_count + lite_reset_count || !core_rst_n || !lite_rst_n)
+      write_wait = -1;
+    if (read_reset_mark != core_reset_count + lite_reset_count || !core_rst_n || !lite_rst_n)
+      read_wait = -1;
+    if (s_axil_bvalid && write_wait >= 0) begin
+      if (write_wait > longest_write_wait)
+        longest_write_wait = write_wait;
+      if (write_wait > LITE_RESPONSE_LIMIT)
+        fail($sformatf("write response %0d lite cycles after the request, limit %0d", write_wait, LITE_RESPONSE_LIMIT));
+      write_wait = -1;
+    end
+    if (s_axil_rvalid && read_wait >= 0) begin
+      if (read_wait > longest_read_wait)
+        longest_read_wait = read_wait;
+      if (read_wait > LITE_RESPONSE_LIMIT)
+        fail($sformatf("read data %0d lite cycles after the request, limit %0d", read_wait, LITE_RESPONSE_LIMIT));
+      read_wait = -1;
+    end
+  end
 
   // A response needs a transfer of its own
   int writes_open = 0;
@@ -838,7 +941,7 @@ module hma_tb;
   end
 
   // Clear sweep after each core reset: smp_ready stays low until every word has been written
-  localparam int SWEEP_LIMIT = 1100;
+  localparam int SWEEP_LIMIT = 1040;
 
   int cycles_since_release = 0;
   bit sweep_pending = 1'b0;
@@ -857,7 +960,7 @@ module hma_tb;
           fail($sformatf("smp_ready rose %0d cycles after core reset, before the clear sweep could end",
                          cycles_since_release));
       end else if (cycles_since_release == SWEEP_LIMIT) begin
-        fail($sformatf("smp_ready still low %0d cycles after core reset", SWEEP_LIMIT));
+        fail($sformatf("smp_ready still low %0d core cycles after core_rst_n rose", SWEEP_LIMIT));
       end
     end
   end
@@ -954,7 +1057,10 @@ module hma_tb;
         end
 
         KIND_WRITE: begin
-          lite_write(command[39:32], command[31:0], response, completed);
+          logic [3:0] strobes;
+
+          strobes = command[48] ? command[47:44] : 4'hf;
+          lite_write(command[39:32], command[31:0], strobes, response, completed);
           if (core_reset_count != reset_mark) begin
             aborted = 1'b1;
             return;
@@ -964,8 +1070,8 @@ module hma_tb;
           else if (response !== command[41:40])
             fail($sformatf("%s: write 0x%08h to 0x%02h answered %0d, expected %0d",
                            where, command[31:0], command[39:32], response, command[41:40]));
-          if (completed && response === RESP_OKAY && config_index(command[39:32]) >= 0)
-            config_shadow[config_index(command[39:32])] = command[31:0];
+          if (completed && response === RESP_OKAY)
+            shadow_write(command[39:32], command[31:0], strobes);
           stim_index++;
         end
 
@@ -985,8 +1091,7 @@ module hma_tb;
 
         KIND_READOUT: begin
           expect_readout(int'(command[7:0]), BEAT_CASE);
-          lite_write(ADDR_CMD, 32'd1, response, completed);
-          readout_command_cycle = write_accept_cycle;
+          lite_write(ADDR_CMD, 32'd1, 4'hf, response, completed);
           if (core_reset_count != reset_mark) begin
             aborted = 1'b1;
             return;
@@ -1133,7 +1238,7 @@ module hma_tb;
 
     frame_enables = enables;
     expect_readout(1 + $countones(enables), BEAT_FRAME);
-    lite_write(ADDR_CMD, 32'd1, response, completed);
+    lite_write(ADDR_CMD, 32'd1, 4'hf, response, completed);
     if (!completed || response !== RESP_OKAY)
       fail("readout command refused in random traffic");
   endtask
@@ -1180,7 +1285,7 @@ module hma_tb;
     longint start;
 
     start = core_cycle;
-    lite_write(SWEEP_TARGET, 32'h0bad_f00d, response, completed);
+    lite_write(SWEEP_TARGET, 32'h0bad_f00d, 4'hf, response, completed);
     transfer_cycles = int'(core_cycle - start);
     config_shadow[config_index(SWEEP_TARGET)] = 32'h0bad_f00d;
     $display("a register write takes %0d core cycles from the call to its response", transfer_cycles);
@@ -1205,7 +1310,7 @@ module hma_tb;
       if (read)
         lite_read(SWEEP_TARGET, data, response, completed);
       else
-        lite_write(SWEEP_TARGET, new_value, response, completed);
+        lite_write(SWEEP_TARGET, new_value, 4'hf, response, completed);
       begin
         @(posedge lite_clk);
         repeat (offset)
@@ -1394,7 +1499,11 @@ module hma_tb;
   initial begin
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
-    case_name = test_name;
+    case (test_name)
+      "resets": case_name = "edges";
+      "readout_backpressure": case_name = "workload";
+      default: case_name = test_name;
+    endcase
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", case_folder));
 
@@ -1431,22 +1540,24 @@ module hma_tb;
 
     repeat (20)
       @(posedge core_clk);
-    if (span_cycles > 0)
+    if (span_cycles > 0 && gap_percent == 0)
       $display("FIGURE samples_per_cycle %0.3f", real'(span_samples) / real'(span_cycles));
     if (test_name == "workload") begin
       $display("FIGURE cycles %0d", span_cycles);
       $display("FIGURE readout_latency_cycles %0d", readout_latency);
     end
-    if (longest_burst > 0) begin
+    // Windows for the power runs: the longest stretch of samples, and the longest idle command
+    if (longest_burst > 0 && (test_name == "workload" || test_name == "two_channel")) begin
       $display("FIGURE accumulate_start_ns %0.1f", longest_burst_start);
       $display("FIGURE accumulate_end_ns %0.1f", longest_burst_end);
     end
-    if (longest_idle_end > longest_idle_start) begin
+    if (longest_idle_end > longest_idle_start && test_name == "idle") begin
       $display("FIGURE idle_start_ns %0.1f", longest_idle_start);
       $display("FIGURE idle_end_ns %0.1f", longest_idle_end);
     end
-    $display("run %s: %0d samples accepted, %0d beats received in %0d core cycles",
-             test_name, accepted_samples, beat_index, core_cycle);
+    $display("run %s: %0d samples accepted, %0d case beats received in %0d core cycles; longest register response %0d lite cycles",
+             test_name, accepted_samples, beat_index, core_cycle,
+             longest_write_wait > longest_read_wait ? longest_write_wait : longest_read_wait);
     finish_run();
   end
 
