@@ -25,7 +25,7 @@ CHAN_ENV = FLOW_DESIGN=hma_chan THREADS=$(THREADS) FLOW_SDC=constraints/hma_chan
 synth-chan: $(CHAN)/synth/hma_chan.v
 floorplan-chan: $(CHAN)/floorplan/floorplan.odb
 place-chan: $(CHAN)/place/place.odb
-early-chan: $(CHAN)/early/verdict.txt
+early-chan: $(CHAN)/early.verdict
 eqcheck-chan: $(CHAN)/eqcheck/verdict.txt
 checks-chan: $(CHAN)/checks/verdict.txt
 
@@ -62,12 +62,13 @@ $(CHAN)/place/place.odb: $(CHAN)/place/inputs.hash
 	@grep -E '^scan: chain' $(CHAN)/place/place.log
 	@grep -E '^(worst slack|tns|Design area)' $(CHAN)/place/timing_func.rpt
 
-# Constraints and taps on the placed design, by the sign-off command
-$(CHAN)/early/inputs.hash: $(CHAN)/place/place.odb FORCE
+# Constraints and taps on the placed design, by the sign-off command, which wants an output
+# folder of its own
+$(CHAN)/early.hash: $(CHAN)/place/place.odb FORCE
 	@$(STAMP) $@ $(CHAN)/place/place.def signoff/hma_chan.toml signoff/hma_chan.limits.toml \
 	  constraints/hma_chan_func.sdc constraints/hma_chan_shift.sdc $(wildcard designs/hma_chan.json)
 
-$(CHAN)/early/verdict.txt: $(CHAN)/early/inputs.hash
+$(CHAN)/early.verdict: $(CHAN)/early.hash
 	$(call run,$(CHAN)/early.log,signoff run signoff/hma_chan.toml -D build=$(BUILD) \
 	  --early $(CHAN)/place/place.def --out $(CHAN)/early)
 	@tail -n 1 $(CHAN)/early.log | tee $@
