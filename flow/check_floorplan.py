@@ -119,7 +119,8 @@ def check_pins(report, block, settings, side):
         if not boxes or not all(edge(box) for box in boxes):
             wrong.append(bterm.getName())
     report.check("pin side", layers and not wrong, f"{len(wrong)} signal pins off the {side} edge {wrong[:4]}")
-    report.check("pin layers", layers == {settings["pin_layer"]}, f"signal pins on {sorted(layers)}")
+    expected = set(settings["pin_layers"].split())
+    report.check("pin layers", layers and layers <= expected, f"signal pins on {sorted(layers)}, expected {sorted(expected)}")
     report.check("supply pins", supply_layers == {TOP_LAYER}, f"supply pins on {sorted(supply_layers)}")
 
 

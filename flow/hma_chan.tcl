@@ -23,7 +23,8 @@ set sram_halo_y 15.0
 # Ports
 # Every port sits on the east edge, which faces the spine. Groups run north to south.
 # A bus slice is {name low high}; the north scatter group feeds banks 0 and 1.
-set pin_layer Metal3
+# Pins alternate between the two horizontal layers that the top uses across the spine.
+set pin_layers {Metal3 Metal5}
 set pin_group_gap 4
 set pin_groups {
   configuration {cfg_write {cfg_addr 0 2} {cfg_wdata 0 31} {cfg_coef_sel 0 1} {st_coef 0 31}}

@@ -31,7 +31,7 @@ if {[llength $missing] || [llength $unknown] || [llength [lsort -unique $ordered
   error "pin groups do not match the ports: missing {$missing}, unknown {$unknown}"
 }
 
-# Pins span the logic band between the SRAM strips' keep-outs, on Metal3 tracks
+# Pins span the logic band between the SRAM strips' keep-outs, on the horizontal tracks
 set band_low [expr {$core_margin_y + $sram_height + 2 * $sram_halo_y}]
 set band_high [expr {$north_y - 2 * $sram_halo_y}]
 set slots [expr {[llength $ordered] + ([llength $group_sizes] - 1) * $pin_group_gap}]
@@ -39,11 +39,13 @@ set pitch [expr {floor(($band_high - $band_low) / $slots / $track) * $track}]
 set span [expr {($slots - 1) * $pitch}]
 set y [expr {round(($band_low + $band_high + $span) / 2 / $track) * $track}]
 set x $die_width
+set count 0
 foreach size $group_sizes {
   for {set i 0} {$i < $size} {incr i} {
     set name [lindex $ordered 0]
     set ordered [lrange $ordered 1 end]
-    place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -force_to_die_boundary
+    set layer [lindex $pin_layers [expr {[incr count] % [llength $pin_layers]}]]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
     set y [expr {$y - $pitch}]
   }
   set y [expr {$y - $pin_group_gap * $pitch}]
