@@ -11,7 +11,7 @@ module hma_coverage (
   input  logic         readout_request,
   input  logic         readout_row_parity,
   input  logic [9:0]   readout_address,
-  input  logic         wafer_opening,
+  input  logic         wafer_started,
   output logic [127:0] read_data,
   output logic         overflow,
   output logic         sweep_busy
@@ -52,7 +52,7 @@ module hma_coverage (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
-    end else if (wafer_opening) begin
+    end else if (wafer_started) begin
       overflow <= 1'b0;
     end else if (|bank_overflow) begin
       overflow <= 1'b1;

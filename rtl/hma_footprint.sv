@@ -8,7 +8,7 @@ module hma_footprint (
   input  logic               rst_n,
   input  logic signed [21:0] x_in,
   input  logic signed [21:0] y_in,
-  input  logic signed [4:0]  z_in,
+  input  logic               forward,
   input  logic [1:0]         quadrant,
   output logic [39:0]        bank_address,
   output logic [35:0]        bank_weight
@@ -17,7 +17,6 @@ module hma_footprint (
   // 2^20 - 2^14: half a map plus half a pixel, in 1/16 radius units
   localparam logic [21:0] MAP_OFFSET = 22'd1032192;
 
-  logic               forward;
   logic signed [21:0] x_small;
   logic signed [21:0] y_small;
   logic               x_from_y;
@@ -38,11 +37,11 @@ module hma_footprint (
   logic [3:0]         y_fraction;
   logic [4:0]         x_factor [2];
   logic [4:0]         y_factor [2];
+  logic [9:0]         product [2][2];
   logic [39:0]        address_next;
   logic [35:0]        weight_next;
 
   // Rotation 15: x16 = x -/+ (y >>> 15), y16 = y +/- (x >>> 15)
-  assign forward = ~z_in[4];
   assign x_small = x_in >>> 15;
   assign y_small = y_in >>> 15;
 
@@ -74,6 +73,13 @@ module hma_footprint (
   assign y_factor[0] = 5'd16 - 5'(y_fraction);
   assign y_factor[1] = 5'(y_fraction);
 
+  // Weight of the pixel at (+x_step, +y_step), formed before the parity is known
+  for (genvar y_step = 0; y_step < 2; y_step++) begin : g_row
+    for (genvar x_step = 0; x_step < 2; x_step++) begin : g_column
+      assign product[y_step][x_step] = x_factor[x_step] * y_factor[y_step];
+    end
+  end
+
   // Bank b takes the footprint pixel whose x[0] is b[0] and whose y[0] is b[1]
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic               x_step;
@@ -83,7 +89,7 @@ module hma_footprint (
     logic               on_map;
     logic [4:0]         x_half;
     logic [4:0]         y_half;
-    logic [9:0]         product;
+    logic [9:0]         weight;
 
     assign x_step = x_pixel[0] ^ bank[0];
     assign y_step = y_pixel[0] ^ bank[1];
@@ -95,9 +101,9 @@ module hma_footprint (
     assign x_half = x_coordinate < 0 ? 5'd0 : x_coordinate > 63 ? 5'd31 : x_coordinate[5:1];
     assign y_half = y_coordinate < 0 ? 5'd0 : y_coordinate > 63 ? 5'd31 : y_coordinate[5:1];
 
-    assign product = x_factor[x_step] * y_factor[y_step];
+    assign weight = product[y_step][x_step];
     assign address_next[10*bank +: 10] = {y_half, x_half};
-    assign weight_next[9*bank +: 9] = on_map ? product[8:0] : 9'd0;
+    assign weight_next[9*bank +: 9] = on_map ? weight[8:0] : 9'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -9,6 +9,7 @@
 module hma_lite_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_reset_n,
   input  logic        core_in_reset,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -44,54 +45,72 @@ module hma_lite_slave (
   logic       write_address_held;
   logic       write_data_held;
   logic       read_address_held;
+  logic       write_address_next;
+  logic       write_data_next;
+  logic       read_address_next;
+  logic       write_address_ready;
+  logic       write_data_ready;
+  logic       read_address_ready;
+  logic       write_response_valid;
+  logic       read_response_valid;
   logic [5:0] write_address;
   logic [5:0] read_address;
   logic       write_waiting;
   logic       read_waiting;
   logic       idle;
 
-  // Ready while the item is free and both domains are out of reset
-  assign accepting = rst_n & ~core_in_reset;
-  assign s_axil_awready = accepting & ~write_address_held;
-  assign s_axil_wready = accepting & ~write_data_held;
-  assign s_axil_arready = accepting & ~read_address_held;
-
   // Held items stay until their response has been taken
+  assign write_address_next = (write_address_held & ~(s_axil_bvalid & s_axil_bready)) | (s_axil_awvalid & s_axil_awready);
+  assign write_data_next = (write_data_held & ~(s_axil_bvalid & s_axil_bready)) | (s_axil_wvalid & s_axil_wready);
+  assign read_address_next = (read_address_held & ~(s_axil_rvalid & s_axil_rready)) | (s_axil_arvalid & s_axil_arready);
+
+  // Readies are registered, since the core reset flag changes on core edges between lite edges
+  assign accepting = ~core_in_reset;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       read_address_held <= 1'b0;
+      write_address_ready <= 1'b0;
+      write_data_ready <= 1'b0;
+      read_address_ready <= 1'b0;
       write_address <= '0;
       read_address <= '0;
       request_data <= '0;
       request_strobe <= '0;
     end else begin
+      write_address_held <= write_address_next;
+      write_data_held <= write_data_next;
+      read_address_held <= read_address_next;
+      write_address_ready <= accepting & ~write_address_next;
+      write_data_ready <= accepting & ~write_data_next;
+      read_address_ready <= accepting & ~read_address_next;
       if (s_axil_awvalid && s_axil_awready) begin
-        write_address_held <= 1'b1;
         write_address <= s_axil_awaddr[7:2];
-      end else if (s_axil_bvalid && s_axil_bready) begin
-        write_address_held <= 1'b0;
       end
       if (s_axil_wvalid && s_axil_wready) begin
-        write_data_held <= 1'b1;
         request_data <= s_axil_wdata;
         request_strobe <= s_axil_wstrb;
-      end else if (s_axil_bvalid && s_axil_bready) begin
-        write_data_held <= 1'b0;
       end
       if (s_axil_arvalid && s_axil_arready) begin
-        read_address_held <= 1'b1;
         read_address <= s_axil_araddr[7:2];
-      end else if (s_axil_rvalid && s_axil_rready) begin
-        read_address_held <= 1'b0;
       end
     end
   end
 
+  // Outputs are low from the edge at which the synchronized lite reset falls, and the readies
+  // from the moment the core reset pin falls. The handshakes below use these same outputs, so
+  // the slave and the master always agree on a transfer.
+  assign s_axil_awready = write_address_ready & rst_n & core_reset_n;
+  assign s_axil_wready = write_data_ready & rst_n & core_reset_n;
+  assign s_axil_arready = read_address_ready & rst_n & core_reset_n;
+  assign s_axil_bvalid = write_response_valid & rst_n;
+  assign s_axil_rvalid = read_response_valid & rst_n;
+
   // Waiting for service: held and not yet answered
-  assign write_waiting = write_address_held & write_data_held & ~s_axil_bvalid;
-  assign read_waiting = read_address_held & ~s_axil_rvalid;
+  assign write_waiting = write_address_held & write_data_held & ~write_response_valid;
+  assign read_waiting = read_address_held & ~read_response_valid;
   assign idle = ~request & ~acknowledge;
 
   // The held address is stable for the whole request
@@ -103,25 +122,25 @@ module hma_lite_slave (
     if (!rst_n) begin
       request <= 1'b0;
       request_write <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
       s_axil_bresp <= RESPONSE_OKAY;
-      s_axil_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
       s_axil_rresp <= RESPONSE_OKAY;
       s_axil_rdata <= '0;
     end else begin
       if (request && (acknowledge || core_in_reset)) begin
         request <= 1'b0;
         if (request_write) begin
-          s_axil_bvalid <= 1'b1;
+          write_response_valid <= 1'b1;
           s_axil_bresp <= (acknowledge && !acknowledge_error) ? RESPONSE_OKAY : RESPONSE_SLVERR;
         end else begin
-          s_axil_rvalid <= 1'b1;
+          read_response_valid <= 1'b1;
           s_axil_rresp <= (acknowledge && !acknowledge_error) ? RESPONSE_OKAY : RESPONSE_SLVERR;
           s_axil_rdata <= acknowledge ? acknowledge_data : 32'd0;
         end
       end else if (idle && write_waiting) begin
         if (core_in_reset) begin
-          s_axil_bvalid <= 1'b1;
+          write_response_valid <= 1'b1;
           s_axil_bresp <= RESPONSE_SLVERR;
         end else begin
           request <= 1'b1;
@@ -129,7 +148,7 @@ module hma_lite_slave (
         end
       end else if (idle && read_waiting) begin
         if (core_in_reset) begin
-          s_axil_rvalid <= 1'b1;
+          read_response_valid <= 1'b1;
           s_axil_rresp <= RESPONSE_SLVERR;
           s_axil_rdata <= '0;
         end else begin
@@ -139,10 +158,10 @@ module hma_lite_slave (
       end
 
       if (s_axil_bvalid && s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        write_response_valid <= 1'b0;
       end
       if (s_axil_rvalid && s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        read_response_valid <= 1'b0;
       end
     end
   end

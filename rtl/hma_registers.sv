@@ -97,7 +97,14 @@ module hma_registers (
     assign strobe_mask[8*byte_lane +: 8] = {8{request_strobe[byte_lane]}};
   end
 
-  assign selected_copy = channel_copy[channel][channel_word[2:0]];
+  always_comb begin
+    selected_copy = '0;
+    for (int word = 0; word < CONFIG_WORDS; word++) begin
+      if (channel_word == 4'(word)) begin
+        selected_copy = channel_copy[channel][word];
+      end
+    end
+  end
   assign merged = (selected_copy & ~strobe_mask) | (request_data & strobe_mask);
 
   // The access is taken on the edge after three cycles of request

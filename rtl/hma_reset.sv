@@ -10,12 +10,14 @@ module hma_reset (
   output logic core_reset_n,
   output logic core_crossing_reset_n,
   output logic lite_reset_n,
+  output logic core_reset_lite_n,
   output logic pt_reset_n
 );
 
   logic core_release;
   logic core_crossing_release;
   logic lite_release;
+  logic core_lite_release;
   logic pt_release;
 
   // Asynchronous assertion, synchronized release
@@ -24,6 +26,15 @@ module hma_reset (
     .rst_n (core_rst_n),
     .d     (1'b1),
     .q     (core_release)
+  );
+
+  // The core reset as the lite port sees it, so that the port refuses transfers from the moment
+  // the core reset pin falls
+  hma_sync u_core_lite_sync (
+    .clk   (lite_clk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (core_lite_release)
   );
 
   hma_sync u_pt_sync (
@@ -54,6 +65,7 @@ module hma_reset (
   assign core_reset_n = core_release | test_mode;
   assign core_crossing_reset_n = core_crossing_release | test_mode;
   assign lite_reset_n = lite_release | test_mode;
+  assign core_reset_lite_n = core_lite_release | test_mode;
   assign pt_reset_n = pt_release | test_mode;
 
 endmodule

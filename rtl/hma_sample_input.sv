@@ -20,6 +20,7 @@ module hma_sample_input (
   output logic        sample_accept,
   output logic        wafer_open,
   output logic        wafer_opening,
+  output logic        wafer_started,
   output logic [3:0]  wafer_channels,
   output logic [15:0] stage_valid,
   output logic [15:0] sample_radius,
@@ -85,16 +86,25 @@ module hma_sample_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wafer_open <= 1'b0;
-      wafer_channels <= '0;
-      sample_count <= '0;
     end else if (wafer_opening) begin
       wafer_open <= 1'b1;
-      wafer_channels <= channel_enable;
-      sample_count <= 32'd1;
-    end else if (sample_accept) begin
-      sample_count <= sample_count + 32'd1;
     end else if (readout_end) begin
       wafer_open <= 1'b0;
+    end
+  end
+
+  // Counters and flags restart with the first sample as it leaves E0, away from the input port
+  assign wafer_started = stage_valid[0] & sample_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wafer_channels <= '0;
+      sample_count <= '0;
+    end else if (wafer_started) begin
+      wafer_channels <= channel_enable;
+      sample_count <= 32'd1;
+    end else if (stage_valid[0]) begin
+      sample_count <= sample_count + 32'd1;
     end
   end
 
@@ -122,7 +132,7 @@ module hma_sample_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_count <= '0;
-    end else if (wafer_opening) begin
+    end else if (wafer_started) begin
       ring_count <= '0;
     end else if (ring_start) begin
       ring_count <= ring_count + 32'd1;

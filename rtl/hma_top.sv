@@ -48,6 +48,7 @@ module hma_top (
   logic core_reset_n;
   logic core_crossing_reset_n;
   logic lite_reset_n;
+  logic core_reset_lite_n;
   logic pt_reset_n;
 
   // Clocks
@@ -60,6 +61,7 @@ module hma_top (
   logic        sample_accept;
   logic        wafer_open;
   logic        wafer_opening;
+  logic        wafer_started;
   logic [3:0]  wafer_channels;
   logic [15:0] stage_valid;
   logic [15:0] sample_radius;
@@ -73,7 +75,7 @@ module hma_top (
   // Datapath
   logic signed [21:0] cordic_x;
   logic signed [21:0] cordic_y;
-  logic signed [4:0]  cordic_z;
+  logic               cordic_forward;
   logic [1:0]         cordic_quadrant;
   logic [39:0]        footprint_address;
   logic [35:0]        footprint_weight;
@@ -138,6 +140,7 @@ module hma_top (
     .core_reset_n          (core_reset_n),
     .core_crossing_reset_n (core_crossing_reset_n),
     .lite_reset_n          (lite_reset_n),
+    .core_reset_lite_n     (core_reset_lite_n),
     .pt_reset_n            (pt_reset_n)
   );
 
@@ -175,6 +178,7 @@ module hma_top (
     .sample_accept       (sample_accept),
     .wafer_open          (wafer_open),
     .wafer_opening       (wafer_opening),
+    .wafer_started       (wafer_started),
     .wafer_channels      (wafer_channels),
     .stage_valid         (stage_valid),
     .sample_radius       (sample_radius),
@@ -194,7 +198,7 @@ module hma_top (
     .angle        (sample_angle),
     .x_out        (cordic_x),
     .y_out        (cordic_y),
-    .z_out        (cordic_z),
+    .forward_out  (cordic_forward),
     .quadrant_out (cordic_quadrant)
   );
 
@@ -204,7 +208,7 @@ module hma_top (
     .rst_n        (core_reset_n),
     .x_in         (cordic_x),
     .y_in         (cordic_y),
-    .z_in         (cordic_z),
+    .forward      (cordic_forward),
     .quadrant     (cordic_quadrant),
     .bank_address (footprint_address),
     .bank_weight  (footprint_weight)
@@ -222,7 +226,7 @@ module hma_top (
     .readout_request    (coverage_request),
     .readout_row_parity (ro_row_parity),
     .readout_address    (ro_addr),
-    .wafer_opening      (wafer_opening),
+    .wafer_started      (wafer_started),
     .read_data          (coverage_data),
     .overflow           (coverage_overflow),
     .sweep_busy         (coverage_sweep_busy)
@@ -261,6 +265,7 @@ module hma_top (
   hma_lite_slave u_lite_slave (
     .clk               (lite_clk),
     .rst_n             (lite_reset_n),
+    .core_reset_n      (core_reset_lite_n),
     .core_in_reset     (~core_crossing_reset_n),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
