@@ -69,7 +69,7 @@ $(CHAN)/early.hash: $(CHAN)/place/place.odb FORCE
 	  constraints/hma_chan_func.sdc constraints/hma_chan_shift.sdc $(wildcard designs/hma_chan.json)
 
 $(CHAN)/early.verdict: $(CHAN)/early.hash
-	$(call run,$(CHAN)/early.log,signoff run signoff/hma_chan.toml -D build=$(BUILD) \
+	$(call run,$(CHAN)/early.log,signoff run signoff/hma_chan.toml -j $(THREADS) -D build=$(BUILD) \
 	  --early $(CHAN)/place/place.def --out $(CHAN)/early)
 	@tail -n 1 $(CHAN)/early.log | tee $@
 
