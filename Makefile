@@ -35,7 +35,7 @@ $(CHAN)/synth/inputs.hash: FORCE
 $(CHAN)/synth/hma_chan.v: $(CHAN)/synth/inputs.hash
 	$(call run,$(CHAN)/synth/synth.log,env SYNTH_TOP=hma_chan SYNTH_FILES="$(CHAN_FILES)" \
 	  SYNTH_SDC=constraints/hma_chan_func.sdc SYNTH_OUT=$(CHAN)/synth THREADS=$(THREADS) $(SYNTH))
-	@grep -E '^(cells|registers|area|worst slack) ' $(CHAN)/synth/synth.log
+	@grep -E '^(cells|registers|area) |FLOW-040' $(CHAN)/synth/synth.log
 
 $(CHAN)/floorplan/inputs.hash: $(CHAN)/synth/hma_chan.v FORCE
 	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/floorplan.tcl flow/macros.tcl \
