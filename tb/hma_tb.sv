@@ -175,11 +175,12 @@ module hma_tb;
     if (finishing)
       return;
     finishing = 1'b1;
-    if (error_count == 0)
+    if (error_count == 0) begin
       $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %s (%0d errors)", first_error, error_count);
-    $finish;
+      $finish;
+    end
+    $display("BENCH FAIL: %s (%0d errors)", first_error, error_count);
+    $fatal(1, "testbench checks failed");
   endtask
 
   initial begin
@@ -781,7 +782,7 @@ module hma_tb;
   end
 
   always @(posedge pt_clk) begin
-    if (!pt_rst_n)
+    if (!pt_rst_n && checks_on)
       pt_checking <= 1'b1;
     if (pt_checking && pt_out !== pt_model_second) begin
       pt_mismatches++;
@@ -790,8 +791,16 @@ module hma_tb;
     end
   end
 
-  // Protocol assertions
+  // Protocol assertions. A state that starts at random may hold a reset synchronizer already
+  // asserted, which gives its flops no edge to clear on, so the reset-state checks begin once
+  // a clock edge has passed in reset.
   bit checks_on = 1'b0;
+  bit core_checking = 1'b0;
+
+  always @(posedge core_clk)
+    if (!core_rst_n && checks_on)
+      core_checking <= 1'b1;
+
   int lite_edges_in_reset = 0;
   int lite_edges_since_release = 0;
 
@@ -806,14 +815,14 @@ module hma_tb;
     end
   end
 
-  a_sample_ready_in_reset: assert property (@(posedge core_clk) !core_rst_n |-> !smp_ready)
+  a_sample_ready_in_reset: assert property (@(posedge core_clk) core_checking && !core_rst_n |-> !smp_ready)
     else fail("smp_ready high while core_rst_n is low");
 
   a_sample_hold: assert property (@(posedge core_clk) disable iff (!core_rst_n)
       smp_valid && !smp_ready |=> smp_valid && $stable(smp_data))
     else fail("bench dropped smp_valid or changed smp_data before smp_ready");
 
-  a_stream_in_reset: assert property (@(posedge core_clk) !core_rst_n |-> !m_axis_tvalid)
+  a_stream_in_reset: assert property (@(posedge core_clk) core_checking && !core_rst_n |-> !m_axis_tvalid)
     else fail("m_axis_tvalid high while core_rst_n is low");
 
   a_stream_hold: assert property (@(posedge core_clk) disable iff (!core_rst_n)
@@ -855,8 +864,7 @@ module hma_tb;
       s_axil_arvalid && !s_axil_arready |=> s_axil_arvalid && $stable(s_axil_araddr))
     else fail("bench dropped s_axil_arvalid before s_axil_arready");
 
-  a_pass_through_in_reset: assert property (@(posedge pt_clk) disable iff (!checks_on)
-      !pt_rst_n |-> pt_out == '0)
+  a_pass_through_in_reset: assert property (@(posedge pt_clk) pt_checking && !pt_rst_n |-> pt_out == '0)
     else fail("pt_out not zero while pt_rst_n is low");
 
   a_watchdog: assert property (@(posedge core_clk) core_cycle < watchdog_cycles)
@@ -1226,8 +1234,10 @@ module hma_tb;
       random_gap();
       random_angle += 16'($urandom_range(0, 200));
       send_sample({$urandom, $urandom, random_angle, 16'($urandom)}, reset_mark, aborted);
-      if (aborted)
+      if (aborted) begin
+        smp_valid_drive = 1'b0;
         return;
+      end
     end
     smp_valid_drive = 1'b0;
   endtask
@@ -1444,6 +1454,9 @@ module hma_tb;
               @(posedge core_clk);
             #(core_period_ns / 4.0);
             pulse_core_reset();
+            lite_start_now = 1'b1;
+            expect_write(ADDR_CTRL, 32'h5, RESP_SLVERR, "first write after a core reset, in the sweep");
+            expect_read(ADDR_CTRL, 32'h0, 32'hffff_ffff, "first read after a core reset, in the sweep");
           end
         join
         if (!completed || (response === RESP_SLVERR && data !== 32'd0))
