@@ -178,9 +178,10 @@ module hma_tb;
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL: %s (%0d errors)", first_error, error_count);
+      $fatal(1, "testbench checks failed");
     end
-    $display("BENCH FAIL: %s (%0d errors)", first_error, error_count);
-    $fatal(1, "testbench checks failed");
   endtask
 
   initial begin
@@ -357,6 +358,7 @@ module hma_tb;
 
   bit lite_lock = 1'b0;
   bit lite_start_now = 1'b0;
+  bit lite_skew = 1'b0;
   longint write_accept_cycle = 0;
 
   task automatic lite_acquire();
@@ -381,6 +383,8 @@ module hma_tb;
     bit address_done;
     bit data_done;
     int cycles;
+    int address_delay;
+    int data_delay;
 
     lite_acquire();
     reset_mark = lite_reset_count;
@@ -389,6 +393,17 @@ module hma_tb;
     address_done = 1'b0;
     data_done = 1'b0;
     cycles = 0;
+
+    // Address and data one to three cycles apart in some writes
+    address_delay = 0;
+    data_delay = 0;
+    if (lite_skew) begin
+      case ($urandom_range(2))
+        1: data_delay = $urandom_range(1, 3);
+        2: address_delay = $urandom_range(1, 3);
+        default: ;
+      endcase
+    end
 
     // Started at once, valid is up before the first lite edge after a reset
     if (lite_start_now)
@@ -399,9 +414,9 @@ module hma_tb;
       lite_drop();
       return;
     end
-    s_axil_awvalid_drive = 1'b1;
+    s_axil_awvalid_drive = address_delay == 0;
     s_axil_awaddr_drive = address;
-    s_axil_wvalid_drive = 1'b1;
+    s_axil_wvalid_drive = data_delay == 0;
     s_axil_wdata_drive = data;
     s_axil_wstrb_drive = strobes;
 
@@ -419,7 +434,12 @@ module hma_tb;
         data_done = 1'b1;
         s_axil_wvalid_drive = 1'b0;
       end
-      if (++cycles > LITE_TIMEOUT) begin
+      cycles++;
+      if (cycles == address_delay)
+        s_axil_awvalid_drive = 1'b1;
+      if (cycles == data_delay)
+        s_axil_wvalid_drive = 1'b1;
+      if (cycles > LITE_TIMEOUT) begin
         fail($sformatf("write to 0x%02h not accepted within %0d lite cycles", address, LITE_TIMEOUT));
         lite_drop();
         return;
@@ -873,46 +893,68 @@ module hma_tb;
       finish_run();
     end
 
-  // Response time: at most 8 lite cycles from the request to its response while the
-  // core domain stays out of reset
-
+  // Response time: at most 8 lite cycles from the slave holding the request to its response,
+  // with no other access waiting and the core domain out of reset
   int write_wait = -1;
   int read_wait = -1;
+  bit write_address_held = 1'b0;
+  bit write_data_held = 1'b0;
+  bit write_alone = 1'b0;
+  bit read_alone = 1'b0;
   int write_reset_mark = 0;
   int read_reset_mark = 0;
   int longest_write_wait = 0;
   int longest_read_wait = 0;
 
   always @(posedge lite_clk) begin
-    if (write_wait >= 0)
-      write_wait++;
-    if (read_wait >= 0)
-      read_wait++;
-    if (s_axil_awvalid && write_wait < 0) begin
-      write_wait = 0;
-      write_reset_mark = core_reset_count + lite_reset_count;
-    end
-    if (s_axil_arvalid && read_wait < 0) begin
-      read_wait = 0;
-      read_reset_mark = core_reset_count + lite_reset_count;
-    end
-    if (write_reset_mark != core_reset_count + lite_reset_count || !core_rst_n || !lite_rst_n)
+    if (!core_rst_n || !lite_rst_n) begin
       write_wait = -1;
-    if (read_reset_mark != core_reset_count + lite_reset_count || !core_rst_n || !lite_rst_n)
       read_wait = -1;
-    if (s_axil_bvalid && write_wait >= 0) begin
-      if (write_wait > longest_write_wait)
-        longest_write_wait = write_wait;
-      if (write_wait > LITE_RESPONSE_LIMIT)
-        fail($sformatf("write response %0d lite cycles after the request, limit %0d", write_wait, LITE_RESPONSE_LIMIT));
-      write_wait = -1;
-    end
-    if (s_axil_rvalid && read_wait >= 0) begin
-      if (read_wait > longest_read_wait)
-        longest_read_wait = read_wait;
-      if (read_wait > LITE_RESPONSE_LIMIT)
-        fail($sformatf("read data %0d lite cycles after the request, limit %0d", read_wait, LITE_RESPONSE_LIMIT));
-      read_wait = -1;
+      write_address_held = 1'b0;
+      write_data_held = 1'b0;
+    end else begin
+      if (write_wait >= 0)
+        write_wait++;
+      if (read_wait >= 0)
+        read_wait++;
+      if (s_axil_awvalid && s_axil_awready)
+        write_address_held = 1'b1;
+      if (s_axil_wvalid && s_axil_wready)
+        write_data_held = 1'b1;
+      if (write_address_held && write_data_held) begin
+        write_address_held = 1'b0;
+        write_data_held = 1'b0;
+        write_wait = 0;
+        write_alone = read_wait < 0;
+        write_reset_mark = core_reset_count;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        read_wait = 0;
+        read_alone = write_wait < 0 && !write_address_held && !write_data_held;
+        read_reset_mark = core_reset_count;
+        if (write_wait >= 0)
+          write_alone = 1'b0;
+      end
+      if (s_axil_bvalid && write_wait >= 0) begin
+        if (write_alone && write_reset_mark == core_reset_count) begin
+          if (write_wait > longest_write_wait)
+            longest_write_wait = write_wait;
+          if (write_wait > LITE_RESPONSE_LIMIT)
+            fail($sformatf("write response %0d lite cycles after the slave held the write, limit %0d",
+                           write_wait, LITE_RESPONSE_LIMIT));
+        end
+        write_wait = -1;
+      end
+      if (s_axil_rvalid && read_wait >= 0) begin
+        if (read_alone && read_reset_mark == core_reset_count) begin
+          if (read_wait > longest_read_wait)
+            longest_read_wait = read_wait;
+          if (read_wait > LITE_RESPONSE_LIMIT)
+            fail($sformatf("read data %0d lite cycles after the slave held the read, limit %0d",
+                           read_wait, LITE_RESPONSE_LIMIT));
+        end
+        read_wait = -1;
+      end
     end
   end
 
@@ -1191,6 +1233,79 @@ module hma_tb;
                 "COEF_INIT0 after refused writes");
   endtask
 
+  // A write and a read offered together: the write is served first, so the read returns
+  // the written value when the write was taken
+  task automatic write_with_read(input logic [7:0] address, input logic [31:0] data);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    bit write_done;
+    bit read_done;
+    bit address_done;
+    bit data_done;
+    bit read_address_done;
+    logic [31:0] old_value;
+    int cycles;
+
+    old_value = config_shadow[config_index(address)];
+    lite_acquire();
+    @(posedge lite_clk);
+    s_axil_awvalid_drive = 1'b1;
+    s_axil_awaddr_drive = address;
+    s_axil_wvalid_drive = 1'b1;
+    s_axil_wdata_drive = data;
+    s_axil_wstrb_drive = 4'hf;
+    s_axil_arvalid_drive = 1'b1;
+    s_axil_araddr_drive = address;
+    s_axil_bready_drive = 1'b1;
+    s_axil_rready_drive = 1'b1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_address_done = 1'b0;
+    cycles = 0;
+    while (!(write_done && read_done) && cycles < LITE_TIMEOUT) begin
+      @(posedge lite_clk);
+      cycles++;
+      if (s_axil_awvalid && s_axil_awready) begin
+        address_done = 1'b1;
+        s_axil_awvalid_drive = 1'b0;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        data_done = 1'b1;
+        s_axil_wvalid_drive = 1'b0;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        read_address_done = 1'b1;
+        s_axil_arvalid_drive = 1'b0;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        write_done = 1'b1;
+        write_response = s_axil_bresp;
+        s_axil_bready_drive = 1'b0;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        read_done = 1'b1;
+        read_response = s_axil_rresp;
+        read_data = s_axil_rdata;
+        s_axil_rready_drive = 1'b0;
+      end
+    end
+    lite_lock = 1'b0;
+
+    if (!(write_done && read_done))
+      fail("a write and a read offered together did not both complete");
+    else if (read_response !== RESP_OKAY)
+      fail($sformatf("read offered with a write answered %0d", read_response));
+    else if (write_response === RESP_OKAY && read_data !== data)
+      fail($sformatf("read offered with a write returned 0x%08h, not the written 0x%08h", read_data, data));
+    else if (write_response !== RESP_OKAY && read_data !== old_value)
+      fail($sformatf("read offered with a refused write returned 0x%08h, not 0x%08h", read_data, old_value));
+    if (write_done && write_response === RESP_OKAY)
+      shadow_write(address, data, 4'hf);
+  endtask
+
   // Lite reset alone while beats flow: a read is cut short, the configuration stays,
   // and a read in the first lite cycle after the reset works
   task automatic lite_reset_during_readout();
@@ -1366,6 +1481,7 @@ module hma_tb;
   endtask
 
   task automatic sweep_transfer_resets();
+    lite_skew = 1'b0;
     for (int index = 0; index < CONFIG_WORDS; index++)
       expect_write(config_address(index), index == 0 ? 32'h5 : 32'h1111_1111 * index + 32'h0102_0304,
                    RESP_OKAY, "distinct configuration");
@@ -1405,6 +1521,10 @@ module hma_tb;
     check_case_complete();
     if (wafer_hook_registers || readout_hook_registers)
       fail("the registers case has no wafer or no readout for the access rule checks");
+
+    write_with_read(CHANNEL_BASE + 3 * CHANNEL_STRIDE + 8'h0c, 32'ha5c3_5a3c);
+    write_with_read(ADDR_CTRL, 32'h9);
+    check_configuration("after writes and reads offered together");
   endtask
 
   task automatic run_resets();
@@ -1539,6 +1659,7 @@ module hma_tb;
         fail($sformatf("unknown test %s", test_name));
     endcase
 
+    lite_skew = response_delays;
     reset_shadow();
     load_case();
     if (test_name == "resets")
