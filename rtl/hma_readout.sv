@@ -1,10 +1,10 @@
 // Readout sequencer and AXI4-Stream source.
 // A command waits until no sample is left in the top's or the partitions' pipelines (a refit may
-// still run, its result is never used), then reads and
-// clears the coverage map and each enabled channel's map, 2048 beats each in raster order. Reads are
-// issued against credit: a beat is requested only while the beats in flight and those waiting in
-// the eight-entry buffer number fewer than eight, so m_axis_tready can drop at any time without
-// loss. The stream side keeps its own map and beat counters for tuser and tlast.
+// still run; its result is never used), then reads and clears the coverage map and each enabled
+// channel's map, 2048 beats each in raster order. Reads are issued against credit: a beat is
+// requested only while fewer than eight beats are in flight, in the seven-entry buffer or in the
+// output register, so m_axis_tready can drop at any time without loss. The stream outputs come
+// straight from registers, and the stream side keeps its own map and beat counters.
 module hma_readout (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,7 +28,7 @@ module hma_readout (
   output logic [2:0]   m_axis_tuser
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 7;
 
   // Coverage data is captured two edges after its request, partition data four
   localparam int COVERAGE_TAP = 2;
@@ -66,9 +66,12 @@ module hma_readout (
   logic [63:0]             buffer [DEPTH];
   logic [2:0]              write_pointer;
   logic [2:0]              read_pointer;
-  logic [3:0]              buffer_count;
+  logic [2:0]              buffer_count;
+  logic                    buffer_empty;
+  logic                    output_free;
+  logic                    buffer_write;
+  logic                    buffer_read;
   logic                    transfer;
-  logic [2:0]              stream_map;
   logic [10:0]             stream_beat;
   logic [3:0]              stream_next_map;
   logic                    map_done;
@@ -187,8 +190,12 @@ module hma_readout (
   assign coverage_beat = tag_parity[COVERAGE_TAP] ? coverage_data[127:64] : coverage_data[63:0];
   assign capture_data = capture_coverage ? coverage_beat : partition_data;
 
-  // Skid buffer
+  // Skid buffer: a beat goes straight to the output register when nothing waits ahead of it
   assign transfer = m_axis_tvalid & m_axis_tready;
+  assign buffer_empty = buffer_count == 3'd0;
+  assign output_free = ~m_axis_tvalid | m_axis_tready;
+  assign buffer_read = output_free & ~buffer_empty;
+  assign buffer_write = capture & ~(output_free & buffer_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,45 +205,55 @@ module hma_readout (
       write_pointer <= '0;
       read_pointer <= '0;
       buffer_count <= '0;
-      m_axis_tvalid <= 1'b0;
     end else begin
-      if (capture) begin
+      if (buffer_write) begin
         buffer[write_pointer] <= capture_data;
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer == 3'(DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
       end
-      if (transfer) begin
-        read_pointer <= read_pointer + 3'd1;
+      if (buffer_read) begin
+        read_pointer <= read_pointer == 3'(DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
       end
-      if (capture != transfer) begin
-        buffer_count <= capture ? buffer_count + 4'd1 : buffer_count - 4'd1;
-        m_axis_tvalid <= capture | (buffer_count != 4'd1);
+      if (buffer_write != buffer_read) begin
+        buffer_count <= buffer_write ? buffer_count + 3'd1 : buffer_count - 3'd1;
       end
     end
   end
 
-  assign m_axis_tdata = buffer[read_pointer];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tdata <= '0;
+    end else if (output_free) begin
+      m_axis_tvalid <= ~buffer_empty | capture;
+      if (!buffer_empty) begin
+        m_axis_tdata <= buffer[read_pointer];
+      end else if (capture) begin
+        m_axis_tdata <= capture_data;
+      end
+    end
+  end
 
   // Stream side map and beat
-  assign stream_next_map = next_map(stream_map, channel_enable);
-  assign map_done = transfer & (stream_beat == 11'd2047);
+  assign stream_next_map = next_map(m_axis_tuser, channel_enable);
+  assign map_done = transfer & m_axis_tlast;
   assign readout_end = map_done & ~stream_next_map[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream_map <= '0;
+      m_axis_tuser <= '0;
       stream_beat <= '0;
+      m_axis_tlast <= 1'b0;
     end else if (readout_start) begin
-      stream_map <= '0;
+      m_axis_tuser <= '0;
       stream_beat <= '0;
+      m_axis_tlast <= 1'b0;
     end else if (transfer) begin
       stream_beat <= stream_beat + 11'd1;
+      m_axis_tlast <= stream_beat == 11'd2046;
       if (map_done) begin
-        stream_map <= stream_next_map[2:0];
+        m_axis_tuser <= stream_next_map[2:0];
       end
     end
   end
-
-  assign m_axis_tlast = stream_beat == 11'd2047;
-  assign m_axis_tuser = stream_map;
 
 endmodule
