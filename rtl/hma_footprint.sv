@@ -14,7 +14,7 @@ module hma_footprint (
   output logic [35:0]        bank_weight
 );
 
-  // 2^20 - 2^14: half a map plus half a pixel, in 1/16 radius units
+  // 2^20 - 2^14: half a map less half a pixel, in 1/16 radius units
   localparam logic [21:0] MAP_OFFSET = 22'd1032192;
 
   logic signed [21:0] x_small;

@@ -30,7 +30,8 @@ module hma_readout (
 
   localparam int DEPTH = 7;
 
-  // Coverage data is captured two edges after its request, partition data four
+  // Taps of the beat pipeline that capture read data: coverage data arrives three edges after
+  // the request register loads, partition data five (R + 4 at the partition)
   localparam int COVERAGE_TAP = 2;
   localparam int PARTITION_TAP = 4;
 
@@ -45,6 +46,7 @@ module hma_readout (
   endfunction
 
   logic                    draining;
+  logic                    drained;
   logic                    issuing;
   logic [2:0]              issue_map;
   logic [10:0]             issue_beat;
@@ -76,7 +78,9 @@ module hma_readout (
   logic [3:0]              stream_next_map;
   logic                    map_done;
 
-  // Command, drain, issue, stream
+  // Command and drain
+  assign drained = draining & ~samples_in_flight;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_active <= 1'b0;
@@ -85,7 +89,7 @@ module hma_readout (
       readout_active <= 1'b1;
       draining <= 1'b1;
     end else begin
-      if (draining && !samples_in_flight) begin
+      if (drained) begin
         draining <= 1'b0;
       end
       if (readout_end) begin
@@ -103,7 +107,7 @@ module hma_readout (
       issuing <= 1'b0;
       issue_map <= '0;
       issue_beat <= '0;
-    end else if (draining && !samples_in_flight) begin
+    end else if (drained) begin
       issuing <= 1'b1;
       issue_map <= '0;
       issue_beat <= '0;

@@ -20,7 +20,7 @@ module hma_registers (
   input  logic         wafer_open,
   input  logic         wafer_opening,
   input  logic         readout_active,
-  input  logic         pipeline_busy,
+  input  logic         status_busy,
   input  logic         coverage_overflow,
   input  logic [3:0]   channel_overflow,
   input  logic [3:0]   wafer_channels,
@@ -65,7 +65,7 @@ module hma_registers (
   logic        config_locked;
   logic        command_locked;
   logic        write_error;
-  logic        config_write;
+  logic        write_accepted;
   logic [31:0] strobe_mask;
   logic [31:0] channel_copy [4][CONFIG_WORDS];
   logic [31:0] selected_copy;
@@ -83,6 +83,7 @@ module hma_registers (
   // Refusals: a wafer opened by a sample on this edge counts as open
   assign config_locked = wafer_open | wafer_opening | readout_active | sweep_running;
   assign command_locked = readout_active | sweep_running;
+
   always_comb begin
     write_error = 1'b1;
     if (request_address == WORD_CTRL || is_config) begin
@@ -97,6 +98,7 @@ module hma_registers (
     assign strobe_mask[8*byte_lane +: 8] = {8{request_strobe[byte_lane]}};
   end
 
+  // Current copy of the addressed channel word, with the written bytes merged in
   always_comb begin
     selected_copy = '0;
     for (int word = 0; word < CONFIG_WORDS; word++) begin
@@ -105,12 +107,13 @@ module hma_registers (
       end
     end
   end
+
   assign merged = (selected_copy & ~strobe_mask) | (request_data & strobe_mask);
 
   // The access is taken on the edge after three cycles of request
   assign serve = request & ~acknowledge & (wait_count == 2'd3);
-  assign config_write = serve & request_write & ~write_error;
-  assign readout_start = config_write & (request_address == WORD_CMD) & request_data[0] & request_strobe[0];
+  assign write_accepted = serve & request_write & ~write_error;
+  assign readout_start = write_accepted & (request_address == WORD_CMD) & request_data[0] & request_strobe[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,7 +141,7 @@ module hma_registers (
     end else begin
       case (request_address)
         WORD_CTRL: read_value = {28'd0, channel_enable};
-        WORD_STATUS: read_value = {28'd0, pipeline_busy, readout_active, wafer_open, sweep_running};
+        WORD_STATUS: read_value = {28'd0, status_busy, readout_active, wafer_open, sweep_running};
         WORD_OVERFLOW: read_value = {27'd0, channel_overflow & wafer_channels, coverage_overflow};
         WORD_RING_COUNT: read_value = ring_count;
         WORD_SAMPLE_COUNT: read_value = sample_count;
@@ -168,7 +171,7 @@ module hma_registers (
         channel_copy[index][CONFIG_WORDS-2] <= PSCALE_DEFAULT;
         channel_copy[index][CONFIG_WORDS-1] <= LAMBDA_DEFAULT;
       end
-    end else if (config_write) begin
+    end else if (write_accepted) begin
       if (request_address == WORD_CTRL) begin
         channel_enable <= request_strobe[0] ? request_data[3:0] : channel_enable;
       end else if (is_config) begin
@@ -186,7 +189,7 @@ module hma_registers (
       cfg_coef_sel <= '0;
     end else begin
       cfg_write <= '0;
-      if (config_write && is_config) begin
+      if (write_accepted && is_config) begin
         cfg_write[channel] <= 1'b1;
         cfg_addr <= channel_word[2:0];
         cfg_wdata <= merged;

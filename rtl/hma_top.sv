@@ -309,7 +309,7 @@ module hma_top (
     .wafer_open          (wafer_open),
     .wafer_opening       (wafer_opening),
     .readout_active      (readout_active),
-    .pipeline_busy       (status_busy),
+    .status_busy         (status_busy),
     .coverage_overflow   (coverage_overflow),
     .channel_overflow    (st_overflow),
     .wafer_channels      (wafer_channels),
