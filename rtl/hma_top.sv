@@ -237,26 +237,26 @@ module hma_top (
   assign samples_in_flight = |stage_valid;
 
   hma_readout u_readout (
-    .clk              (core_clk),
-    .rst_n            (core_reset_n),
-    .readout_start    (readout_start),
+    .clk               (core_clk),
+    .rst_n             (core_reset_n),
+    .readout_start     (readout_start),
     .samples_in_flight (samples_in_flight),
-    .channel_enable   (channel_enable),
-    .readout_active   (readout_active),
-    .readout_end      (readout_end),
-    .coverage_request (coverage_request),
-    .coverage_active  (readout_coverage_active),
-    .coverage_data    (coverage_data),
-    .ro_req           (ro_req),
-    .ro_row_parity    (ro_row_parity),
-    .ro_addr          (ro_addr),
-    .ro_data          (ro_data),
-    .channel_active   (readout_channel_active),
-    .m_axis_tdata     (m_axis_tdata),
-    .m_axis_tvalid    (m_axis_tvalid),
-    .m_axis_tready    (m_axis_tready),
-    .m_axis_tlast     (m_axis_tlast),
-    .m_axis_tuser     (m_axis_tuser)
+    .channel_enable    (channel_enable),
+    .readout_active    (readout_active),
+    .readout_end       (readout_end),
+    .coverage_request  (coverage_request),
+    .coverage_active   (readout_coverage_active),
+    .coverage_data     (coverage_data),
+    .ro_req            (ro_req),
+    .ro_row_parity     (ro_row_parity),
+    .ro_addr           (ro_addr),
+    .ro_data           (ro_data),
+    .channel_active    (readout_channel_active),
+    .m_axis_tdata      (m_axis_tdata),
+    .m_axis_tvalid     (m_axis_tvalid),
+    .m_axis_tready     (m_axis_tready),
+    .m_axis_tlast      (m_axis_tlast),
+    .m_axis_tuser      (m_axis_tuser)
   );
 
   // AXI4-Lite
