@@ -1,0 +1,106 @@
+# hma_top: the top level, with hma_chan as a hardened partition
+
+TOP := $(BUILD)/hma_top
+TOP_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) flow/design_files.py design.json),$(wildcard rtl/*.sv))
+CHAN_VIEWS := $(TOP)/chan
+CHAN_ABSTRACT_DB ?= $(CHAN)/place/place.odb
+TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+  $(CHAN_VIEWS)/hma_chan.lef
+TOP_ENV = CHAN_VIEWS=$(CHAN_VIEWS) TOP_SDC=constraints/hma_top_func.sdc THREADS=$(THREADS)
+
+# The lane check takes the global router's layer adjustments (flow/top_routing.tcl).
+LANE_CHECK = $(OPENROAD) -python -no_splash -no_init -exit flow/lane_tracks.py \
+  $(addprefix --lef ,$(TOP_LEFS)) --geometry $(TOP)/floorplan/floorplan.json \
+  --adjust Metal2=0.15 --adjust Metal4=0.15
+
+.PHONY: abstract-chan synth-top floorplan-top place-top lane-top lane-top-test route-top early-top clean-top
+
+abstract-chan: $(CHAN_VIEWS)/hma_chan.lef
+synth-top: $(TOP)/synth/hma_top.v
+floorplan-top: $(TOP)/floorplan/floorplan.def
+place-top: $(TOP)/place/placed.def
+lane-top: $(TOP)/place/lane.rpt
+route-top: $(TOP)/route/routed_global.def
+early-top: $(TOP)/early/verdict.txt
+
+# Partition views: abstract LEF and one Liberty view per corner, each corner in a session of
+# its own, from the partition's constraints without their driving cells
+$(CHAN_VIEWS)/inputs.hash: FORCE
+	@$(STAMP) $@ $(CHAN_ABSTRACT_DB) constraints/hma_chan_func.sdc flow/abstract_chan.tcl
+
+$(CHAN_VIEWS)/hma_chan.lef: $(CHAN_VIEWS)/inputs.hash
+	sed '/set_driving_cell/d' constraints/hma_chan_func.sdc > $(CHAN_VIEWS)/views.sdc
+	$(call run,$(CHAN_VIEWS)/slow.log,env ABSTRACT_CORNER=slow_1p08V_125C ABSTRACT_OUT=$(CHAN_VIEWS) \
+	  ABSTRACT_DB=$(CHAN_ABSTRACT_DB) ABSTRACT_SDC=$(CHAN_VIEWS)/views.sdc $(PNR) flow/abstract_chan.tcl)
+	$(call run,$(CHAN_VIEWS)/typ.log,env ABSTRACT_CORNER=typ_1p20V_25C ABSTRACT_OUT=$(CHAN_VIEWS) \
+	  ABSTRACT_DB=$(CHAN_ABSTRACT_DB) ABSTRACT_SDC=$(CHAN_VIEWS)/views.sdc $(PNR) flow/abstract_chan.tcl)
+	$(call run,$(CHAN_VIEWS)/fast.log,env ABSTRACT_CORNER=fast_1p32V_m40C ABSTRACT_OUT=$(CHAN_VIEWS) \
+	  ABSTRACT_DB=$(CHAN_ABSTRACT_DB) ABSTRACT_SDC=$(CHAN_VIEWS)/views.sdc $(PNR) flow/abstract_chan.tcl)
+
+# Synthesis with the partition as a black box timed by its slow view
+$(TOP)/synth/inputs.hash: $(CHAN_VIEWS)/hma_chan.lef FORCE
+	@$(STAMP) $@ --set "files=$(TOP_FILES)" $(TOP_FILES) tools/synth.tcl constraints/hma_top_func.sdc \
+	  $(CHAN_VIEWS)/hma_chan_slow_1p08V_125C.lib
+
+$(TOP)/synth/hma_top.v: $(TOP)/synth/inputs.hash
+	$(call run,$(TOP)/synth/synth.log,env SYNTH_TOP=hma_top SYNTH_FILES="$(TOP_FILES)" \
+	  SYNTH_SDC=constraints/hma_top_func.sdc SYNTH_OUT=$(TOP)/synth SYNTH_BLACKBOX=hma_chan \
+	  SYNTH_LIBS=$(CHAN_VIEWS)/hma_chan_slow_1p08V_125C.lib THREADS=$(THREADS) $(SYNTH))
+	@grep -E '^(cells|registers|area|worst slack) ' $(TOP)/synth/synth.log
+
+# Floorplan: outline, partitions, banks, regions, power grid and pins
+$(TOP)/floorplan/inputs.hash: $(TOP)/synth/hma_top.v FORCE
+	@$(STAMP) $@ $< $(CHAN_VIEWS)/hma_chan.lef constraints/hma_top_func.sdc flow/top_setup.tcl \
+	  flow/top_floorplan.tcl flow/top_pdn.tcl flow/top_pins.tcl
+
+$(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.hash
+	$(call run,$(TOP)/floorplan/floorplan.log,env $(TOP_ENV) TOP_OUT=$(TOP)/floorplan \
+	  TOP_NETLIST=$(TOP)/synth/hma_top.v $(PNR) flow/top_floorplan.tcl)
+	@grep -E '^(Design area|spine)' $(TOP)/floorplan/floorplan.log
+
+# Global and detailed placement, the lane check and the picture
+$(TOP)/place/inputs.hash: $(TOP)/floorplan/floorplan.def FORCE
+	@$(STAMP) $@ $< constraints/hma_top_func.sdc flow/top_setup.tcl flow/top_routing.tcl flow/top_place.tcl \
+	  flow/top_picture.tcl
+
+$(TOP)/place/placed.def: $(TOP)/place/inputs.hash
+	$(call run,$(TOP)/place/place.log,env $(TOP_ENV) TOP_OUT=$(TOP)/place \
+	  TOP_FLOORPLAN=$(TOP)/floorplan/floorplan.def $(PNR) flow/top_place.tcl)
+	$(call run,$(TOP)/place/picture.log,env QT_QPA_PLATFORM=offscreen CHAN_VIEWS=$(CHAN_VIEWS) \
+	  PICTURE_DEF=$(TOP)/place/placed.def PICTURE_PNG=$(TOP)/place/placed.png PICTURE_WIDTH=600 \
+	  $(OPENROAD) -no_splash -no_init -exit flow/top_picture.tcl)
+	@grep -E '^(worst slack|tns|Design area)' $(TOP)/place/place.log
+
+$(TOP)/place/lane.rpt: $(TOP)/place/placed.def flow/lane_tracks.py
+	$(call run,$(TOP)/place/lane.log,$(LANE_CHECK) --def $< --report $@.new)
+	@mv $@.new $@ && cat $@
+
+# The check must fail on the lane of the plan before review (0.15 mm)
+lane-top-test: $(TOP)/place/placed.def flow/lane_tracks.py
+	@if $(LANE_CHECK) --def $< --lane-width 150 > $(TOP)/place/lane_narrow.log 2>&1; then \
+	  echo "lane check passed a 0.15 mm lane"; exit 1; \
+	else grep -E 'DOES NOT FIT|lane check' $(TOP)/place/lane_narrow.log; fi
+
+# One global route of the placed design, to see the lane and the channels for overflow
+$(TOP)/route/inputs.hash: $(TOP)/place/placed.def FORCE
+	@$(STAMP) $@ $< flow/top_setup.tcl flow/top_routing.tcl flow/top_route.tcl
+
+$(TOP)/route/routed_global.def: $(TOP)/route/inputs.hash
+	$(call run,$(TOP)/route/route.log,env $(TOP_ENV) TOP_OUT=$(TOP)/route \
+	  TOP_PLACED=$(TOP)/place/placed.def $(PNR) flow/top_route.tcl)
+	@grep -E '^(Metal|Total)|GRT-9011|^(worst slack|tns)' $(TOP)/route/route.log
+
+# Constraints and taps on the placed design, by the sign-off command
+$(TOP)/early/inputs.hash: $(TOP)/place/placed.def FORCE
+	@$(STAMP) $@ $< signoff/hma_top.toml signoff/hma_top.limits.toml constraints/hma_top_func.sdc \
+	  constraints/hma_top_shift.sdc $(CHAN_VIEWS)/hma_chan.lef $(wildcard design.json)
+
+$(TOP)/early/verdict.txt: $(TOP)/early/inputs.hash
+	$(call run,$(TOP)/early.log,signoff run signoff/hma_top.toml -D build=$(BUILD) \
+	  --early $(TOP)/place/placed.def --out $(TOP)/early/report)
+	@tail -n 1 $(TOP)/early.log | tee $@
+
+clean-top:
+	rm -rf $(TOP)

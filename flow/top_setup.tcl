@@ -1,0 +1,16 @@
+# Libraries and constraints shared by the top-level layout steps
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set out $::env(TOP_OUT)
+set chan_views $::env(CHAN_VIEWS)
+set sram RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/$sram.lef
+read_lef $chan_views/hma_chan.lef
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+read_liberty $chan_views/hma_chan_slow_1p08V_125C.lib
