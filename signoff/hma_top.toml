@@ -1,0 +1,71 @@
+# hma_top sign-off configuration
+include = "signoff/hma_top.limits.toml"
+design = "design.json"
+
+# core_clk and lite_clk come from one source, lite_clk divided by two with rising edges aligned
+related_clocks = [["core_clk", "lite_clk"]]
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/hma_top/synth/hma_top.v"
+def = "$build/hma_top/place/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hma_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hma_top_shift.sdc"]
+
+# The hardened partition, by the abstract and timing views of its placed layout
+[[macro]]
+name = "hma_chan"
+lef = "$build/hma_top/chan/hma_chan.lef"
+lib = { slow = "$build/hma_top/chan/hma_chan_slow_1p08V_125C.lib", typical = "$build/hma_top/chan/hma_chan_typ_1p20V_25C.lib", fast = "$build/hma_top/chan/hma_chan_fast_1p32V_m40C.lib" }
+
+# Scan ports in functional mode, where the flops' scan inputs are deselected: each chain's
+# ports take the budget of the interface beside them on the same clock
+[[timing.port]]
+name = ["scan_in[20]", "scan_out[20]"]
+modes = ["func"]
+input_ns = [0.0, 9.7]
+output_ns = [0.0, 9.7]
+
+[[timing.port]]
+name = ["scan_in[21]", "scan_out[21]"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are stitched after the first placement; the RTL ties scan_out low and leaves the top's scan_in unread"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
+modes = ["func"]
+reason = "each reset is asynchronous and enters two-stage synchronizers in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode holds every synchronized reset inactive, so the raw resets reach only the synchronizers' own clears"
+
+# Supply taps: five per rail on the outermost TopMetal2 straps along the north and south
+# edges, as the floorplan writes them (taps.toml of the floorplan step)
+[power]
+sources.VDD = [["TopMetal2", 449.15, 51.25], ["TopMetal2", 1209.70, 51.25], ["TopMetal2", 1970.24, 51.25], ["TopMetal2", 2730.78, 51.25], ["TopMetal2", 3491.33, 51.25], ["TopMetal2", 449.15, 3939.55], ["TopMetal2", 1209.70, 3939.55], ["TopMetal2", 1970.24, 3939.55], ["TopMetal2", 2730.78, 3939.55], ["TopMetal2", 3491.33, 3939.55]]
+sources.VSS = [["TopMetal2", 418.91, 21.34], ["TopMetal2", 1194.58, 21.34], ["TopMetal2", 1970.24, 21.34], ["TopMetal2", 2745.90, 21.34], ["TopMetal2", 3521.57, 21.34], ["TopMetal2", 418.91, 3909.64], ["TopMetal2", 1194.58, 3909.64], ["TopMetal2", 1970.24, 3909.64], ["TopMetal2", 2745.90, 3909.64], ["TopMetal2", 3521.57, 3909.64]]
