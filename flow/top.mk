@@ -60,7 +60,8 @@ $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.hash
 	  TOP_NETLIST=$(TOP)/synth/hma_top.v $(PNR) flow/top_floorplan.tcl)
 	@grep -E '^(Design area|spine)' $(TOP)/floorplan/floorplan.log
 
-# Global and detailed placement, the lane check and the picture
+# Global and detailed placement and the picture. The picture is 1200 pixels wide because at
+# more than about 3.5 um a pixel the viewer leaves the cells out.
 $(TOP)/place/inputs.hash: $(TOP)/floorplan/floorplan.def FORCE
 	@$(STAMP) $@ $< constraints/hma_top_func.sdc flow/top_setup.tcl flow/top_routing.tcl flow/top_place.tcl \
 	  flow/top_picture.tcl
@@ -69,10 +70,11 @@ $(TOP)/place/placed.def: $(TOP)/place/inputs.hash
 	$(call run,$(TOP)/place/place.log,env $(TOP_ENV) TOP_OUT=$(TOP)/place \
 	  TOP_FLOORPLAN=$(TOP)/floorplan/floorplan.def $(PNR) flow/top_place.tcl)
 	$(call run,$(TOP)/place/picture.log,env QT_QPA_PLATFORM=offscreen CHAN_VIEWS=$(CHAN_VIEWS) \
-	  PICTURE_DEF=$(TOP)/place/placed.def PICTURE_PNG=$(TOP)/place/placed.png PICTURE_WIDTH=600 \
+	  PICTURE_DEF=$(TOP)/place/placed.def PICTURE_PNG=$(TOP)/place/placed.png PICTURE_WIDTH=1200 \
 	  $(OPENROAD) -no_splash -no_init -exit flow/top_picture.tcl)
 	@grep -E '^(worst slack|tns|Design area)' $(TOP)/place/place.log
 
+# Lane tracks against the wires that cross each bank row
 $(TOP)/place/lane.rpt: $(TOP)/place/placed.def flow/lane_tracks.py
 	$(call run,$(TOP)/place/lane.log,$(LANE_CHECK) --def $< --report $@.new)
 	@mv $@.new $@ && cat $@
