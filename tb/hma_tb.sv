@@ -229,8 +229,14 @@ module hma_tb;
   longint case_idle_cycles = 0;
   int case_samples = 0;
 
+  // Channels that the case never enables and whose configuration it never reads: the bench writes
+  // their configuration just before each wafer opens, which must not change any map
+  logic [3:0] spare_channels = '0;
+
   task automatic load_case();
     logic [3:0] kind;
+    logic [3:0] enabled;
+    logic [7:0] address;
 
     for (int line = 0; line < BEAT_DEPTH; line++)
       beats[line] = BEAT_SENTINEL;
@@ -243,6 +249,8 @@ module hma_tb;
     end
 
     stim_lines = 0;
+    enabled = '0;
+    spare_channels = 4'hf;
     forever begin
       if (stim_lines == STIM_DEPTH) begin
         fail($sformatf("case %s has no END command", case_name));
@@ -252,6 +260,11 @@ module hma_tb;
       stim_lines++;
       if (kind == KIND_END)
         break;
+      address = stim[stim_lines - 1][39:32];
+      if (kind == KIND_WRITE && {address[7:2], 2'b00} == ADDR_CTRL)
+        enabled |= stim[stim_lines - 1][3:0];
+      if (kind == KIND_READ && config_index(address) > 0)
+        spare_channels[(config_index(address) - 1) / 6] = 1'b0;
       case (kind)
         KIND_SAMPLE: case_samples++;
         KIND_READOUT: case_beats += BEATS_PER_MAP * int'(stim[stim_lines - 1][7:0]);
@@ -259,12 +272,14 @@ module hma_tb;
         default: ;
       endcase
     end
+    spare_channels &= ~enabled;
     if (beats[case_beats] != BEAT_SENTINEL || (case_beats > 0 && beats[case_beats - 1] == BEAT_SENTINEL))
       fail($sformatf("case %s: the beats file does not hold the %0d beats that its readouts need", case_name, case_beats));
 
     watchdog_cycles += 2 * (longint'(case_samples) * (100 + 2 * gap_percent) / 100 + 4 * longint'(case_beats)
                            + case_idle_cycles + 40 * longint'(stim_lines));
-    $display("case %s: %0d commands, %0d samples, %0d beats", case_name, stim_lines, case_samples, case_beats);
+    $display("case %s: %0d commands, %0d samples, %0d beats, spare channels %4b",
+             case_name, stim_lines, case_samples, case_beats, spare_channels);
   endtask
 
   // Configuration seen through the register port
@@ -1070,6 +1085,18 @@ module hma_tb;
   bit readout_hook_lite_reset = 1'b0;
   bit wafer_hook_registers = 1'b0;
 
+  bit wafer_closed = 1'b1;
+
+  // The configuration bus then holds another channel's words when the wafer's partitions
+  // start, so a partition that takes a word meant for another channel shows in its map
+  task automatic write_spare_channels();
+    for (int channel = 0; channel < 4; channel++)
+      if (spare_channels[channel])
+        for (int word = 5; word >= 0; word--)
+          expect_write(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel) + 8'(4 * word), $urandom, RESP_OKAY,
+                       "configuration of a channel that the case leaves disabled");
+  endtask
+
   task automatic run_case(input int sample_limit, output bit aborted);
     int reset_mark;
     logic [127:0] command;
@@ -1082,6 +1109,7 @@ module hma_tb;
     reset_mark = core_reset_count;
     aborted = 1'b0;
     samples_sent = 0;
+    wafer_closed = 1'b1;
 
     forever begin
       command = stim[stim_index];
@@ -1091,6 +1119,11 @@ module hma_tb;
 
       case (command[127:124])
         KIND_SAMPLE: begin
+          if (wafer_closed) begin
+            wafer_closed = 1'b0;
+            smp_valid_drive = 1'b0;
+            write_spare_channels();
+          end
           random_gap();
           send_sample(command[95:0], reset_mark, aborted);
           if (aborted)
@@ -1160,6 +1193,7 @@ module hma_tb;
           if (aborted)
             return;
           wait_sample_ready(64, where);
+          wafer_closed = 1'b1;
           stim_index++;
         end
 
