@@ -16,11 +16,32 @@ read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 read_db $::env(ABSTRACT_DB)
 
+# A partition with a clock tree is timed with propagated clocks, and a routed one by
+# extraction, else by placement estimates.
+set tree 0
+foreach cell [get_fanout -from [get_ports core_clk] -levels 1 -only_cells] {
+  if {[get_full_name $cell] ne "" && [string match *buf* [get_property $cell ref_name]]} { set tree 1 }
+}
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set ::clock_tree_built $tree
+
 # The constraints come without their driving cells, which the timing model would otherwise
 # count into every arc from an input.
 read_sdc $::env(ABSTRACT_SDC)
+if {$tree} { set_propagated_clock [all_clocks] }
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+puts "partition view at $corner: clock tree $tree, routed $routed"
 
 write_timing_model -library_name hma_chan_$corner -cell_name hma_chan $out/hma_chan_$corner.lib
 if {[string match slow* $corner]} {
