@@ -53,7 +53,7 @@ $(TOP)/synth/hma_top.v: $(TOP)/synth/inputs.hash
 # Floorplan: outline, partitions, banks, regions, power grid and pins
 $(TOP)/floorplan/inputs.hash: $(TOP)/synth/hma_top.v FORCE
 	@$(STAMP) $@ $< $(CHAN_VIEWS)/hma_chan.lef constraints/hma_top_func.sdc flow/top_setup.tcl \
-	  flow/top_floorplan.tcl flow/top_pdn.tcl flow/top_pins.tcl
+	  flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_pdn.tcl flow/top_pins.tcl
 
 $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.hash
 	$(call run,$(TOP)/floorplan/floorplan.log,env $(TOP_ENV) TOP_OUT=$(TOP)/floorplan \
@@ -63,16 +63,21 @@ $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.hash
 # Global and detailed placement and the picture. The picture is 1200 pixels wide because at
 # more than about 3.5 um a pixel the viewer leaves the cells out.
 $(TOP)/place/inputs.hash: $(TOP)/floorplan/floorplan.def FORCE
-	@$(STAMP) $@ $< constraints/hma_top_func.sdc flow/top_setup.tcl flow/top_routing.tcl flow/top_place.tcl \
-	  flow/top_picture.tcl
+	@$(STAMP) $@ $< constraints/hma_top_func.sdc constraints/hma_top_shift.sdc flow/top_setup.tcl \
+	  flow/top_routing.tcl flow/top_scan_stitch.tcl flow/top_place.tcl flow/top_report.tcl flow/top_picture.tcl
 
 $(TOP)/place/placed.def: $(TOP)/place/inputs.hash
 	$(call run,$(TOP)/place/place.log,env $(TOP_ENV) TOP_OUT=$(TOP)/place \
 	  TOP_FLOORPLAN=$(TOP)/floorplan/floorplan.def $(PNR) flow/top_place.tcl)
+	$(call run,$(TOP)/place/timing_func.rpt,env $(TOP_ENV) TOP_OUT=$(TOP)/place \
+	  TOP_PLACED=$(TOP)/place/placed.def $(PNR) flow/top_report.tcl)
+	$(call run,$(TOP)/place/timing_shift.rpt,env $(TOP_ENV) TOP_OUT=$(TOP)/place TOP_SDC=constraints/hma_top_shift.sdc \
+	  TOP_PLACED=$(TOP)/place/placed.def $(PNR) flow/top_report.tcl)
 	$(call run,$(TOP)/place/picture.log,env QT_QPA_PLATFORM=offscreen CHAN_VIEWS=$(CHAN_VIEWS) \
 	  PICTURE_DEF=$(TOP)/place/placed.def PICTURE_PNG=$(TOP)/place/placed.png PICTURE_WIDTH=1200 \
 	  $(OPENROAD) -no_splash -no_init -exit flow/top_picture.tcl)
-	@grep -E '^(worst slack|tns|Design area)' $(TOP)/place/place.log
+	@grep -E '^scan: chain' $(TOP)/place/place.log
+	@grep -E '^(worst slack|tns|Design area)' $(TOP)/place/timing_func.rpt
 
 # Lane tracks against the wires that cross each bank row
 $(TOP)/place/lane.rpt: $(TOP)/place/placed.def flow/lane_tracks.py

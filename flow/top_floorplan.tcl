@@ -163,6 +163,12 @@ set fence_height [expr {ceil($stage_area / (0.4 * $lane_width) / $row_height) * 
 fence pt_north [list $lane_x [expr {$core_top - $fence_height}] $east_x $core_top] $stage1
 fence pt_south [list $lane_x $margin_y $east_x [expr {$margin_y + $fence_height}]] $stage2
 
+# Scan flops
+# Every register becomes the scan flop with its enable on scan_en. The chains are stitched
+# after the first placement.
+set scan_master sg13g2_sdfrbpq_1
+source [file dirname [info script]]/scan_swap.tcl
+
 # Power grid and pins
 source [file dirname [info script]]/top_pdn.tcl
 source [file dirname [info script]]/top_pins.tcl

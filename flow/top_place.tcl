@@ -10,17 +10,27 @@ set_thread_count $::env(THREADS)
 # Routing layers and capacity
 source [file dirname [info script]]/top_routing.tcl
 
+# Placement for the chains
+global_placement -density 0.8
+source [file dirname [info script]]/top_scan_stitch.tcl
+
 # Port buffers
 buffer_ports
 
-# Global placement
+# Timing-driven placement
 # The top's cells fill a tenth of the spine, so a high local density keeps the logic between
-# the partitions' pins compact and its wires short.
-global_placement -timing_driven -density 0.8 -pad_left 1 -pad_right 1
+# the partitions' pins compact and its wires short. scan_en and test_mode are held by case
+# analysis in each mode, and get their buffer trees only when asked.
+global_placement -timing_driven -incremental -density 0.8 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
-# Detailed placement
+# Detailed placement and setup repair
+# Setup is repaired once on the placement, sizing and buffering only, so that the logic and
+# its pins stay as synthesized for the equivalence check.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -29,9 +39,6 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay max -digits 3 -fields {slew cap fanout}
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
 write_def $out/placed.def

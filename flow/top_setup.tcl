@@ -14,3 +14,12 @@ read_lef $chan_views/hma_chan.lef
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_liberty $chan_views/hma_chan_slow_1p08V_125C.lib
+
+# Every register stays the specification's scan flop, so repair may not resize it, and no
+# latch or clock gate is added.
+set_dont_use {
+  sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+  sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+}
