@@ -273,6 +273,7 @@ module hma_tb;
       endcase
     end
     spare_channels &= ~enabled;
+    spare_rotation = case_samples % 3;
     if (beats[case_beats] != BEAT_SENTINEL || (case_beats > 0 && beats[case_beats - 1] == BEAT_SENTINEL))
       fail($sformatf("case %s: the beats file does not hold the %0d beats that its readouts need", case_name, case_beats));
 
@@ -1089,12 +1090,19 @@ module hma_tb;
 
   // The configuration bus then holds another channel's words when the wafer's partitions
   // start, so a partition that takes a word meant for another channel shows in its map
+  // The last word written is a different initial coefficient in each wafer.
+  int spare_rotation = 0;
+
   task automatic write_spare_channels();
+    int last;
+
+    last = spare_rotation % 3;
+    spare_rotation++;
     for (int channel = 0; channel < 4; channel++)
       if (spare_channels[channel])
-        for (int word = 5; word >= 0; word--)
-          expect_write(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel) + 8'(4 * word), $urandom, RESP_OKAY,
-                       "configuration of a channel that the case leaves disabled");
+        for (int step = 0; step < 6; step++)
+          expect_write(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel) + 8'(4 * ((last + 1 + step) % 6)),
+                       $urandom, RESP_OKAY, "configuration of a channel that the case leaves disabled");
   endtask
 
   task automatic run_case(input int sample_limit, output bit aborted);
@@ -1525,6 +1533,20 @@ module hma_tb;
         reset_in_transfer(kind >= 2, kind[0], offset);
   endtask
 
+  // Unmapped words read 0 and refuse writes, also once the coefficients have moved
+  task automatic check_unmapped();
+    for (logic [7:0] address = 8'h18; address < CHANNEL_BASE; address += 4)
+      expect_read(address, 32'd0, 32'hffff_ffff, "unmapped word");
+    for (int channel = 0; channel < 4; channel++) begin
+      expect_read(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel) + 8'h28, 32'd0, 32'hffff_ffff, "unmapped word");
+      expect_read(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel) + 8'h2c, 32'd0, 32'hffff_ffff, "unmapped word");
+    end
+    expect_write(8'h18, 32'hffff_ffff, RESP_SLVERR, "write to an unmapped word");
+    expect_write(CHANNEL_BASE + 8'h28, 32'hffff_ffff, RESP_SLVERR, "write to an unmapped word");
+    expect_read(8'h18, 32'd0, 32'hffff_ffff, "unmapped word after a write");
+    expect_read(CHANNEL_BASE + 8'h28, 32'd0, 32'hffff_ffff, "unmapped word after a write");
+  endtask
+
   // Runs
   task automatic run_replay();
     bit aborted;
@@ -1532,6 +1554,7 @@ module hma_tb;
     wait_sweep_end("power-up");
     run_case(-1, aborted);
     check_case_complete();
+    check_unmapped();
   endtask
 
   task automatic run_registers();
