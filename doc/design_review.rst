@@ -106,13 +106,21 @@ testbench unless stated otherwise.
        0.95 and 2,000 rings with the mean rho moving by 0.0005 a ring, the covariance entry
        of c2 grows towards about 1.25e6, rounding makes x'Px negative, the update then drives
        P negative and the coefficients lose all meaning. A model with the same arithmetic
-       agrees with the RTL, so short tests pass.
+       agrees with the RTL, so short tests pass. A first guard that held lambda at 1.0 above
+       a trace of 2^20 only delayed this. P lost positive definiteness after ring 859 at
+       order 2 and ring 924 at order 3 (``tests/test_refit_precision.py``).
      - high
-     - P is stored once as a symmetric matrix, ``s = x'Px`` is clamped at +0, and lambda is
-       replaced by 1.0 while the trace of P exceeds 2^20.
-     - ``tests/test_refit_precision.py``: the refit against double precision over a
-       2,000-ring spiral at every order, and the trace guard in the microprogram, checked bit
-       for bit against the model in ``rings`` and ``workload``.
+     - P is stored once as a symmetric matrix and ``s = x'Px`` is clamped at +0. While the
+       trace of P exceeds 4096, lambda is replaced by 1.0 and, if LAMBDA is below 1.0, 2^-8
+       is added to every diagonal entry of the updated P. Over the spiral at orders 1 to 3,
+       lambda from 0.9 to 1.0 and PSCALE from 10 to 100,000, P stays positive definite and
+       the background stays within 0.03 haze units of a double-precision copy of the same
+       rule. The guard moves the background by up to 2.1 haze units against an unguarded
+       double-precision fit. Both figures come from ``tests/test_refit_precision.py``.
+     - ``tests/test_refit_precision.py``: every order, lambda and PSCALE above against the
+       double-precision copy, with P checked for positive definiteness after every ring,
+       and the 2^20 guard as a case that must fail. The guard in the microprogram is checked
+       bit for bit against the model in ``workload``.
    * - S2
      - The synchronous resets of the core/lite crossing registers came from a reset that
        asserts asynchronously, so an assertion just before a lite edge could load a partial

@@ -577,7 +577,8 @@ left to right exactly in the order written.
 #. ``s = g_0 * phi_0``, then ``s = s + g_i * phi_i`` for i = 1 to N. If the sign bit of ``s``
    is set (``-0`` included), ``s = +0``.
 #. ``tr = P_00``, then ``tr = tr + P_ii`` for i = 1 to N. ``lam = LAMBDA`` if
-   ``tr <= 1048576.0`` (2^20), else ``lam = 1.0``. A NaN or infinite trace gives 1.0.
+   ``tr <= 4096.0`` (2^12, ``0x45800000``), else ``lam = 1.0`` and the guard is held. A NaN
+   or infinite trace gives 1.0 and holds the guard.
 #. ``d = lam + s`` and ``rr = 1.0 / d``.
 #. ``k_i = g_i * rr`` for every i.
 #. ``yh = theta_0 * phi_0``, then ``yh = yh + theta_i * phi_i`` for i = 1 to N, and
@@ -585,6 +586,8 @@ left to right exactly in the order written.
 #. ``theta_i = theta_i + k_i * e`` for every i.
 #. ``il = 1.0 / lam``.
 #. For every i <= j, ``P_ij = (P_ij - k_i * g_j) * il``, with the old ``P_ij`` on the right.
+   Then, if the guard is held and ``LAMBDA < 1.0`` (false for a NaN), ``P_ii = P_ii + 2^-8``
+   (``0x3B800000``) for every i, on the new ``P_ii``.
 #. ``coef_i = f2fix(theta_i * 4096.0)``. ``f2fix`` rounds to the nearest integer (ties to
    even) and saturates to [-2^31, 2^31 - 1]. Infinities saturate and a NaN gives 0.
 #. The new coefficients become the pending set.
@@ -592,12 +595,16 @@ left to right exactly in the order written.
 The hardware may interleave steps 10 and 12, but every single operation and its operands are
 exactly as listed. The ``k_i`` and ``g_j`` used are the values of steps 4 and 8.
 
-The clamp in step 5 and the trace guard in step 6 keep the arithmetic stable on long scans.
-With lambda below 1, the covariance grows along a slowly moving spiral, rounding can make
-``x'Px`` negative, and the update then drives P negative. Holding lambda at 1.0 while the trace
-exceeds 2^20 stops the growth, and the symmetric storage keeps P symmetric by construction.
-The comparison against double precision that must cover this is named in *Gaillardia-HMA
-design review*, case S1.
+The clamp in step 5, the trace guard in step 6 and the increment in step 12 keep the
+arithmetic stable on long scans. With lambda below 1, P grows in the directions that a slowly
+moving spiral hardly excites (the higher coefficients), rounding can make ``x'Px`` negative,
+and the update then drives P negative. Holding lambda at 1.0 while the trace exceeds 4096
+stops the growth. While lambda is held, the excited directions keep gathering information and
+their part of P keeps shrinking, so P would become too ill-conditioned for single precision.
+The increment of 2^-8 on the diagonal bounds that part from below. It acts as a small random
+walk of the coefficients and costs D additions in a guarded refit. The symmetric storage keeps
+P symmetric by construction. The comparison against double precision that must cover this is
+named in *Gaillardia-HMA design review*, case S1.
 
 Refit timing
 ------------

@@ -36,7 +36,8 @@ LAMBDA_RESET = 0x3F800000
 FP_2_POW_M16 = 0x37800000
 FP_2_POW_M12 = 0x39800000
 FP_4096 = 0x45800000
-FP_TRACE_LIMIT = 0x49800000
+FP_TRACE_LIMIT = 0x45800000
+FP_GUARD_INCREMENT = 0x3B800000
 
 CORDIC_GAIN_INVERSE = 39797
 CORDIC_STEPS = 16
@@ -151,9 +152,11 @@ def weighted_term(residual, weight):
 class RefitEngine:
     """Recursive least squares on one point per ring, in the engine's single precision."""
 
-    def __init__(self, order, trace_guard=True):
+    def __init__(self, order, trace_guard=True, trace_limit=FP_TRACE_LIMIT, guard_increment=FP_GUARD_INCREMENT):
         self.order = order
         self.trace_guard = trace_guard
+        self.trace_limit = trace_limit
+        self.guard_increment = guard_increment
         self.theta = [0] * (order + 1)
         self.covariance = {}
         self.lam = fp32.ONE
@@ -201,13 +204,12 @@ class RefitEngine:
         if fp32.sign_set(s):
             s = 0
 
+        # trace guard
         trace = self.p(0, 0)
         for i in range(1, n + 1):
             trace = add(trace, self.p(i, i))
-        if not self.trace_guard or fp32.le(trace, FP_TRACE_LIMIT):
-            lam = self.lam
-        else:
-            lam = fp32.ONE
+        guarded = self.trace_guard and not fp32.le(trace, self.trace_limit)
+        lam = fp32.ONE if guarded else self.lam
 
         d = add(lam, s)
         rr = div(fp32.ONE, d)
@@ -226,6 +228,12 @@ class RefitEngine:
         for i in indices:
             for j in range(i, n + 1):
                 updated[(i, j)] = mul(sub(self.p(i, j), mul(k[i], g[j])), il)
+
+        # While forgetting is held off, the well-excited directions would gather information
+        # without bound and P would become too ill-conditioned for single precision.
+        if guarded and fp32.lt(self.lam, fp32.ONE):
+            for i in indices:
+                updated[(i, i)] = add(updated[(i, i)], self.guard_increment)
         self.covariance = updated
 
         return [fp32.f2fix(mul(t, FP_4096)) for t in self.theta]

@@ -88,8 +88,8 @@ def test_f2fix_rounds_to_even_and_saturates():
 
 
 def test_fp32_comparisons():
-    assert fp32.le(F(1048576.0), hm.FP_TRACE_LIMIT)
-    assert not fp32.le(F(1048577.0), hm.FP_TRACE_LIMIT)
+    assert fp32.le(F(4096.0), hm.FP_TRACE_LIMIT)
+    assert not fp32.le(F(4096.0 + 2.0 ** -11), hm.FP_TRACE_LIMIT)
     assert not fp32.le(fp32.QNAN, hm.FP_TRACE_LIMIT)
     assert not fp32.le(fp32.POS_INF, hm.FP_TRACE_LIMIT)
     assert fp32.eq(0x80000000, 0x00000000)
