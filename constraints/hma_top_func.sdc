@@ -71,24 +71,25 @@ set_output_delay {*}$pt -min 0.0 [get_ports {pt_out[*]}]
 
 # Scan ports
 # Chains 0 to 19 shift on core_clk, 20 on lite_clk and 21 on pt_clk. In this mode the flops'
-# scan inputs are deselected, so these ports get the budgets of their neighbours on the same edge.
+# scan inputs are deselected and the ports carry no functional data, so they take the shift
+# mode's share of the period (10 ns in 50) as their budget.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 3.9 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 1.9 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0.0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 3.9 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 1.9 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
-set_input_delay {*}$lite -max 9.7 [get_ports {scan_in[20]}]
+set_input_delay {*}$lite -max 3.9 [get_ports {scan_in[20]}]
 set_input_delay {*}$lite -min 0.0 [get_ports {scan_in[20]}]
-set_output_delay {*}$lite -max 9.7 [get_ports {scan_out[20]}]
+set_output_delay {*}$lite -max 3.9 [get_ports {scan_out[20]}]
 set_output_delay {*}$lite -min 0.0 [get_ports {scan_out[20]}]
-set_input_delay {*}$pt -max 3.6 [get_ports {scan_in[21]}]
+set_input_delay {*}$pt -max 1.6 [get_ports {scan_in[21]}]
 set_input_delay {*}$pt -min 0.0 [get_ports {scan_in[21]}]
-set_output_delay {*}$pt -max 3.6 [get_ports {scan_out[21]}]
+set_output_delay {*}$pt -max 1.6 [get_ports {scan_out[21]}]
 set_output_delay {*}$pt -min 0.0 [get_ports {scan_out[21]}]
 
 # Resets

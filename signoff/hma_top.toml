@@ -27,24 +27,24 @@ lef = "$build/hma_top/chan/hma_chan.lef"
 lib = { slow = "$build/hma_top/chan/hma_chan_slow_1p08V_125C.lib", typical = "$build/hma_top/chan/hma_chan_typ_1p20V_25C.lib", fast = "$build/hma_top/chan/hma_chan_fast_1p32V_m40C.lib" }
 
 # Scan ports in functional mode, where the flops' scan inputs are deselected: each chain's
-# ports take the budget of the interface beside them on the same clock
+# ports take the shift mode's share of their clock's period (10 ns in 50)
 [[timing.port]]
 name = ["scan_in[20]", "scan_out[20]"]
 modes = ["func"]
-input_ns = [0.0, 9.7]
-output_ns = [0.0, 9.7]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = ["scan_in[21]", "scan_out[21]"]
 modes = ["func"]
-input_ns = [0.0, 3.6]
-output_ns = [0.0, 3.6]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 3.9]
-output_ns = [0.0, 3.9]
+input_ns = [0.0, 1.9]
+output_ns = [0.0, 1.9]
 
 [[inserted]]
 hold = { scan_en = 0 }
