@@ -58,7 +58,7 @@ $(TOP)/floorplan/inputs.hash: $(TOP)/synth/hma_top.v FORCE
 $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.hash
 	$(call run,$(TOP)/floorplan/floorplan.log,env $(TOP_ENV) TOP_OUT=$(TOP)/floorplan \
 	  TOP_NETLIST=$(TOP)/synth/hma_top.v $(PNR) flow/top_floorplan.tcl)
-	@grep -E '^(Design area|spine)' $(TOP)/floorplan/floorplan.log
+	@grep -E '^(Design area|spine|fence|read data)' $(TOP)/floorplan/floorplan.log
 
 # Global and detailed placement and the picture. The picture is 1200 pixels wide because at
 # more than about 3.5 um a pixel the viewer leaves the cells out.

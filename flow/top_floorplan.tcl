@@ -114,12 +114,55 @@ foreach inst [$block getInsts] {
 }
 
 # Rows
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+set halo_y 4.0
+cut_rows -halo_width_x 10.0 -halo_width_y $halo_y
 
 # Channels
 # The channels between the north and south partitions carry wires and their repeaters only.
 foreach {west east} [list $west_x $spine_x $east_x [expr {$margin_x + $core_width}]] {
   create_blockage -soft -region [list $west [expr {$south_y + $chan_height}] $east $north_y]
+}
+
+# Scan flops
+# Every register becomes the scan flop with its enable on scan_en. The chains are stitched
+# after the first placement. The swap makes new instances, so it comes before the
+# fences take their members.
+set scan_master sg13g2_sdfrbpq_1
+source [file dirname [info script]]/scan_swap.tcl
+
+# Read-data registers
+# A bank's read data comes 7.5 ns after the clock at the slow corner, so the register that
+# takes each A_DOUT bit stands fixed in the row beside the bank's pin edge, under its pin.
+# The pins are 17.68 um apart, enough for one scan flop each.
+foreach name $banks {
+  set bank [$block findInst $name]
+  set box [$bank getBBox]
+  if {[$bank getOrient] eq "R0"} {
+    set row_y [expr {floor(([microns [$box yMin]] - $halo_y - $margin_y) / $row_height - 1) * $row_height + $margin_y}]
+  } else {
+    set row_y [expr {ceil(([microns [$box yMax]] + $halo_y - $margin_y) / $row_height) * $row_height + $margin_y}]
+  }
+  set row_orient ""
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == [dbu $row_y]} { set row_orient [$row getOrient] }
+  }
+  if {$row_orient eq ""} { error "no row at $row_y um beside bank $name" }
+  set placed 0
+  foreach iterm [$bank getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {$flop eq $bank || [[$flop getMaster] getName] ne $scan_master} continue
+      set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+      set width [[$flop getMaster] getWidth]
+      set x [expr {round(($pin_x - $width / 2 - [dbu $margin_x]) / [dbu $site_width]) * [dbu $site_width] + [dbu $margin_x]}]
+      $flop setOrient $row_orient
+      $flop setLocation $x [dbu $row_y]
+      $flop setPlacementStatus FIRM
+      incr placed
+    }
+  }
+  puts "read data: $placed registers beside $name"
 }
 
 # Pass-through stages
@@ -162,12 +205,9 @@ set stage_area [expr {192 * [microns [$scan_flop getWidth]] * [microns [$scan_fl
 set fence_height [expr {ceil($stage_area / (0.4 * $lane_width) / $row_height) * $row_height}]
 fence pt_north [list $lane_x [expr {$core_top - $fence_height}] $east_x $core_top] $stage1
 fence pt_south [list $lane_x $margin_y $east_x [expr {$margin_y + $fence_height}]] $stage2
-
-# Scan flops
-# Every register becomes the scan flop with its enable on scan_en. The chains are stitched
-# after the first placement.
-set scan_master sg13g2_sdfrbpq_1
-source [file dirname [info script]]/scan_swap.tcl
+foreach group [$block getGroups] {
+  puts "fence [$group getName]: [llength [$group getInsts]] registers"
+}
 
 # Power grid and pins
 source [file dirname [info script]]/top_pdn.tcl
