@@ -92,7 +92,7 @@ $(CHAN)/checks/inputs.hash: $(CHAN)/place/place.odb FORCE
 $(CHAN)/checks/verdict.txt: $(CHAN)/checks/inputs.hash
 	$(call run,$(CHAN)/checks/check_floorplan.log,$(OPENROAD) -python -no_splash -no_init -exit \
 	  flow/check_floorplan.py $(CHAN)/place/place.def flow/hma_chan.tcl)
-	$(call run,$(CHAN)/checks/test_check_floorplan.log,$(PYTHON) tests/test_check_floorplan.py $(CHAN)/place/place.def)
+	$(call run,$(CHAN)/checks/check_floorplan_negative.log,$(PYTHON) tests/check_floorplan_negative.py $(CHAN)/place/place.def)
 	@tail -n 1 $(CHAN)/checks/check_floorplan.log | tee $@
 
 tool-versions:
