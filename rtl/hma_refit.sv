@@ -54,13 +54,15 @@ module hma_refit #(parameter int ORDER = 2) (
   localparam int SOURCE_COUNT = 55;
   localparam int SOURCE_RADIUS = 56;
   localparam int SOURCE_HAZE = 57;
-  localparam int SOURCE_COEF_INIT = 58;
+  localparam int SOURCE_GUARD_INCREMENT = 58;
+  localparam int SOURCE_COEF_INIT = 59;
 
   localparam logic [31:0] FLOAT_ONE = 32'h3F800000;
   localparam logic [31:0] FLOAT_TWO_M16 = 32'h37800000;
   localparam logic [31:0] FLOAT_TWO_M12 = 32'h39800000;
   localparam logic [31:0] FLOAT_4096 = 32'h45800000;
-  localparam logic [31:0] FLOAT_TRACE_LIMIT = 32'h49800000;
+  localparam logic [31:0] FLOAT_TRACE_LIMIT = 32'h45800000;
+  localparam logic [31:0] FLOAT_GUARD_INCREMENT = 32'h3B800000;
 
   // operations
   localparam logic [3:0] OP_END = 4'd0;
@@ -74,6 +76,7 @@ module hma_refit #(parameter int ORDER = 2) (
   localparam logic [3:0] OP_MOVE = 4'd8;
   localparam logic [3:0] OP_CLAMP = 4'd9;
   localparam logic [3:0] OP_LAMBDA_SELECT = 4'd10;
+  localparam logic [3:0] OP_END_UNLESS_INCREMENT = 4'd11;
 
   // unit latencies, issue to register write
   localparam int LATENCY_SHORT = 3;
@@ -90,7 +93,7 @@ module hma_refit #(parameter int ORDER = 2) (
   // program layout
   localparam int INSTRUCTION_WIDTH = 22;
   localparam int LOAD_LENGTH = 2 * TERMS + COVARIANCE_WORDS + 1;
-  localparam int REFIT_LENGTH = 15 + 6 * ORDER + 6 * TERMS + 2 * ORDER * TERMS + 3 * COVARIANCE_WORDS;
+  localparam int REFIT_LENGTH = 16 + 6 * ORDER + 7 * TERMS + 2 * ORDER * TERMS + 3 * COVARIANCE_WORDS;
   localparam int REFIT_START = LOAD_LENGTH;
   localparam int PROGRAM_LENGTH = LOAD_LENGTH + REFIT_LENGTH;
   localparam int PC_WIDTH = $clog2(PROGRAM_LENGTH + 1);
@@ -311,6 +314,14 @@ module hma_refit #(parameter int ORDER = 2) (
       address++;
     end
 
+    // step 12: diagonal increment, only while the guard holds and LAMBDA < 1.0
+    words[address] = encode(OP_END_UNLESS_INCREMENT, 0, 0, 0);
+    address++;
+    for (int i = 0; i <= ORDER; i++) begin
+      words[address] = encode(OP_ADD, covariance(i, i), covariance(i, i), SOURCE_GUARD_INCREMENT);
+      address++;
+    end
+
     words[address] = encode(OP_END, 0, 0, 0);
     return words;
   endfunction
@@ -325,7 +336,7 @@ module hma_refit #(parameter int ORDER = 2) (
     mask = '0;
     for (int address = 0; address < PROGRAM_LENGTH; address++) begin
       word_op = PROGRAM[address][21:18];
-      if (word_op != OP_END) begin
+      if (word_op != OP_END && word_op != OP_END_UNLESS_INCREMENT) begin
         if (!second) begin
           mask[PROGRAM[address][11:6]] = 1'b1;
         end else if (op_uses_b(word_op)) begin
@@ -349,6 +360,7 @@ module hma_refit #(parameter int ORDER = 2) (
   logic [47:0]                  latched_radius;
   logic [47:0]                  latched_haze;
   logic [31:0]                  latched_lambda;
+  logic                         guard_increment;
 
   // instruction fields
   logic [3:0] op;
@@ -382,6 +394,7 @@ module hma_refit #(parameter int ORDER = 2) (
     sources[SOURCE_COUNT] = {16'd0, latched_count};
     sources[SOURCE_RADIUS] = latched_radius;
     sources[SOURCE_HAZE] = latched_haze;
+    sources[SOURCE_GUARD_INCREMENT] = {16'd0, FLOAT_GUARD_INCREMENT};
     for (int i = 0; i <= ORDER; i++) begin
       sources[SOURCE_COEF_INIT + i] = {16'd0, coef_init[32*i +: 32]};
     end
@@ -401,6 +414,7 @@ module hma_refit #(parameter int ORDER = 2) (
   logic        divider_free;
   logic        all_done;
   logic        issue;
+  logic        skip;
   logic        finish;
 
   // write-back schedule: slot k writes at the k-th edge from now
@@ -427,8 +441,10 @@ module hma_refit #(parameter int ORDER = 2) (
                      && (divider_countdown != latency);
   assign divider_free = (op != OP_DIV) || (divider_countdown == 5'd0);
   assign all_done = (pending == '0);
-  assign issue = busy && (op != OP_END) && operands_ready && destination_ready && port_free && divider_free;
-  assign finish = busy && (op == OP_END) && all_done;
+  assign issue = busy && (op != OP_END) && (op != OP_END_UNLESS_INCREMENT)
+                 && operands_ready && destination_ready && port_free && divider_free;
+  assign skip = busy && (op == OP_END_UNLESS_INCREMENT) && guard_increment;
+  assign finish = busy && (op == OP_END || (op == OP_END_UNLESS_INCREMENT && !guard_increment)) && all_done;
 
   // operand registers
   logic [47:0] operand_a;
@@ -492,19 +508,29 @@ module hma_refit #(parameter int ORDER = 2) (
     .result (to_fix_result)
   );
 
-  // move, clamp and forgetting-factor select
+  // move, clamp, forgetting-factor select and guard increment
   logic trace_within_limit;
+  logic lambda_below_one;
 
   assign trace_within_limit = !(operand_a[30:23] == 8'hFF && operand_a[22:0] != 23'd0)
                               && (operand_a[31] || operand_a[30:0] <= FLOAT_TRACE_LIMIT[30:0]);
 
+  // Every negative encoding except NaN is below 1.0 (-0 and denormals included), and
+  // a positive one is below exactly when its magnitude bits are.
+  assign lambda_below_one = latched_lambda[31] ? (latched_lambda[30:0] <= 31'h7F800000)
+                                               : (latched_lambda[30:0] < FLOAT_ONE[30:0]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       misc_result <= '0;
+      guard_increment <= 1'b0;
     end else begin
       case (operand_op)
         OP_CLAMP: misc_result <= operand_a[31] ? 32'd0 : operand_a[31:0];
-        OP_LAMBDA_SELECT: misc_result <= trace_within_limit ? operand_b : FLOAT_ONE;
+        OP_LAMBDA_SELECT: begin
+          misc_result <= trace_within_limit ? operand_b : FLOAT_ONE;
+          guard_increment <= !trace_within_limit && lambda_below_one;
+        end
         default: misc_result <= operand_a[31:0];
       endcase
     end
@@ -656,6 +682,9 @@ module hma_refit #(parameter int ORDER = 2) (
           slot_destination[slot_index] <= destination;
           slot_kind[slot_index] <= issue_kind;
         end
+      end else if (skip) begin
+        pc <= pc + PC_WIDTH'(1);
+        instruction <= PROGRAM[pc];
       end else if (finish) begin
         busy <= 1'b0;
         if (refitting) begin

@@ -31,6 +31,11 @@ KIND_STOP = 0xFF
 MIN_NORMAL = 0x00800000
 MAX_FINITE = 0x7F7FFFFF
 
+# LAMBDA on both sides of 1.0, zeros, denormals, infinities and NaNs of both signs
+GUARD_LAMBDAS = (0x3F7AE148, 0x3F7FFFFF, 0x3F800000, 0x3F800001, 0x00000000, 0x80000000,
+                 0x00400000, 0x80400000, 0xBF800000, 0xFF800000, 0x7F800000, 0x7FC00000,
+                 0xFFC00000, 0x7F800001, 0xFF800001)
+
 
 # Operand draws
 
@@ -232,8 +237,8 @@ def pack_coefficients(values):
     return word
 
 
-def refit_record(kind, high=0, count=0, sum_radius=0, sum_haze=0, low=0):
-    word = (kind << 280) | (high << 128) | ((sum_haze & 0xFFFFFFFFFFFF) << 80)
+def refit_record(kind, high=0, count=0, sum_radius=0, sum_haze=0, low=0, increment=False):
+    word = (kind << 280) | (int(increment) << 256) | (high << 128) | ((sum_haze & 0xFFFFFFFFFFFF) << 80)
     word |= ((sum_radius & 0xFFFFFFFFFFFF) << 32) | (count & 0xFFFFFFFF) | low
     return "%072x" % word
 
@@ -276,12 +281,21 @@ def random_ring(rng, center):
     return count, sum_radius, sum_haze
 
 
+def guard_increment_applies(engine):
+    """True when the engine's next refit holds lambda at 1.0 and adds the increment to P's diagonal."""
+    trace = engine.p(0, 0)
+    for i in range(1, engine.order + 1):
+        trace = fp32.add(trace, engine.p(i, i))
+    return not fp32.le(trace, engine.trace_limit) and fp32.lt(engine.lam, fp32.ONE)
+
+
 def refit_vectors(rng, order, loads, sequence_length):
     lines = []
     engine = hma_model.RefitEngine(order)
     refits = 0
+    increments = 0
 
-    def load(typical=False):
+    def load(typical=False, pscale=None, lam=None):
         if typical:
             coefficients = [20000 * 4096, 15000 * 4096, -9000 * 4096, 0]
             pscale = hma_model.PSCALE_RESET
@@ -289,18 +303,20 @@ def refit_vectors(rng, order, loads, sequence_length):
         else:
             coefficients = [rng.getrandbits(32) - (1 << 31) if rng.random() < 0.3
                             else rng.randint(-(1 << 24), 1 << 24) for _ in range(4)]
-            pscale = random_pscale(rng)
-            lam = random_lambda(rng)
+            pscale = random_pscale(rng) if pscale is None else pscale
+            lam = random_lambda(rng) if lam is None else lam
         engine.load(coefficients, pscale, lam)
         lines.append(refit_record(KIND_LOAD, high=pack_coefficients(coefficients), low=(pscale << 32) | lam))
 
     def refit(center):
-        nonlocal refits
+        nonlocal refits, increments
         count, sum_radius, sum_haze = random_ring(rng, center)
+        increment = guard_increment_applies(engine)
         result = engine.run(count, sum_radius, sum_haze)
         lines.append(refit_record(KIND_REFIT, high=pack_coefficients(result), count=count,
-                                  sum_radius=sum_radius, sum_haze=sum_haze))
+                                  sum_radius=sum_radius, sum_haze=sum_haze, increment=increment))
         refits += 1
+        increments += increment
 
     # one long sequence on a single state, rings moving outward
     load(typical=True)
@@ -320,8 +336,22 @@ def refit_vectors(rng, order, loads, sequence_length):
             load()
             refit(rng.randint(0, 65535))
 
+    # the trace guard: large PSCALE draws with each LAMBDA, then PSCALE that puts the
+    # first trace at the limit, one step below it and one step above it
+    for lam in GUARD_LAMBDAS:
+        for _ in range(4):
+            load(pscale=fp32.from_float(10.0 ** rng.uniform(3.7, 6)), lam=lam)
+            for ring in range(3):
+                refit(rng.randint(0, 65535))
+    at_limit = fp32.div(hma_model.FP_TRACE_LIMIT, fp32.i2f_unsigned(order + 1, 32))
+    for pscale in (at_limit - 1, at_limit, at_limit + 1):
+        for lam in (fp32.from_float(0.98), fp32.ONE):
+            load(pscale=pscale, lam=lam)
+            for ring in range(2):
+                refit(rng.randint(0, 65535))
+
     lines.append(refit_record(KIND_STOP))
-    return lines, refits
+    return lines, refits, increments
 
 
 def write(path, lines):
@@ -344,9 +374,9 @@ def main():
     write(os.path.join(args.out, "units.hex"), units)
     print("units.hex: %d operations" % (len(units) - 1))
     for order in (1, 2, 3):
-        lines, refits = refit_vectors(rng, order, args.loads, args.sequence)
+        lines, refits, increments = refit_vectors(rng, order, args.loads, args.sequence)
         write(os.path.join(args.out, "refit_order%d.hex" % order), lines)
-        print("refit_order%d.hex: %d refits" % (order, refits))
+        print("refit_order%d.hex: %d refits, %d with the guard increment" % (order, refits, increments))
 
 
 if __name__ == "__main__":

@@ -98,6 +98,9 @@ module hma_refit_unit_tb;
   int refit_failed [1:3];
   int refit_cycles_max [1:3];
   int refit_cycles_min [1:3];
+  int increment_refits [1:3];
+  int increment_cycles_max [1:3];
+  int increment_cycles_min [1:3];
   bit refit_finished [1:3];
   bit units_finished;
 
@@ -263,6 +266,9 @@ module hma_refit_unit_tb;
       refit_failed[order] = 0;
       refit_cycles_max[order] = 0;
       refit_cycles_min[order] = 1 << 30;
+      increment_refits[order] = 0;
+      increment_cycles_max[order] = 0;
+      increment_cycles_min[order] = 1 << 30;
       for (int index = 0; index < REFIT_LIMIT; index++) begin
         record = vectors[index];
         kind = record[287:280];
@@ -295,6 +301,15 @@ module hma_refit_unit_tb;
             end
             if (cycles < refit_cycles_min[order]) begin
               refit_cycles_min[order] = cycles;
+            end
+            if (record[256]) begin
+              increment_refits[order]++;
+              if (cycles > increment_cycles_max[order]) begin
+                increment_cycles_max[order] = cycles;
+              end
+              if (cycles < increment_cycles_min[order]) begin
+                increment_cycles_min[order] = cycles;
+              end
             end
             if (coef_valid && coef_new === record[128 +: 32*TERMS] && cycles <= CYCLE_LIMIT) begin
               refit_passed[order]++;
@@ -399,6 +414,12 @@ module hma_refit_unit_tb;
       $display("refit order %0d: %0d passed, %0d failed, start to coef_valid %0d..%0d cycles",
                order, refit_passed[order], refit_failed[order], refit_cycles_min[order],
                refit_cycles_max[order]);
+      $display("refit order %0d with the guard increment: %0d refits, %0d..%0d cycles",
+               order, increment_refits[order], increment_cycles_min[order], increment_cycles_max[order]);
+      if (increment_refits[order] < 10) begin
+        $error("order %0d: too few refits with the guard increment", order);
+        failed++;
+      end
       passed += refit_passed[order];
       failed += refit_failed[order];
     end
