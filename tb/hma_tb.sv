@@ -1522,6 +1522,83 @@ module hma_tb;
     end
   endtask
 
+  // A read, then a write one lite cycle later that waits behind it, and a core reset while the
+  // read is served: the core never acknowledges the write, which must be answered with SLVERR
+  task automatic write_behind_read_across_core_reset(input int offset);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    bit write_done;
+    bit read_done;
+    int cycles;
+    string where;
+
+    where = $sformatf("core reset %0d core cycles after a write taken behind a read", offset);
+    expect_write(SWEEP_TARGET, 32'h1234_abcd, RESP_OKAY, "write before a reset");
+    lite_acquire();
+    @(posedge lite_clk);
+    s_axil_arvalid_drive = 1'b1;
+    s_axil_araddr_drive = ADDR_CTRL;
+    s_axil_rready_drive = 1'b1;
+    @(posedge lite_clk);
+    s_axil_awvalid_drive = 1'b1;
+    s_axil_awaddr_drive = SWEEP_TARGET;
+    s_axil_wvalid_drive = 1'b1;
+    s_axil_wdata_drive = 32'h5555_aaaa;
+    s_axil_wstrb_drive = 4'hf;
+    s_axil_bready_drive = 1'b1;
+    if (s_axil_arvalid && s_axil_arready)
+      s_axil_arvalid_drive = 1'b0;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    cycles = 0;
+    fork
+      while (!(write_done && read_done) && cycles < LITE_TIMEOUT) begin
+        @(posedge lite_clk);
+        cycles++;
+        if (s_axil_arvalid && s_axil_arready)
+          s_axil_arvalid_drive = 1'b0;
+        if (s_axil_awvalid && s_axil_awready)
+          s_axil_awvalid_drive = 1'b0;
+        if (s_axil_wvalid && s_axil_wready)
+          s_axil_wvalid_drive = 1'b0;
+        if (s_axil_bvalid && s_axil_bready) begin
+          write_done = 1'b1;
+          write_response = s_axil_bresp;
+          s_axil_bready_drive = 1'b0;
+        end
+        if (s_axil_rvalid && s_axil_rready) begin
+          read_done = 1'b1;
+          read_response = s_axil_rresp;
+          read_data = s_axil_rdata;
+          s_axil_rready_drive = 1'b0;
+        end
+      end
+      begin
+        @(posedge lite_clk);
+        repeat (offset)
+          @(posedge core_clk);
+        #(core_period_ns / 4.0);
+        pulse_core_reset();
+      end
+    join
+    lite_lock = 1'b0;
+
+    if (!(write_done && read_done))
+      fail($sformatf("%s: the write or the read got no response", where));
+    else begin
+      if (write_response !== RESP_SLVERR)
+        fail($sformatf("%s: write answered %0d, expected SLVERR", where, write_response));
+      if (read_response === RESP_SLVERR && read_data !== 32'd0)
+        fail($sformatf("%s: read answered SLVERR with data 0x%08h", where, read_data));
+      if (read_response === RESP_OKAY && read_data !== config_shadow[0] && read_data !== 32'd0)
+        fail($sformatf("%s: read 0x%08h from CTRL", where, read_data));
+    end
+    wait_sweep_end(where);
+    reset_shadow();
+    expect_read(SWEEP_TARGET, 32'd0, 32'hffff_ffff, where);
+  endtask
+
   task automatic sweep_transfer_resets();
     lite_skew = 1'b0;
     for (int index = 0; index < CONFIG_WORDS; index++)
@@ -1683,6 +1760,8 @@ module hma_tb;
 
     // Each reset in each cycle of a register write and read
     sweep_transfer_resets();
+    for (int offset = 0; offset < 4; offset++)
+      write_behind_read_across_core_reset(offset);
   endtask
 
   // Main sequence
