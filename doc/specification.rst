@@ -42,8 +42,10 @@ each channel.
      - background polynomial, ring sums and refit engine, residual weighting, four
        accumulate banks, readout of its own map
 
-Polynomial order is the parameter ``POLY_ORDER`` of ``hma_chan``, with the value 2 and a legal
-range of 1 to 3. The top passes it down unchanged. Every bank is the two-port macro
+Polynomial order is the parameter ``POLY_ORDER`` of ``hma_chan``, with a legal range of 1 to 3.
+The plan took 2. The first synthesis of the partition gave about 18,400 cells at order 1, 22,000
+at order 2 and 25,900 at order 3 against the estimate of 17,000 (runs/synthesis.rst), so the
+built value is 1, the order that comes nearest. The top passes it down unchanged. Every bank is the two-port macro
 ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` behind the wrapper ``hma_bank_ram``. Clock gates use
 ``sg13g2_slgcp_1`` behind ``hma_clock_gate`` and synchronizers are ``hma_sync``.
 
@@ -799,7 +801,7 @@ Floorplan
 Partition
 ---------
 
-A partition holds four banks and about 0.37 mm2 of cells at order 2. The macro
+A partition holds four banks and about 0.37 mm2 of cells by the plan's estimate. The macro
 ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` measures 685.49 x 385.37 um in its LEF view, so four
 take 1.057 mm2. At 53% utilization (standard cells and macros over the core area, measured on
 the routed block) the core needs (1.057 + 0.37) / 0.53 = 2.69 mm2.

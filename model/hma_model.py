@@ -304,7 +304,7 @@ class Partition:
 class HazeMapAccumulator:
     """hma_top with its four partitions, one transaction at a time."""
 
-    def __init__(self, order=2):
+    def __init__(self, order=1):
         if order not in (1, 2, 3):
             raise ValueError("POLY_ORDER must be 1, 2 or 3")
         self.order = order

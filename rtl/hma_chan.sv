@@ -4,7 +4,7 @@
 // adds the weighted residual at its address. Readout reads and clears two banks of one row
 // parity at a time. Every input and output is registered here.
 module hma_chan #(
-  parameter int POLY_ORDER = 2
+  parameter int POLY_ORDER = 1
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

@@ -542,7 +542,7 @@ CASES = (
 )
 
 
-def build(order=2, names=None):
+def build(order=1, names=None):
     built = {}
     for name, function in CASES:
         if names and name not in names:
@@ -553,7 +553,7 @@ def build(order=2, names=None):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--order", type=int, default=2, choices=(1, 2, 3), help="POLY_ORDER of the build")
+    parser.add_argument("--order", type=int, default=1, choices=(1, 2, 3), help="POLY_ORDER of the build")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     arguments = parser.parse_args()

@@ -262,7 +262,7 @@ def compare_lines(name, expected, actual):
 
 @pytest.fixture(scope="module")
 def generated_cases():
-    return {name: case.finish() for name, case in gen_cases.build(order=2).items()}
+    return {name: case.finish() for name, case in gen_cases.build().items()}
 
 
 def read_lines(path):
