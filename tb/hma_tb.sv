@@ -1348,6 +1348,41 @@ module hma_tb;
       shadow_write(address, data, 4'hf);
   endtask
 
+  // With PSCALE a NaN, the covariance and so every refit result is NaN, which converts to
+  // coefficient 0: COEF_CUR leaves the initial set for zeros at index 512 of the second ring
+  task automatic refit_with_nan_scale();
+    bit aborted;
+    logic [15:0] angle;
+    logic [7:0] base;
+
+    expect_write(ADDR_CTRL, 32'hf, RESP_OKAY, "NaN refit");
+    for (int channel = 0; channel < 4; channel++) begin
+      base = CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel);
+      expect_write(base, 32'h0001_2000 + 32'(channel), RESP_OKAY, "NaN refit");
+      expect_write(base + 8'h04, 32'hffff_f000 - 32'(channel), RESP_OKAY, "NaN refit");
+      expect_write(base + OFFSET_PSCALE, 32'h7fc0_0000, RESP_OKAY, "NaN refit");
+    end
+
+    // A ring of 600 samples, then 520 samples of the next
+    angle = 16'd0;
+    for (int sample = 0; sample < 1120; sample++) begin
+      angle = sample == 600 ? 16'd10 : angle + 16'd50;
+      send_sample({$urandom, $urandom, angle, 16'($urandom)}, core_reset_count, aborted);
+    end
+    smp_valid_drive = 1'b0;
+    repeat (100)
+      @(posedge core_clk);
+
+    expect_read(ADDR_RING_COUNT, 32'd1, 32'hffff_ffff, "NaN refit");
+    for (int channel = 0; channel < 4; channel++)
+      for (int word = 0; word < 4; word++)
+        expect_read(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel) + 8'h18 + 8'(4 * word), 32'd0, 32'hffff_ffff,
+                    $sformatf("COEF_CUR%0d of channel %0d after a refit with a NaN PSCALE", word, channel));
+    start_frame_readout(4'hf);
+    wait_readout_done(core_reset_count, aborted);
+    wait_sample_ready(64, "NaN refit");
+  endtask
+
   // Lite reset alone while beats flow: a read is cut short, the configuration stays,
   // and a read in the first lite cycle after the reset works
   task automatic lite_reset_during_readout();
@@ -1659,6 +1694,7 @@ module hma_tb;
     write_with_read(CHANNEL_BASE + 3 * CHANNEL_STRIDE + 8'h0c, 32'ha5c3_5a3c);
     write_with_read(ADDR_CTRL, 32'h9);
     check_configuration("after writes and reads offered together");
+    refit_with_nan_scale();
   endtask
 
   task automatic run_resets();
