@@ -183,8 +183,12 @@ A sample is transferred at a rising edge of ``core_clk`` at which ``smp_valid`` 
 ``smp_ready`` are both high. The block reads ``smp_data`` only then, and it does not require
 ``smp_valid`` to stay high until the transfer. ``smp_ready`` is low while the core domain is
 in reset, during the clear sweep, and from the cycle after a readout command is taken until
-the readout ends. It is high at every other time, because the block never stalls internally,
-so the stream runs at one sample per cycle.
+the readout ends. It is also low in the cycle before the edge at which the core takes a
+configuration write, so no sample is accepted at that edge. The core decides this a cycle
+ahead, for every configuration write that would be accepted at that time, so the cycle is also
+lost when a wafer's first sample is accepted in between and the write is refused. It is high
+at every other time, because the block never stalls internally, so the stream runs at one
+sample per cycle.
 
 
 Readout stream
@@ -321,8 +325,7 @@ Responses
 
 The configuration registers are ``CTRL``, ``COEF_INIT0`` to ``COEF_INIT3``, ``PSCALE`` and
 ``LAMBDA``. ``CMD`` is not configuration. The core decides an access from the state before the
-edge that takes it, except that the first sample of a wafer accepted at that same edge already
-counts as an open wafer.
+edge that takes it.
 
 .. list-table:: AXI4-Lite responses
    :header-rows: 1
@@ -345,8 +348,7 @@ counts as an open wafer.
      - OKAY
      - bytes with their strobe set are written
    * - write of a configuration register
-     - a wafer open (including one opened at the same edge), a readout running or the
-       clear sweep running
+     - a wafer open, a readout running or the clear sweep running
      - SLVERR
      - none
    * - write of ``CMD``
@@ -627,8 +629,10 @@ Requests that meet
        one sample, which is read out.
    * - Configuration write while a wafer is open, a readout runs or the clear sweep runs
      - SLVERR, nothing changes.
-   * - Configuration write taken at the edge that accepts a wafer's first sample
-     - SLVERR, nothing changes.
+   * - Configuration write and a wafer's first sample offered together
+     - Never taken at one edge (section Sample stream). If the sample is accepted first, the
+       wafer is open and the write gets SLVERR. Otherwise the write is OKAY, and the sample
+       waits one cycle and opens the wafer with the new value.
    * - Configuration write after a readout has ended
      - OKAY. The value is used from the next wafer.
    * - Samples offered during the drain or the readout

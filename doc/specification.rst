@@ -367,7 +367,9 @@ Pipeline and latency
 Radius, haze and the ring-start flag go to the partitions straight after the input register,
 so that the background is evaluated while the CORDIC runs. Addresses and weights follow once
 the weights are formed. The block never stalls internally, so ``smp_ready`` stays high
-whenever the block is accumulating. Edges are counted from the edge that accepts a sample.
+whenever the block is accumulating, apart from the cycle held for a configuration write
+(*Gaillardia-HMA interface*, section Sample stream). Edges are counted from the edge that
+accepts a sample.
 
 .. list-table:: Pipeline (core clock edges)
    :header-rows: 1

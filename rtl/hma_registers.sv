@@ -2,6 +2,8 @@
 // A request from the lite side is held for three core cycles before it is served, which gives the
 // selected partition time to put the current coefficient on st_coef; the access is then taken on one
 // edge, where a write updates the register and the configuration bus, and the acknowledge rises.
+// A configuration write is announced one cycle ahead, so the sample input can keep smp_ready low
+// up to the edge that takes it and no wafer opens on that edge.
 // The register file keeps its own copy of every channel word for read-back and sends each accepted
 // write to its partition. All state here takes the synchronous reset because it feeds the
 // acknowledge path that the lite domain samples.
@@ -18,7 +20,6 @@ module hma_registers (
   output logic         acknowledge_error,
   input  logic         sweep_running,
   input  logic         wafer_open,
-  input  logic         wafer_opening,
   input  logic         readout_active,
   input  logic         status_busy,
   input  logic         coverage_overflow,
@@ -29,6 +30,7 @@ module hma_registers (
   input  logic [127:0] current_coefficient,
   output logic [3:0]   channel_enable,
   output logic         readout_start,
+  output logic         config_write_due,
   output logic [3:0]   access_channel,
   output logic [3:0]   cfg_write,
   output logic [2:0]   cfg_addr,
@@ -80,8 +82,8 @@ module hma_registers (
   assign is_config = in_channel & (channel_word < 4'(CONFIG_WORDS));
   assign is_current = in_channel & (channel_word >= 4'(CURRENT_FIRST)) & (channel_word < 4'(CURRENT_FIRST + 4));
 
-  // Refusals: a wafer opened by a sample on this edge counts as open
-  assign config_locked = wafer_open | wafer_opening | readout_active | sweep_running;
+  // Refusals
+  assign config_locked = wafer_open | readout_active | sweep_running;
   assign command_locked = readout_active | sweep_running;
 
   always_comb begin
@@ -114,6 +116,11 @@ module hma_registers (
   assign serve = request & ~acknowledge & (wait_count == 2'd3);
   assign write_accepted = serve & request_write & ~write_error;
   assign readout_start = write_accepted & (request_address == WORD_CMD) & request_data[0] & request_strobe[0];
+
+  // A configuration write that finds no wafer open is taken on the next edge. One refused for an
+  // open wafer needs no hold, since the wafer stays open until a readout, and smp_ready is low
+  // then anyway.
+  assign config_write_due = request & ~acknowledge & request_write & (wait_count == 2'd2) & (request_address == WORD_CTRL || is_config) & ~config_locked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

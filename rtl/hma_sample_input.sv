@@ -1,6 +1,7 @@
 // Sample input register, wafer state and ring-start detection.
 // Samples are refused until the clear sweep of every bank has finished and from a readout command
-// until the readout ends. The first sample after reset or after a readout opens the wafer. Between
+// until the readout ends, and for the cycle in which the register file takes a configuration write.
+// The first sample after reset or after a readout opens the wafer. Between
 // E0 and E1 we compare each angle with the previous sample's to find ring boundaries, and take one
 // only when at least 512 samples have passed since the last taken start, so every refit sees a full
 // ring.
@@ -16,10 +17,10 @@ module hma_sample_input (
   input  logic        readout_start,
   input  logic        readout_active,
   input  logic        readout_end,
+  input  logic        config_write_due,
   input  logic [3:0]  channel_enable,
   output logic        sample_accept,
   output logic        wafer_open,
-  output logic        wafer_opening,
   output logic        wafer_started,
   output logic [3:0]  wafer_channels,
   output logic [15:0] stage_valid,
@@ -32,6 +33,7 @@ module hma_sample_input (
   output logic [31:0] ring_count
 );
 
+  logic        wafer_opening;
   logic        angle_lower;
   logic        ring_length_reached;
   logic [9:0]  ring_index;
@@ -50,22 +52,26 @@ module hma_sample_input (
   assign sample_accept = smp_valid & smp_ready;
   assign wafer_opening = sample_accept & ~wafer_open;
 
+  // smp_ready is low in the cycle that ends with the edge taking a configuration write, so no
+  // sample is accepted on that edge and the write is decided on the registered wafer state alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_ready <= 1'b0;
     end else begin
-      smp_ready <= ~sweep_running & ~readout_active & ~readout_start;
+      smp_ready <= ~sweep_running & ~readout_active & ~readout_start & ~config_write_due;
     end
   end
 
   // E0 register
+  // It loads every cycle so that smp_valid drives only a few flops. stage_valid[0] says whether it
+  // holds a sample, and every later stage is qualified by its own occupancy bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_radius <= '0;
       sample_angle <= '0;
       sample_haze <= '0;
       sample_first <= 1'b0;
-    end else if (sample_accept) begin
+    end else begin
       sample_radius <= smp_data[15:0];
       sample_angle <= smp_data[31:16];
       sample_haze <= smp_data[95:32];

@@ -60,7 +60,6 @@ module hma_top (
   logic        sweep_running;
   logic        sample_accept;
   logic        wafer_open;
-  logic        wafer_opening;
   logic        wafer_started;
   logic [3:0]  wafer_channels;
   logic [15:0] stage_valid;
@@ -89,6 +88,7 @@ module hma_top (
   logic         readout_active;
   logic         readout_end;
   logic         readout_start;
+  logic         config_write_due;
   logic         samples_in_flight;
   logic         coverage_request;
   logic         readout_coverage_active;
@@ -174,10 +174,10 @@ module hma_top (
     .readout_start       (readout_start),
     .readout_active      (readout_active),
     .readout_end         (readout_end),
+    .config_write_due    (config_write_due),
     .channel_enable      (channel_enable),
     .sample_accept       (sample_accept),
     .wafer_open          (wafer_open),
-    .wafer_opening       (wafer_opening),
     .wafer_started       (wafer_started),
     .wafer_channels      (wafer_channels),
     .stage_valid         (stage_valid),
@@ -307,7 +307,6 @@ module hma_top (
     .acknowledge_error   (acknowledge_error),
     .sweep_running       (sweep_running),
     .wafer_open          (wafer_open),
-    .wafer_opening       (wafer_opening),
     .readout_active      (readout_active),
     .status_busy         (status_busy),
     .coverage_overflow   (coverage_overflow),
@@ -318,6 +317,7 @@ module hma_top (
     .current_coefficient (st_coef),
     .channel_enable      (channel_enable),
     .readout_start       (readout_start),
+    .config_write_due    (config_write_due),
     .access_channel      (access_channel),
     .cfg_write           (cfg_write),
     .cfg_addr            (cfg_addr),
