@@ -95,6 +95,37 @@ $(CHAN)/checks/verdict.txt: $(CHAN)/checks/inputs.hash
 	$(call run,$(CHAN)/checks/check_floorplan_negative.log,$(PYTHON) tests/check_floorplan_negative.py $(CHAN)/place/place.def)
 	@tail -n 1 $(CHAN)/checks/check_floorplan.log | tee $@
 
+# Placed design in both modes: constraints that match nothing, unconstrained endpoints,
+# illegal macros and unconnected supplies. Placement fails on them; the negative test edits
+# the constraints and the database so that each check is seen to fail.
+PLACED := $(CHAN)/placed
+PLACED_CHECK = env FLOW_DESIGN=hma_chan THREADS=$(THREADS) FLOW_OUT=$(PLACED) FLOW_DB=$(CHAN)/place/place.odb
+
+.PHONY: placed-checks-chan test ci
+place-chan: $(PLACED)/verdict.txt
+placed-checks-chan: $(PLACED)/verdict.txt $(PLACED)/negative.txt
+
+$(PLACED)/inputs.hash: $(CHAN)/place/place.odb FORCE
+	@$(STAMP) $@ $< $(CHAN_SETTINGS) constraints/hma_chan_func.sdc constraints/hma_chan_shift.sdc \
+	  flow/check_placed.tcl
+
+$(PLACED)/verdict.txt: $(PLACED)/inputs.hash
+	$(call run,$(PLACED)/func.log,$(PLACED_CHECK) FLOW_SDC=constraints/hma_chan_func.sdc $(PNR) flow/check_placed.tcl)
+	$(call run,$(PLACED)/shift.log,$(PLACED_CHECK) FLOW_SDC=constraints/hma_chan_shift.sdc $(PNR) flow/check_placed.tcl)
+	@for mode in func shift; do echo "$$mode: $$(tail -n 1 $(PLACED)/$$mode.log)"; done | tee $@
+
+$(PLACED)/negative.txt: $(PLACED)/inputs.hash tests/check_placed_negative.py
+	$(call run,$(PLACED)/negative.log,env THREADS=$(THREADS) $(PYTHON) tests/check_placed_negative.py \
+	  --layout "$(PNR)" --db $(CHAN)/place/place.odb --out $(PLACED)/negative)
+	@tail -n 1 $(PLACED)/negative.log | tee $@
+
+# Model tests, and the whole of continuous integration
+test:
+	$(PYTHON) -m pytest tests -q -p no:cacheprovider
+
+ci:
+	BUILD=$(BUILD) bash .ci/run
+
 tool-versions:
 	@$(TOOL_VERSIONS)
 
