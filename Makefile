@@ -4,6 +4,7 @@ THREADS ?= 4
 BUILD ?= build
 PYTHON ?= python3
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 include tools/tools.mk
 
@@ -11,7 +12,8 @@ STAMP = $(PYTHON) flow/stamp.py
 # $(call run,LOG,COMMAND): run a step into its log and show the log's tail when it fails
 run = ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
-.PHONY: all synth-chan floorplan-chan place-chan early-chan eqcheck-chan checks-chan tool-versions clean FORCE
+.PHONY: all synth-chan floorplan-chan place-chan cts-chan route-chan gds-chan early-chan eqcheck-chan \
+  checks-chan tool-versions clean FORCE
 all: place-chan
 
 # hma_chan
@@ -21,10 +23,15 @@ CHAN_FILES ?= $(if $(wildcard designs/hma_chan.json),$(shell $(PYTHON) flow/desi
 CHAN_FLOW_SDC := constraints/hma_chan_flow.sdc constraints/hma_chan_func.sdc
 CHAN_SETTINGS := flow/hma_chan.tcl flow/setup.tcl
 CHAN_ENV = FLOW_DESIGN=hma_chan THREADS=$(THREADS) FLOW_SDC=constraints/hma_chan_flow.sdc
+# Corners of the stages from the clock tree on, slow first
+CHAN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
 synth-chan: $(CHAN)/synth/hma_chan.v
 floorplan-chan: $(CHAN)/floorplan/floorplan.odb
 place-chan: $(CHAN)/place/place.odb
+cts-chan: $(CHAN)/cts/cts.odb
+route-chan: $(CHAN)/route/route.odb
+gds-chan: $(CHAN)/gds/hma_chan.gds
 early-chan: $(CHAN)/early.verdict
 eqcheck-chan: $(CHAN)/eqcheck/verdict.txt
 checks-chan: $(CHAN)/checks/verdict.txt
@@ -61,6 +68,39 @@ $(CHAN)/place/place.odb: $(CHAN)/place/inputs.hash
 	  FLOW_SDC=constraints/hma_chan_shift.sdc $(PNR) flow/report.tcl)
 	@grep -E '^scan: chain' $(CHAN)/place/place.log
 	@grep -E '^(worst slack|tns|Design area)' $(CHAN)/place/timing_func.rpt
+
+# Clock tree, port budgets from the tree, and setup and hold repair at both corners
+$(CHAN)/cts/inputs.hash: $(CHAN)/place/place.odb FORCE
+	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/cts.tcl
+
+$(CHAN)/cts/cts.odb: $(CHAN)/cts/inputs.hash
+	$(call run,$(CHAN)/cts/cts.log,env $(CHAN_ENV) FLOW_CORNERS="$(CHAN_CORNERS)" FLOW_OUT=$(CHAN)/cts \
+	  FLOW_PLACED=$(CHAN)/place/place.odb $(PNR) flow/cts.tcl)
+	@grep -E '^(worst slack|tns|Design area)' $(CHAN)/cts/cts.log
+
+# Global route (which stops on overflow), repair, antennas, detailed route and fill
+$(CHAN)/route/inputs.hash: $(CHAN)/cts/cts.odb FORCE
+	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/route.tcl
+
+$(CHAN)/route/route.odb: $(CHAN)/route/inputs.hash
+	$(call run,$(CHAN)/route/route.log,env $(CHAN_ENV) FLOW_CORNERS="$(CHAN_CORNERS)" FLOW_OUT=$(CHAN)/route \
+	  FLOW_CTS=$(CHAN)/cts/cts.odb $(PNR) flow/route.tcl)
+	@grep -E '^(worst slack|tns|Design area)|GRT-0096|overflow|DRT-0199|violations' $(CHAN)/route/route.log
+
+# GDS from the routed DEF with the kit's layouts of the cells and the SRAM
+CHAN_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHAN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHAN_LEFS = $(CHAN_PLATFORM)/lef/sg13g2_tech.lef $(CHAN_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(CHAN_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+CHAN_CELL_GDS = $(CHAN_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(CHAN_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+
+$(CHAN)/gds/hma_chan.gds: $(CHAN)/route/route.odb flow/stream_gds.py
+	@mkdir -p $(CHAN)/gds
+	$(call run,$(CHAN)/gds/stream.log,$(KLAYOUT) -b -r flow/stream_gds.py -rd def=$(CHAN)/route/route.def \
+	  -rd out=$(CHAN)/gds/streamed.gds -rd top=hma_chan -rd map=$(CHAN_PLATFORM)/sg13g2.map -rd lefs="$(CHAN_LEFS)" \
+	  -rd gds="$(CHAN_CELL_GDS)")
+	@mv $(CHAN)/gds/streamed.gds $@ && grep '^stream:' $(CHAN)/gds/stream.log
 
 # Constraints and taps on the placed design, by the sign-off command, which wants an output
 # folder of its own

@@ -49,8 +49,15 @@ set topmetal1_pitch 75.6
 set topmetal1_offset 18.0
 
 # Routing
+# Global routing takes 65% of Metal2's capacity and half of Metal3's away for the detailed
+# router's pin access. Fill is plain fill cells, since the decap cells break the kit's
+# Metal1 spacing rule (M1.b).
 set min_route_layer Metal2
 set max_route_layer TopMetal1
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Placement
 set place_density 0.65
@@ -61,3 +68,18 @@ set scan_chains 4
 set scan_bin_height 60.0
 # First stage of the wrapper's synchronizer; no chain may end on it
 set sync_first_stage_pattern {*stage1*}
+
+# Clock tree
+# Leaf clusters of 8 at most, the cells' fanout limit. The skew bound is below the 194 ps
+# (2% of the period) that the port registers may lie from the mean arrival.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.15
+
+# Timing repair
+# Hold is repaired with a small margin everywhere and 0.1 ns at the SRAM inputs, whose
+# hold windows are the widest in the partition.
+set setup_margin 0.05
+set hold_margin 0.03
+set hold_uncertainty 0.05
+set sram_hold_margin 0.1

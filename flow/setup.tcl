@@ -10,12 +10,23 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Libraries
 # The cells' views are the flow platform's, as sign-off reads them; the SRAM's are the kit's.
-# Placement is timed at the slow corner only; hold comes with the clock tree.
+# Placement is timed at the slow corner only. The clock tree and routing stages name their
+# corners in FLOW_CORNERS, so that hold is repaired at the fast corner too. The SRAM's fast
+# view is at -55 C, the cells' at -40 C.
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram_master.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+if {[info exists ::env(FLOW_CORNERS)]} {
+  define_corners {*}$::env(FLOW_CORNERS)
+  foreach corner $::env(FLOW_CORNERS) {
+    set sram_corner [string map {m40C m55C} $corner]
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$corner.lib
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib
+  }
+} else {
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+}
 
 # Every register stays the scan flop of the specification, so repair may not resize it.
 # Latches and clock gates are never added.
@@ -30,6 +41,15 @@ proc read_constraints {} {
   global platform
   read_sdc $::env(FLOW_SDC)
   source $platform/setRC.tcl
+}
+
+# Hold repair keeps its margin everywhere; at the SRAMs a larger hold uncertainty on their
+# clock pins makes up the rest of their own margin.
+proc set_sram_hold_margin {} {
+  global sram_master hold_uncertainty hold_margin sram_hold_margin
+  set macros [get_cells -filter "ref_name == $sram_master"]
+  set clock_pins [get_pins -of_objects $macros -filter "name == A_CLK || name == B_CLK"]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $clock_pins
 }
 
 proc save_stage {name} {
