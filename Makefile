@@ -176,3 +176,4 @@ FORCE:
 
 # The top level's stages
 -include flow/top.mk
+-include flow/checks.mk

@@ -1,0 +1,7 @@
+# Verilog netlist of a placed or routed DEF
+
+foreach lef $::env(NETLIST_LEFS) {
+  read_lef $lef
+}
+read_def $::env(NETLIST_DEF)
+write_verilog $::env(NETLIST_OUT)
