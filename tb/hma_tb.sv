@@ -610,6 +610,7 @@ module hma_tb;
   localparam int BEAT_CASE = 0;
   localparam int BEAT_CENTRE = 1;
   localparam int BEAT_FRAME = 2;
+  localparam int BEAT_MIRROR = 3;
 
   int beats_expected = 0;
   int beat_mode = BEAT_CASE;
@@ -620,6 +621,7 @@ module hma_tb;
   bit awaiting_first_beat = 1'b0;
   int readout_latency = -1;
   int beat_mismatches = 0;
+  logic [63:0] first_channel_map [BEATS_PER_MAP];
 
   task automatic expect_readout(input int maps, input int mode);
     beat_mode = mode;
@@ -698,6 +700,18 @@ module hma_tb;
           end
           BEAT_CENTRE:
             expected = {readout_beat == BEATS_PER_MAP - 1, 3'd0, centre_beat(readout_beat, centre_value)};
+          BEAT_MIRROR: begin
+            // Every channel map must equal the first one
+            expected = {readout_beat % BEATS_PER_MAP == BEATS_PER_MAP - 1,
+                        3'(frame_map(readout_beat / BEATS_PER_MAP)), 64'd0};
+            compare_mask = {4'hf, 64'd0};
+            if (readout_beat / BEATS_PER_MAP == 1)
+              first_channel_map[readout_beat % BEATS_PER_MAP] = m_axis_tdata;
+            if (readout_beat / BEATS_PER_MAP > 1) begin
+              expected[63:0] = first_channel_map[readout_beat % BEATS_PER_MAP];
+              compare_mask = '1;
+            end
+          end
           default: begin
             expected = {readout_beat % BEATS_PER_MAP == BEATS_PER_MAP - 1,
                         3'(frame_map(readout_beat / BEATS_PER_MAP)), 64'd0};
@@ -1659,6 +1673,92 @@ module hma_tb;
     expect_read(CHANNEL_BASE + 8'h28, 32'd0, 32'hffff_ffff, "unmapped word after a write");
   endtask
 
+  // Four partitions with one configuration and one haze must give four equal maps and
+  // coefficient sets. Rings of varied length, radius and haze drive the refit's arithmetic
+  // through a wide range, and the result needs no reference model.
+  localparam logic [31:0] PSCALE_CHOICES [4] = '{32'h4120_0000, 32'h447a_0000, 32'h47c3_5000, 32'h3f00_0000};
+  localparam logic [31:0] LAMBDA_CHOICES [4] = '{32'h3f80_0000, 32'h3f73_3333, 32'h3f66_6666, 32'h3f7d_70a4};
+
+  task automatic run_partitions();
+    bit aborted;
+    logic [31:0] words [6];
+    logic [31:0] current [4];
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    int length;
+    int profile;
+    logic [15:0] radius;
+    logic [15:0] haze;
+    logic [15:0] angle;
+
+    wait_sweep_end("power-up");
+    for (int wafer = 0; wafer < 2; wafer++) begin
+      words[0] = 32'($urandom_range(0, 50000)) << 12;
+      for (int word = 1; word < 4; word++)
+        words[word] = (32'($urandom_range(0, 80000)) - 32'd40000) << 12;
+      words[4] = PSCALE_CHOICES[$urandom_range(3)];
+      words[5] = LAMBDA_CHOICES[$urandom_range(3)];
+      expect_write(ADDR_CTRL, 32'hf, RESP_OKAY, "partitions");
+      for (int channel = 0; channel < 4; channel++)
+        for (int word = 0; word < 6; word++)
+          expect_write(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel) + 8'(4 * word), words[word], RESP_OKAY,
+                       "partitions");
+
+      for (int ring = 0; ring < 12; ring++) begin
+        length = $urandom_range(512, 700);
+        profile = $urandom_range(4);
+        radius = 16'($urandom);
+        for (int sample = 0; sample < length; sample++) begin
+          angle = 16'(sample * (65000 / length));
+          case (profile)
+            0: begin
+              radius = 16'($urandom);
+              haze = 16'($urandom);
+            end
+            1: begin
+              radius = 16'($urandom_range(0, 3));
+              haze = 16'($urandom_range(0, 7));
+            end
+            2: begin
+              radius = 16'($urandom_range(65000, 65535));
+              haze = 16'($urandom_range(60000, 65535));
+            end
+            3: begin
+              radius = radius + 16'($urandom_range(0, 40));
+              haze = 16'(radius / 2 + $urandom_range(0, 255));
+            end
+            default: begin
+              radius = 16'($urandom_range(0, 1) * 65535);
+              haze = 16'($urandom_range(0, 1) * 65535);
+            end
+          endcase
+          send_sample({haze, haze, haze, haze, angle, radius}, core_reset_count, aborted);
+        end
+      end
+      smp_valid_drive = 1'b0;
+      repeat (600)
+        @(posedge core_clk);
+
+      for (int word = 0; word < 4; word++) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          lite_read(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel) + 8'h18 + 8'(4 * word), data, response, completed);
+          current[channel] = data;
+        end
+        for (int channel = 1; channel < 4; channel++)
+          if (current[channel] !== current[0])
+            fail($sformatf("COEF_CUR%0d of channel %0d is 0x%08h, channel 0 has 0x%08h", word, channel,
+                           current[channel], current[0]));
+      end
+
+      frame_enables = 4'hf;
+      expect_readout(5, BEAT_MIRROR);
+      expect_write(ADDR_CMD, 32'd1, RESP_OKAY, "partitions");
+      wait_readout_done(core_reset_count, aborted);
+      wait_sample_ready(64, "partitions");
+    end
+  endtask
+
   // Runs
   task automatic run_replay();
     bit aborted;
@@ -1822,7 +1922,7 @@ module hma_tb;
         ready_mode = READY_PATTERNS;
         response_delays = 1'b1;
       end
-      "registers", "edges", "resets": begin
+      "registers", "edges", "resets", "partitions": begin
         gap_percent = 10;
         ready_mode = READY_RANDOM;
         response_delays = 1'b1;
@@ -1833,7 +1933,8 @@ module hma_tb;
 
     lite_skew = response_delays;
     reset_shadow();
-    load_case();
+    if (test_name != "partitions")
+      load_case();
     if (test_name == "resets")
       watchdog_cycles += 3 * watchdog_cycles + 300000;
     power_up();
@@ -1841,6 +1942,7 @@ module hma_tb;
     case (test_name)
       "registers": run_registers();
       "resets": run_resets();
+      "partitions": run_partitions();
       default: run_replay();
     endcase
 
