@@ -89,7 +89,8 @@
  "spec": "doc/specification.rst",
  "model": "model/hma_model.py",
  "macros": [
-  "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+  "hma_chan"
  ],
  "platform": "ihp-sg13g2",
  "flow": {
