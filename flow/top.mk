@@ -13,16 +13,20 @@ TOP_ENV = CHAN_VIEWS=$(CHAN_VIEWS) TOP_SDC=constraints/hma_top_func.sdc THREADS=
 # The lane check takes the global router's layer adjustments (flow/top_routing.tcl).
 LANE_CHECK = $(OPENROAD) -python -no_splash -no_init -exit flow/lane_tracks.py \
   $(addprefix --lef ,$(TOP_LEFS)) --geometry $(TOP)/floorplan/floorplan.json \
-  --adjust Metal2=0.15 --adjust Metal4=0.15
+  --adjust Metal2=0.10 --adjust Metal4=0.10
 
-.PHONY: abstract-chan synth-top floorplan-top place-top lane-top lane-top-test route-top early-top clean-top
+.PHONY: abstract-chan synth-top floorplan-top place-top lane-top lane-top-test cts-top route-top gds-top picture-top \
+  early-top clean-top
 
 abstract-chan: $(CHAN_VIEWS)/hma_chan.lef
 synth-top: $(TOP)/synth/hma_top.v
 floorplan-top: $(TOP)/floorplan/floorplan.def
 place-top: $(TOP)/place/placed.def
 lane-top: $(TOP)/place/lane.rpt
-route-top: $(TOP)/route/routed_global.def
+cts-top: $(TOP)/cts/cts.odb
+route-top: $(TOP)/route/routed.odb
+gds-top: $(TOP)/gds/hma_top.gds
+picture-top: doc/layout_top.png
 early-top: $(TOP)/early/verdict.txt
 
 # Partition views: abstract LEF and one Liberty view per corner, each corner in a session of
@@ -90,14 +94,50 @@ lane-top-test: $(TOP)/place/placed.def flow/lane_tracks.py
 	  echo "lane check passed a 0.15 mm lane"; exit 1; \
 	else grep -E 'DOES NOT FIT|lane check' $(TOP)/place/lane_narrow.log; fi
 
-# One global route of the placed design, to see the lane and the channels for overflow
-$(TOP)/route/inputs.hash: $(TOP)/place/placed.def FORCE
+# Clock trees, the lite clock balanced to the core clock, timing repair at both corners behind
+# the trees, scan enable tree and antenna cells at the partitions
+TOP_ENV_TREE = $(TOP_ENV) TOP_CORNERS="slow fast"
+
+$(TOP)/cts/inputs.hash: $(TOP)/place/placed.def FORCE
+	@$(STAMP) $@ $(TOP)/place/placed.odb $(CHAN_VIEWS)/hma_chan_fast_1p32V_m40C.lib constraints/hma_top_func.sdc \
+	  flow/top_setup.tcl flow/top_routing.tcl flow/top_cts.tcl
+
+$(TOP)/cts/cts.odb: $(TOP)/cts/inputs.hash
+	$(call run,$(TOP)/cts/cts.log,env $(TOP_ENV_TREE) TOP_OUT=$(TOP)/cts \
+	  TOP_PLACED=$(TOP)/place/placed.odb $(PNR) flow/top_cts.tcl)
+	@grep -E '^(root gates|lite clock|scan_en|antenna cells|worst slack|tns)|^  (core|lite|pt)' $(TOP)/cts/cts.log | tail -n 12
+
+# Global route with the lane held free of overflow, antenna repair, fill and detailed route
+$(TOP)/route/inputs.hash: $(TOP)/cts/cts.odb FORCE
 	@$(STAMP) $@ $< flow/top_setup.tcl flow/top_routing.tcl flow/top_route.tcl
 
-$(TOP)/route/routed_global.def: $(TOP)/route/inputs.hash
-	$(call run,$(TOP)/route/route.log,env $(TOP_ENV) TOP_OUT=$(TOP)/route \
-	  TOP_PLACED=$(TOP)/place/placed.def $(PNR) flow/top_route.tcl)
-	@grep -E '^(Metal|Total)|GRT-9011|^(worst slack|tns)' $(TOP)/route/route.log
+$(TOP)/route/routed.odb: $(TOP)/route/inputs.hash
+	$(call run,$(TOP)/route/route.log,env $(TOP_ENV_TREE) TOP_OUT=$(TOP)/route \
+	  TOP_CTS=$(TOP)/cts/cts.odb $(PNR) flow/top_route.tcl)
+	@grep -E '^(Total|lane overflow|worst slack|tns|Design area)|DRT-0199|violations' $(TOP)/route/route.log
+
+# GDS: the routed top with the kit's cells, the SRAM and the partition's own GDS merged in
+TOP_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHAN_GDS ?= $(CHAN)/gds/hma_chan.gds
+TOP_CELL_GDS = $(TOP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(TOP_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds $(CHAN_GDS)
+
+$(TOP)/gds/hma_top.gds: $(TOP)/route/routed.odb $(CHAN_GDS) flow/stream_gds.py
+	@mkdir -p $(TOP)/gds
+	$(call run,$(TOP)/gds/stream.log,$(or $(KLAYOUT),klayout) -b -r flow/stream_gds.py \
+	  -rd def=$(TOP)/route/routed.def -rd out=$(TOP)/gds/streamed.gds -rd top=hma_top \
+	  -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS)")
+	@mv $(TOP)/gds/streamed.gds $@ && grep '^stream:' $(TOP)/gds/stream.log
+
+# Picture of the routed top for the documents, 600 pixels wide: at that scale the viewer
+# draws the blocks, the grid and the wiring but leaves the cells out
+$(TOP)/route/routed.png: $(TOP)/route/routed.odb flow/top_picture.tcl
+	$(call run,$(TOP)/route/picture.log,env QT_QPA_PLATFORM=offscreen CHAN_VIEWS=$(CHAN_VIEWS) \
+	  PICTURE_DEF=$(TOP)/route/routed.def PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_LAYERS=routing \
+	  $(OPENROAD) -no_splash -no_init -exit flow/top_picture.tcl)
+
+doc/layout_top.png: $(TOP)/route/routed.png
+	cp $< $@
 
 # Constraints and taps on the placed design, by the sign-off command
 $(TOP)/early/inputs.hash: $(TOP)/place/placed.def FORCE

@@ -1694,9 +1694,15 @@ module hma_tb;
 
     wait_sweep_end("power-up");
     for (int wafer = 0; wafer < 2; wafer++) begin
-      words[0] = 32'($urandom_range(0, 50000)) << 12;
-      for (int word = 1; word < 4; word++)
-        words[word] = (32'($urandom_range(0, 80000)) - 32'd40000) << 12;
+      // Initial coefficients of random sign and size, from a few units up to 2^28
+      for (int word = 0; word < 4; word++) begin
+        int size;
+
+        size = $urandom_range(1, 28);
+        words[word] = 32'($urandom) & ((32'd1 << size) - 32'd1);
+        if ($urandom_range(1) == 1)
+          words[word] = -words[word];
+      end
       words[4] = PSCALE_CHOICES[$urandom_range(3)];
       words[5] = LAMBDA_CHOICES[$urandom_range(3)];
       expect_write(ADDR_CTRL, 32'hf, RESP_OKAY, "partitions");
@@ -1707,7 +1713,7 @@ module hma_tb;
 
       for (int ring = 0; ring < 12; ring++) begin
         length = $urandom_range(512, 700);
-        profile = $urandom_range(4);
+        profile = $urandom_range(5);
         radius = 16'($urandom);
         for (int sample = 0; sample < length; sample++) begin
           angle = 16'(sample * (65000 / length));
@@ -1728,9 +1734,13 @@ module hma_tb;
               radius = radius + 16'($urandom_range(0, 40));
               haze = 16'(radius / 2 + $urandom_range(0, 255));
             end
-            default: begin
+            4: begin
               radius = 16'($urandom_range(0, 1) * 65535);
               haze = 16'($urandom_range(0, 1) * 65535);
+            end
+            default: begin
+              radius = 16'($urandom_range(0, 99) == 0);
+              haze = 16'($urandom_range(0, 99) == 0);
             end
           endcase
           send_sample({haze, haze, haze, haze, angle, radius}, core_reset_count, aborted);
