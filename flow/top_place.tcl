@@ -41,4 +41,5 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
+write_db $out/placed.odb
 write_def $out/placed.def

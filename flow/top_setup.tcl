@@ -11,9 +11,24 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram.lef
 read_lef $chan_views/hma_chan.lef
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-read_liberty $chan_views/hma_chan_slow_1p08V_125C.lib
+# Corners
+# Placement works at the slow corner alone. From the clock tree on, steps that repair hold
+# set TOP_CORNERS to "slow fast" and get both. The kit's SRAM has its fast view at -55 C.
+set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "slow"}]
+array set corner_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_corner_name {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name($corner).lib
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${sram}_$sram_corner_name($corner).lib
+    read_liberty -corner $corner $chan_views/hma_chan_$corner_name($corner).lib
+  }
+} else {
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty $chan_views/hma_chan_slow_1p08V_125C.lib
+}
 
 # Every register stays the specification's scan flop, so repair may not resize it, and no
 # latch or clock gate is added.

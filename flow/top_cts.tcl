@@ -1,0 +1,206 @@
+# Top-level clock trees, timing repair behind them and antenna cells at the partitions
+
+source [file dirname [info script]]/top_setup.tcl
+
+read_db $::env(TOP_PLACED)
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_thread_count $::env(THREADS)
+source [file dirname [info script]]/top_routing.tcl
+
+set block [ord::get_db_block]
+proc microns {dbu} { ord::dbu_to_microns $dbu }
+proc dbu {microns} { ord::microns_to_dbu $microns }
+
+# Late clock arrival at the slow corner, averaged over a set of clock pins, in ns
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  expr {$sum / max(1, [llength $pins])}
+}
+
+proc top_registers {clock} {
+  lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[string match u_chan* [get_full_name $pin]]} continue
+    set pin
+  }
+}
+
+proc report_arrivals {title} {
+  puts "clock arrivals $title (slow corner, late, ns)"
+  puts [format "  core_clk top registers %.3f, partition pins %.3f" \
+    [mean_arrival [top_registers core_clk]] [mean_arrival [get_pins u_chan*/core_clk]]]
+  puts [format "  lite_clk registers %.3f" [mean_arrival [top_registers lite_clk]]]
+  puts [format "  pt_clk north stage %.3f, south stage %.3f" \
+    [mean_arrival [get_pins u_passthrough.north_stage*/CLK]] [mean_arrival [get_pins u_passthrough.south_stage*/CLK]]]
+}
+
+# Root gates
+# The partitions' gates and the coverage and front-end gates stand together in the middle of
+# the spine's column, so that the free part of the core clock ends there and each gated
+# branch starts from one point.
+set die [$block getDieArea]
+set root_x [expr {[[[$block findInst u_chan0] getBBox] xMax] + [dbu 350.0]}]
+set root_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set gates [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  $inst getName
+}]]
+if {[llength $gates] != 6} { error "expected 6 root clock gates, found [llength $gates]" }
+set index 0
+foreach name $gates {
+  set column [expr {$index % 3 - 1}]
+  set row [expr {$index / 3}]
+  [$block findInst $name] setLocation [expr {$root_x + $column * [dbu 12.0]}] [expr {$root_y + $row * [dbu 3.78]}]
+  incr index
+}
+detailed_placement
+puts [format "root gates: %d at (%.1f, %.1f) um" [llength $gates] [microns $root_x] [microns $root_y]]
+
+# Clock trees
+# The tree builder takes the partitions' insertion delay from their views and balances their
+# registers against the top's. Each leaf buffer drives at most 8 pins, the kit's fanout limit.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+estimate_parasitics -placement
+
+# Clock nets without a tree
+# The tree builder can leave a clock with few sinks driven straight from its port or gate.
+# Every such net gets a buffer, since each register's clock must come through the tree.
+set mended 0
+foreach source [concat \
+    [lmap name {core_clk lite_clk pt_clk} { [$block findBTerm $name] getNet }] \
+    [lmap name $gates { [[$block findInst $name] findITerm GCLK] getNet }]] {
+  set sinks 0
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL" \
+        && ![string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] \
+        && ![string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$source getName] -buffer_name clkfix -net_name clkfix_net
+    incr mended
+  }
+}
+puts "clock nets without a tree: $mended mended"
+report_arrivals "after the tree"
+
+# Lite clock
+# lite_clk comes from its own port with a short tree, while the core registers sit behind the
+# root gates in the middle of the die. Delay cells at the lite root bring its registers to the
+# core registers' mean arrival, so that the synchronous paths between the two see no skew.
+set lite_root [[$block findBTerm lite_clk] getNet]
+set lite_delays 0
+while {1} {
+  set gap [expr {[mean_arrival [top_registers core_clk]] - [mean_arrival [top_registers lite_clk]]}]
+  if {$gap < 0.1 || $lite_delays >= 12} break
+  set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : $gap > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+  insert_buffer -buffer_cell $cell -net [$lite_root getName] -buffer_name lite_delay -net_name lite_delay_net
+  incr lite_delays
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "lite clock: %d delay cells, %.3f ns from the core registers" $lite_delays $gap]
+
+# Pass-through clock
+# One tree feeds both stages at the two ends of the die. Its balance is reported and held to
+# 50 ps, since the port budgets on both sides count from the tree's mean arrival.
+set north [mean_arrival [get_pins u_passthrough.north_stage*/CLK]]
+set south [mean_arrival [get_pins u_passthrough.south_stage*/CLK]]
+if {abs($north - $south) > 0.05} {
+  error [format "pass-through stages %.3f and %.3f ns apart" $north $south]
+}
+report_arrivals "balanced"
+
+# Constraints behind the tree
+# Port budgets count from the tree's mean arrival, so the constraints are read again now.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Timing repair at both corners
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin 0.05
+repair_timing -hold -skip_pin_swap -hold_margin 0.1
+detailed_placement
+estimate_parasitics -placement
+
+# Scan enable
+# scan_en is held by case analysis in both modes, so the repairs leave its net alone. Its
+# buffer tree is built from the port here, with the kit's fanout limit.
+set scan_nets {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+set widest 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  lappend scan_nets $net
+  set widest [expr {max($widest, [llength [$net getITerms]])}]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf* [$master getName]] && [$iterm isInputSignal]} {
+      lappend queue [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+}
+puts "scan_en: [llength $scan_nets] nets in its buffer tree, at most $widest pins on one"
+if {$widest > 9} {
+  repair_design -case_ports
+  detailed_placement
+}
+
+# Antenna cells at the partitions
+# The partition's abstract states no antenna areas, so a net across its edge can break the
+# antenna rule in the merged layout while the router's check passes. Each net into a partition
+# input gets a diode beside the pin, and each gate input that a partition output drives gets
+# one beside that gate.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  upvar diode diode diodes diodes block block
+  set inst [odb::dbInst_create $block $diode "partition_diode_$diodes"]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+foreach chan {u_chan0 u_chan1 u_chan2 u_chan3} {
+  foreach iterm [[$block findInst $chan] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {[$iterm isInputSignal]} {
+      add_diode $net [$box xMin] [$box yMin]
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq [$iterm getInst] || ![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "antenna cells at the partitions: $diodes"
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Results
+report_design_area
+report_arrivals "final"
+report_clock_skew
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+# A diode counts as a load to the repairs, though not to the fanout limit, so a net
+# into a partition can show one pin over the limit here.
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $out/cts.odb
+write_def $out/cts.def
