@@ -122,9 +122,9 @@ CHAN_GDS ?= $(CHAN)/gds/hma_chan.gds
 TOP_CELL_GDS = $(TOP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(TOP_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds $(CHAN_GDS)
 
-$(TOP)/gds/hma_top.gds: $(TOP)/route/routed.odb $(CHAN_GDS) flow/stream_gds.py
+$(TOP)/gds/hma_top.gds: $(TOP)/route/routed.odb $(CHAN_GDS) flow/top_gds.py
 	@mkdir -p $(TOP)/gds
-	$(call run,$(TOP)/gds/stream.log,$(or $(KLAYOUT),klayout) -b -r flow/stream_gds.py \
+	$(call run,$(TOP)/gds/stream.log,$(or $(KLAYOUT),klayout) -b -r flow/top_gds.py \
 	  -rd def=$(TOP)/route/routed.def -rd out=$(TOP)/gds/streamed.gds -rd top=hma_top \
 	  -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS)")
 	@mv $(TOP)/gds/streamed.gds $@ && grep '^stream:' $(TOP)/gds/stream.log
