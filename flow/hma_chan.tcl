@@ -19,6 +19,10 @@ set target_utilization 53.0
 set sram_master RM_IHPSG13_2P_1024x32_c2_bm_bist
 set sram_halo_x 10.0
 set sram_halo_y 15.0
+# The macros' n-wells and buried n-layers reach their edges, and the kit wants 3.2 um of
+# p-well between buried n-layers of different nets, so the two macros of a strip stand
+# 4.8 um apart.
+set sram_gap 4.8
 
 # Ports
 # Every port sits on the east edge, which faces the spine. Groups run north to south.

@@ -26,10 +26,10 @@ set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_uy [expr {$die_height - $core_margin_y}]
 
-# Both strips start at the west edge; the second macro of a strip sits on the next site.
-# The north strip's bottom edge is put on a row boundary.
+# Both strips start at the west edge; the second macro of a strip stands sram_gap further
+# on, on the site grid. The north strip's bottom edge is put on a row boundary.
 set west_x $core_lx
-set east_x [expr {ceil(($core_lx + $sram_width) / $site_width) * $site_width}]
+set east_x [expr {ceil(($core_lx + $sram_width + $sram_gap) / $site_width) * $site_width}]
 set north_y [expr {$core_ly + floor(($core_uy - $sram_height - $core_ly) / $row_height) * $row_height}]
 set south_y $core_ly
 
