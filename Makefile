@@ -12,7 +12,7 @@ STAMP = $(PYTHON) flow/stamp.py
 # $(call run,LOG,COMMAND): run a step into its log and show the log's tail when it fails
 run = ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
-.PHONY: all synth-chan floorplan-chan place-chan cts-chan route-chan gds-chan early-chan eqcheck-chan \
+.PHONY: all synth-chan floorplan-chan place-chan cts-chan route-chan gds-chan views-chan early-chan eqcheck-chan \
   checks-chan tool-versions clean FORCE
 all: place-chan
 
@@ -32,6 +32,7 @@ place-chan: $(CHAN)/place/place.odb
 cts-chan: $(CHAN)/cts/cts.odb
 route-chan: $(CHAN)/route/route.odb
 gds-chan: $(CHAN)/gds/hma_chan.gds
+views-chan: $(CHAN)/views/hma_chan.lef
 early-chan: $(CHAN)/early.verdict
 eqcheck-chan: $(CHAN)/eqcheck/verdict.txt
 checks-chan: $(CHAN)/checks/verdict.txt
@@ -101,6 +102,22 @@ $(CHAN)/gds/hma_chan.gds: $(CHAN)/route/route.odb flow/stream_gds.py
 	  -rd out=$(CHAN)/gds/streamed.gds -rd top=hma_chan -rd map=$(CHAN_PLATFORM)/sg13g2.map -rd lefs="$(CHAN_LEFS)" \
 	  -rd gds="$(CHAN_CELL_GDS)")
 	@mv $(CHAN)/gds/streamed.gds $@ && grep '^stream:' $(CHAN)/gds/stream.log
+
+# Hand-off views of the routed partition: abstract, Liberty and SPEF for each corner, each
+# corner in a session of its own from the constraints without their driving cells, and
+# the final netlist
+CHAN_VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+$(CHAN)/views/inputs.hash: $(CHAN)/route/route.odb FORCE
+	@$(STAMP) $@ $< constraints/hma_chan_func.sdc flow/abstract_chan.tcl
+
+$(CHAN)/views/hma_chan.lef: $(CHAN)/views/inputs.hash
+	sed '/set_driving_cell/d' constraints/hma_chan_func.sdc > $(CHAN)/views/views.sdc
+	@for corner in $(CHAN_VIEW_CORNERS); do \
+	  $(call run,$(CHAN)/views/$$corner.log,env ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(CHAN)/views \
+	    ABSTRACT_DB=$(CHAN)/route/route.odb ABSTRACT_SDC=$(CHAN)/views/views.sdc $(PNR) flow/abstract_chan.tcl) || exit 1; \
+	  grep '^partition view' $(CHAN)/views/$$corner.log; \
+	done
 
 # Constraints and taps on the placed design, by the sign-off command, which wants an output
 # folder of its own

@@ -3,7 +3,8 @@
 TOP := $(BUILD)/hma_top
 TOP_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) flow/design_files.py design.json),$(wildcard rtl/*.sv))
 CHAN_VIEWS := $(TOP)/chan
-CHAN_ABSTRACT_DB ?= $(CHAN)/place/place.odb
+# The partition's views come from its routed database, as its own views-chan makes them
+CHAN_ABSTRACT_DB ?= $(CHAN)/route/route.odb
 TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
@@ -31,7 +32,7 @@ early-top: $(TOP)/early/verdict.txt
 
 # Partition views: abstract LEF and one Liberty view per corner, each corner in a session of
 # its own, from the partition's constraints without their driving cells
-$(CHAN_VIEWS)/inputs.hash: FORCE
+$(CHAN_VIEWS)/inputs.hash: $(CHAN_ABSTRACT_DB) FORCE
 	@$(STAMP) $@ $(CHAN_ABSTRACT_DB) constraints/hma_chan_func.sdc flow/abstract_chan.tcl
 
 $(CHAN_VIEWS)/hma_chan.lef: $(CHAN_VIEWS)/inputs.hash
