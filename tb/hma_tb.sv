@@ -1714,6 +1714,12 @@ module hma_tb;
       for (int ring = 0; ring < 12; ring++) begin
         length = $urandom_range(512, 700);
         profile = $urandom_range(5);
+
+        // One long ring near full scale takes the ring sums past 2^27
+        if (ring == 5) begin
+          length = $urandom_range(2100, 3000);
+          profile = 2;
+        end
         radius = 16'($urandom);
         for (int sample = 0; sample < length; sample++) begin
           angle = 16'(sample * (65000 / length));
