@@ -115,6 +115,27 @@ if {abs($north - $south) > 0.05} {
 }
 report_arrivals "balanced"
 
+# Partition outputs
+# A partition's view allows its outputs 300 fF, which the long nets to the top's registers
+# reach with the slow corner's extraction. Each output gets a buffer beside its pin, held
+# there against the repairs, which would otherwise take it out again as adding delay.
+set buffered 0
+foreach chan {u_chan0 u_chan1 u_chan2 u_chan3} {
+  foreach iterm [[$block findInst $chan] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
+      -buffer_name partition_out -net_name partition_out_net
+    incr buffered
+  }
+}
+set_dont_touch [get_cells partition_out*]
+detailed_placement
+puts "partition outputs: $buffered buffered at their pins"
+
 # Constraints behind the tree
 # Port budgets count from the tree's mean arrival, so the constraints are read again now.
 set ::clock_tree_built 1

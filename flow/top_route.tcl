@@ -82,7 +82,8 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 remove_fillers
 global_route -start_incremental
-repair_design -cap_margin 10 -slew_margin 10
+# Sign-off extracts the slow corner with 12% more capacitance than these nominal rules.
+repair_design -cap_margin 20 -slew_margin 20
 repair_timing -hold -skip_pin_swap -hold_margin 0.05
 repair_timing -setup -skip_pin_swap
 detailed_placement

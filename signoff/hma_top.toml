@@ -10,7 +10,8 @@ build = "build"
 
 [files]
 synth = "$build/hma_top/synth/hma_top.v"
-def = "$build/hma_top/place/placed.def"
+def = "$build/hma_top/route/routed.def"
+gds = "$build/hma_top/gds/hma_top.gds"
 
 [[mode]]
 name = "func"
@@ -20,10 +21,11 @@ sdc = ["constraints/hma_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/hma_top_shift.sdc"]
 
-# The hardened partition, by the abstract and timing views of its placed layout
+# The hardened partition, by the abstract and timing views of its routed layout and its GDS
 [[macro]]
 name = "hma_chan"
 lef = "$build/hma_top/chan/hma_chan.lef"
+gds = "$build/hma_chan/gds/hma_chan.gds"
 lib = { slow = "$build/hma_top/chan/hma_chan_slow_1p08V_125C.lib", typical = "$build/hma_top/chan/hma_chan_typ_1p20V_25C.lib", fast = "$build/hma_top/chan/hma_chan_fast_1p32V_m40C.lib" }
 
 # Scan ports in functional mode, where the flops' scan inputs are deselected: each chain's
