@@ -83,7 +83,8 @@
    "+test=registers",
    "+test=edges",
    "+test=rings",
-   "+test=overflow"
+   "+test=overflow",
+   "+test=partitions"
   ]
  },
  "spec": "doc/specification.rst",

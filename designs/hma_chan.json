@@ -62,7 +62,8 @@
    "+test=registers",
    "+test=edges",
    "+test=rings",
-   "+test=overflow"
+   "+test=overflow",
+   "+test=partitions"
   ]
  },
  "spec": "doc/specification.rst",
