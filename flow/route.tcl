@@ -9,6 +9,26 @@ set_propagated_clock [all_clocks]
 set_sram_hold_margin
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
+# Input port diodes
+# The top's wires that reach the input ports are not part of this layout, and the abstract
+# carries no antenna figures for them, so each input net gets a diode at its port.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set dbu [$block getDbUnitsPerMicron]
+set diode_x [expr {int(($die_width - $core_margin_x) * $dbu) - [$diode_master getWidth]}]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set diode [odb::dbInst_create $block $diode_master port_diode_[regsub -all {[][]} [$bterm getName] _]]
+  $diode setLocation $diode_x [[$bterm getBBox] yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$bterm getNet]
+  incr diodes
+}
+puts "diodes: $diodes at the input ports"
+detailed_placement
+global_connect
+
 # Global route
 # Metal2 and Metal3 lose most of their capacity, so that pin access on the lower layers
 # keeps room for the detailed router. An overflow stops the stage here.
