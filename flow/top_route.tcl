@@ -70,27 +70,52 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Detailed route
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
+# The nets from partition outputs to their buffers go first, since the partition's view
+# allows them only 300 fF and the pins that face a coverage bank have no room nearby for
+# a detour.
+proc partition_output_nets {} {
+  set names {}
+  foreach chan {u_chan0 u_chan1 u_chan2 u_chan3} {
+    foreach iterm [[[ord::get_db_block] findInst $chan] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+    }
+  }
+  return $names
+}
+detailed_route -output_drc $out/route_drc.rpt -verbose 1 -first_nets [partition_output_nets]
 
 # Repair on the extracted wires
 # Antenna jumpers and detours put more load on some nets than their global routes showed,
-# and hold at the fast corner moves with them. One round of repairs on the extracted wires
-# takes the fill out, mends what the limits and hold need, and routes the changes.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators
-remove_fillers
-global_route -start_incremental
-# Sign-off extracts the slow corner with 12% more capacitance than these nominal rules.
-repair_design -cap_margin 20 -slew_margin 20
-repair_timing -hold -skip_pin_swap -hold_margin 0.05
-repair_timing -setup -skip_pin_swap
-detailed_placement
-global_route -end_incremental
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
+# and hold at the fast corner moves with them. A round of repairs on the extracted wires
+# takes the fill out, mends what the limits and hold need with margin, and routes the
+# changes. Further rounds follow while the limits or hold still fail, three in all.
+proc limit_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  regexp -all {VIOLATED} $text
+}
+proc worst_hold {} {
+  with_output_to_variable text { report_worst_slack -min -digits 3 }
+  lindex [regexp -inline {[-0-9.]+\s*$} [string trim $text]] 0
+}
+for {set round 1} {$round <= 4} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set violations [limit_violations]
+  set hold [worst_hold]
+  puts "repair round $round: $violations pins over their limits, hold $hold ns"
+  if {$round == 4 || ($round > 1 && $violations == 0 && $hold >= 0.0)} break
+
+  remove_fillers
+  global_route -start_incremental
+  # Sign-off extracts the slow corner with 12% more capacitance than these nominal rules.
+  repair_design -cap_margin 20 -slew_margin 20
+  repair_timing -hold -skip_pin_swap -hold_margin 0.05
+  repair_timing -setup -skip_pin_swap
+  detailed_placement
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1 -first_nets [partition_output_nets]
+}
 check_antennas -report_file $out/antenna.rpt
 
 # Results
