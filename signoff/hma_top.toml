@@ -5,6 +5,9 @@ design = "design.json"
 # core_clk and lite_clk come from one source, lite_clk divided by two with rising edges aligned
 related_clocks = [["core_clk", "lite_clk"]]
 
+# The die is 3.9 mm square, so every tool gets twice its usual time.
+patience = 2
+
 [vars]
 build = "build"
 
@@ -21,11 +24,13 @@ sdc = ["constraints/hma_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/hma_top_shift.sdc"]
 
-# The hardened partition, by the abstract and timing views of its routed layout and its GDS
+# The hardened partition, by the abstract and timing views of its routed layout, its GDS and
+# its own sign-off run on that GDS
 [[macro]]
 name = "hma_chan"
 lef = "$build/hma_top/chan/hma_chan.lef"
 gds = "$build/hma_chan/gds/hma_chan.gds"
+report = "$build/signoff/hma_chan/report.json"
 lib = { slow = "$build/hma_top/chan/hma_chan_slow_1p08V_125C.lib", typical = "$build/hma_top/chan/hma_chan_typ_1p20V_25C.lib", fast = "$build/hma_top/chan/hma_chan_fast_1p32V_m40C.lib" }
 
 # Scan ports in functional mode, where the flops' scan inputs are deselected: each chain's
@@ -65,6 +70,11 @@ scheme = "other"
 from = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
 modes = ["shift"]
 reason = "in shift mode test_mode holds every synchronized reset inactive, so the raw resets reach only the synchronizers' own clears"
+
+# The top has about 28,000 cells, over the 10,000 above which the kit's extra rules are left
+# to the release run; every run prints that they were left out.
+[decks]
+extra_rules = false
 
 # Supply taps: five per rail on the outermost TopMetal2 straps along the north and south
 # edges, as the floorplan writes them (taps.toml of the floorplan step)
