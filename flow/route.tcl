@@ -62,7 +62,12 @@ check_antennas -report_file $out/antenna_global.rpt
 # Detailed route
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $min_route_layer \
   -top_routing_layer $max_route_layer -verbose 1
-check_antennas -report_file $out/antenna.rpt
+if {[file size $out/route_drc.rpt] > 0} {
+  error "the router left violations, listed in $out/route_drc.rpt"
+}
+if {[check_antennas -report_file $out/antenna.rpt] > 0} {
+  error "antenna violations are left, listed in $out/antenna.rpt"
+}
 
 # Fill
 filler_placement $fill_cells
