@@ -2,3 +2,11 @@ run,commit,level,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,c
 synth-chan-o2,708aa59,hma_chan,placement,0.634,0.000,-0.270,,,1476824,22226,order 2; ideal clocks; hold before repair
 synth-chan-o1,1e0dc91,hma_chan,placement,0.619,0.000,-0.238,,,1428982,18733,order 1; ideal clocks; hold before repair
 place-top-1,650b802,hma_top,global route,0.445,0.000,-0.355,16,,,18534,after one setup repair; global-route estimate -0.233
+cts-chan-1,d1cf09f,hma_chan,clock tree,0.929,0.000,0.042,,,1426119,,slow and fast corners; estimated wires; hold keeps 0.1 ns at the SRAM inputs
+route-chan-1,d1cf09f,hma_chan,routed,0.996,0.000,0.033,0,0,1428982,22768,flow's own extraction; drc is the router's count
+signoff-chan-1,d1cf09f,hma_chan,sign-off,1.007,0.000,0.029,0,20,1428982,22768,FAIL: drc NBL.c 8 NBL.d 8 NW.b1 4 between the SRAMs of a strip; mutants; no record (runs/chan_route.rst)
+cts-chan-2,267e650,hma_chan,clock tree,0.884,0.000,0.030,,,1424392,,SRAMs of a strip 4.8 um apart
+route-chan-2,267e650,hma_chan,routed,0.958,0.000,0.043,0,0,1427199,22599,flow's own extraction
+signoff-chan-2,6d77eaf,hma_chan,sign-off,0.875,0.000,0.044,0,0,1427199,22599,FAIL: mutants (70% of 30; at least 85); no record
+route-chan-3,58b20af,hma_chan,routed,0.959,0.000,0.042,0,0,1428086,22764,170 diodes at the input ports
+signoff-chan-3,58b20af,hma_chan,sign-off,0.881,0.000,0.046,0,0,1428086,22764,FAIL: mutants (70% of 30; at least 85); recorded to runs/signoff.csv

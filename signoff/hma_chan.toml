@@ -7,7 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/hma_chan/synth/hma_chan.v"
-def = "$build/hma_chan/place/place.def"
+def = "$build/hma_chan/route/route.def"
+gds = "$build/hma_chan/gds/hma_chan.gds"
 
 [[mode]]
 name = "func"
