@@ -30,8 +30,8 @@ detailed_placement
 global_connect
 
 # Global route
-# Metal2 and Metal3 lose most of their capacity, so that pin access on the lower layers
-# keeps room for the detailed router. An overflow stops the stage here.
+# Metal2 and Metal3 give the global router only part of their capacity, so that pin access
+# on the lower layers keeps room for the detailed router. An overflow stops the stage here.
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
