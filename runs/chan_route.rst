@@ -60,5 +60,7 @@ of setup slack at the slow corner, 0.046 ns of hold slack at the fast corner, no
 router violation or antenna fault, and 0.022% IR drop. It fails only the mutant score, which
 stands in ``signoff/pending``.
 
-The kit's stricter antenna deck, which counts a driver that only a higher metal joins, was not
-run on the partition's GDS.
+A stricter copy of the kit's antenna deck, in which a diode no longer waives a net and a
+driver joined only through a higher metal does not count, found no marker in this GDS (5.6
+minutes, one core). The top's wires to the input pins are outside that check; the diodes at
+the ports are there for them.
