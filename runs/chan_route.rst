@@ -60,7 +60,6 @@ of setup slack at the slow corner, 0.046 ns of hold slack at the fast corner, no
 router violation or antenna fault, and 0.022% IR drop. It fails only the mutant score, which
 stands in ``signoff/pending``.
 
-A stricter copy of the kit's antenna deck, in which a diode no longer waives a net and a
-driver joined only through a higher metal does not count, found no marker in this GDS (5.6
-minutes, one core). The top's wires to the input pins are outside that check; the diodes at
+A stricter copy of the kit's antenna deck, which credits a diode only on the layers that
+already join it to the gate, found no marker in this GDS (5.6 minutes, one core). The top's wires to the input pins are outside that check; the diodes at
 the ports are there for them.
