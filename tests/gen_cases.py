@@ -363,9 +363,10 @@ def case_rings(order):
     rng = random.Random(0x5126)
     case = Case("rings", order)
     field = HazeField(rng)
-    case.write(hm.CTRL, 0x6, expect=hm.OKAY)
+    case.write(hm.CTRL, 0x7, expect=hm.OKAY)
     configure_channel(case, 1, field.initial_guess(1), 1000.0, 0.95)
     configure_channel(case, 2, field.initial_guess(2), 100.0, 1.0)
+    configure_channel(case, 0, field.initial_guess(0), 300.0, 0.97)
 
     # First wafer: ignored short turns, rings of exactly 512 and 513, a 511 turn that is ignored
     expected_rings = 0
@@ -377,29 +378,80 @@ def case_rings(order):
     assert case.model.ring_count == expected_rings, case.model.ring_count
     case.readout()
     case.read_status_block()
-    case.read_coef_cur(channels=(1, 2))
+    case.read_coef_cur(channels=(0, 1, 2))
 
     # Second wafer straight after: a ring start 40 samples before the readout
     radius = ring_segments(case, field, rng, [600, 300], 9000, 10)
     case.idle(REFIT_IDLE)
-    case.read_coef_cur(channels=(1, 2))
+    case.read_coef_cur(channels=(0, 1, 2))
     radius = ring_segments(case, field, rng, [300, 40], radius, 10)
     assert case.model.ring_count == 2
     case.readout()
     case.idle(REFIT_IDLE)
-    case.read_coef_cur(channels=(1, 2))
+    case.read_coef_cur(channels=(0, 1, 2))
     case.read_status_block()
 
     # Third wafer without a ring start: the pending set of the second must not appear
     ring_segments(case, field, rng, [700], 20000, 10)
     assert case.model.ring_count == 0
-    for channel in (1, 2):
+    for channel in (0, 1, 2):
         partition = case.model.partitions[channel]
         assert partition.active == [hm.to_signed(c, 32) for c in partition.coef_init[:order + 1]]
     case.readout()
     case.idle(SETTLE_IDLE)
-    case.read_coef_cur(channels=(1, 2))
+    case.read_coef_cur(channels=(0, 1, 2))
     case.read_status_block()
+    return case
+
+
+def ring_of(case, rng, length, radii, hazes):
+    """One turn of the given length; radii and hazes give each sample's values by its index."""
+    offset = rng.randrange(1, 32)
+    for i in range(length):
+        angle = offset + (i * (65536 - offset)) // length
+        case.sample(radii(i), angle, hazes(i))
+
+
+def case_refits(order):
+    rng = random.Random(0x2EF1)
+    case = Case("refits", order)
+    case.write(hm.CTRL, 0xF, expect=hm.OKAY)
+
+    # Channel 0 sits at the map centre with a steep initial slope, so the lowest bit of the ring's
+    # radius sum moves the prediction, and its haze sum is one above 1024 times the count, which
+    # puts the divider's two significands 16 units apart.
+    configure_channel(case, 0, [q20_12(1000.0), 0x40000000], 1000.0, 0.95)
+    # Channel 1 has no gain (PSCALE 0), so its coefficients stay at 2^31 and -2^31 and saturate.
+    configure_channel(case, 1, [0x7FFFFFFF, 0x80000000], 0.0, 0.98)
+    # Channel 2 forgets so fast (LAMBDA 1e-36) that the covariance update overflows to infinity.
+    configure_channel(case, 2, [q20_12(500.0), q20_12(-100.0)], 2000.0, 1e-36)
+    # Channel 3's LAMBDA is the last word on the configuration bus when the wafers open.
+    configure_channel(case, 3, [q20_12(3000.0), q20_12(200.0)], 500.0, 0.9)
+    for channel in range(hm.CHANNELS):
+        case.read(channel_word(channel, hm.LAMBDA_OFFSET))
+
+    def centre_hazes(first_ring):
+        def hazes(i):
+            values = [1024, rng.randrange(0, 4000), rng.randrange(100, 3000), rng.randrange(2000, 6000)]
+            if first_ring and i == 17:
+                values[0] = 1025
+            return values
+        return hazes
+
+    # Two wafers with no configuration write between them, each with three rings near the centre.
+    # Each refit's result is read while it is active, before the next ring start.
+    for wafer in range(2):
+        length = 600
+        ring_of(case, rng, length, lambda i: 5 if i == 300 else 4, centre_hazes(True))
+        ring_of(case, rng, length, lambda i: 3 + (i % 3), centre_hazes(False))
+        case.idle(REFIT_IDLE)
+        case.read_coef_cur()
+        ring_of(case, rng, length, lambda i: rng.randrange(0, 9), centre_hazes(False))
+        assert case.model.ring_count == 2
+        case.idle(REFIT_IDLE)
+        case.read_coef_cur()
+        case.read_status_block()
+        case.readout()
     return case
 
 
@@ -496,10 +548,12 @@ def case_registers(order):
 def case_overflow(order):
     case = Case("overflow", order)
     channel = 2
-    case.write(hm.CTRL, 1 << channel, expect=hm.OKAY)
+    case.write(hm.CTRL, 0x1 | 1 << channel, expect=hm.OKAY)
     # Zero coefficients cannot saturate the residual (haze is at most 65535), so c0 is the most
     # negative Q20.12 value, which gives b = -524288 and a residual of +131071.
     configure_channel(case, channel, [0x80000000, 0, 0, 0], 1000.0, 0.95)
+    # Channel 0 runs beside it with a residual near zero and must not overflow
+    configure_channel(case, 0, [q20_12(0x1234), 0, 0, 0], 1000.0, 0.95)
 
     radius, angle = find_position(40, 22, 0, 0)
     operations = hm.footprint(radius, angle)
@@ -528,6 +582,18 @@ def case_overflow(order):
     case.read(hm.OVERFLOW, expect=1 << (channel + 1))
     case.read(hm.SAMPLE_COUNT, expect=limit_count + 1)
     case.read(hm.RING_COUNT, expect=0)
+    case.readout()
+
+    # The same overflow in each of the other three banks, one wafer each
+    for dx, dy in ((1, 0), (0, 1), (1, 1)):
+        radius, angle = find_position(pixel_x + dx, pixel_y + dy, 0, 0)
+        operations = hm.footprint(radius, angle)
+        assert operations[hm.bank_of(pixel_x + dx, pixel_y + dy)][1] == 256
+        for _ in range(limit_count + 1):
+            case.sample(radius, angle, hazes)
+        case.idle(SETTLE_IDLE)
+        case.read(hm.OVERFLOW, expect=1 << (channel + 1))
+        case.readout()
     return case
 
 
@@ -539,6 +605,7 @@ CASES = (
     ("rings", case_rings),
     ("registers", case_registers),
     ("overflow", case_overflow),
+    ("refits", case_refits),
 )
 
 
