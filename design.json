@@ -84,7 +84,8 @@
    "+test=edges",
    "+test=rings",
    "+test=overflow",
-   "+test=partitions"
+   "+test=partitions",
+   "+test=refits"
   ]
  },
  "spec": "doc/specification.rst",

@@ -63,7 +63,8 @@
    "+test=edges",
    "+test=rings",
    "+test=overflow",
-   "+test=partitions"
+   "+test=partitions",
+   "+test=refits"
   ]
  },
  "spec": "doc/specification.rst",

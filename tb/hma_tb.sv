@@ -1571,6 +1571,84 @@ module hma_tb;
     end
   endtask
 
+  // Core resets inside a refit and inside the background pipeline. Each trial opens a wafer
+  // with one configuration and one fixed sample stream, so every trial must read the same
+  // COEF_CUR as the first, which starts from a reset with nothing in flight.
+  localparam int REFIT_RESET_STEP = 5;
+  localparam int REFIT_RESET_SPAN = 180;
+  localparam logic [31:0] REFIT_LAMBDAS [4] = '{32'h3f73_3333, 32'h3f80_0000, 32'h3f66_6666, 32'h3f7a_e148};
+  localparam logic [31:0] REFIT_PSCALES [4] = '{32'h447a_0000, 32'h4120_0000, 32'h47c3_5000, 32'h42c8_0000};
+
+  logic [31:0] refit_reference [16];
+
+  function automatic logic [95:0] refit_stream_sample(input int index);
+    logic [15:0] angle;
+    logic [15:0] radius;
+    logic [63:0] hazes;
+
+    // rings of 600 samples, each a full turn from a small angle
+    angle = 16'((index % 600) * 109 + 7);
+    radius = 16'(1000 + index * 37);
+    for (int channel = 0; channel < 4; channel++)
+      hazes[16 * channel +: 16] = 16'(2000 + 3 * channel * (index % 600) + ((index * (channel + 3) * 7919) % 977));
+    return {hazes, angle, radius};
+  endfunction
+
+  task automatic refit_reset_trial(input int trial, input int offset);
+    bit aborted;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    string where;
+
+    where = trial == 0 ? "refit with no reset in flight" : $sformatf("refit after a core reset %0d cycles after a ring start", offset);
+    wait_sweep_end(where);
+    reset_shadow();
+    expect_write(ADDR_CTRL, 32'hf, RESP_OKAY, where);
+    for (int channel = 0; channel < 4; channel++) begin
+      expect_write(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel), 32'h0080_0000 + 32'h0011_0000 * 32'(channel),
+                   RESP_OKAY, where);
+      expect_write(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel) + 8'h04, 32'hfff0_0000 + 32'h0003_3000 * 32'(channel),
+                   RESP_OKAY, where);
+      expect_write(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel) + OFFSET_PSCALE, REFIT_PSCALES[channel], RESP_OKAY, where);
+      expect_write(CHANNEL_BASE + CHANNEL_STRIDE * 8'(channel) + OFFSET_LAMBDA, REFIT_LAMBDAS[channel], RESP_OKAY, where);
+    end
+
+    // Two rings, then the first refit's set from index 512 of the second
+    for (int index = 0; index < 1150; index++)
+      send_sample(refit_stream_sample(index), core_reset_count, aborted);
+    smp_valid_drive = 1'b0;
+    repeat (100)
+      @(posedge core_clk);
+    for (int word = 0; word < 16; word++) begin
+      lite_read(CHANNEL_BASE + CHANNEL_STRIDE * 8'(word / 4) + 8'h18 + 8'(4 * (word % 4)), data, response, completed);
+      if (trial == 0)
+        refit_reference[word] = data;
+      else if (!completed || response !== RESP_OKAY || data !== refit_reference[word])
+        fail($sformatf("%s: COEF_CUR%0d of channel %0d is 0x%08h, 0x%08h without the reset", where, word % 4,
+                       word / 4, data, refit_reference[word]));
+    end
+
+    // The next ring start, then the reset while its refit runs
+    for (int index = 1150; index <= 1200; index++)
+      send_sample(refit_stream_sample(index), core_reset_count, aborted);
+    for (int index = 1201; index <= 1200 + offset; index++)
+      send_sample(refit_stream_sample(index), core_reset_count, aborted);
+    smp_valid_drive = 1'b0;
+    pulse_core_reset();
+  endtask
+
+  task automatic refit_resets();
+    pulse_core_reset();
+    refit_reset_trial(0, 0);
+    for (int offset = 0; offset <= REFIT_RESET_SPAN; offset += REFIT_RESET_STEP)
+      refit_reset_trial(1 + offset / REFIT_RESET_STEP, offset);
+    refit_reset_trial(REFIT_RESET_SPAN, 0);
+    wait_sweep_end("after the refit resets");
+    reset_shadow();
+    check_configuration("after the refit resets");
+  endtask
+
   // A read, then a write one lite cycle later that waits behind it, and a core reset while the
   // read is served: the core never acknowledges the write, which must be answered with SLVERR
   task automatic write_behind_read_across_core_reset(input int offset);
@@ -1789,7 +1867,8 @@ module hma_tb;
     bit aborted;
 
     // Accesses during the clear sweep
-    expect_read(ADDR_STATUS, 32'h1, 32'h1, "sweep");
+    // Every partition sweeps its banks too, so STATUS shows them busy beside the sweep itself
+    expect_read(ADDR_STATUS, 32'h9, 32'hffff_ffff, "sweep");
     expect_write(ADDR_CTRL, 32'h3, RESP_SLVERR, "CTRL write during the sweep");
     expect_write(ADDR_CMD, 32'h1, RESP_SLVERR, "readout command during the sweep");
     expect_write(CHANNEL_BASE + OFFSET_LAMBDA, 32'h3f00_0000, RESP_SLVERR, "LAMBDA write during the sweep");
@@ -1914,6 +1993,9 @@ module hma_tb;
     sweep_transfer_resets();
     for (int offset = 0; offset < 4; offset++)
       write_behind_read_across_core_reset(offset);
+
+    // Core resets across a refit
+    refit_resets();
   endtask
 
   // Main sequence
@@ -1929,7 +2011,7 @@ module hma_tb;
     void'($value$plusargs("cases=%s", case_folder));
 
     case (test_name)
-      "workload", "two_channel", "idle", "rings", "overflow": begin
+      "workload", "two_channel", "idle", "rings", "overflow", "refits": begin
         gap_percent = 0;
         ready_mode = READY_ALWAYS;
       end
