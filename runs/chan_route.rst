@@ -57,8 +57,10 @@ level cannot see them. From commit 58b20af on, the routing stage puts an ``sg13g
 diode on each of the 170 input nets at its port. Legalizing them moved cells by 6.8 um at most.
 The sign-off run on this layout (``--record``, which wrote ``runs/signoff.csv``) gave 0.881 ns
 of setup slack at the slow corner, 0.046 ns of hold slack at the fast corner, no DRC marker,
-router violation or antenna fault, and 0.022% IR drop. It fails only the mutant score, which
-stands in ``signoff/pending``.
+router violation or antenna fault, and 0.022% IR drop. It failed only the mutant score. With
+that score listed in ``tb/pending``, the project's one list of open items, the next whole run
+(commit 8b33803) ended SIGNOFF OPEN, its figures within 2% of the record, with 83% of the
+mutants caught against the 85% bar.
 
 A stricter copy of the kit's antenna deck, which credits a diode only on the layers that
 already join it to the gate, found no marker in this GDS (5.6 minutes, one core). The top's wires to the input pins are outside that check; the diodes at
