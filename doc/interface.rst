@@ -502,7 +502,8 @@ inside the partition. Edges below are edges of the partition's clock.
 
 The partition applies the pixel and bank rules of the top only through ``sc_addr`` and
 ``sc_weight``, so a bank operation with weight 0 adds 0. ``sc_valid`` and ``bg_valid`` of a
-disabled channel stay 0.
+disabled channel stay 0. ``bg_first`` and ``bg_ring_start`` are ignored unless ``bg_valid`` is
+high.
 
 
 Pass-through

@@ -45,3 +45,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Partition driven at its own ports, with bg_first and bg_ring_start toggled while bg_valid is low
+[[extra_bench]]
+top = "hma_chan_tb"
+files = ["rtl/hma_clock_gate.sv", "tb/hma_chan_tb.sv"]
+plusargs = ["+test=ignored_inputs"]
