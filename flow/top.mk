@@ -123,7 +123,15 @@ CHAN_GDS ?= $(CHAN)/gds/hma_chan.gds
 TOP_CELL_GDS = $(TOP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(TOP_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds $(CHAN_GDS)
 
-$(TOP)/gds/hma_top.gds: $(TOP)/route/routed.odb $(CHAN_GDS) flow/top_gds.py
+# SPICE netlist of the partition from its routed DEF, which the top's LVS compares the
+# partition's layout with
+CHAN_DEF ?= $(basename $(CHAN_ABSTRACT_DB)).def
+
+$(CHAN_VIEWS)/hma_chan.spice: $(CHAN_DEF) flow/def_spice.py
+	$(PYTHON) flow/def_spice.py $< $@ --cdl $(TOP_KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+	  --cdl $(TOP_KIT)/sg13g2_sram/cdl/RM_IHPSG13_2P_1024x32_c2_bm_bist.cdl --black-box RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+$(TOP)/gds/hma_top.gds: $(TOP)/route/routed.odb $(CHAN_GDS) $(CHAN_VIEWS)/hma_chan.spice flow/top_gds.py
 	@mkdir -p $(TOP)/gds
 	$(call run,$(TOP)/gds/stream.log,$(or $(KLAYOUT),klayout) -b -r flow/top_gds.py \
 	  -rd def=$(TOP)/route/routed.def -rd out=$(TOP)/gds/streamed.gds -rd top=hma_top \

@@ -31,6 +31,7 @@ name = "hma_chan"
 lef = "$build/hma_top/chan/hma_chan.lef"
 gds = "$build/hma_chan/gds/hma_chan.gds"
 report = "$build/signoff/hma_chan/report.json"
+netlist = "$build/hma_top/chan/hma_chan.spice"
 lib = { slow = "$build/hma_top/chan/hma_chan_slow_1p08V_125C.lib", typical = "$build/hma_top/chan/hma_chan_typ_1p20V_25C.lib", fast = "$build/hma_top/chan/hma_chan_fast_1p32V_m40C.lib" }
 
 # Scan ports in functional mode, where the flops' scan inputs are deselected: each chain's
@@ -59,6 +60,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched after the first placement; the RTL ties scan_out low and leaves the top's scan_in unread"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are whole 32-bit words, and the interface ignores the two byte-offset bits of each address"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
@@ -67,9 +73,9 @@ reason = "each reset is asynchronous and enters two-stage synchronizers in its o
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
+from = ["core_rst_n", "pt_rst_n"]
 modes = ["shift"]
-reason = "in shift mode test_mode holds every synchronized reset inactive, so the raw resets reach only the synchronizers' own clears"
+reason = "in shift mode test_mode holds every synchronized reset inactive, so core_rst_n and pt_rst_n reach only their synchronizers' asynchronous clears; lite_rst_n has no clear and enters its synchronizer as data alone"
 
 # The top has about 28,000 cells, over the 10,000 above which the kit's extra rules are left
 # to the release run; every run prints that they were left out.
@@ -79,5 +85,8 @@ extra_rules = false
 # Supply taps: five per rail on the outermost TopMetal2 straps along the north and south
 # edges, as the floorplan writes them (taps.toml of the floorplan step)
 [power]
+# Each partition at the power of its own sign-off run (its power_mw in runs/signoff.csv),
+# which the partition's timing view does not carry
+macro_mw.hma_chan = 14.66
 sources.VDD = [["TopMetal2", 449.15, 51.25], ["TopMetal2", 1209.70, 51.25], ["TopMetal2", 1970.24, 51.25], ["TopMetal2", 2730.78, 51.25], ["TopMetal2", 3491.33, 51.25], ["TopMetal2", 449.15, 3939.55], ["TopMetal2", 1209.70, 3939.55], ["TopMetal2", 1970.24, 3939.55], ["TopMetal2", 2730.78, 3939.55], ["TopMetal2", 3491.33, 3939.55]]
 sources.VSS = [["TopMetal2", 418.91, 21.34], ["TopMetal2", 1194.58, 21.34], ["TopMetal2", 1970.24, 21.34], ["TopMetal2", 2745.90, 21.34], ["TopMetal2", 3521.57, 21.34], ["TopMetal2", 418.91, 3909.64], ["TopMetal2", 1194.58, 3909.64], ["TopMetal2", 1970.24, 3909.64], ["TopMetal2", 2745.90, 3909.64], ["TopMetal2", 3521.57, 3909.64]]
