@@ -194,3 +194,4 @@ FORCE:
 # The top level's stages
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/signoff.mk
