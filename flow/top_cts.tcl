@@ -10,6 +10,20 @@ source [file dirname [info script]]/top_routing.tcl
 
 set block [ord::get_db_block]
 proc microns {dbu} { ord::dbu_to_microns $dbu }
+
+# Port buffers
+# Each switching port keeps the buffer that placement gave it, which the repairs would
+# otherwise take out where it does not pay for its delay.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [[$iterm getInst] getName] }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers] held"
 proc dbu {microns} { ord::microns_to_dbu $microns }
 
 # Late clock arrival at the slow corner, averaged over a set of clock pins, in ns

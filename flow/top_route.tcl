@@ -102,7 +102,9 @@ for {set round 1} {$round <= 4} {incr round} {
   set violations [limit_violations]
   set hold [worst_hold]
   puts "repair round $round: $violations pins over their limits, hold $hold ns"
-  if {$round == 4 || ($round > 1 && $violations == 0 && $hold >= 0.0)} break
+  # Two rounds with margin at least, since the nominal extraction that this loop reads is
+  # 12% under sign-off's slow corner and a pin just under its limit here can fail there.
+  if {$round == 4 || ($round > 2 && $violations == 0 && $hold >= 0.0)} break
 
   remove_fillers
   global_route -start_incremental
