@@ -1,14 +1,14 @@
 # hma_chan layout settings
 
 # Outline
-# Sized for 53% of the core in cells and SRAMs once routed. The first synthesis gave
-# 347,500 um2 of cells; scan flops, port buffers and placement repair bring that to
-# 419,000 um2, and the clock tree and hold repair about 5% more, so with the SRAMs'
-# 1,056,700 um2 the core needs 2.82 mm2. The width is two SRAMs and a channel for the port
+# Sized for 53% of the core in cells and SRAMs once routed. The routed partition had
+# 371,400 um2 of cells, so with the SRAMs' 1,056,700 um2 it holds 1.428 mm2. A core of 489
+# rows (1848.42 um) gives 53.26%, which leaves about a quarter point either way for the cell
+# area to move with the denser placement. The width is two SRAMs and a channel for the port
 # logic; the height follows. The die lies on the site grid in x (0.48 um) and on the row and
 # Metal1/Metal3 track grid in y (3.78 um, nine tracks of 0.42 um).
 set die_width 1460.16
-set die_height 1954.26
+set die_height 1855.98
 set core_margin_x 4.80
 set core_margin_y 3.78
 set target_utilization 53.0
