@@ -144,12 +144,16 @@ latency-negative:
 	  LATENCY_DIR=$(NEGATIVE)/latency_rtl,$(NEGATIVE)/latency_rtl.log)
 	@echo "latency-negative PASS: a late write failed"
 
-# Power ratios from three sign-off runs of the top (their folders or power/instances.tsv)
+# Power ratios from the sign-off power runs of both levels, given as their output folders:
+# POWER_WORKLOAD, POWER_TWO_CHANNEL and POWER_IDLE of the top, and POWER_CHAN_WORKLOAD,
+# POWER_CHAN_TWO_CHANNEL and POWER_CHAN_IDLE of the partition
+POWER_FOLDERS = POWER_WORKLOAD POWER_TWO_CHANNEL POWER_IDLE POWER_CHAN_WORKLOAD POWER_CHAN_TWO_CHANNEL POWER_CHAN_IDLE
+POWER_UNSET = $(strip $(foreach folder,$(POWER_FOLDERS),$(if $($(folder)),,$(folder))))
 power-ratios:
-	@if [ -z "$(POWER_WORKLOAD)" ] || [ -z "$(POWER_TWO_CHANNEL)" ] || [ -z "$(POWER_IDLE)" ]; then \
-	  echo "power ratios FAIL: POWER_WORKLOAD, POWER_TWO_CHANNEL and POWER_IDLE must name the runs"; exit 2; fi
+	@if [ -n "$(POWER_UNSET)" ]; then echo "power ratios FAIL: $(POWER_UNSET) must name the runs"; exit 2; fi
 	@$(PYTHON) flow/power_ratios.py --workload "$(POWER_WORKLOAD)" --two-channel "$(POWER_TWO_CHANNEL)" \
-	  --idle "$(POWER_IDLE)"
+	  --idle "$(POWER_IDLE)" --chan-workload "$(POWER_CHAN_WORKLOAD)" \
+	  --chan-two-channel "$(POWER_CHAN_TWO_CHANNEL)" --chan-idle "$(POWER_CHAN_IDLE)"
 
 power-ratios-test:
 	@$(PYTHON) tests/power_ratios_test.py
