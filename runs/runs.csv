@@ -11,3 +11,9 @@ signoff-chan-2,6d77eaf,hma_chan,sign-off,0.875,0.000,0.044,0,0,1427199,22599,FAI
 route-chan-3,58b20af,hma_chan,routed,0.959,0.000,0.042,0,0,1428086,22764,170 diodes at the input ports
 signoff-chan-3,58b20af,hma_chan,sign-off,0.881,0.000,0.046,0,0,1428086,22764,FAIL: mutants (70% of 30; at least 85); recorded to runs/signoff.csv
 signoff-chan-4,8b33803,hma_chan,sign-off,0.881,0.000,0.046,0,0,1428086,22764,OPEN: mutants 83% of 30 (at least 85) in tb/pending; record within 2%
+route-top-1,7b0f1a9,hma_top,routed,0.156,0.000,0.080,lane 0,0,497127,27679,flow figures (slow setup; fast hold); sign-off timing run: setup 0.160 hold 0.047; electrical FAIL: 2 partition outputs up to 307 fF of 300
+route-top-2,57a3638,hma_top,routed,0.589,0.000,0.107,lane 0,0,,,sign-off electrical FAIL: 1 partition output at 328.5 fF
+route-top-3,77bfcba,hma_top,routed,0.587,0.000,0.110,lane 0,0,,,sign-off setup 0.743 hold 0.093; electrical FAIL: 1 output at 331.4 fF through a 1.7 mm loop round a bank
+route-top-4,af9ea94,hma_top,routed,0.595,0.000,0.103,5 (lane 0),0,,28121,sign-off electrical PASS (266 fF at worst); cells without fill incl. 1127 diodes and 8 macros
+signoff-top-1,2794eb9,hma_top,sign-off,0.791,0.000,0.080,5 (lane 0),2,503706,28113,whole run on the af9ea94 layout: FAIL rtl structure crossings drc (TM2.bR x2) lvs (no partition netlist) levels record; IR 0.42% without partition power
+route-top-5,0b7cfbf,hma_top,routed,0.052,0.000,0.093,4 (lane 0),0,,,signals below TopMetal2; port buffers held; sign-off --only: setup -0.125 at u_chan0/rst_n; electrical PASS
