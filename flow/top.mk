@@ -69,7 +69,8 @@ $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.hash
 # more than about 3.5 um a pixel the viewer leaves the cells out.
 $(TOP)/place/inputs.hash: $(TOP)/floorplan/floorplan.def FORCE
 	@$(STAMP) $@ $< constraints/hma_top_func.sdc constraints/hma_top_shift.sdc flow/top_setup.tcl \
-	  flow/top_routing.tcl flow/top_scan_stitch.tcl flow/top_place.tcl flow/top_report.tcl flow/top_picture.tcl
+	  flow/top_routing.tcl flow/top_scan_stitch.tcl flow/top_place.tcl flow/top_report.tcl flow/top_picture.tcl \
+	  tools/pnr_options.tcl
 
 $(TOP)/place/placed.def: $(TOP)/place/inputs.hash
 	$(call run,$(TOP)/place/place.log,env $(TOP_ENV) TOP_OUT=$(TOP)/place \
@@ -101,7 +102,7 @@ TOP_ENV_TREE = $(TOP_ENV) TOP_CORNERS="slow fast"
 
 $(TOP)/cts/inputs.hash: $(TOP)/place/placed.def FORCE
 	@$(STAMP) $@ $(TOP)/place/placed.odb $(CHAN_VIEWS)/hma_chan_fast_1p32V_m40C.lib constraints/hma_top_func.sdc \
-	  flow/top_setup.tcl flow/top_routing.tcl flow/top_cts.tcl
+	  flow/top_setup.tcl flow/top_routing.tcl flow/top_cts.tcl tools/pnr_options.tcl
 
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.hash
 	$(call run,$(TOP)/cts/cts.log,env $(TOP_ENV_TREE) TOP_OUT=$(TOP)/cts \
@@ -110,7 +111,7 @@ $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.hash
 
 # Global route with the lane held free of overflow, antenna repair, fill and detailed route
 $(TOP)/route/inputs.hash: $(TOP)/cts/cts.odb FORCE
-	@$(STAMP) $@ $< flow/top_setup.tcl flow/top_routing.tcl flow/top_route.tcl
+	@$(STAMP) $@ $< flow/top_setup.tcl flow/top_routing.tcl flow/top_route.tcl tools/pnr_options.tcl
 
 $(TOP)/route/routed.odb: $(TOP)/route/inputs.hash
 	$(call run,$(TOP)/route/route.log,env $(TOP_ENV_TREE) TOP_OUT=$(TOP)/route \

@@ -75,7 +75,7 @@ puts [format "root gates: %d at (%.1f, %.1f) um" [llength $gates] [microns $root
 # The tree builder takes the partitions' insertion delay from their views and balances their
 # registers against the top's. Each leaf buffer drives at most 8 pins, the kit's fanout limit.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 \
+clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
 
@@ -200,7 +200,7 @@ while {[llength $queue]} {
 }
 puts "scan_en: [llength $scan_nets] nets in its buffer tree, at most $widest pins on one"
 if {$widest > 9} {
-  repair_design -case_ports
+  repair_design {*}$case_port_options
   detailed_placement
 }
 

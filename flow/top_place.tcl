@@ -23,7 +23,7 @@ buffer_ports
 # analysis in each mode, and get their buffer trees only when asked.
 global_placement -timing_driven -incremental -density 0.8 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$case_port_options
 
 # Detailed placement and setup repair
 # Setup is repaired once on the placement, sizing and buffering only, so that the logic and

@@ -82,7 +82,17 @@ proc partition_output_nets {} {
   }
   return $names
 }
-detailed_route -output_drc $out/route_drc.rpt -verbose 1 -first_nets [partition_output_nets]
+detailed_route -output_drc $out/route_drc.rpt -verbose 1 {*}[first_nets_options [partition_output_nets]]
+
+# Extraction for the timer, through a SPEF file where the tool has no quicker way
+proc extract_wires {} {
+  global platform out extract_options
+  extract_parasitics {*}$extract_options -ext_model_file $platform/rcx_patterns.rules
+  if {$extract_options eq ""} {
+    write_spef $out/routed.spef
+    read_spef $out/routed.spef
+  }
+}
 
 # Repair on the extracted wires
 # Antenna jumpers and detours put more load on some nets than their global routes showed,
@@ -98,7 +108,7 @@ proc worst_hold {} {
   lindex [regexp -inline {[-0-9.]+\s*$} [string trim $text]] 0
 }
 for {set round 1} {$round <= 4} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_wires
   set violations [limit_violations]
   set hold [worst_hold]
   puts "repair round $round: $violations pins over their limits, hold $hold ns"
@@ -116,7 +126,7 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -end_incremental
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $out/route_drc.rpt -verbose 1 -first_nets [partition_output_nets]
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1 {*}[first_nets_options [partition_output_nets]]
 }
 check_antennas -report_file $out/antenna.rpt
 
@@ -125,7 +135,7 @@ write_db $out/routed.odb
 write_def $out/routed.def
 write_verilog $out/routed.v
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 report_design_area
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

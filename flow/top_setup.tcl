@@ -38,3 +38,11 @@ set_dont_use {
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 }
+
+# Options of the layout tool's own, which tools/ gives where the tool has them
+set tree_options {}
+set case_port_options {}
+set extract_options {}
+proc first_nets_options {nets} { return {} }
+set tool_options [file dirname [info script]]/../tools/pnr_options.tcl
+if {[file exists $tool_options]} { source $tool_options }
