@@ -153,7 +153,8 @@ placement strung on that net, the last a buf_2 driving 262 fF at 0.83 ns slew, a
 2.26 ns setup that the partition's view gives the pin. Holding the port buffers took the
 slack that had hidden this. The fix is to take the chain out and give each partition's
 rst_n a buffer of its own beside its pin, as the outputs have. It stands in the open items,
-since a changed layout needs the 55-minute DRC run again.
+since a changed layout needs the 48-minute DRC run again. DRC on this layout (``--only drc``) found
+no marker. Its LVS with the partition's netlist had not ended when this record was written.
 
 ================================  =================  =================
 figure                            af9ea94 (whole)    0b7cfbf (partial)
@@ -163,7 +164,7 @@ hold WNS, sign-off (ns)           0.080              see record
 outputs over capacitance          0                  0
 overflow, final global route      5 (lane 0)         4 (lane 0)
 router violations                 0                  0
-DRC markers                       2 (TM2.bR)         run not finished
+DRC markers                       2 (TM2.bR)         0 (--only drc)
 cells without fill                28,113             see record
 ================================  =================  =================
 

@@ -16,4 +16,4 @@ route-top-2,57a3638,hma_top,routed,0.589,0.000,0.107,lane 0,0,,,sign-off electri
 route-top-3,77bfcba,hma_top,routed,0.587,0.000,0.110,lane 0,0,,,sign-off setup 0.743 hold 0.093; electrical FAIL: 1 output at 331.4 fF through a 1.7 mm loop round a bank
 route-top-4,af9ea94,hma_top,routed,0.595,0.000,0.103,5 (lane 0),0,,28121,sign-off electrical PASS (266 fF at worst); cells without fill incl. 1127 diodes and 8 macros
 signoff-top-1,2794eb9,hma_top,sign-off,0.791,0.000,0.080,5 (lane 0),2,503706,28113,whole run on the af9ea94 layout: FAIL rtl structure crossings drc (TM2.bR x2) lvs (no partition netlist) levels record; IR 0.42% without partition power
-route-top-5,0b7cfbf,hma_top,routed,0.052,0.000,0.093,4 (lane 0),0,,,signals below TopMetal2; port buffers held; sign-off --only: setup -0.125 at u_chan0/rst_n; electrical PASS
+route-top-5,0b7cfbf,hma_top,routed,0.052,0.000,0.093,4 (lane 0),0,,,signals below TopMetal2; port buffers held; sign-off --only: setup -0.125 at u_chan0/rst_n; electrical PASS; drc PASS (0 markers)
