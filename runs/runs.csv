@@ -17,3 +17,7 @@ route-top-3,77bfcba,hma_top,routed,0.587,0.000,0.110,lane 0,0,,,sign-off setup 0
 route-top-4,af9ea94,hma_top,routed,0.595,0.000,0.103,5 (lane 0),0,,28121,sign-off electrical PASS (266 fF at worst); cells without fill incl. 1127 diodes and 8 macros
 signoff-top-1,2794eb9,hma_top,sign-off,0.791,0.000,0.080,5 (lane 0),2,503706,28113,whole run on the af9ea94 layout: FAIL rtl structure crossings drc (TM2.bR x2) lvs (no partition netlist) levels record; IR 0.42% without partition power
 route-top-5,0b7cfbf,hma_top,routed,0.052,0.000,0.093,4 (lane 0),0,,,signals below TopMetal2; port buffers held; sign-off --only: setup -0.125 at u_chan0/rst_n; electrical PASS; drc PASS (0 markers)
+route-chan-4,6f9f3b6,hma_chan,routed,0.974,0.000,0.039,0,0,1429701,23071,die height 1855.98 um (53.3% measured); flow's own extraction
+signoff-chan-5,6f9f3b6,hma_chan,sign-off,0.968,0.000,0.040,0,0,1429701,23071,FAIL: record only, before the record was renewed; mutants 86.7%
+route-top-5,6f9f3b6,hma_top,routed,0.397,0.000,0.053,2 (lane 0),0,12387929,27622,partition die height 1855.98 um; top die 3940.80 x 3764.88 um; flow figures; no sign-off run
+signoff-chan-6,6f9f3b6,hma_chan,sign-off,0.968,0.000,0.040,0,0,1429701,23071,SIGNOFF PASS; record renewed (runs/signoff.csv)

@@ -6,16 +6,16 @@ hma_chan,bench_idle_end_ns,72018.8
 hma_chan,bench_idle_start_ns,23478.8
 hma_chan,bench_readout_latency_cycles,18
 hma_chan,bench_samples_per_cycle,1
-hma_chan,cell_area_um2,371417
-hma_chan,core_area_um2,2.82381e+06
-hma_chan,die_area_um2,2.85353e+06
+hma_chan,cell_area_um2,373032
+hma_chan,core_area_um2,2.68124e+06
+hma_chan,die_area_um2,2.71003e+06
 hma_chan,excepted_endpoints,11700
 hma_chan,exceptions,8
-hma_chan,hold_slack_ns,0.046054
+hma_chan,hold_slack_ns,0.040445
 hma_chan,max_delays_ns,4.5
 hma_chan,period_ns,9.7087
-hma_chan,power_mw,14.6604
-hma_chan,setup_slack_ns,0.881329
+hma_chan,power_mw,14.5865
+hma_chan,setup_slack_ns,0.967961
 hma_chan,synth_cells,18729
 hma_chan,timed_endpoints,17966
-hma_chan,wire_length_um,1.19912e+06
+hma_chan,wire_length_um,1.17428e+06
