@@ -822,6 +822,10 @@ frozen at RTL freeze. The 272 partition pins all sit on the spine-facing edge wi
 band, on Metal3 and Metal5 (pitch 0.42 um), which offer about 2,570 tracks per layer over the
 band's height.
 
+The routed partition measures 1460.16 x 1855.98 um, with a core of 1450.56 x 1848.42 um, and
+its cells and banks fill 53.3% of the core (run signoff-chan-6 in runs/). On that partition
+the top's die measures 3940.80 x 3764.88 um (run route-top-5).
+
 Top
 ---
 
