@@ -35,7 +35,8 @@ $east setPlacementStatus PLACED
 $east setLocation [expr {{$x + $site_width / 2}}] $y
 write_db {out}/off_grid.odb
 
-$east setLocation [expr {{$x - 10 * $site_width}}] $y
+# 40 sites (19.2 um) is well beyond the gap between the two macros of a strip
+$east setLocation [expr {{$x - 40 * $site_width}}] $y
 write_db {out}/overlap.odb
 
 $east setLocation $x [expr {{$y + 2 * $row_height}}]
