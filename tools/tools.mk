@@ -12,8 +12,11 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --
 # working folder and paths through links, so it runs in the real folder on inputs one below.
 CHAN_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
-EQREF_CHAN = $(EQREF) --top hma_chan $(addprefix --lib ,$(CHAN_LIBS)) --remove-port scan_out \
+EQUIV_REF_CHAN = $(EQREF) --top hma_chan $(addprefix --lib ,$(CHAN_LIBS)) --remove-port scan_out \
   -o $(CHAN)/eqcheck/in/ref.v --findings $(CHAN)/eqcheck/in/ref.findings $(CHAN_FILES)
-EQCHECK_CHAN = cd "$$(realpath $(CHAN)/eqcheck)" \
-  && sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@FLOW_HOME@|$(FLOW_HOME)|g' -e 's|@THREADS@|$(THREADS)|g' $(CURDIR)/tools/eqcheck_chan.yaml > job.yaml \
+EQUIV_CHAN = cd "$$(realpath $(CHAN)/equiv)" \
+  && sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@FLOW_HOME@|$(FLOW_HOME)|g' -e 's|@THREADS@|$(THREADS)|g' $(CURDIR)/tools/equiv_chan.yaml > job.yaml \
   && $(EQCHECK) --config job.yaml
+
+# Commands that no package registry serves, checked by continuous integration
+TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
