@@ -13,7 +13,7 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --
 CHAN_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_REF_CHAN = $(EQREF) --top hma_chan $(addprefix --lib ,$(CHAN_LIBS)) --remove-port scan_out \
-  -o $(CHAN)/eqcheck/in/ref.v --findings $(CHAN)/eqcheck/in/ref.findings $(CHAN_FILES)
+  -o $(CHAN)/equiv/in/ref.v --findings $(CHAN)/equiv/in/ref.findings $(CHAN_FILES)
 EQUIV_CHAN = cd "$$(realpath $(CHAN)/equiv)" \
   && sed -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@FLOW_HOME@|$(FLOW_HOME)|g' -e 's|@THREADS@|$(THREADS)|g' $(CURDIR)/tools/equiv_chan.yaml > job.yaml \
   && $(EQCHECK) --config job.yaml
