@@ -12,7 +12,7 @@ STAMP = $(PYTHON) flow/stamp.py
 # $(call run,LOG,COMMAND): run a step into its log and show the log's tail when it fails
 run = ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
-.PHONY: all synth-chan floorplan-chan place-chan cts-chan route-chan gds-chan views-chan early-chan eqcheck-chan \
+.PHONY: all synth-chan floorplan-chan place-chan cts-chan route-chan gds-chan views-chan early-chan equiv-chan \
   checks-chan tool-versions clean FORCE
 all: place-chan
 
@@ -34,7 +34,7 @@ route-chan: $(CHAN)/route/route.odb
 gds-chan: $(CHAN)/gds/hma_chan.gds
 views-chan: $(CHAN)/views/hma_chan.lef
 early-chan: $(CHAN)/early.verdict
-eqcheck-chan: $(CHAN)/eqcheck/verdict.txt
+equiv-chan: $(CHAN)/equiv/verdict.txt
 checks-chan: $(CHAN)/checks/verdict.txt
 
 $(CHAN)/synth/inputs.hash: FORCE
@@ -131,16 +131,16 @@ $(CHAN)/early.verdict: $(CHAN)/early.hash
 	@tail -n 1 $(CHAN)/early.log | tee $@
 
 # Equivalence of the placed netlist with the RTL
-$(CHAN)/eqcheck/inputs.hash: $(CHAN)/place/place.odb FORCE
+$(CHAN)/equiv/inputs.hash: $(CHAN)/place/place.odb FORCE
 	@$(STAMP) $@ --set "files=$(CHAN_FILES)" $(CHAN_FILES) $(CHAN)/place/place.v \
-	  tools/eqcheck_chan.yaml tools/tools.mk flow/strip_ports.py
+	  tools/equiv_chan.yaml tools/tools.mk flow/strip_ports.py
 
-$(CHAN)/eqcheck/verdict.txt: $(CHAN)/eqcheck/inputs.hash
-	@rm -rf $(CHAN)/eqcheck/in && mkdir -p $(CHAN)/eqcheck/in && cp -r $(CHAN)/synth/hints $(CHAN)/eqcheck/in/hints
-	$(PYTHON) flow/strip_ports.py $(CHAN)/place/place.v $(CHAN)/eqcheck/in/hma_chan.v scan_out
-	$(call run,$(CHAN)/eqcheck/ref.log,$(EQREF_CHAN))
-	$(call run,$(CHAN)/eqcheck/eqcheck.log,$(EQCHECK_CHAN))
-	@tail -n 3 $(CHAN)/eqcheck/eqcheck.log | tee $@
+$(CHAN)/equiv/verdict.txt: $(CHAN)/equiv/inputs.hash
+	@rm -rf $(CHAN)/equiv/in && mkdir -p $(CHAN)/equiv/in && cp -r $(CHAN)/synth/hints $(CHAN)/equiv/in/hints
+	$(PYTHON) flow/strip_ports.py $(CHAN)/place/place.v $(CHAN)/equiv/in/hma_chan.v scan_out
+	$(call run,$(CHAN)/equiv/ref.log,$(EQUIV_REF_CHAN))
+	$(call run,$(CHAN)/equiv/equiv.log,$(EQUIV_CHAN))
+	@tail -n 3 $(CHAN)/equiv/equiv.log | tee $@
 
 # Floorplan and scan rules on the placed design
 $(CHAN)/checks/inputs.hash: $(CHAN)/place/place.odb FORCE
@@ -185,6 +185,9 @@ ci:
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+tool-commands:
+	@echo $(TOOL_COMMANDS)
 
 clean:
 	rm -rf $(CHAN)

@@ -2,7 +2,7 @@
 # and the power ratios. Each prints one line NAME PASS or NAME FAIL, and each has a negative
 # run on a bad input that must fail.
 
-include tools/poppy.mk
+include tools/simulator.mk
 
 CHECKS ?= $(BUILD)/checks
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
