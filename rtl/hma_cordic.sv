@@ -22,7 +22,10 @@ module hma_cordic (
   logic signed [17:0] z_second;
   logic signed [21:0] x_stage [1:8];
   logic signed [21:0] y_stage [1:8];
-  logic               forward_stage [1:8];
+  // Each stage's rotation direction is a signal of its own: in an unpacked array a tool's
+  // flattened bit names can run against the element numbers
+  logic               forward_1, forward_2, forward_3, forward_4;
+  logic               forward_5, forward_6, forward_7, forward_8;
   logic [1:0]         quadrant_stage [1:8];
   // Stage k holds the residual angle after rotation 2k-1
   logic signed [17:0] z_1;
@@ -44,12 +47,12 @@ module hma_cordic (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_stage[1] <= '0;
-      forward_stage[1] <= 1'b0;
+      forward_1 <= 1'b0;
       z_1 <= '0;
       quadrant_stage[1] <= '0;
     end else begin
       x_stage[1] <= {2'b00, scaled[31:12]};
-      forward_stage[1] <= angle[13];
+      forward_1 <= angle[13];
       z_1 <= z_second;
       quadrant_stage[1] <= angle[15:14];
     end
@@ -64,12 +67,12 @@ module hma_cordic (
     .rst_n        (rst_n),
     .x_in         (x_stage[1]),
     .y_in         (y_stage[1]),
-    .forward_in   (forward_stage[1]),
+    .forward_in   (forward_1),
     .z_in         (z_1),
     .quadrant_in  (quadrant_stage[1]),
     .x_out        (x_stage[2]),
     .y_out        (y_stage[2]),
-    .forward_out  (forward_stage[2]),
+    .forward_out  (forward_2),
     .z_out        (z_2),
     .quadrant_out (quadrant_stage[2])
   );
@@ -79,12 +82,12 @@ module hma_cordic (
     .rst_n        (rst_n),
     .x_in         (x_stage[2]),
     .y_in         (y_stage[2]),
-    .forward_in   (forward_stage[2]),
+    .forward_in   (forward_2),
     .z_in         (z_2),
     .quadrant_in  (quadrant_stage[2]),
     .x_out        (x_stage[3]),
     .y_out        (y_stage[3]),
-    .forward_out  (forward_stage[3]),
+    .forward_out  (forward_3),
     .z_out        (z_3),
     .quadrant_out (quadrant_stage[3])
   );
@@ -94,12 +97,12 @@ module hma_cordic (
     .rst_n        (rst_n),
     .x_in         (x_stage[3]),
     .y_in         (y_stage[3]),
-    .forward_in   (forward_stage[3]),
+    .forward_in   (forward_3),
     .z_in         (z_3),
     .quadrant_in  (quadrant_stage[3]),
     .x_out        (x_stage[4]),
     .y_out        (y_stage[4]),
-    .forward_out  (forward_stage[4]),
+    .forward_out  (forward_4),
     .z_out        (z_4),
     .quadrant_out (quadrant_stage[4])
   );
@@ -109,12 +112,12 @@ module hma_cordic (
     .rst_n        (rst_n),
     .x_in         (x_stage[4]),
     .y_in         (y_stage[4]),
-    .forward_in   (forward_stage[4]),
+    .forward_in   (forward_4),
     .z_in         (z_4),
     .quadrant_in  (quadrant_stage[4]),
     .x_out        (x_stage[5]),
     .y_out        (y_stage[5]),
-    .forward_out  (forward_stage[5]),
+    .forward_out  (forward_5),
     .z_out        (z_5),
     .quadrant_out (quadrant_stage[5])
   );
@@ -124,12 +127,12 @@ module hma_cordic (
     .rst_n        (rst_n),
     .x_in         (x_stage[5]),
     .y_in         (y_stage[5]),
-    .forward_in   (forward_stage[5]),
+    .forward_in   (forward_5),
     .z_in         (z_5),
     .quadrant_in  (quadrant_stage[5]),
     .x_out        (x_stage[6]),
     .y_out        (y_stage[6]),
-    .forward_out  (forward_stage[6]),
+    .forward_out  (forward_6),
     .z_out        (z_6),
     .quadrant_out (quadrant_stage[6])
   );
@@ -139,12 +142,12 @@ module hma_cordic (
     .rst_n        (rst_n),
     .x_in         (x_stage[6]),
     .y_in         (y_stage[6]),
-    .forward_in   (forward_stage[6]),
+    .forward_in   (forward_6),
     .z_in         (z_6),
     .quadrant_in  (quadrant_stage[6]),
     .x_out        (x_stage[7]),
     .y_out        (y_stage[7]),
-    .forward_out  (forward_stage[7]),
+    .forward_out  (forward_7),
     .z_out        (z_7),
     .quadrant_out (quadrant_stage[7])
   );
@@ -154,19 +157,19 @@ module hma_cordic (
     .rst_n        (rst_n),
     .x_in         (x_stage[7]),
     .y_in         (y_stage[7]),
-    .forward_in   (forward_stage[7]),
+    .forward_in   (forward_7),
     .z_in         (z_7),
     .quadrant_in  (quadrant_stage[7]),
     .x_out        (x_stage[8]),
     .y_out        (y_stage[8]),
-    .forward_out  (forward_stage[8]),
+    .forward_out  (forward_8),
     .z_out        (z_8),
     .quadrant_out (quadrant_stage[8])
   );
 
   assign x_out = x_stage[8];
   assign y_out = y_stage[8];
-  assign forward_out = forward_stage[8];
+  assign forward_out = forward_8;
   assign quadrant_out = quadrant_stage[8];
 
 endmodule
