@@ -4,6 +4,9 @@ design = "designs/hma_chan.json"
 
 [vars]
 build = "build"
+power_run = "test=workload"
+power_from = "accumulate_start_ns"
+power_to = "accumulate_end_ns"
 
 [files]
 synth = "$build/hma_chan/synth/hma_chan.v"
@@ -51,3 +54,10 @@ reason = "the chains are stitched after the first placement; the RTL ties scan_o
 top = "hma_chan_tb"
 files = ["rtl/hma_clock_gate.sv", "tb/hma_chan_tb.sv"]
 plusargs = ["+test=ignored_inputs"]
+
+# Power is that of full load: the workload run between the two times it prints as it
+# starts and ends accumulating. The other runs of the power ratios set the three variables.
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

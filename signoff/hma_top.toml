@@ -10,6 +10,9 @@ patience = 2
 
 [vars]
 build = "build"
+power_run = "test=workload"
+power_from = "accumulate_start_ns"
+power_to = "accumulate_end_ns"
 
 [files]
 synth = "$build/hma_top/synth/hma_top.v"
@@ -83,10 +86,14 @@ reason = "in shift mode test_mode holds every synchronized reset inactive, so co
 extra_rules = false
 
 # Supply taps: five per rail on the outermost TopMetal2 straps along the north and south
-# edges, as the floorplan writes them (taps.toml of the floorplan step)
+# edges, as the floorplan writes them (taps.toml of the floorplan step, which the floorplan
+# checks compare with these lines)
 [power]
-# Each partition at the power of its own sign-off run (its power_mw in runs/signoff.csv),
-# which the partition's timing view does not carry
-macro_mw.hma_chan = 14.66
-sources.VDD = [["TopMetal2", 449.15, 51.25], ["TopMetal2", 1209.70, 51.25], ["TopMetal2", 1970.24, 51.25], ["TopMetal2", 2730.78, 51.25], ["TopMetal2", 3491.33, 51.25], ["TopMetal2", 449.15, 3939.55], ["TopMetal2", 1209.70, 3939.55], ["TopMetal2", 1970.24, 3939.55], ["TopMetal2", 2730.78, 3939.55], ["TopMetal2", 3491.33, 3939.55]]
-sources.VSS = [["TopMetal2", 418.91, 21.34], ["TopMetal2", 1194.58, 21.34], ["TopMetal2", 1970.24, 21.34], ["TopMetal2", 2745.90, 21.34], ["TopMetal2", 3521.57, 21.34], ["TopMetal2", 418.91, 3909.64], ["TopMetal2", 1194.58, 3909.64], ["TopMetal2", 1970.24, 3909.64], ["TopMetal2", 2745.90, 3909.64], ["TopMetal2", 3521.57, 3909.64]]
+# Power is that of full load: the workload run between the two times it prints as it
+# starts and ends accumulating. Each partition counts with its own sign-off run, which
+# measures the same window. The other runs of the power ratios set the three variables.
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+sources.VDD = [["TopMetal2", 449.15, 51.12], ["TopMetal2", 1209.70, 51.12], ["TopMetal2", 1970.24, 51.12], ["TopMetal2", 2730.78, 51.12], ["TopMetal2", 3491.33, 51.12], ["TopMetal2", 449.15, 3743.22], ["TopMetal2", 1209.70, 3743.22], ["TopMetal2", 1970.24, 3743.22], ["TopMetal2", 2730.78, 3743.22], ["TopMetal2", 3491.33, 3743.22]]
+sources.VSS = [["TopMetal2", 418.91, 21.34], ["TopMetal2", 1194.58, 21.34], ["TopMetal2", 1970.24, 21.34], ["TopMetal2", 2745.90, 21.34], ["TopMetal2", 3521.57, 21.34], ["TopMetal2", 418.91, 3713.44], ["TopMetal2", 1194.58, 3713.44], ["TopMetal2", 1970.24, 3713.44], ["TopMetal2", 2745.90, 3713.44], ["TopMetal2", 3521.57, 3713.44]]
