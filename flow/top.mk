@@ -16,7 +16,7 @@ LANE_CHECK = $(OPENROAD) -python -no_splash -no_init -exit flow/lane_tracks.py \
   $(addprefix --lef ,$(TOP_LEFS)) --geometry $(TOP)/floorplan/floorplan.json \
   --adjust Metal2=0.10 --adjust Metal4=0.10
 
-.PHONY: abstract-chan synth-top floorplan-top place-top lane-top lane-top-test cts-top route-top gds-top picture-top \
+.PHONY: abstract-chan synth-top floorplan-top taps-top taps-top-test place-top lane-top lane-top-test cts-top route-top gds-top picture-top \
   early-top clean-top
 
 abstract-chan: $(CHAN_VIEWS)/hma_chan.lef
@@ -64,6 +64,21 @@ $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.hash
 	$(call run,$(TOP)/floorplan/floorplan.log,env $(TOP_ENV) TOP_OUT=$(TOP)/floorplan \
 	  TOP_NETLIST=$(TOP)/synth/hma_top.v $(PNR) flow/top_floorplan.tcl)
 	@grep -E '^(Design area|spine|fence|read data)' $(TOP)/floorplan/floorplan.log
+
+# The sign-off configuration's supply sources against the taps that the floorplan drew
+taps-top: $(TOP)/floorplan/floorplan.def flow/check_taps.py signoff/hma_top.toml
+	@$(PYTHON) flow/check_taps.py $(TOP)/floorplan/taps.toml signoff/hma_top.toml
+
+# The check must fail when the first VDD tap of the configuration lies 100 um north of the drawn one
+taps-top-test: $(TOP)/floorplan/floorplan.def flow/check_taps.py signoff/hma_top.toml
+	@sed '/^sources.VDD/s/\["TopMetal2", \([0-9.]*\), \([0-9]*\)\./["TopMetal2", \1, 1\2./' \
+	  signoff/hma_top.toml > $(TOP)/floorplan/taps_moved.toml
+	@if cmp -s signoff/hma_top.toml $(TOP)/floorplan/taps_moved.toml; then \
+	  echo "taps-top-test FAIL: the fault was not applied"; exit 1; fi
+	@if $(PYTHON) flow/check_taps.py $(TOP)/floorplan/taps.toml $(TOP)/floorplan/taps_moved.toml \
+	  > $(TOP)/floorplan/taps_moved.log; then \
+	  cat $(TOP)/floorplan/taps_moved.log; echo "taps-top-test FAIL: a moved tap passed"; exit 1; \
+	else tail -n 1 $(TOP)/floorplan/taps_moved.log; fi
 
 # Global and detailed placement and the picture. The picture is 1200 pixels wide because at
 # more than about 3.5 um a pixel the viewer leaves the cells out.
