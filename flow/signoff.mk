@@ -135,29 +135,32 @@ signoff-top: $(SIGNOFF_OUT)/hma_top.verdict
 	@$(call signoff_judge,hma_top,signoff-top)
 
 # Power on the two-channel and idle runs
-# The top's own run gives full-load power on its workload. Each other run gets a
-# configuration of its own, written here, that adds only its workload to the top's.
+# Each level's whole run gives full-load power on its workload. The two other runs repeat
+# only the power check, with the run and its window set through the configuration's
+# variables: two_channel while it accumulates, idle between the times it prints.
 POWER_RUNS := two_channel idle
+power_window_two_channel := -D power_from=accumulate_start_ns -D power_to=accumulate_end_ns
+power_window_idle := -D power_from=idle_start_ns -D power_to=idle_end_ns
 
-.SECONDARY: $(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/power/hma_top_$(run).toml)
+$(SIGNOFF_OUT)/hma_chan-%.verdict: $(SIGNOFF_OUT)/hma_chan.verdict FORCE
+	@$(call signoff_run,signoff/hma_chan.toml,hma_chan-$*,--only power -D power_run=test=$* $(power_window_$*))
 
-$(SIGNOFF_OUT)/power/hma_top_%.toml: flow/signoff.mk
-	@mkdir -p $(@D)
-	@printf '# Power of the top on its %s run\ninclude = "signoff/hma_top.toml"\nname = "hma_top-%s"\n\n[power]\nworkload = "+test=%s"\n' \
-	  $* $* $* > $@
+$(SIGNOFF_OUT)/hma_top-%.verdict: $(SIGNOFF_OUT)/hma_top.verdict FORCE
+	@$(call signoff_run,signoff/hma_top.toml,hma_top-$*,--only power -D power_run=test=$* $(power_window_$*))
 
-$(SIGNOFF_OUT)/hma_top-%.verdict: $(SIGNOFF_OUT)/power/hma_top_%.toml $(SIGNOFF_OUT)/hma_top.verdict FORCE
-	@$(call signoff_run,$<,hma_top-$*,--only power)
+POWER_LEVEL_RUNS := $(foreach level,hma_chan hma_top,$(level) $(addprefix $(level)-,$(POWER_RUNS)))
 
-signoff-power: $(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/hma_top-$(run).verdict)
-	@for run in hma_top $(addprefix hma_top-,$(POWER_RUNS)); do \
+signoff-power: $(foreach level,hma_chan hma_top,$(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/$(level)-$(run).verdict))
+	@for run in $(POWER_LEVEL_RUNS); do \
 	  if ! grep -s -q -E '^PASS +power ' $(SIGNOFF_OUT)/$$run.log || [ ! -f $(SIGNOFF_OUT)/$$run/power/instances.tsv ]; then \
 	    grep -s -E 'power' $(SIGNOFF_OUT)/$$run.log | head -n 5; \
 	    echo "power ratios FAIL: the power check of $$run did not pass or gave no power/instances.tsv" \
 	      "(see $(SIGNOFF_OUT)/$$run.log)"; exit 1; fi; \
 	done
 	@$(MAKE) --no-print-directory power-ratios POWER_WORKLOAD=$(SIGNOFF_OUT)/hma_top \
-	  POWER_TWO_CHANNEL=$(SIGNOFF_OUT)/hma_top-two_channel POWER_IDLE=$(SIGNOFF_OUT)/hma_top-idle
+	  POWER_TWO_CHANNEL=$(SIGNOFF_OUT)/hma_top-two_channel POWER_IDLE=$(SIGNOFF_OUT)/hma_top-idle \
+	  POWER_CHAN_WORKLOAD=$(SIGNOFF_OUT)/hma_chan POWER_CHAN_TWO_CHANNEL=$(SIGNOFF_OUT)/hma_chan-two_channel \
+	  POWER_CHAN_IDLE=$(SIGNOFF_OUT)/hma_chan-idle
 
 # The project's own checks follow the two runs in this order when make runs one job at a time.
-signoff: signoff-chan signoff-top scan-chan scan-top xreset latency checks-chan lane-top flat-timing signoff-power
+signoff: signoff-chan signoff-top scan-chan scan-top xreset latency checks-chan lane-top taps-top flat-timing signoff-power
