@@ -14,7 +14,7 @@ hma_chan,exceptions,8
 hma_chan,hold_slack_ns,0.040445
 hma_chan,max_delays_ns,4.5
 hma_chan,period_ns,9.7087
-hma_chan,power_mw,14.5865
+hma_chan,power_mw,45.6673
 hma_chan,setup_slack_ns,0.967961
 hma_chan,synth_cells,18729
 hma_chan,timed_endpoints,17966
