@@ -126,7 +126,7 @@ $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.hash
 
 # Global route with the lane held free of overflow, antenna repair, fill and detailed route
 $(TOP)/route/inputs.hash: $(TOP)/cts/cts.odb FORCE
-	@$(STAMP) $@ $< flow/top_setup.tcl flow/top_routing.tcl flow/top_route.tcl tools/pnr_options.tcl
+	@$(STAMP) $@ $< flow/top_setup.tcl flow/top_routing.tcl flow/top_route.tcl flow/spef_scale.tcl tools/pnr_options.tcl
 
 $(TOP)/route/routed.odb: $(TOP)/route/inputs.hash
 	$(call run,$(TOP)/route/route.log,env $(TOP_ENV_TREE) TOP_OUT=$(TOP)/route \

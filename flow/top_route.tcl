@@ -84,13 +84,16 @@ proc partition_output_nets {} {
 }
 detailed_route -output_drc $out/route_drc.rpt -verbose 1 {*}[first_nets_options [partition_output_nets]]
 
-# Extraction for the timer, through a SPEF file where the tool has no quicker way
+# Extraction for the timer, with each corner's capacitance scaled as sign-off scales it, so
+# that repair sees the slow corner's 12% more load and the fast corner's 12% less
+source [file dirname [info script]]/spef_scale.tcl
 proc extract_wires {} {
-  global platform out extract_options
+  global platform out extract_options corners corner_name
   extract_parasitics {*}$extract_options -ext_model_file $platform/rcx_patterns.rules
-  if {$extract_options eq ""} {
-    write_spef $out/routed.spef
-    read_spef $out/routed.spef
+  write_spef $out/routed.spef
+  foreach corner $corners {
+    scaled_spef $out/routed.spef $corner_name($corner) $out/routed_$corner.spef
+    read_spef -corner $corner $out/routed_$corner.spef
   }
 }
 
@@ -112,13 +115,12 @@ for {set round 1} {$round <= 4} {incr round} {
   set violations [limit_violations]
   set hold [worst_hold]
   puts "repair round $round: $violations pins over their limits, hold $hold ns"
-  # Two rounds with margin at least, since the nominal extraction that this loop reads is
-  # 12% under sign-off's slow corner and a pin just under its limit here can fail there.
+  # Two rounds with margin at least, since a pin just under its limit here can fail at
+  # sign-off, whose extraction differs in detail.
   if {$round == 4 || ($round > 2 && $violations == 0 && $hold >= 0.0)} break
 
   remove_fillers
   global_route -start_incremental
-  # Sign-off extracts the slow corner with 12% more capacitance than these nominal rules.
   repair_design -cap_margin 20 -slew_margin 20
   repair_timing -hold -skip_pin_swap -hold_margin 0.05
   repair_timing -setup -skip_pin_swap
