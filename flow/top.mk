@@ -152,6 +152,8 @@ $(TOP)/gds/hma_top.gds: $(TOP)/route/routed.odb $(CHAN_GDS) $(CHAN_VIEWS)/hma_ch
 	$(call run,$(TOP)/gds/stream.log,$(or $(KLAYOUT),klayout) -b -r flow/top_gds.py \
 	  -rd def=$(TOP)/route/routed.def -rd out=$(TOP)/gds/streamed.gds -rd top=hma_top \
 	  -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS)")
+	@if grep -q 'Macro not found' $(TOP)/gds/stream.log; then grep 'Macro not found' $(TOP)/gds/stream.log; \
+	  echo "gds-top FAIL: a block was placed without its LEF"; exit 1; fi
 	@mv $(TOP)/gds/streamed.gds $@ && grep '^stream:' $(TOP)/gds/stream.log
 
 # Picture of the routed top for the documents, 600 pixels wide: at that scale the viewer

@@ -45,7 +45,14 @@ def read_def(path, map_path, lefs):
 def main():
     given = globals()
     def_path, out, top_name, map_path = (given[name] for name in ("def", "out", "top", "map"))
-    layout = read_def(def_path, map_path, given["lefs"].split())
+    # The reader takes a relative LEF path from the DEF's folder, and on a LEF that it can't
+    # find it places a block as a dummy without its size, so that a flipped block lands a
+    # width or height away from its place. Every path goes in absolute and must exist.
+    lefs = [os.path.abspath(path) for path in given["lefs"].split()]
+    for path in lefs:
+        if not os.path.isfile(path):
+            fail(f"missing LEF {path}")
+    layout = read_def(os.path.abspath(def_path), os.path.abspath(map_path), lefs)
     top = layout.cell(top_name)
     if top is None:
         fail(f"no top cell {top_name}")
