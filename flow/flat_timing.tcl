@@ -76,7 +76,9 @@ set worst [worst_slack_of $check]
 set into [worst_slack_of $check -from $top_cells -to $partition_cells]
 set out_of [worst_slack_of $check -from $partition_cells -to [concat $top_cells [all_outputs]]]
 puts "flat timing: $check at $corner: worst $worst ns, into the partitions $into ns, out of them $out_of ns"
-if {$unannotated > 0 || $worst eq "none" || $worst < 0.0 || $into eq "none" || $into < 0.0
+source [file dirname [info script]]/flat_clocks.tcl
+set clocks_failed [flat_clock_figures $check $corner]
+if {$unannotated > 0 || $clocks_failed || $worst eq "none" || $worst < 0.0 || $into eq "none" || $into < 0.0
     || $out_of eq "none" || $out_of < 0.0} {
   puts "flat timing $check FAIL"
 } else {
