@@ -90,8 +90,11 @@ extra_rules = false
 # checks compare with these lines)
 [power]
 # Power is that of full load: the workload run between the two times it prints as it
-# starts and ends accumulating. Each partition counts with its own sign-off run, which
-# measures the same window. The other runs of the power ratios set the three variables.
+# starts and ends accumulating. The other runs of the power ratios set the three variables.
+# Each partition counts at the full-load power of its own sign-off run over the same window
+# (power_mw in runs/signoff.csv), so that the drop includes the partitions' current: without
+# this entry the top's power report gave each partition 0 W.
+macro_mw.hma_chan = 45.67
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
