@@ -109,7 +109,7 @@ $(CHAN)/gds/hma_chan.gds: $(CHAN)/route/route.odb flow/stream_gds.py
 CHAN_VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 $(CHAN)/views/inputs.hash: $(CHAN)/route/route.odb FORCE
-	@$(STAMP) $@ $< constraints/hma_chan_func.sdc flow/abstract_chan.tcl
+	@$(STAMP) $@ $< constraints/hma_chan_func.sdc flow/abstract_chan.tcl flow/spef_scale.tcl
 
 $(CHAN)/views/hma_chan.lef: $(CHAN)/views/inputs.hash
 	sed '/set_driving_cell/d' constraints/hma_chan_func.sdc > $(CHAN)/views/views.sdc

@@ -48,22 +48,12 @@ if {[string match slow* $corner]} {
   write_abstract_lef -bloat_occupied_layers $out/hma_chan.lef
 }
 
-# Parasitics and netlist of the routed partition
-# The kit's extraction rules hold one nominal model, so the slow and fast files scale its
-# capacitance by 1.12 and 0.88, as sign-off does for this kit.
+# Parasitics and netlist of the routed partition, with the capacitance of the corner
+source [file dirname [info script]]/spef_scale.tcl
 if {$routed} {
-  set spef $out/hma_chan_$corner.spef
-  write_spef $spef
-  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} [lindex [split $corner _] 0]]
-  set file [open $spef]
-  set text [read $file]
-  close $file
-  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
-    error "no capacitance unit of 1 PF in $spef"
-  }
-  set file [open $spef w]
-  puts -nonewline $file $text
-  close $file
+  write_spef $out/hma_chan_nominal.spef
+  scaled_spef $out/hma_chan_nominal.spef $corner $out/hma_chan_$corner.spef
+  file delete $out/hma_chan_nominal.spef
   if {[string match slow* $corner]} {
     write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $out/hma_chan.v
   }

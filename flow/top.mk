@@ -33,7 +33,7 @@ early-top: $(TOP)/early/verdict.txt
 # Partition views: abstract LEF and one Liberty view per corner, each corner in a session of
 # its own, from the partition's constraints without their driving cells
 $(CHAN_VIEWS)/inputs.hash: $(CHAN_ABSTRACT_DB) FORCE
-	@$(STAMP) $@ $(CHAN_ABSTRACT_DB) constraints/hma_chan_func.sdc flow/abstract_chan.tcl
+	@$(STAMP) $@ $(CHAN_ABSTRACT_DB) constraints/hma_chan_func.sdc flow/abstract_chan.tcl flow/spef_scale.tcl
 
 $(CHAN_VIEWS)/hma_chan.lef: $(CHAN_VIEWS)/inputs.hash
 	sed '/set_driving_cell/d' constraints/hma_chan_func.sdc > $(CHAN_VIEWS)/views.sdc
