@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 TOP_VIEW_CORNERS := fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C
 
 .PHONY: views-top pin-order handoff flat-timing flat-timing-negative signoff signoff-chan signoff-top \
-  signoff-power
+  signoff-power signoff-negative
 
 views-top: $(TOP_VIEWS)/hma_top.lef
 pin-order: $(TOP_VIEWS)/pt_pin_order.csv
@@ -169,5 +169,10 @@ signoff-power: $(foreach level,hma_chan hma_top,$(foreach run,$(POWER_RUNS),$(SI
 	  POWER_CHAN_WORKLOAD=$(SIGNOFF_OUT)/hma_chan POWER_CHAN_TWO_CHANNEL=$(SIGNOFF_OUT)/hma_chan-two_channel \
 	  POWER_CHAN_IDLE=$(SIGNOFF_OUT)/hma_chan-idle
 
-# The project's own checks follow the two runs in this order when make runs one job at a time.
-signoff: signoff-chan signoff-top scan-chan scan-top xreset latency checks-chan lane-top taps-top flat-timing signoff-power
+# The project's own checks follow the two runs in this order when make runs one job at a time,
+# then the negative cases that each must fail.
+signoff: signoff-chan signoff-top scan-chan scan-top xreset latency checks-chan lane-top taps-top flat-timing signoff-power \
+  signoff-negative
+
+signoff-negative: scan-negative xreset-negative latency-negative lane-top-test taps-top-test flat-timing-negative \
+  power-ratios-test
