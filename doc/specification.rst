@@ -79,7 +79,7 @@ Clocks
      - every flop, in the shift mode
 
 The lite clock is the core clock divided by two outside the block, with its rising edges
-aligned to every second rising edge of the core clock at our pins. The two are synchronous,
+aligned to every second rising edge of the core clock at the block's pins. The two are synchronous,
 so every path between the core and lite domains is timed at the core period and none has an
 exception. The configuration registers sit in the core domain and the AXI4-Lite state
 machine in the lite domain. The pass-through clock is asynchronous to both, and no signal
@@ -319,7 +319,7 @@ Pixel split and weights
 -----------------------
 
 The map covers [-2^16, 2^16) radius units on both axes with pixels of 2^11 radius units,
-which are 2^15 CORDIC units. Pixel centres lie at half pixels. For each axis we form
+which are 2^15 CORDIC units. Pixel centres lie at half pixels. For each axis the pixel step forms
 ``T = X + 2^20 - 2^14``, then ``px = T >>> 15`` (signed floor) and ``fx = T[14:11]``, and the
 same for Y. For any radius up to 65535, ``px`` and ``py`` lie in -1 to 63.
 
@@ -712,7 +712,7 @@ count cell and SRAM power from final-netlist activity and leave out the pass-thr
      - 100%
      - testbench run ``workload``
 
-We expect the SRAMs to take about two thirds of full load, so two channels come to about 60%
+The SRAMs are expected to take about two thirds of full load, so two channels come to about 60%
 and the top's share must stay near one partition's. Measured figures will be recorded in
 runs/.
 
@@ -780,7 +780,7 @@ to a partition register, or back. At the slow corner the period of 9.7087 ns los
 uncertainty of 3% (0.2913 ns), which leaves 9.4174 ns for the launching side, the wire, the
 capturing side and the skew between the two registers.
 
-We give each side 4.5 ns. The partition's inputs get an input delay of 4.5 ns, which is the
+Each side gets 4.5 ns. The partition's inputs get an input delay of 4.5 ns, which is the
 top's launch and wire up to the partition pin. Its outputs get an output delay of 4.5 ns,
 which is the top's wire and capture setup. The partition keeps 9.7087 - 4.5 - 0.2913 =
 4.917 ns for its own side, its clock-to-output or its pin-to-register path. With both sides
@@ -791,7 +791,7 @@ next to the pins, because the long north-south runs of the spine are register-to
 paths inside the top. Minimum input and output delays are 0 ns.
 
 In the shift mode the chains run straight between the partition and the top's scan ports,
-whose budget is 10 ns. We allow another 10 ns for the wires and repeaters across the top, so
+whose budget is 10 ns. Another 10 ns is allowed for the wires and repeaters across the top, so
 the partition's scan ports have 20 ns of the 50 ns period on each side. ``rst_n`` is the
 synchronized core reset. Its release is bounded to 4.5 ns from the top's synchronizer, and its
 assertion is asynchronous. ``scan_en`` and ``test_mode`` are constant in each mode.
@@ -945,11 +945,11 @@ TopMetal1 over a partition belongs to the partition, so all vertical current in 
 on TopMetal1 in the spine, which must give at least 35% of its width to each rail. The limit
 is a static drop of 2% per rail at 1.25 times full-load power. Drop scales with current, so
 this is 1.6% at the full-load power that sign-off simulates. The drops of the two levels add,
-and we share the 1.6% as 1.2% for the top and 0.4% for a partition.
+and the 1.6% is shared as 1.2% for the top and 0.4% for a partition.
 
 As a hand estimate, 350 um of TopMetal1 (0.021 ohm per square) over the 3.73 mm height is
 10.7 squares, 0.224 ohm per rail. With the load spread along the spine and fed from both ends,
-the drop at the middle is I R / 8. At the top of our expected full-load range of 0.25 to
+the drop at the middle is I R / 8. At the top of the expected full-load range of 0.25 to
 0.3 A, that is 8.4 mV, 0.70% of the 1.2 V typical supply, which leaves 0.5% for the TopMetal2
 straps, the vias and the taps. Inside a partition the drop from the TopMetal1 pins down is
 small. The static IR runs at each level decide, and their figures will be recorded in runs/.

@@ -24,7 +24,7 @@ line between the two SRAMs of each strip::
 The floorplan put the second macro of a strip on the next site after the first, which left a
 gap of 0.43 um. The macros' n-wells and buried n-layers reach their edges, and the deck sees
 the two macros' wells as different nets, since they are joined only through the grid's metal.
-We now place the second macro 4.8 um further on (``sram_gap`` in the partition's settings),
+The second macro now sits 4.8 um further on (``sram_gap`` in the partition's settings),
 which clears the 3.2 um of NBL.c with margin. The rows under the gap are cut with the halo, so
 no cell lands in it.
 

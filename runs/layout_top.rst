@@ -54,7 +54,7 @@ Metal2 to TopMetal2, 0.10                                  10        0
 
 The values that shorten detailed routing in a dense block leave the top short of tracks,
 because its capacity is bound by the buses and not by pin access, and the region adjustments
-cut capacity rather than restoring it. We kept 0.10 on every layer and let signals reach
+cut capacity rather than restoring it. The runs kept 0.10 on every layer and let signals reach
 TopMetal2, which the router used for about 4 mm of wire. The routing step fails when any
 overflow lies in the lane. In the last run the final global route had 5 overflowing edges,
 all in the west channel's AXI4-Lite wires, none in the lane, and detailed routing ended with
@@ -175,3 +175,106 @@ them without a violation.
 
 The register mismatch in the CORDIC is between the RTL and synthesis: the layout's netlist
 is proved equal to the synthesized one. It is left open for synthesis.
+
+Final pass on the shrunk partition
+----------------------------------
+
+The partition's outline shrink (1855.98 um tall, commit 6f9f3b6) took the top's die to
+3940.80 x 3764.88 um. The runs below were made on that outline; each names its commit, and
+the layouts were built with ``make`` in a build folder of their own, eight threads.
+
+**RTL check (commit 8046f19).** The earlier rtl failure (45 registers) was not synthesis
+dropping registers: the synthesized netlist holds ``u_cordic.u_stage8.x_out`` and ``y_out``.
+The CORDIC's stage directions were an unpacked array ``forward_stage [1:8]``, and in the
+flattened RTL its bit numbers run against the element numbers, so the check paired the
+netlist's stage-1 register ``forward_stage[1]`` with the RTL's element 7
+(``u_stage7.forward_out``), found the netlist's ``u_stage7.forward_out`` without a partner,
+and could not prove the last stage's vector, which reads that direction. Scalars
+``forward_1`` to ``forward_8`` give both one name. This is the one RTL change after freeze;
+its reason is this report. ``signoff run --only rtl,equiv,slack`` on the rebuilt layout::
+
+    PASS  equiv        6 of 6 items passed
+    FAIL  slack        fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row
+    FAIL  rtl          fail pending/registers: nothing fails under the pending row
+    figures: setup_slack_ns=0.37071 hold_slack_ns=0.080318
+
+Both rows were taken out of the open items. The setup miss at ``u_chan0/rst_n`` had come with
+the longer partition; on this outline that path has 3.7 ns in hand. The repair chain on the
+synchronized core reset is still there (about 45 buffers in series, 7.7 ns from the
+synchronizer to the farthest recovery check in flat timing, which meets it by 1.37 ns), and
+is listed as a weakness: a layout change that lengthens the net would show it again.
+
+**Flat timing (commit cba50df).** ``make flat-timing`` on that layout failed setup by
+0.218 ns inside the top, at a coverage bank's write data::
+
+    u_coverage.g_bank[1].u_bank.u_ram.u_macro/B_DIN[28]  12.49  12.71  -0.22 (VIOLATED)
+
+The path ran through a ``buf_2`` driving 0.35 pF at 1.12 ns slew and four hold delay cells
+(2.4 ns). The route stage's repair rounds read the nominal extraction at both corners, 12%
+under the capacitance that the slow views, flat timing and sign-off use, so the rounds saw
+this endpoint met. They now read a SPEF per corner with its capacitance scaled as sign-off
+scales it (``flow/spef_scale.tcl``). Rerun from the same tree:
+
+==========================  ==============  ==============
+figure                      before          after (cba50df)
+==========================  ==============  ==============
+flow setup WNS (ns)         0.031           0.068
+flow hold WNS (ns)          0.087           0.085
+flat setup, slow (ns)       -0.218          +0.068
+flat hold, fast (ns)        +0.078          +0.078
+into / out of partitions    1.520 / 2.557   1.509 / 2.572
+lane overflow               0               0
+router violations           0               0
+==========================  ==============  ==============
+
+Flat timing now also prints each clock's arrivals (commit 273deae): at the slow corner
+core_clk reaches the top's pins at 2.197 to 2.573 ns and the partitions' at 2.240 to
+2.701 ns, a spread of 0.504 ns; at the fast corner 0.817 to 1.066 ns, 0.249 ns.
+
+**Partition placement in the GDS (commit f89f124).** A whole run on the first layout of this
+pass failed LVS::
+
+    fail gds/cells: 6 cells differ between the GDS and the database: u_chan1 (hma_chan) is not at
+      (3200.32, 2825.13) in the GDS, ... only the GDS has a hma_chan at (1740.16, 2825.13) ...
+
+The stream log said ``Macro not found in LEF file: hma_chan - creating dummy macro``: the
+layout reader takes relative LEF paths from the DEF's folder, missed the partition's
+abstract, and placed the flipped copies about their origins. The stream now passes absolute
+paths, checks that each exists, and fails on that message; the same layout then put the four
+partitions on their DEF places. That run was stopped there.
+
+**Partition power at the top (commit 06c093b).** With full-load power measured in the
+window, the top's power report gave each partition 0 W (``power/instances.tsv``), so the IR
+drop left out their current. ``macro_mw.hma_chan = 45.67``, the partition's full-load
+sign-off power, puts it back in. The run after that fix is the whole run below.
+
+**Whole sign-off (runs signoff-top-5 and signoff-top-6).** A whole run on the layout of
+cba50df with the configuration of 06c093b (signoff-top-4) was stopped after an hour in LVS,
+where it was extracting the partition's layout in full. ``make signoff`` on a clean clone of
+06c093b then rebuilt both levels from the committed files; the routed top's DEF came out
+byte-equal to route-top-6. The partition ended ``SIGNOFF PASS`` and the top failed only its
+record, which had no row yet. LVS there took the partition as a black box on the strength of
+its own passing run. ``signoff run signoff/hma_top.toml -j 8 --record`` on the same clone
+ended::
+
+    SIGNOFF PASS hma_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+====================================  ==========================================
+figure (signoff-top-6, 06c093b)       value
+====================================  ==========================================
+setup slack, slow corner              +0.663 ns (coverage bank 1 write data)
+hold slack, fast corner               +0.078 ns (u_chan0/sc_addr[26])
+recovery, slow corner                 +1.379 ns (the core reset's repair chain)
+IR drop at full load                  VDD 0.63% (7.51 mV), VSS 0.52% (6.23 mV)
+power, full load                      252.77 mW, partitions at 45.67 mW each
+DRC                                   0 markers (590 rules; the kit's extra rules
+                                      left to the release run)
+LVS                                   pass, 186,330 instances, 27,746 nets, 702 ports
+clock latency, skew, port skew        2.265 ns, 0.424 ns, 0.291 ns (top's registers)
+utilization of the core               84.5% (macros and partitions included)
+coverage                              98.6% lines, 98.6% branches
+mutants                               26 of 30, 19 of 20
+synthesized cells                     18,224 (17,060 without buffers and ties)
+====================================  ==========================================
+
+The figures went to ``runs/signoff.csv`` (commit 8ae4d8c).

@@ -21,3 +21,11 @@ route-chan-4,6f9f3b6,hma_chan,routed,0.974,0.000,0.039,0,0,1429701,23071,die hei
 signoff-chan-5,6f9f3b6,hma_chan,sign-off,0.968,0.000,0.040,0,0,1429701,23071,FAIL: record only, before the record was renewed; mutants 86.7%
 route-top-5,6f9f3b6,hma_top,routed,0.397,0.000,0.053,2 (lane 0),0,12387929,27622,partition die height 1855.98 um; top die 3940.80 x 3764.88 um; flow figures; no sign-off run
 signoff-chan-6,6f9f3b6,hma_chan,sign-off,0.968,0.000,0.040,0,0,1429701,23071,SIGNOFF PASS; record renewed (runs/signoff.csv)
+signoff-chan-7,d70c9d2,hma_chan,sign-off,0.968,0.000,0.040,0,0,1429701,23071,SIGNOFF PASS; power measured over the accumulate window (45.67 mW); record renewed
+signoff-top-2,d70c9d2,hma_top,sign-off,0.371,0.000,0.080,4 (lane 0),,,,stopped after LVS: partitions u_chan1 to u_chan3 flipped about their origins in the GDS (LEF not found by the stream); --only rtl equiv slack passed rtl and setup
+route-top-6,cba50df,hma_top,routed,0.068,0.000,0.085,5 (lane 0),0,12391527,27825,repair rounds on scaled per-corner SPEF; flat setup +0.068 hold +0.078 (was -0.218 and +0.078)
+signoff-top-3,cba50df,hma_top,sign-off,,,,5 (lane 0),,,,stopped after power: each partition counted 0 W at the top without macro_mw
+signoff-top-4,06c093b,hma_top,sign-off,,,,5 (lane 0),,,,stopped after 60 min in LVS while extracting the partition in full; the clean-clone runs below replace it
+signoff-chan-8,06c093b,hma_chan,sign-off,0.968,0.000,0.040,0,0,1429701,23071,SIGNOFF PASS from make signoff on a clean clone
+signoff-top-5,06c093b,hma_top,sign-off,0.663,0.000,0.078,5 (lane 0),0,494747,27825,make signoff on a clean clone: 29 passed; failed record only (no top row yet)
+signoff-top-6,06c093b,hma_top,sign-off,0.663,0.000,0.078,5 (lane 0),0,494747,27825,SIGNOFF PASS with --record on the same clean clone; IR 0.63% VDD 0.52% VSS; LVS 186330 instances

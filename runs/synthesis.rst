@@ -18,7 +18,7 @@ Of the 22,341 cells at order 2, the refit engine with its floating-point units t
 the four banks with their wrappers 2,450. The refit engine is the same at every order apart
 from its register file, so the order moves the count mostly through the Horner multipliers.
 
-We set ``POLY_ORDER`` to 1 (commit a7b8bae). Neither order comes to 17,000, and the design is
+``POLY_ORDER`` is set to 1 (commit a7b8bae). Neither order comes to 17,000, and the design is
 neither padded nor cut to get there. With the flow's register policy (registers kept by name
 for the RTL comparison) the partition comes to 18,733 cells and 2,924 registers at commit
 1e0dc91, ``make synth-chan``.
