@@ -29,3 +29,5 @@ signoff-top-4,06c093b,hma_top,sign-off,,,,5 (lane 0),,,,stopped after 60 min in 
 signoff-chan-8,06c093b,hma_chan,sign-off,0.968,0.000,0.040,0,0,1429701,23071,SIGNOFF PASS from make signoff on a clean clone
 signoff-top-5,06c093b,hma_top,sign-off,0.663,0.000,0.078,5 (lane 0),0,494747,27825,make signoff on a clean clone: 29 passed; failed record only (no top row yet)
 signoff-top-6,06c093b,hma_top,sign-off,0.663,0.000,0.078,5 (lane 0),0,494747,27825,SIGNOFF PASS with --record on the same clean clone; IR 0.63% VDD 0.52% VSS; LVS 186330 instances
+release-1,8ae4d8c,both,sign-off,0.663,0.000,0.078,5 (lane 0),0,,,make signoff on a clean clone: hma_chan SIGNOFF PASS (29 passed) and hma_top SIGNOFF PASS (30 passed with the record); scan flat timing xreset latency floorplan lane taps and power ratios (5.2% and 61.9%) PASS
+release-1-negative,8acd60e,both,own checks,,,,,,,,make signoff-negative on the same clone: every negative case failed its check as it must

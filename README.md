@@ -16,7 +16,9 @@ and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverag
 
 Both levels end **SIGNOFF PASS** in the sign-off command's whole run: the partition in runs
 signoff-chan-7 and signoff-chan-8, the top in signoff-top-6 (commit 06c093b, on a clean clone
-after `make signoff`). What the testbench leaves out stands in `tb/pending`, and the weak
+after `make signoff`). `make signoff` on a clean clone of commit 8ae4d8c then rebuilt both
+levels and passed as a whole: both sign-off runs, the own checks and the power ratios
+(run release-1), and `make signoff-negative` passed on commit 8acd60e. What the testbench leaves out stands in `tb/pending`, and the weak
 points found so far are listed below the table.
 
 ## Targets and results
