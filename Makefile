@@ -198,3 +198,5 @@ FORCE:
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/signoff.mk
+-include flow/flat.mk
+-include flow/power.mk

@@ -1,5 +1,5 @@
-# The project's own checks beside the sign-off command: scan shift, four-state reset, latency
-# and the power ratios. Each prints one line NAME PASS or NAME FAIL, and each has a negative
+# The project's own checks beside the sign-off command: scan shift, four-state reset and
+# latency. Each prints one line NAME PASS or NAME FAIL, and each has a negative
 # run on a bad input that must fail.
 
 include tools/simulator.mk
@@ -10,8 +10,7 @@ CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: scan-chan scan-top scan-negative xreset xreset-negative latency latency-negative \
-  power-ratios power-ratios-test
+.PHONY: scan-chan scan-top scan-negative xreset xreset-negative latency latency-negative
 
 # $(call judge,LOG,WORD,NAME): the run's exit status and its one line "WORD PASS" decide
 judge = status=$$?; grep -E '^$(firstword $(2))' $(1); \
@@ -143,17 +142,3 @@ latency-negative:
 	@$(call expect_fail,latency-negative,latency LATENCY_FILES="$(addprefix $(NEGATIVE)/latency_rtl/,$(LATENCY_FILES))" \
 	  LATENCY_DIR=$(NEGATIVE)/latency_rtl,$(NEGATIVE)/latency_rtl.log)
 	@echo "latency-negative PASS: a late write failed"
-
-# Power ratios from the sign-off power runs of both levels, given as their output folders:
-# POWER_WORKLOAD, POWER_TWO_CHANNEL and POWER_IDLE of the top, and POWER_CHAN_WORKLOAD,
-# POWER_CHAN_TWO_CHANNEL and POWER_CHAN_IDLE of the partition
-POWER_FOLDERS = POWER_WORKLOAD POWER_TWO_CHANNEL POWER_IDLE POWER_CHAN_WORKLOAD POWER_CHAN_TWO_CHANNEL POWER_CHAN_IDLE
-POWER_UNSET = $(strip $(foreach folder,$(POWER_FOLDERS),$(if $($(folder)),,$(folder))))
-power-ratios:
-	@if [ -n "$(POWER_UNSET)" ]; then echo "power ratios FAIL: $(POWER_UNSET) must name the runs"; exit 2; fi
-	@$(PYTHON) flow/power_ratios.py --workload "$(POWER_WORKLOAD)" --two-channel "$(POWER_TWO_CHANNEL)" \
-	  --idle "$(POWER_IDLE)" --chan-workload "$(POWER_CHAN_WORKLOAD)" \
-	  --chan-two-channel "$(POWER_CHAN_TWO_CHANNEL)" --chan-idle "$(POWER_CHAN_IDLE)"
-
-power-ratios-test:
-	@$(PYTHON) tests/power_ratios_test.py

@@ -1,15 +1,13 @@
-# Hand-off views of both levels, flat timing across the hierarchy, and the whole sign-off
+# Hand-off views of both levels and the whole sign-off
 
 HANDOFF := $(BUILD)/handoff
 TOP_VIEWS := $(TOP)/views
-FLAT := $(BUILD)/flat_timing
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 # Slow last, since that session also writes the abstract and the netlist that mark the stage done
 TOP_VIEW_CORNERS := fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C
 
-.PHONY: views-top pin-order handoff flat-timing flat-timing-negative signoff signoff-chan signoff-top \
-  signoff-power signoff-negative
+.PHONY: views-top pin-order handoff signoff signoff-chan signoff-top signoff-negative
 
 views-top: $(TOP_VIEWS)/hma_top.lef
 pin-order: $(TOP_VIEWS)/pt_pin_order.csv
@@ -60,59 +58,6 @@ $(HANDOFF)/manifest.sha256: $(HANDOFF)/inputs.hash
 
 handoff: $(HANDOFF)/manifest.sha256
 
-# Flat timing
-# The top's routed netlist with the partition's final netlist linked under each copy, each
-# level's own parasitics and the top's functional constraints, setup at the slow corner and
-# hold at the fast one. Every slack, and the worst on paths into and out of the partitions,
-# must be at least zero.
-FLAT_SLOW = slow_1p08V_125C
-FLAT_FAST = fast_1p32V_m40C
-# $(call flat_run,CORNER,CHECK,SDC,LOG[,PARTITION SPEF])
-flat_run = env FLAT_CORNER=$(1) FLAT_CHECK=$(2) FLAT_SDC=$(3) FLAT_TOP_NETLIST=$(TOP_VIEWS)/hma_top.v \
-  FLAT_TOP_SPEF=$(TOP_VIEWS)/hma_top_$(1).spef FLAT_CHAN_NETLIST=$(CHAN)/views/hma_chan.v \
-  FLAT_CHAN_SPEF=$(or $(5),$(CHAN)/views/hma_chan_$(1).spef) $(PNR) flow/flat_timing.tcl > $(4) 2>&1
-
-$(FLAT)/inputs.hash: $(TOP_VIEWS)/hma_top.lef $(CHAN)/views/hma_chan.lef FORCE
-	@$(STAMP) $@ $(TOP_VIEWS)/hma_top.v $(CHAN)/views/hma_chan.v constraints/hma_top_func.sdc flow/flat_timing.tcl flow/flat_clocks.tcl \
-	  $(foreach corner,$(FLAT_SLOW) $(FLAT_FAST),$(TOP_VIEWS)/hma_top_$(corner).spef $(CHAN)/views/hma_chan_$(corner).spef)
-
-$(FLAT)/verdict.txt: $(FLAT)/inputs.hash
-	@rm -f $@
-	@$(call flat_run,$(FLAT_SLOW),max,constraints/hma_top_func.sdc,$(FLAT)/setup_slow.log); \
-	  $(call judge,$(FLAT)/setup_slow.log,flat timing max,flat-timing)
-	@$(call flat_run,$(FLAT_FAST),min,constraints/hma_top_func.sdc,$(FLAT)/hold_fast.log); \
-	  $(call judge,$(FLAT)/hold_fast.log,flat timing min,flat-timing)
-	@grep -h -E '^flat (timing|clock):.* at ' $(FLAT)/setup_slow.log $(FLAT)/hold_fast.log > $@
-	@echo "flat-timing PASS" >> $@
-
-flat-timing: $(FLAT)/verdict.txt
-	@cat $<
-
-# Negative runs: the core clock 1 ns shorter, and the lite clock with it, must fail setup, and
-# so must the partitions with the parasitics of one net alone, and a clock that reaches no
-# clock pin
-flat-timing-negative: $(FLAT)/inputs.hash
-	@mkdir -p $(FLAT)/negative
-	@sed '/^create_clock/{s/19\.4174/17.4174/;s/9\.7087/8.7087/g}' constraints/hma_top_func.sdc > $(FLAT)/negative/short_clock.sdc
-	@if cmp -s constraints/hma_top_func.sdc $(FLAT)/negative/short_clock.sdc; then \
-	  echo "flat-timing-negative FAIL: the fault was not applied"; exit 1; fi
-	@$(call flat_run,$(FLAT_SLOW),max,$(FLAT)/negative/short_clock.sdc,$(FLAT)/negative/setup_slow.log); \
-	  if grep -q '^flat timing max FAIL' $(FLAT)/negative/setup_slow.log; then \
-	    grep '^flat timing:.* at ' $(FLAT)/negative/setup_slow.log; \
-	  else tail -n 5 $(FLAT)/negative/setup_slow.log; echo "flat-timing-negative FAIL: a short clock passed"; exit 1; fi
-	@awk '{ print } /^\*END/ { exit }' $(CHAN)/views/hma_chan_$(FLAT_SLOW).spef > $(FLAT)/negative/one_net.spef
-	@$(call flat_run,$(FLAT_SLOW),max,constraints/hma_top_func.sdc,$(FLAT)/negative/one_net.log,$(FLAT)/negative/one_net.spef); \
-	  if grep -q '^flat timing max FAIL' $(FLAT)/negative/one_net.log; then \
-	    grep '^flat timing: [0-9]* connected' $(FLAT)/negative/one_net.log; \
-	  else tail -n 5 $(FLAT)/negative/one_net.log; echo "flat-timing-negative FAIL: missing parasitics passed"; exit 1; fi
-	@{ cat constraints/hma_top_func.sdc; echo 'create_clock -name ghost_clk -period 10.0 [get_ports smp_valid]'; } \
-	  > $(FLAT)/negative/ghost_clock.sdc
-	@$(call flat_run,$(FLAT_SLOW),max,$(FLAT)/negative/ghost_clock.sdc,$(FLAT)/negative/ghost_clock.log); \
-	  if grep -q '^flat timing max FAIL' $(FLAT)/negative/ghost_clock.log && grep -q '^flat clock: ghost_clk.* 0 clock pins' $(FLAT)/negative/ghost_clock.log; then \
-	    grep '^flat clock: ghost_clk' $(FLAT)/negative/ghost_clock.log; \
-	  else tail -n 5 $(FLAT)/negative/ghost_clock.log; echo "flat-timing-negative FAIL: a clock without sinks passed"; exit 1; fi
-	@echo "flat-timing-negative PASS: a short clock, missing parasitics and a clock without sinks failed"
-
 # Sign-off
 # Every level is rebuilt to GDS through the dependencies, then the sign-off command runs on
 # the partition and on the top, whole and one after the other, then the project's own
@@ -140,34 +85,6 @@ signoff-chan: $(SIGNOFF_OUT)/hma_chan.verdict
 
 signoff-top: $(SIGNOFF_OUT)/hma_top.verdict
 	@$(call signoff_judge,hma_top,signoff-top)
-
-# Power on the two-channel and idle runs
-# Each level's whole run gives full-load power on its workload. The two other runs repeat
-# only the power check, with the run and its window set through the configuration's
-# variables: two_channel while it accumulates, idle between the times it prints.
-POWER_RUNS := two_channel idle
-power_window_two_channel := -D power_from=accumulate_start_ns -D power_to=accumulate_end_ns
-power_window_idle := -D power_from=idle_start_ns -D power_to=idle_end_ns
-
-$(SIGNOFF_OUT)/hma_chan-%.verdict: $(SIGNOFF_OUT)/hma_chan.verdict FORCE
-	@$(call signoff_run,signoff/hma_chan.toml,hma_chan-$*,--only power -D power_run=test=$* $(power_window_$*))
-
-$(SIGNOFF_OUT)/hma_top-%.verdict: $(SIGNOFF_OUT)/hma_top.verdict FORCE
-	@$(call signoff_run,signoff/hma_top.toml,hma_top-$*,--only power -D power_run=test=$* $(power_window_$*))
-
-POWER_LEVEL_RUNS := $(foreach level,hma_chan hma_top,$(level) $(addprefix $(level)-,$(POWER_RUNS)))
-
-signoff-power: $(foreach level,hma_chan hma_top,$(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/$(level)-$(run).verdict))
-	@for run in $(POWER_LEVEL_RUNS); do \
-	  if ! grep -s -q -E '^PASS +power ' $(SIGNOFF_OUT)/$$run.log || [ ! -f $(SIGNOFF_OUT)/$$run/power/instances.tsv ]; then \
-	    grep -s -E 'power' $(SIGNOFF_OUT)/$$run.log | head -n 5; \
-	    echo "power ratios FAIL: the power check of $$run did not pass or gave no power/instances.tsv" \
-	      "(see $(SIGNOFF_OUT)/$$run.log)"; exit 1; fi; \
-	done
-	@$(MAKE) --no-print-directory power-ratios POWER_WORKLOAD=$(SIGNOFF_OUT)/hma_top \
-	  POWER_TWO_CHANNEL=$(SIGNOFF_OUT)/hma_top-two_channel POWER_IDLE=$(SIGNOFF_OUT)/hma_top-idle \
-	  POWER_CHAN_WORKLOAD=$(SIGNOFF_OUT)/hma_chan POWER_CHAN_TWO_CHANNEL=$(SIGNOFF_OUT)/hma_chan-two_channel \
-	  POWER_CHAN_IDLE=$(SIGNOFF_OUT)/hma_chan-idle
 
 # The project's own checks follow the two runs in this order when make runs one job at a time,
 # then the negative cases that each must fail.
