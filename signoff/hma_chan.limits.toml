@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+# Outline at RTL freeze: 53% utilization of the core by cells and SRAMs (die 1460.16 x 1855.98 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2710100

@@ -76,3 +76,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: four partitions, a 1.0 mm spine and 30 um channels (die 3940.80 x
+# 3764.88 um), with 0.5% for a change of the spine's column
+[[goal]]
+figure = "die_area_um2"
+max = 14910000
