@@ -200,3 +200,4 @@ FORCE:
 -include flow/signoff.mk
 -include flow/flat.mk
 -include flow/power.mk
+-include flow/handoff.mk

@@ -1,16 +1,14 @@
-# Hand-off views of both levels and the whole sign-off
+# Views of the routed top and the whole sign-off
 
-HANDOFF := $(BUILD)/handoff
 TOP_VIEWS := $(TOP)/views
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 # Slow last, since that session also writes the abstract and the netlist that mark the stage done
 TOP_VIEW_CORNERS := fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C
 
-.PHONY: views-top pin-order handoff signoff signoff-chan signoff-top signoff-negative
+.PHONY: views-top signoff signoff-chan signoff-top signoff-negative
 
 views-top: $(TOP_VIEWS)/hma_top.lef
-pin-order: $(TOP_VIEWS)/pt_pin_order.csv
 
 # Top-level views
 # Abstract, timing view and SPEF for each corner from the routed top, each corner in a
@@ -28,35 +26,6 @@ $(TOP_VIEWS)/hma_top.lef: $(TOP_VIEWS)/inputs.hash
 	    VIEWS_DB=$(TOP)/route/routed.odb VIEWS_SDC=$(TOP_VIEWS)/views.sdc $(PNR) flow/views_top.tcl) || exit 1; \
 	  grep -E '^(top view|worst slack)' $(TOP_VIEWS)/$$corner.log | tr '\n' ' '; echo; \
 	done
-
-# Pass-through pin order for the neighbours north and south
-$(TOP_VIEWS)/pins.hash: $(TOP)/route/routed.odb FORCE
-	@$(STAMP) $@ $(TOP)/route/routed.def flow/pt_pin_order.py
-
-$(TOP_VIEWS)/pt_pin_order.csv: $(TOP_VIEWS)/pins.hash
-	$(call run,$(TOP_VIEWS)/pin_order.log,$(PYTHON) flow/pt_pin_order.py $(TOP)/route/routed.def $@.new)
-	@mv $@.new $@ && grep '^pin order' $(TOP_VIEWS)/pin_order.log
-
-# Hand-off folder
-HANDOFF_CHAN_FILES = $(CHAN)/gds/hma_chan.gds $(CHAN)/views/hma_chan.lef $(CHAN)/views/hma_chan.v \
-  $(foreach corner,$(CHAN_VIEW_CORNERS),$(CHAN)/views/hma_chan_$(corner).lib $(CHAN)/views/hma_chan_$(corner).spef) \
-  constraints/hma_chan_func.sdc constraints/hma_chan_shift.sdc
-HANDOFF_TOP_FILES = $(TOP)/gds/hma_top.gds $(TOP_VIEWS)/hma_top.lef $(TOP_VIEWS)/hma_top.v \
-  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/hma_top_$(corner).lib $(TOP_VIEWS)/hma_top_$(corner).spef) \
-  constraints/hma_top_func.sdc constraints/hma_top_shift.sdc $(TOP_VIEWS)/pt_pin_order.csv
-
-$(HANDOFF)/inputs.hash: $(CHAN)/gds/hma_chan.gds $(CHAN)/views/hma_chan.lef $(TOP)/gds/hma_top.gds \
-  $(TOP_VIEWS)/hma_top.lef $(TOP_VIEWS)/pt_pin_order.csv FORCE
-	@$(STAMP) $@ $(HANDOFF_CHAN_FILES) $(HANDOFF_TOP_FILES)
-
-$(HANDOFF)/manifest.sha256: $(HANDOFF)/inputs.hash
-	@rm -rf $(HANDOFF)/hma_chan $(HANDOFF)/hma_top && mkdir -p $(HANDOFF)/hma_chan $(HANDOFF)/hma_top
-	cp $(HANDOFF_CHAN_FILES) $(HANDOFF)/hma_chan/
-	cp $(HANDOFF_TOP_FILES) $(HANDOFF)/hma_top/
-	@cd $(HANDOFF) && sha256sum hma_chan/* hma_top/* > manifest.sha256.new && mv manifest.sha256.new manifest.sha256
-	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF)"
-
-handoff: $(HANDOFF)/manifest.sha256
 
 # Sign-off
 # Every level is rebuilt to GDS through the dependencies, then the sign-off command runs on
