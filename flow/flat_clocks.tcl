@@ -1,11 +1,11 @@
 # Clock insertion delay and skew across the hierarchy, sourced by flat_timing.tcl
 #
 # For each clock, the arrival of its rising edge at every register and SRAM clock pin, late
-# at a setup run and early at a hold run, derates included: the range at the top's own pins,
-# the range at the partitions' pins, and the skew as the spread over both. A clock that
-# reaches no pin, or a pin without an arrival, fails the run.
+# for a setup check and early for a hold check, derates included: the range at the top's own
+# pins, the range at the partitions' pins, and the skew as the spread over both. A clock that
+# reaches no pin, or a pin without an arrival, fails the check.
 
-proc flat_clock_figures {check corner} {
+proc flat_clock_figures {check mode corner} {
   set kind [expr {$check eq "max" ? "max" : "min"}]
   set failed 0
   foreach clock [all_clocks] {
@@ -27,11 +27,11 @@ proc flat_clock_figures {check corner} {
     }
     set all [concat $arrivals(top) $arrivals(partition)]
     if {[llength $all] == 0 || $missing > 0} {
-      puts "flat clock: $name at $corner: [llength $all] clock pins with an arrival, $missing without"
+      puts "flat clock: $name in $mode at $corner: [llength $all] clock pins with an arrival, $missing without"
       set failed 1
       continue
     }
-    set line "flat clock: $name at $corner ($kind arrival)"
+    set line "flat clock: $name in $mode at $corner ($kind arrival)"
     foreach group {top partition} {
       set values $arrivals($group)
       if {[llength $values] == 0} {
