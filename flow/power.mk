@@ -1,6 +1,6 @@
-# Power of both levels on the full-load, two-channel and idle runs, and their ratios
+# Power of both levels on the full-load, two-channel and idle runs, their ratios and the power report
 
-.PHONY: signoff-power power-ratios power-ratios-test
+.PHONY: signoff-power power-ratios power-ratios-test power-report power-macro power-macro-test
 
 # Power on the two-channel and idle runs
 # Each level's whole run gives full-load power on its workload. The two other runs repeat
@@ -10,36 +10,81 @@ POWER_RUNS := two_channel idle
 power_window_two_channel := -D power_from=accumulate_start_ns -D power_to=accumulate_end_ns
 power_window_idle := -D power_from=idle_start_ns -D power_to=idle_end_ns
 
-$(SIGNOFF_OUT)/hma_chan-%.verdict: $(SIGNOFF_OUT)/hma_chan.verdict FORCE
+$(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/hma_chan-$(run).verdict): $(SIGNOFF_OUT)/hma_chan-%.verdict: \
+  $(SIGNOFF_OUT)/hma_chan.verdict FORCE
 	@$(call signoff_run,signoff/hma_chan.toml,hma_chan-$*,--only power -D power_run=test=$* $(power_window_$*))
 
-$(SIGNOFF_OUT)/hma_top-%.verdict: $(SIGNOFF_OUT)/hma_top.verdict FORCE
+$(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/hma_top-$(run).verdict): $(SIGNOFF_OUT)/hma_top-%.verdict: \
+  $(SIGNOFF_OUT)/hma_top.verdict FORCE
 	@$(call signoff_run,signoff/hma_top.toml,hma_top-$*,--only power -D power_run=test=$* $(power_window_$*))
 
-POWER_LEVEL_RUNS := $(foreach level,hma_chan hma_top,$(level) $(addprefix $(level)-,$(POWER_RUNS)))
+# Disabled channels of the two-channel run
+# The partition's power is that of the bench instance that its design description names
+# (channel 0), so each disabled channel gets a copy of the description with its own instance,
+# which the partition's configuration takes through chan_design.
+TWO_CHANNEL_DISABLED := u_chan1 u_chan3
+POWER_DESIGNS := $(SIGNOFF_OUT)/designs
 
-signoff-power: $(foreach level,hma_chan hma_top,$(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/$(level)-$(run).verdict))
+$(POWER_DESIGNS)/hma_chan-%.json: designs/hma_chan.json rtl/hma_top.sv flow/bench_instance.py
+	$(PYTHON) flow/bench_instance.py designs/hma_chan.json dut.$* $@
+
+$(foreach name,$(TWO_CHANNEL_DISABLED),$(SIGNOFF_OUT)/hma_chan-two_channel-$(name).verdict): \
+  $(SIGNOFF_OUT)/hma_chan-two_channel-%.verdict: $(SIGNOFF_OUT)/hma_chan.verdict $(POWER_DESIGNS)/hma_chan-%.json FORCE
+	@$(call signoff_run,signoff/hma_chan.toml,hma_chan-two_channel-$*,--only power -D power_run=test=two_channel \
+	  $(power_window_two_channel) -D chan_design=$(POWER_DESIGNS)/hma_chan-$*.json)
+
+POWER_LEVEL_RUNS := $(foreach level,hma_chan hma_top,$(level) $(addprefix $(level)-,$(POWER_RUNS))) \
+  $(addprefix hma_chan-two_channel-,$(TWO_CHANNEL_DISABLED))
+
+signoff-power: $(foreach run,$(filter-out hma_chan hma_top,$(POWER_LEVEL_RUNS)),$(SIGNOFF_OUT)/$(run).verdict)
 	@for run in $(POWER_LEVEL_RUNS); do \
 	  if ! grep -s -q -E '^PASS +power ' $(SIGNOFF_OUT)/$$run.log || [ ! -f $(SIGNOFF_OUT)/$$run/power/instances.tsv ]; then \
 	    grep -s -E 'power' $(SIGNOFF_OUT)/$$run.log | head -n 5; \
 	    echo "power ratios FAIL: the power check of $$run did not pass or gave no power/instances.tsv" \
 	      "(see $(SIGNOFF_OUT)/$$run.log)"; exit 1; fi; \
 	done
-	@$(MAKE) --no-print-directory power-ratios POWER_WORKLOAD=$(SIGNOFF_OUT)/hma_top \
-	  POWER_TWO_CHANNEL=$(SIGNOFF_OUT)/hma_top-two_channel POWER_IDLE=$(SIGNOFF_OUT)/hma_top-idle \
-	  POWER_CHAN_WORKLOAD=$(SIGNOFF_OUT)/hma_chan POWER_CHAN_TWO_CHANNEL=$(SIGNOFF_OUT)/hma_chan-two_channel \
-	  POWER_CHAN_IDLE=$(SIGNOFF_OUT)/hma_chan-idle
+	@$(MAKE) --no-print-directory power-report
 
 # Power ratios from the sign-off power runs of both levels, given as their output folders:
-# POWER_WORKLOAD, POWER_TWO_CHANNEL and POWER_IDLE of the top, and POWER_CHAN_WORKLOAD,
-# POWER_CHAN_TWO_CHANNEL and POWER_CHAN_IDLE of the partition
-POWER_FOLDERS = POWER_WORKLOAD POWER_TWO_CHANNEL POWER_IDLE POWER_CHAN_WORKLOAD POWER_CHAN_TWO_CHANNEL POWER_CHAN_IDLE
+# POWER_WORKLOAD, POWER_TWO_CHANNEL and POWER_IDLE of the top, POWER_CHAN_WORKLOAD,
+# POWER_CHAN_TWO_CHANNEL and POWER_CHAN_IDLE of the partition as channel 0, and
+# POWER_CHAN_DISABLED, INSTANCE=FOLDER for each disabled channel. They default to the runs
+# of make signoff.
+POWER_WORKLOAD ?= $(SIGNOFF_OUT)/hma_top
+POWER_TWO_CHANNEL ?= $(SIGNOFF_OUT)/hma_top-two_channel
+POWER_IDLE ?= $(SIGNOFF_OUT)/hma_top-idle
+POWER_CHAN_WORKLOAD ?= $(SIGNOFF_OUT)/hma_chan
+POWER_CHAN_TWO_CHANNEL ?= $(SIGNOFF_OUT)/hma_chan-two_channel
+POWER_CHAN_IDLE ?= $(SIGNOFF_OUT)/hma_chan-idle
+POWER_CHAN_DISABLED ?= $(foreach name,$(TWO_CHANNEL_DISABLED),$(name)=$(SIGNOFF_OUT)/hma_chan-two_channel-$(name))
+POWER_FOLDERS = POWER_WORKLOAD POWER_TWO_CHANNEL POWER_IDLE POWER_CHAN_WORKLOAD POWER_CHAN_TWO_CHANNEL POWER_CHAN_IDLE \
+  POWER_CHAN_DISABLED
 POWER_UNSET = $(strip $(foreach folder,$(POWER_FOLDERS),$(if $($(folder)),,$(folder))))
+# $(call power_ratios,OPTIONS)
+power_ratios = if [ -n "$(POWER_UNSET)" ]; then echo "power ratios FAIL: $(POWER_UNSET) must name the runs"; exit 2; fi; \
+  $(PYTHON) flow/power_ratios.py --workload "$(POWER_WORKLOAD)" --two-channel "$(POWER_TWO_CHANNEL)" \
+    --idle "$(POWER_IDLE)" --chan-workload "$(POWER_CHAN_WORKLOAD)" --chan-two-channel "$(POWER_CHAN_TWO_CHANNEL)" \
+    --chan-idle "$(POWER_CHAN_IDLE)" $(foreach entry,$(POWER_CHAN_DISABLED),--chan-disabled "$(entry)") $(1)
+
 power-ratios:
-	@if [ -n "$(POWER_UNSET)" ]; then echo "power ratios FAIL: $(POWER_UNSET) must name the runs"; exit 2; fi
-	@$(PYTHON) flow/power_ratios.py --workload "$(POWER_WORKLOAD)" --two-channel "$(POWER_TWO_CHANNEL)" \
-	  --idle "$(POWER_IDLE)" --chan-workload "$(POWER_CHAN_WORKLOAD)" \
-	  --chan-two-channel "$(POWER_CHAN_TWO_CHANNEL)" --chan-idle "$(POWER_CHAN_IDLE)"
+	@$(call power_ratios,)
 
 power-ratios-test:
 	@$(PYTHON) tests/power_ratios_test.py
+
+# Power report for hand-off
+# Power of every case at each level and combined, split into cells and SRAMs, and the static
+# drop at 1.25 times full load, from the runs above as they stand
+POWER_REPORT ?= $(BUILD)/handoff/power.rst
+
+power-report:
+	@$(call power_ratios,--report $(POWER_REPORT))
+
+# Partition's power at the top
+# macro_mw.hma_chan of the top's configuration is copied by hand from the partition's
+# full-load run, so the top's run starts only when it is that run's power_mw rounded to 0.01 mW.
+power-macro: $(SIGNOFF_OUT)/hma_chan.verdict
+	@$(PYTHON) flow/power_macro.py signoff/hma_top.toml hma_chan $(SIGNOFF_OUT)/hma_chan/report.json
+
+power-macro-test:
+	@$(PYTHON) tests/power_macro_test.py

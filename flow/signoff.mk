@@ -46,7 +46,7 @@ signoff_judge = grep -E 'FAIL|ERROR|OPEN' $(SIGNOFF_OUT)/$(1).log | head -n 40; 
 $(SIGNOFF_OUT)/hma_chan.verdict: $(CHAN)/gds/hma_chan.gds FORCE
 	@$(call signoff_run,signoff/hma_chan.toml,hma_chan,)
 
-$(SIGNOFF_OUT)/hma_top.verdict: $(SIGNOFF_OUT)/hma_chan.verdict $(TOP)/gds/hma_top.gds $(CHAN_VIEWS)/hma_chan.spice FORCE
+$(SIGNOFF_OUT)/hma_top.verdict: $(SIGNOFF_OUT)/hma_chan.verdict power-macro $(TOP)/gds/hma_top.gds $(CHAN_VIEWS)/hma_chan.spice FORCE
 	@$(call signoff_run,signoff/hma_top.toml,hma_top,)
 
 signoff-chan: $(SIGNOFF_OUT)/hma_chan.verdict
@@ -61,4 +61,4 @@ signoff: signoff-chan signoff-top scan-chan scan-top xreset latency checks-chan 
   signoff-negative
 
 signoff-negative: scan-negative xreset-negative latency-negative lane-top-test taps-top-test flat-timing-negative \
-  power-ratios-test
+  power-ratios-test power-macro-test

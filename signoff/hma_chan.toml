@@ -1,9 +1,11 @@
 # hma_chan sign-off configuration
 include = "signoff/hma_chan.limits.toml"
-design = "designs/hma_chan.json"
+design = "$chan_design"
 
 [vars]
 build = "build"
+# The two-channel power runs of the disabled channels give a copy that names their instance
+chan_design = "designs/hma_chan.json"
 power_run = "test=workload"
 power_from = "accumulate_start_ns"
 power_to = "accumulate_end_ns"

@@ -91,9 +91,10 @@ extra_rules = false
 [power]
 # Power is that of full load: the workload run between the two times it prints as it
 # starts and ends accumulating. The other runs of the power ratios set the three variables.
-# Each partition counts at the full-load power of its own sign-off run over the same window
-# (power_mw in runs/signoff.csv), so that the drop includes the partitions' current: without
-# this entry the top's power report gave each partition 0 W.
+# Each partition counts at the full-load power of its own sign-off run over the same window,
+# so that the drop includes the partitions' current: without this entry the top's power report
+# gave each partition 0 W. The figure is power_mw of that run rounded to 0.01 mW, which make
+# signoff checks before the top's run starts (power-macro).
 macro_mw.hma_chan = 45.67
 workload = "$power_run"
 from_ns = "$power_from"
