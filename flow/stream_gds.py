@@ -80,7 +80,10 @@ def main():
     print(f"stream: {pins} pin shapes, {labels} labels, "
           f"{sum(1 for _ in top.each_inst())} instances, {layout.cells()} cells")
 
-    layout.write(out)
+    # No time stamps, so that the same layout streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(out, options)
 
 
 try:

@@ -104,7 +104,10 @@ def main():
 
     print(f"stream: {pins} pin shapes, {labels} labels, {top.child_instances()} instances, "
           f"{len(used)} cells, {len(placeholders)} placeholders filled")
-    layout.write(out)
+    # No time stamps, so that the same layout streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(out, options)
 
 
 try:
