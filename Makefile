@@ -21,7 +21,7 @@ all: place-chan
 CHAN := $(BUILD)/hma_chan
 CHAN_FILES ?= $(if $(wildcard designs/hma_chan.json),$(shell $(PYTHON) flow/design_files.py designs/hma_chan.json),$(wildcard rtl/*.sv))
 CHAN_FLOW_SDC := constraints/hma_chan_flow.sdc constraints/hma_chan_func.sdc
-CHAN_SETTINGS := flow/hma_chan.tcl flow/setup.tcl
+CHAN_SETTINGS := flow/hma_chan.tcl flow/setup.tcl flow/wire_rc.tcl
 CHAN_ENV = FLOW_DESIGN=hma_chan THREADS=$(THREADS) FLOW_SDC=constraints/hma_chan_flow.sdc
 # Corners of the stages from the clock tree on, slow first
 CHAN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -56,7 +56,7 @@ $(CHAN)/floorplan/floorplan.odb: $(CHAN)/floorplan/inputs.hash
 
 $(CHAN)/place/inputs.hash: $(CHAN)/floorplan/floorplan.odb FORCE
 	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) constraints/hma_chan_shift.sdc \
-	  flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/picture.tcl
+	  flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/report.tcl flow/picture.tcl
 
 $(CHAN)/place/place.odb: $(CHAN)/place/inputs.hash
 	$(call run,$(CHAN)/place/place.log,env $(CHAN_ENV) FLOW_OUT=$(CHAN)/place \
@@ -109,7 +109,7 @@ $(CHAN)/gds/hma_chan.gds: $(CHAN)/route/route.odb flow/stream_gds.py
 CHAN_VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 $(CHAN)/views/inputs.hash: $(CHAN)/route/route.odb FORCE
-	@$(STAMP) $@ $< constraints/hma_chan_func.sdc flow/abstract_chan.tcl flow/spef_scale.tcl
+	@$(STAMP) $@ $< constraints/hma_chan_func.sdc flow/abstract_chan.tcl flow/spef_scale.tcl flow/wire_rc.tcl
 
 $(CHAN)/views/hma_chan.lef: $(CHAN)/views/inputs.hash
 	sed '/set_driving_cell/d' constraints/hma_chan_func.sdc > $(CHAN)/views/views.sdc

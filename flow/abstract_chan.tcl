@@ -35,9 +35,16 @@ set ::clock_tree_built $tree
 # count into every arc from an input.
 read_sdc $::env(ABSTRACT_SDC)
 if {$tree} { set_propagated_clock [all_clocks] }
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
+# Parasitics of the routed partition with the capacitance of the corner, which the timing
+# model is then made from
+source [file dirname [info script]]/spef_scale.tcl
 if {$routed} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/hma_chan_nominal.spef
+  scaled_spef $out/hma_chan_nominal.spef $corner $out/hma_chan_$corner.spef
+  file delete $out/hma_chan_nominal.spef
+  read_spef $out/hma_chan_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -47,14 +54,6 @@ write_timing_model -library_name hma_chan_$corner -cell_name hma_chan $out/hma_c
 if {[string match slow* $corner]} {
   write_abstract_lef -bloat_occupied_layers $out/hma_chan.lef
 }
-
-# Parasitics and netlist of the routed partition, with the capacitance of the corner
-source [file dirname [info script]]/spef_scale.tcl
-if {$routed} {
-  write_spef $out/hma_chan_nominal.spef
-  scaled_spef $out/hma_chan_nominal.spef $corner $out/hma_chan_$corner.spef
-  file delete $out/hma_chan_nominal.spef
-  if {[string match slow* $corner]} {
-    write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $out/hma_chan.v
-  }
+if {$routed && [string match slow* $corner]} {
+  write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $out/hma_chan.v
 }

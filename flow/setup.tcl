@@ -40,7 +40,7 @@ set_dont_use {
 proc read_constraints {} {
   global platform
   read_sdc $::env(FLOW_SDC)
-  source $platform/setRC.tcl
+  source [file join [file dirname [info script]] wire_rc.tcl]
 }
 
 # Hold repair keeps its margin everywhere; at the SRAMs a larger hold uncertainty on their

@@ -15,7 +15,7 @@ views-top: $(TOP_VIEWS)/hma_top.lef
 # session of its own with the partition's view of that corner, from the constraints
 # without their driving cells, and the final netlist
 $(TOP_VIEWS)/inputs.hash: $(TOP)/route/routed.odb $(CHAN_VIEWS)/hma_chan.lef FORCE
-	@$(STAMP) $@ $(TOP)/route/routed.odb constraints/hma_top_func.sdc flow/views_top.tcl flow/spef_scale.tcl $(CHAN_VIEWS)/hma_chan.lef \
+	@$(STAMP) $@ $(TOP)/route/routed.odb constraints/hma_top_func.sdc flow/views_top.tcl flow/spef_scale.tcl flow/wire_rc.tcl $(CHAN_VIEWS)/hma_chan.lef \
 	  $(foreach corner,$(TOP_VIEW_CORNERS),$(CHAN_VIEWS)/hma_chan_$(corner).lib)
 
 $(TOP_VIEWS)/hma_top.lef: $(TOP_VIEWS)/inputs.hash

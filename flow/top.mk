@@ -33,7 +33,7 @@ early-top: $(TOP)/early/verdict.txt
 # Partition views: abstract LEF and one Liberty view per corner, each corner in a session of
 # its own, from the partition's constraints without their driving cells
 $(CHAN_VIEWS)/inputs.hash: $(CHAN_ABSTRACT_DB) FORCE
-	@$(STAMP) $@ $(CHAN_ABSTRACT_DB) constraints/hma_chan_func.sdc flow/abstract_chan.tcl flow/spef_scale.tcl
+	@$(STAMP) $@ $(CHAN_ABSTRACT_DB) constraints/hma_chan_func.sdc flow/abstract_chan.tcl flow/spef_scale.tcl flow/wire_rc.tcl
 
 $(CHAN_VIEWS)/hma_chan.lef: $(CHAN_VIEWS)/inputs.hash
 	sed '/set_driving_cell/d' constraints/hma_chan_func.sdc > $(CHAN_VIEWS)/views.sdc
@@ -57,7 +57,7 @@ $(TOP)/synth/hma_top.v: $(TOP)/synth/inputs.hash
 
 # Floorplan: outline, partitions, banks, regions, power grid and pins
 $(TOP)/floorplan/inputs.hash: $(TOP)/synth/hma_top.v FORCE
-	@$(STAMP) $@ $< $(CHAN_VIEWS)/hma_chan.lef constraints/hma_top_func.sdc flow/top_setup.tcl \
+	@$(STAMP) $@ $< $(CHAN_VIEWS)/hma_chan.lef constraints/hma_top_func.sdc flow/top_setup.tcl flow/wire_rc.tcl \
 	  flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_pdn.tcl flow/top_pins.tcl
 
 $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.hash
@@ -83,8 +83,8 @@ taps-top-test: $(TOP)/floorplan/floorplan.def flow/check_taps.py signoff/hma_top
 # Global and detailed placement and the picture. The picture is 1200 pixels wide because at
 # more than about 3.5 um a pixel the viewer leaves the cells out.
 $(TOP)/place/inputs.hash: $(TOP)/floorplan/floorplan.def FORCE
-	@$(STAMP) $@ $< constraints/hma_top_func.sdc constraints/hma_top_shift.sdc flow/top_setup.tcl \
-	  flow/top_routing.tcl flow/top_scan_stitch.tcl flow/top_place.tcl flow/top_report.tcl flow/top_picture.tcl \
+	@$(STAMP) $@ $< constraints/hma_top_func.sdc constraints/hma_top_shift.sdc flow/top_setup.tcl flow/wire_rc.tcl \
+	  flow/top_routing.tcl flow/top_scan_stitch.tcl flow/top_place.tcl flow/reset_tree.tcl flow/top_report.tcl flow/top_picture.tcl \
 	  tools/pnr_options.tcl
 
 $(TOP)/place/placed.def: $(TOP)/place/inputs.hash
@@ -117,7 +117,7 @@ TOP_ENV_TREE = $(TOP_ENV) TOP_CORNERS="slow fast"
 
 $(TOP)/cts/inputs.hash: $(TOP)/place/placed.def FORCE
 	@$(STAMP) $@ $(TOP)/place/placed.odb $(CHAN_VIEWS)/hma_chan_fast_1p32V_m40C.lib constraints/hma_top_func.sdc \
-	  flow/top_setup.tcl flow/top_routing.tcl flow/top_cts.tcl tools/pnr_options.tcl
+	  flow/top_setup.tcl flow/wire_rc.tcl flow/top_routing.tcl flow/top_cts.tcl tools/pnr_options.tcl
 
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.hash
 	$(call run,$(TOP)/cts/cts.log,env $(TOP_ENV_TREE) TOP_OUT=$(TOP)/cts \
@@ -126,7 +126,7 @@ $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.hash
 
 # Global route with the lane held free of overflow, antenna repair, fill and detailed route
 $(TOP)/route/inputs.hash: $(TOP)/cts/cts.odb FORCE
-	@$(STAMP) $@ $< flow/top_setup.tcl flow/top_routing.tcl flow/top_route.tcl flow/spef_scale.tcl tools/pnr_options.tcl
+	@$(STAMP) $@ $< flow/top_setup.tcl flow/top_routing.tcl flow/top_route.tcl flow/spef_scale.tcl flow/wire_rc.tcl tools/pnr_options.tcl
 
 $(TOP)/route/routed.odb: $(TOP)/route/inputs.hash
 	$(call run,$(TOP)/route/route.log,env $(TOP_ENV_TREE) TOP_OUT=$(TOP)/route \

@@ -4,7 +4,7 @@ source [file dirname [info script]]/top_setup.tcl
 
 read_def $::env(TOP_FLOORPLAN)
 read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 set_thread_count $::env(THREADS)
 
 # Routing layers and capacity

@@ -4,7 +4,7 @@ source [file dirname [info script]]/top_setup.tcl
 
 read_def $::env(TOP_PLACED)
 read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 source [file dirname [info script]]/top_routing.tcl
 estimate_parasitics -placement
 

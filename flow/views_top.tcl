@@ -25,8 +25,15 @@ read_db $::env(VIEWS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# Parasitics, with the capacitance of the corner, which the timing model is then made from
+source [file dirname [info script]]/spef_scale.tcl
+write_spef $out/hma_top_nominal.spef
+scaled_spef $out/hma_top_nominal.spef $corner $out/hma_top_$corner.spef
+file delete $out/hma_top_nominal.spef
+read_spef $out/hma_top_$corner.spef
 puts "top view at $corner"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -37,9 +44,3 @@ if {[string match slow* $corner]} {
   write_abstract_lef -bloat_occupied_layers $out/hma_top.lef
   write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $out/hma_top.v
 }
-
-# Parasitics, with the capacitance of the corner
-source [file dirname [info script]]/spef_scale.tcl
-write_spef $out/hma_top_nominal.spef
-scaled_spef $out/hma_top_nominal.spef $corner $out/hma_top_$corner.spef
-file delete $out/hma_top_nominal.spef
