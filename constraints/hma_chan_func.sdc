@@ -35,8 +35,8 @@ set_output_delay {*}$outside -max 4.5 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # Reset
-# rst_n comes from the top's reset synchronizer and clears the registers asynchronously, so
-# it has no clocked budget. Its release is bounded by the same 4.5 ns share as other inputs,
-# and its hold check is dropped because assertion is asynchronous by design.
-set_max_delay 4.5 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n comes from the top's reset synchronizer, which releases it on a core clock edge, so
+# the release is timed both ways (recovery and removal) in the same share as the other
+# inputs. Assertion is asynchronous and needs no timing.
+set_input_delay {*}$outside -max 4.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]

@@ -34,8 +34,7 @@ set_output_delay {*}$outside -max 20.0 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # Reset
-# rst_n comes from the top's reset synchronizer and clears the registers asynchronously, so
-# it has no clocked budget. Its release is bounded as in functional mode, and its hold
-# check is dropped because assertion is asynchronous by design.
-set_max_delay 4.5 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n comes from the top's reset synchronizer, released on a core clock edge, and takes
+# the same budget as the other inputs.
+set_input_delay {*}$outside -max 20.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]

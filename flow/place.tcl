@@ -16,6 +16,15 @@ buffer_ports
 
 # Timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
+
+# Reset distribution
+source [file join [file dirname [info script]] reset_tree.tcl]
+# The tree starts behind the port's own buffer, which is made strong enough for the root net.
+set port_buffer [[lindex [[[[ord::get_db_block] findBTerm rst_n] getNet] getITerms] 0] getInst]
+$port_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+$port_buffer setDoNotTouch 1
+build_reset_tree [flatten_reset_net [[$port_buffer findITerm X] getNet]] reset_tree \
+  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {}
 estimate_parasitics -placement
 repair_design
 detailed_placement

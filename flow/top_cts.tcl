@@ -214,7 +214,11 @@ set diodes 0
 proc add_diode {net x y} {
   upvar diode diode diodes diodes block block
   set inst [odb::dbInst_create $block $diode "partition_diode_$diodes"]
+  # The reset tree's nets are held against repairs, which also bars new connections.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr diodes

@@ -22,6 +22,15 @@ buffer_ports
 # the partitions' pins compact and its wires short. scan_en and test_mode are held by case
 # analysis in each mode, and get their buffer trees only when asked.
 global_placement -timing_driven -incremental -density 0.8 -pad_left 1 -pad_right 1
+
+# Core reset distribution
+# The synchronized core reset reaches the top's registers and each partition's rst_n, which
+# gets a driver of its own beside the pin.
+source [file dirname [info script]]/reset_tree.tcl
+set block [ord::get_db_block]
+set reset_pins {u_chan0/rst_n u_chan1/rst_n u_chan2/rst_n u_chan3/rst_n}
+build_reset_tree [flatten_reset_net [[[$block findInst u_chan0] findITerm rst_n] getNet]] core_reset_tree \
+  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $reset_pins sg13g2_buf_16
 estimate_parasitics -placement
 repair_design {*}$case_port_options
 

@@ -40,11 +40,6 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-reason = "rst_n is the core reset after the top's two-stage synchronizer: it asserts asynchronously and releases on a core clock edge, and the release is bounded by set_max_delay"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
