@@ -29,6 +29,10 @@ set sram_gap 4.8
 # A bus slice is {name low high}; the north scatter group feeds banks 0 and 1.
 # Pins alternate between the two horizontal layers that the top uses across the spine.
 set pin_layers {Metal3 Metal5}
+# At the top, a coverage bank pair stands beside the 990.74 um of each west partition's pin
+# edge furthest from the channel (a 60 um edge band, two banks and their 160 um pin band), so
+# the pins keep below 855 um, where they face the spine's logic and leave it straight.
+set pin_band_top 855.0
 set pin_group_gap 4
 set pin_groups {
   configuration {cfg_write {cfg_addr 0 2} {cfg_wdata 0 31} {cfg_coef_sel 0 1} {st_coef 0 31}}

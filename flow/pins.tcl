@@ -31,9 +31,9 @@ if {[llength $missing] || [llength $unknown] || [llength [lsort -unique $ordered
   error "pin groups do not match the ports: missing {$missing}, unknown {$unknown}"
 }
 
-# Pins span the logic band between the SRAM strips' keep-outs, on the horizontal tracks
+# Pins span the logic band above the south SRAM strip's keep-out, on the horizontal tracks
 set band_low [expr {$core_margin_y + $sram_height + 2 * $sram_halo_y}]
-set band_high [expr {$north_y - 2 * $sram_halo_y}]
+set band_high [expr {min($north_y - 2 * $sram_halo_y, $pin_band_top)}]
 set slots [expr {[llength $ordered] + ([llength $group_sizes] - 1) * $pin_group_gap}]
 set pitch [expr {floor(($band_high - $band_low) / $slots / $track) * $track}]
 set span [expr {($slots - 1) * $pitch}]

@@ -132,15 +132,8 @@ report_arrivals "balanced"
 # Partition outputs
 # A partition's view allows its outputs 300 fF, which the long nets to the top's registers
 # reach with the slow corner's extraction. Each output gets a buffer beside its pin, held
-# there against the repairs, which would otherwise take it out again as adding delay. A pin
-# that faces a coverage bank 2 um away can only leave on Metal5 across the bank, and no
-# layer below TopMetal1 turns over it, so its buffer goes just past the bank's far edge.
-set banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram} { lappend banks [$inst getBBox] }
-}
+# there against the repairs, which would otherwise take it out again as adding delay.
 set buffered 0
-set across 0
 foreach chan {u_chan0 u_chan1 u_chan2 u_chan3} {
   foreach iterm [[$block findInst $chan] getITerms] {
     set net [$iterm getNet]
@@ -148,16 +141,6 @@ foreach chan {u_chan0 u_chan1 u_chan2 u_chan3} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach bank $banks {
-      if {$y < [$bank yMin] || $y > [$bank yMax]} continue
-      if {[$bank xMin] >= $x && [$bank xMin] - $x < [dbu 20.0]} {
-        set x [expr {[$bank xMax] + [dbu 15.0]}]
-        incr across
-      } elseif {[$bank xMax] <= $x && $x - [$bank xMax] < [dbu 20.0]} {
-        set x [expr {[$bank xMin] - [dbu 15.0]}]
-        incr across
-      }
-    }
     insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [microns $x] [microns $y]] \
       -buffer_name partition_out -net_name partition_out_net
     incr buffered
@@ -165,7 +148,7 @@ foreach chan {u_chan0 u_chan1 u_chan2 u_chan3} {
 }
 set_dont_touch [get_cells partition_out*]
 detailed_placement
-puts "partition outputs: $buffered buffered, $across of them past the coverage bank they face"
+puts "partition outputs: $buffered buffered"
 
 # Constraints behind the tree
 # Port budgets count from the tree's mean arrival, so the constraints are read again now.

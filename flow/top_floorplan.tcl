@@ -113,6 +113,26 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
+# Partition pins that face a bank
+# A pin with a bank across the column from it could leave only over the bank, so every
+# partition pin must lie outside each bank's rows, with the bank halo.
+set facing {}
+foreach name {u_chan0 u_chan1 u_chan2 u_chan3} {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_y [lindex [$iterm getAvgXY] 2]
+    foreach bank $banks {
+      set box [[$block findInst $bank] getBBox]
+      if {$pin_y > [$box yMin] - [dbu 4.0] && $pin_y < [$box yMax] + [dbu 4.0]} {
+        lappend facing $name/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+if {[llength $facing]} {
+  error "[llength $facing] partition pins face a coverage bank: [lrange $facing 0 9]"
+}
+
 # Rows
 set halo_y 4.0
 cut_rows -halo_width_x 10.0 -halo_width_y $halo_y

@@ -6,7 +6,7 @@ read_db $::env(TOP_CTS)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 set_thread_count $::env(THREADS)
 source [file dirname [info script]]/top_routing.tcl
 
@@ -30,6 +30,7 @@ detailed_placement
 
 # The incremental update of the routes after these repairs left the lane crowded, while a
 # full new route clears it.
+file delete $out/congestion.rpt
 global_route -congestion_report_file $out/congestion.rpt -verbose
 write_guides $out/route.guide
 
@@ -39,15 +40,20 @@ write_guides $out/route.guide
 # there is counted.
 set lane_west [expr {[microns [[[$block findInst u_chan0] getBBox] xMax]] + 700.0}]
 set lane_east [microns [[[$block findInst u_chan1] getBBox] xMin]]
+# The router writes the report only where edges overflow.
 set lane_overflow 0
 set all_overflow 0
-set report [open $out/congestion.rpt]
-while {[gets $report line] >= 0} {
-  if {![regexp {bbox = \(([\d.]+), [\d.]+\) - \(([\d.]+), [\d.]+\)} $line -> west east]} continue
-  incr all_overflow
-  if {$east > $lane_west && $west < $lane_east} { incr lane_overflow }
+if {[file exists $out/congestion.rpt]} {
+  set report [open $out/congestion.rpt]
+  while {[gets $report line] >= 0} {
+    if {![regexp {bbox = \(([\d.]+), [\d.]+\) - \(([\d.]+), [\d.]+\)} $line -> west east]} continue
+    incr all_overflow
+    if {$east > $lane_west && $west < $lane_east} { incr lane_overflow }
+    puts "overflow: $line"
+  }
+  close $report
+  file rename -force $out/congestion.rpt $out/congestion_final.rpt
 }
-close $report
 puts [format "lane overflow: %d of %d gcells with overflow lie in the lane (%.1f to %.1f um)" \
   $lane_overflow $all_overflow $lane_west $lane_east]
 if {$lane_overflow > 0} { error "global route overflows in the lane" }
@@ -70,19 +76,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Detailed route
-# The nets from partition outputs to their buffers go first, since the partition's view
-# allows them only 300 fF and the pins that face a coverage bank have no room nearby for
-# a detour.
-proc partition_output_nets {} {
-  set names {}
-  foreach chan {u_chan0 u_chan1 u_chan2 u_chan3} {
-    foreach iterm [[[ord::get_db_block] findInst $chan] getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
-    }
-  }
-  return $names
-}
-detailed_route -output_drc $out/route_drc.rpt -verbose 1 {*}[first_nets_options [partition_output_nets]]
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
 # Extraction for the timer, with each corner's capacitance scaled as sign-off scales it, so
 # that repair sees the slow corner's 12% more load and the fast corner's 12% less
@@ -128,7 +122,7 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -end_incremental
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $out/route_drc.rpt -verbose 1 {*}[first_nets_options [partition_output_nets]]
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $out/antenna.rpt
 
