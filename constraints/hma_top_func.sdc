@@ -62,6 +62,9 @@ set_input_delay {*}$lite -max 9.7 $lite_inputs
 set_input_delay {*}$lite -min 0.0 $lite_inputs
 set_output_delay {*}$lite -max 9.7 $lite_outputs
 set_output_delay {*}$lite -min 0.0 $lite_outputs
+# No logic reads the byte-offset bits of the addresses, so they are held, to leave no port
+# untimed.
+set_case_analysis 0 [get_ports {s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_araddr[1]}]
 
 # Pass-through
 set_input_delay {*}$pt -max 3.6 [get_ports {pt_in[*]}]
@@ -93,16 +96,15 @@ set_output_delay {*}$pt -max 1.6 [get_ports {scan_out[21]}]
 set_output_delay {*}$pt -min 0.0 [get_ports {scan_out[21]}]
 
 # Resets
-# Each reset is asynchronous and enters two-stage synchronizers in its own domain. A bound of one
-# period of that domain keeps the wire to them short, and hold does not apply.
+# Each reset is asynchronous and enters two-stage synchronizers in its own domain. The input
+# delay of zero ties each to its domain's clock, a bound of one period keeps the wire to the
+# synchronizers short, and the zero minimum delay stands in for hold, which does not apply.
+set_input_delay {*}$core 0.0 [get_ports core_rst_n]
 set_max_delay 9.7087 -ignore_clock_latency -from [get_ports core_rst_n]
-# Asynchronous reset: no hold relation to core_clk
-set_false_path -hold -from [get_ports core_rst_n]
-# Asynchronous reset of the lite domain, bounded to one lite period
+set_min_delay 0.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_input_delay {*}$lite 0.0 [get_ports lite_rst_n]
 set_max_delay 19.4174 -ignore_clock_latency -from [get_ports lite_rst_n]
-# Asynchronous reset: no hold relation to lite_clk
-set_false_path -hold -from [get_ports lite_rst_n]
-# Asynchronous reset of the pass-through stages, bounded to one pt_clk period
+set_min_delay 0.0 -ignore_clock_latency -from [get_ports lite_rst_n]
+set_input_delay {*}$pt 0.0 [get_ports pt_rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports pt_rst_n]
-# Asynchronous reset: no hold relation to pt_clk
-set_false_path -hold -from [get_ports pt_rst_n]
+set_min_delay 0.0 -ignore_clock_latency -from [get_ports pt_rst_n]

@@ -55,6 +55,9 @@ set_input_delay {*}$lite -max 10.0 $lite_inputs
 set_input_delay {*}$lite -min 0.0 $lite_inputs
 set_output_delay {*}$lite -max 10.0 $lite_outputs
 set_output_delay {*}$lite -min 0.0 $lite_outputs
+# No logic reads the byte-offset bits of the addresses, so they are held, to leave no port
+# untimed.
+set_case_analysis 0 [get_ports {s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_araddr[1]}]
 
 # Pass-through ports and chain
 set_input_delay {*}$pt -max 10.0 [get_ports {pt_in[*] scan_in[21]}]
@@ -64,15 +67,15 @@ set_output_delay {*}$pt -min 0.0 [get_ports {pt_out[*] scan_out[21]}]
 
 # Resets
 # The resets stay asynchronous in shift: test mode holds the synchronized resets inactive, but
-# the raw resets still reach the synchronizers' clears. The bound is the shift port budget.
+# the raw resets still reach the synchronizers' clears. Each is tied to its domain's clock by
+# an input delay of zero, bounded by the shift port budget, and given a zero minimum delay in
+# place of hold, which does not apply.
+set_input_delay {*}$core 0.0 [get_ports core_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports core_rst_n]
-# Asynchronous reset: no hold relation to core_clk
-set_false_path -hold -from [get_ports core_rst_n]
-# Asynchronous reset of the lite synchronizers, same bound
+set_min_delay 0.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_input_delay {*}$lite 0.0 [get_ports lite_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports lite_rst_n]
-# Asynchronous reset: no hold relation to lite_clk
-set_false_path -hold -from [get_ports lite_rst_n]
-# Asynchronous reset of the pass-through synchronizers, same bound
+set_min_delay 0.0 -ignore_clock_latency -from [get_ports lite_rst_n]
+set_input_delay {*}$pt 0.0 [get_ports pt_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports pt_rst_n]
-# Asynchronous reset: no hold relation to pt_clk
-set_false_path -hold -from [get_ports pt_rst_n]
+set_min_delay 0.0 -ignore_clock_latency -from [get_ports pt_rst_n]

@@ -142,3 +142,20 @@ latency-negative:
 	@$(call expect_fail,latency-negative,latency LATENCY_FILES="$(addprefix $(NEGATIVE)/latency_rtl/,$(LATENCY_FILES))" \
 	  LATENCY_DIR=$(NEGATIVE)/latency_rtl,$(NEGATIVE)/latency_rtl.log)
 	@echo "latency-negative PASS: a late write failed"
+
+# Reset distribution of both levels at the slow and fast corners: stages, slew, recovery and
+# removal by the views' parasitics, for the run records (sign-off judges the slacks)
+RESET_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+.PHONY: reset-report
+reset-report: $(TOP)/views/hma_top.lef $(CHAN)/views/hma_chan.lef
+	@mkdir -p $(CHECKS)/reset
+	@for corner in $(RESET_CORNERS); do \
+	  $(call run,$(CHECKS)/reset/hma_chan_$$corner.log,env RESET_CORNER=$$corner RESET_TOP=hma_chan RESET_ROOT=rst_n \
+	    RESET_NETLIST=$(CHAN)/views/hma_chan.v RESET_SPEF=$(CHAN)/views/hma_chan_$$corner.spef \
+	    RESET_SDC=constraints/hma_chan_func.sdc $(PNR) flow/reset_report.tcl) || exit 1; \
+	  $(call run,$(CHECKS)/reset/hma_top_$$corner.log,env RESET_CORNER=$$corner RESET_TOP=hma_top \
+	    'RESET_ROOT=u_reset.u_core_sync.stage2$$_DFF_PN0_/Q' RESET_CHAN_VIEWS=$(CHAN_VIEWS) \
+	    RESET_NETLIST=$(TOP_VIEWS)/hma_top.v RESET_SPEF=$(TOP_VIEWS)/hma_top_$$corner.spef \
+	    RESET_SDC=constraints/hma_top_func.sdc $(PNR) flow/reset_report.tcl) || exit 1; \
+	  grep -h '^reset ' $(CHECKS)/reset/hma_chan_$$corner.log $(CHECKS)/reset/hma_top_$$corner.log; \
+	done
