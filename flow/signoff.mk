@@ -32,7 +32,9 @@ $(TOP_VIEWS)/hma_top.lef: $(TOP_VIEWS)/inputs.hash
 # the partition and on the top, whole and one after the other, then the project's own
 # checks. The top's levels check reads the partition's run at $(SIGNOFF_OUT)/hma_chan,
 # where its configuration points. A run's record is written whatever its verdict, so that
-# the top still runs when the partition fails; signoff-chan and signoff-top judge them.
+# the top still runs when the partition fails; signoff-chan and signoff-top judge them. Both
+# whole runs apply the release bars.
+SIGNOFF_OPTIONS ?= --release
 # $(call signoff_run,CONFIG,NAME,OPTIONS)
 signoff_run = mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$(2).verdict; \
   signoff run $(1) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(2) $(3) > $(SIGNOFF_OUT)/$(2).log 2>&1; \
@@ -44,10 +46,10 @@ signoff_judge = grep -E 'FAIL|ERROR|OPEN' $(SIGNOFF_OUT)/$(1).log | head -n 40; 
     echo "$(2) FAIL: $$(head -n 1 $(SIGNOFF_OUT)/$(1).verdict), see $(SIGNOFF_OUT)/$(1).log"; exit 1; fi
 
 $(SIGNOFF_OUT)/hma_chan.verdict: $(CHAN)/gds/hma_chan.gds FORCE
-	@$(call signoff_run,signoff/hma_chan.toml,hma_chan,)
+	@$(call signoff_run,signoff/hma_chan.toml,hma_chan,$(SIGNOFF_OPTIONS))
 
 $(SIGNOFF_OUT)/hma_top.verdict: $(SIGNOFF_OUT)/hma_chan.verdict power-macro $(TOP)/gds/hma_top.gds $(CHAN_VIEWS)/hma_chan.spice FORCE
-	@$(call signoff_run,signoff/hma_top.toml,hma_top,)
+	@$(call signoff_run,signoff/hma_top.toml,hma_top,$(SIGNOFF_OPTIONS))
 
 signoff-chan: $(SIGNOFF_OUT)/hma_chan.verdict
 	@$(call signoff_judge,hma_chan,signoff-chan)
@@ -58,7 +60,7 @@ signoff-top: $(SIGNOFF_OUT)/hma_top.verdict
 # The project's own checks follow the two runs in this order when make runs one job at a time,
 # then the negative cases that each must fail.
 signoff: signoff-chan signoff-top scan-chan scan-top xreset latency checks-chan lane-top taps-top flat-timing signoff-power \
-  signoff-negative
+  pin-order-check handoff-sdc-check handoff-lib-check signoff-negative
 
 signoff-negative: scan-negative xreset-negative latency-negative lane-top-test taps-top-test flat-timing-negative \
-  power-ratios-test power-macro-test
+  power-ratios-test power-macro-test pin-order-check-test handoff-sdc-test handoff-lib-test
