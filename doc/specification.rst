@@ -793,8 +793,9 @@ paths inside the top. Minimum input and output delays are 0 ns.
 In the shift mode the chains run straight between the partition and the top's scan ports,
 whose budget is 10 ns. Another 10 ns is allowed for the wires and repeaters across the top, so
 the partition's scan ports have 20 ns of the 50 ns period on each side. ``rst_n`` is the
-synchronized core reset. Its release is bounded to 4.5 ns from the top's synchronizer, and its
-assertion is asynchronous. ``scan_en`` and ``test_mode`` are constant in each mode.
+synchronized core reset. The top's synchronizer releases it on a core clock edge, so its
+release takes the same 4.5 ns share as the other inputs and is timed both ways, recovery and
+removal. Its assertion is asynchronous. ``scan_en`` and ``test_mode`` are constant in each mode.
 
 
 Floorplan
@@ -819,8 +820,12 @@ strips have their pins towards the band.
 
 The outline of 1.46 x 1.85 mm is a first estimate. It is corrected at the first synthesis and
 frozen at RTL freeze. The 272 partition pins all sit on the spine-facing edge within the logic
-band, on Metal3 and Metal5 (pitch 0.42 um), which offer about 2,570 tracks per layer over the
-band's height.
+band, alternating between Metal3 and Metal5. At the top a pair of coverage banks stands beside
+the 990.74 um of each west partition's edge furthest from the channel (a 60 um edge band, two
+banks of 385.37 um and their 160 um pin band), so the pins keep below 855 um of the edge, where
+they face the spine's logic in all four placements. From the band's lower edge at 419.15 um to
+855 um, 272 pins and five group gaps of four pitches take a pitch of 1.26 um (three Metal3
+tracks), and the pins span 453.60 to 820.26 um.
 
 The routed partition measures 1460.16 x 1855.98 um, with a core of 1450.56 x 1848.42 um, and
 its cells and banks fill 53.3% of the core (run signoff-chan-6 in runs/). On that partition
@@ -833,13 +838,15 @@ The same partition is placed ``N`` as ``u_chan0`` (NW), ``MY`` as ``u_chan1`` (N
 ``u_chan2`` (SW) and ``R180`` as ``u_chan3`` (SE), so its pins always face the spine. The spine
 between the west and east pairs is 1.0 mm wide. It has a 0.7 mm column for the top's logic and
 the coverage banks on its west side, and a 0.3 mm lane on its east side. The column holds each
-685.49 um coverage macro with 7.25 um to spare on either side, in two facing pairs (``N`` over
-``FS``), row parity 0 north and row parity 1 south. A 15 um strip separates each partition
-from the spine for pin access. A plain 30 um channel separates the north and south partitions
-on each side.
+685.49 um coverage macro 2 um from the west partitions' edge, with the spare 12.5 um towards
+the lane, in two facing pairs (``N`` over ``FS``), row parity 0 north and row parity 1 south.
+No partition pin faces a bank (see Partition above). A plain 30 um channel (29.82 um, whole
+Metal3 tracks) separates the north and south partitions on each side.
 
-This gives a die of 1.46 + 0.015 + 1.0 + 0.015 + 1.46 = 3.95 mm by 1.85 + 0.03 + 1.85 =
-3.73 mm, 14.73 mm2. The top's roughly 13,000 cells at the partitions' 21.8 um2 per cell take
+The core is 2 x 1.46016 + 1.0 = 3.92032 mm across and 2 x 1.85598 + 0.02982 = 3.74178 mm
+high, rounded up to whole sites (3.92064 mm) and rows (3.7422 mm). A margin of 21 sites
+(10.08 um) on either side and three rows (11.34 um) at each end give a die of
+3.9408 x 3.76488 mm, 14.84 mm2. The top's roughly 13,000 cells at the partitions' 21.8 um2 per cell take
 about 0.28 mm2, so the column of 0.7 x 3.73 = 2.61 mm2 holds the four coverage macros and the
 top's cells at about 51%. The top outline follows the partition outline and is corrected with
 it.
