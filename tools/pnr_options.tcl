@@ -6,8 +6,5 @@ set ::tree_options {-max_skew 0.15}
 # repair_design leaves the nets of ports under case analysis (scan_en) alone without this.
 set ::case_port_options {-case_ports}
 
-# detailed_route routes these nets first, and they give way last.
-proc ::first_nets_options {nets} { list -first_nets $nets }
-
 # extract_parasitics hands its result to the timer at once.
 set ::extract_options {-for_timing}
