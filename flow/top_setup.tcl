@@ -43,6 +43,5 @@ set_dont_use {
 set tree_options {}
 set case_port_options {}
 set extract_options {}
-proc first_nets_options {nets} { return {} }
 set tool_options [file dirname [info script]]/../tools/pnr_options.tcl
 if {[file exists $tool_options]} { source $tool_options }
