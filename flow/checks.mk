@@ -1,5 +1,5 @@
-# The project's own checks beside the sign-off command: scan shift, four-state reset and
-# latency. Each prints one line NAME PASS or NAME FAIL, and each has a negative
+# The project's own checks beside the sign-off command: scan shift, four-state reset, latency
+# and coverage wrap. Each prints one line NAME PASS or NAME FAIL, and each has a negative
 # run on a bad input that must fail.
 
 include tools/simulator.mk
@@ -10,7 +10,8 @@ CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: scan-chan scan-top scan-negative xreset xreset-negative latency latency-negative
+.PHONY: scan-chan scan-top scan-negative xreset xreset-negative latency latency-negative \
+  coverage-wrap coverage-wrap-negative
 
 # $(call judge,LOG,WORD,NAME): the run's exit status and its one line "WORD PASS" decide
 judge = status=$$?; grep -E '^$(firstword $(2))' $(1); \
@@ -142,6 +143,30 @@ latency-negative:
 	@$(call expect_fail,latency-negative,latency LATENCY_FILES="$(addprefix $(NEGATIVE)/latency_rtl/,$(LATENCY_FILES))" \
 	  LATENCY_DIR=$(NEGATIVE)/latency_rtl,$(NEGATIVE)/latency_rtl.log)
 	@echo "latency-negative PASS: a late write failed"
+
+# Coverage wrap: before each wafer the bench writes one coverage word near 2^32 into the SRAM
+# model's array, which the sign-off bench may not reach
+COVERAGE_WRAP_FILES ?= $(TOP_FILES)
+COVERAGE_WRAP_DIR ?= $(CHECKS)/coverage_wrap
+
+coverage-wrap:
+	@mkdir -p $(COVERAGE_WRAP_DIR)
+	@$(call rtl_sim,hma_coverage_wrap_tb,$(CELL_MODELS) $(SRAM_MODELS) $(COVERAGE_WRAP_FILES) tb/hma_tb_pkg.sv \
+	  tb/hma_coverage_wrap_tb.sv,) > $(COVERAGE_WRAP_DIR)/coverage_wrap.log 2>&1; \
+	  $(call judge,$(COVERAGE_WRAP_DIR)/coverage_wrap.log,coverage wrap,coverage-wrap)
+	@echo "coverage-wrap PASS: hma_top RTL"
+
+# Negative run: the coverage banks never report a carry
+coverage-wrap-negative:
+	@rm -rf $(NEGATIVE)/coverage_wrap_rtl && mkdir -p $(NEGATIVE)/coverage_wrap_rtl/rtl
+	@cp $(COVERAGE_WRAP_FILES) $(NEGATIVE)/coverage_wrap_rtl/rtl/
+	@sed -i 's/^\( *assign wrapped = \)sum\[32\];$$/\11\x27b0;/' $(NEGATIVE)/coverage_wrap_rtl/rtl/hma_bank.sv
+	@if cmp -s rtl/hma_bank.sv $(NEGATIVE)/coverage_wrap_rtl/rtl/hma_bank.sv; then \
+	  echo "coverage-wrap-negative FAIL: the fault was not applied"; exit 1; fi
+	@$(call expect_fail,coverage-wrap-negative,coverage-wrap \
+	  COVERAGE_WRAP_FILES="$(addprefix $(NEGATIVE)/coverage_wrap_rtl/,$(COVERAGE_WRAP_FILES))" \
+	  COVERAGE_WRAP_DIR=$(NEGATIVE)/coverage_wrap_rtl,$(NEGATIVE)/coverage_wrap_rtl.log)
+	@echo "coverage-wrap-negative PASS: a lost carry failed"
 
 # Reset distribution of both levels at the slow and fast corners: stages, slew, recovery and
 # removal by the views' parasitics, for the run records (sign-off judges the slacks)
