@@ -163,8 +163,11 @@ $(TOP)/route/routed.png: $(TOP)/route/routed.odb flow/top_picture.tcl
 	  PICTURE_DEF=$(TOP)/route/routed.def PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_LAYERS=routing \
 	  $(OPENROAD) -no_splash -no_init -exit flow/top_picture.tcl)
 
-doc/layout_top.png: $(TOP)/route/routed.png
-	cp $< $@
+# Picture of the merged GDS for the documents, Metal1 to Metal5 with every level of the cells
+doc/layout_top.png: $(TOP)/gds/hma_top.gds flow/gds_picture.py
+	$(call run,$(TOP)/gds/picture.log,$(or $(KLAYOUT),klayout) -b -r flow/gds_picture.py -rd gds=$< \
+	  -rd png=$(TOP)/gds/hma_top.png -rd width=1000 -rd height=960)
+	cp $(TOP)/gds/hma_top.png $@
 
 # Constraints and taps on the placed design, by the sign-off command
 $(TOP)/early/inputs.hash: $(TOP)/place/placed.def FORCE
