@@ -105,11 +105,18 @@ $(TOP)/place/lane.rpt: $(TOP)/place/placed.def flow/lane_tracks.py
 	$(call run,$(TOP)/place/lane.log,$(LANE_CHECK) --def $< --report $@.new)
 	@mv $@.new $@ && cat $@
 
-# The check must fail on the lane of the plan before review (0.15 mm)
+# The check must fail on a lane too narrow for the wires that cross the bank rows: 0.10 mm,
+# a third short of the floorplan's 0.30 mm. The plan's lane before review (0.15 mm) no longer
+# serves: since the partition pins moved below 855 um of their edge, at most 450 wires cross a
+# bank row, which 0.15 mm (533 usable tracks) would hold. That width is run and shown too.
 lane-top-test: $(TOP)/place/placed.def flow/lane_tracks.py
-	@if $(LANE_CHECK) --def $< --lane-width 150 > $(TOP)/place/lane_narrow.log 2>&1; then \
-	  echo "lane check passed a 0.15 mm lane"; exit 1; \
-	else grep -E 'DOES NOT FIT|lane check' $(TOP)/place/lane_narrow.log; fi
+	@$(LANE_CHECK) --def $< --lane-width 150 > $(TOP)/place/lane_150.log 2>&1; \
+	  echo "lane at 0.15 mm, shown only: $$(tail -n 1 $(TOP)/place/lane_150.log)"
+	@if $(LANE_CHECK) --def $< --lane-width 100 > $(TOP)/place/lane_narrow.log 2>&1; then \
+	  echo "lane-top-test FAIL: the lane check passed a 0.10 mm lane"; exit 1; \
+	elif grep -q 'DOES NOT FIT' $(TOP)/place/lane_narrow.log; then \
+	  grep -E 'DOES NOT FIT|lane check' $(TOP)/place/lane_narrow.log; echo "lane-top-test PASS: a 0.10 mm lane failed"; \
+	else tail -n 5 $(TOP)/place/lane_narrow.log; echo "lane-top-test FAIL: the check failed for another reason"; exit 1; fi
 
 # Clock trees, the lite clock balanced to the core clock, timing repair at both corners behind
 # the trees, scan enable tree and antenna cells at the partitions
@@ -139,15 +146,7 @@ CHAN_GDS ?= $(CHAN)/gds/hma_chan.gds
 TOP_CELL_GDS = $(TOP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(TOP_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds $(CHAN_GDS)
 
-# SPICE netlist of the partition from its routed DEF, which the top's LVS compares the
-# partition's layout with
-CHAN_DEF ?= $(basename $(CHAN_ABSTRACT_DB)).def
-
-$(CHAN_VIEWS)/hma_chan.spice: $(CHAN_DEF) flow/def_spice.py
-	$(PYTHON) flow/def_spice.py $< $@ --cdl $(TOP_KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
-	  --cdl $(TOP_KIT)/sg13g2_sram/cdl/RM_IHPSG13_2P_1024x32_c2_bm_bist.cdl --black-box RM_IHPSG13_2P_1024x32_c2_bm_bist
-
-$(TOP)/gds/hma_top.gds: $(TOP)/route/routed.odb $(CHAN_GDS) $(CHAN_VIEWS)/hma_chan.spice flow/top_gds.py
+$(TOP)/gds/hma_top.gds: $(TOP)/route/routed.odb $(CHAN_GDS) flow/top_gds.py
 	@mkdir -p $(TOP)/gds
 	$(call run,$(TOP)/gds/stream.log,$(or $(KLAYOUT),klayout) -b -r flow/top_gds.py \
 	  -rd def=$(TOP)/route/routed.def -rd out=$(TOP)/gds/streamed.gds -rd top=hma_top \

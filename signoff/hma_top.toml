@@ -28,13 +28,12 @@ name = "shift"
 sdc = ["constraints/hma_top_shift.sdc"]
 
 # The hardened partition, by the abstract and timing views of its routed layout, its GDS and
-# its own sign-off run on that GDS
+# its own sign-off run on that GDS, which the top's levels check and LVS both read
 [[macro]]
 name = "hma_chan"
 lef = "$build/hma_top/chan/hma_chan.lef"
 gds = "$build/hma_chan/gds/hma_chan.gds"
 report = "$build/signoff/hma_chan/report.json"
-netlist = "$build/hma_top/chan/hma_chan.spice"
 lib = { slow = "$build/hma_top/chan/hma_chan_slow_1p08V_125C.lib", typical = "$build/hma_top/chan/hma_chan_typ_1p20V_25C.lib", fast = "$build/hma_top/chan/hma_chan_fast_1p32V_m40C.lib" }
 
 # Scan ports in functional mode, where the flops' scan inputs are deselected: each chain's
@@ -95,7 +94,7 @@ extra_rules = false
 # so that the drop includes the partitions' current: without this entry the top's power report
 # gave each partition 0 W. The figure is power_mw of that run rounded to 0.01 mW, which make
 # signoff checks before the top's run starts (power-macro).
-macro_mw.hma_chan = 45.67
+macro_mw.hma_chan = 45.91
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
