@@ -42,7 +42,7 @@ $(FLAT)/verdict.txt: $(FLAT)/inputs.hash
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_run,$(mode),$(corner),$(FLAT_CHECKS_$(mode)),constraints/hma_top_$(mode).sdc,$(FLAT)/$(mode)_$(corner).log); \
 	  $(call flat_judge,$(FLAT)/$(mode)_$(corner).log,$(mode));))
-	@grep -h -E '^flat (timing|path|clock):.* at ' $(FLAT_LOGS) > $@
+	@grep -h -E '^flat (timing|path|clock|crossing):.* at ' $(FLAT_LOGS) > $@
 	@echo "flat-timing PASS" >> $@
 
 flat-timing: $(FLAT)/verdict.txt

@@ -231,6 +231,14 @@ foreach check $checks {
   puts [format "flat timing: %s %s at %s: worst %s ns, into the partitions %s ns, out of them %s ns,\
     scan chains in %s ns and out %s ns" $mode $check $corner {*}$figures]
   set failed [flat_clock_figures $check $mode $corner]
+  # Paths between the core and lite clocks, whose slack bounds the arrival difference that
+  # the chip may leave between the two clock pins (a figure, not a check of its own)
+  set crossing {}
+  foreach {from to} {core_clk lite_clk lite_clk core_clk} {
+    lappend crossing [format "%s to %s %s ns" $from $to \
+      [slack_of [worst_path_of $check -from [get_clocks $from] -to [get_clocks $to]]]]
+  }
+  puts "flat crossing: $mode $check at $corner: [join $crossing {, }]"
   if {$worst ne ""} { puts [describe_path $worst $check $mode $corner] }
   foreach figure $figures {
     if {$figure eq "none" || $figure < 0.0} { set failed 1 }

@@ -8,7 +8,7 @@ HANDOFF_PINS := $(HANDOFF)/pins
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 
-.PHONY: pin-order pin-order-doc pin-order-check pin-order-check-test handoff-sdc handoff-sdc-check \
+.PHONY: pin-summary pin-order pin-order-doc pin-order-check pin-order-check-test handoff-sdc handoff-sdc-check \
   handoff-sdc-test handoff-lib-check handoff-lib-test handoff
 
 # Pass-through pin order
@@ -51,6 +51,19 @@ pin-order-check-test: $(TOP)/route/routed.odb
 	  grep -E "pt_in\[5\]|^pin order FAIL" $(HANDOFF_PINS)/moved/check.log; \
 	  echo "pin-order-check-test PASS: the moved pin failed"; \
 	else tail -n 5 $(HANDOFF_PINS)/moved/check.log; echo "pin-order-check-test FAIL: not failed on pt_in[5]"; exit 1; fi
+
+# Pins by edge of both levels' routed layouts, for the integration notes: each port or bus with
+# its edge, count, layers and span along the edge
+pin-summary: $(HANDOFF_PINS)/summary_hma_top.csv $(HANDOFF_PINS)/summary_hma_chan.csv
+	@grep -h '^pin summary' $^
+
+$(HANDOFF_PINS)/summary_hma_top.csv: $(TOP)/route/routed.odb flow/pin_summary.py flow/pt_pin_order.py
+	@mkdir -p $(@D)
+	$(call run,$@.new,$(PYTHON) flow/pin_summary.py $(TOP)/route/routed.def) && mv $@.new $@
+
+$(HANDOFF_PINS)/summary_hma_chan.csv: $(CHAN)/route/route.odb flow/pin_summary.py flow/pt_pin_order.py
+	@mkdir -p $(@D)
+	$(call run,$@.new,$(PYTHON) flow/pin_summary.py $(CHAN)/route/route.def) && mv $@.new $@
 
 # Hand-off constraints
 # Each level's SDC of each mode is applied to the routed layout with the slow parasitics and

@@ -36,8 +36,8 @@ def wanted(name):
     return name in SHARED_PINS or BUS_BIT.match(name) is not None
 
 
-def read_pins(path):
-    """Database units, die box and each pass-through pin's layer, centre and size."""
+def read_pins(path, keep=wanted):
+    """Database units, die box and each kept pin's layer, centre and size."""
     with open(path) as handle:
         text = handle.read()
 
@@ -50,7 +50,7 @@ def read_pins(path):
     pins = {}
     for entry in section.group(1).split(";\n"):
         name = PIN_NAME.match(entry)
-        if not name or not wanted(name.group(1)):
+        if not name or not keep(name.group(1)):
             continue
         name = name.group(1)
         layer = LAYER.search(entry)
