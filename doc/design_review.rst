@@ -63,7 +63,9 @@ testbench unless stated otherwise.
        states the longest scan without overflow for both kinds of map.
      - ``overflow``: a pixel of a channel map driven to the stated count (no flag) and one
        sample past it (flag set). The coverage count of 2^24 samples is too long for the
-       testbench and is not driven.
+       testbench; the coverage wrap run (``make coverage-wrap``, part of ``make signoff``)
+       starts each coverage bank's word near the wrap through the SRAM model and checks the
+       word and the flag at the stated count and one, two and three samples past it.
    * - R6
      - A refit that used its full time delivered coefficients two or three cycles after
        the switch sample, and a ring start exactly 512 samples later found the engine busy.

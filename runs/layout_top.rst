@@ -126,7 +126,8 @@ because their timing views carry none. It failed on these items:
 The byte-offset bits are ignored by the interface and are now listed. The shift-mode reset
 entry named lite_rst_n, which has no asynchronous clear, and now names the other two resets.
 Both were checked with ``--only structure,crossings`` and pass. The top's LVS needs the
-partition's circuit, which ``flow/def_spice.py`` now writes from the partition's routed DEF.
+partition's circuit, which ``flow/def_spice.py`` then wrote from the partition's routed DEF
+(removed later: runs/closure.rst, section Hierarchy check).
 With it the partition counts as a black box for the level check, whose item no longer
 applies. Each partition now counts in the power at 14.66 mW, the figure of its own run, and
 the IR drop with the five taps on each edge came to 0.33% on VDD and 0.46% on VSS at

@@ -31,3 +31,11 @@ signoff-top-5,06c093b,hma_top,sign-off,0.663,0.000,0.078,5 (lane 0),0,494747,278
 signoff-top-6,06c093b,hma_top,sign-off,0.663,0.000,0.078,5 (lane 0),0,494747,27825,SIGNOFF PASS with --record on the same clean clone; IR 0.63% VDD 0.52% VSS; LVS 186330 instances
 release-1,8ae4d8c,both,sign-off,0.663,0.000,0.078,5 (lane 0),0,,,make signoff on a clean clone: hma_chan SIGNOFF PASS (29 passed) and hma_top SIGNOFF PASS (30 passed with the record); scan flat timing xreset latency floorplan lane taps and power ratios (5.2% and 61.9%) PASS
 release-1-negative,8acd60e,both,own checks,,,,,,,,make signoff-negative on the same clone: every negative case failed its check as it must
+route-chan-7,5a00309,hma_chan,routed,1.225,0.000,0.041,0,0,1431109,22688,closure layout: reset tree (15 stages to 4); pins within 453.60 to 820.26 um; via resistance of the LEF; rst_n timed both ways; figures from sign-off (signoff-chan-10); eight threads
+route-top-7,5a00309,hma_top,routed,0.924,0.000,0.110,0 (lane 0),0,12346336,26715,closure layout: no partition pin faces a coverage bank (432 to 0); reset tree (41 stages to 6); wire 3.740 mm (was 4.520); flat setup +0.505 hold +0.104; figures from sign-off (signoff-top-7); eight threads
+signoff-chan-9,5a00309,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,--release: FAIL on mutants (25 of 30 by the design's bench) and on the record (rows of the earlier layout)
+signoff-chan-10,5a00309,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,SIGNOFF PASS at the ordinary bars with --record (29 passed); rows renewed
+signoff-top-7,5a00309,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),,480730,26715,ordinary bars: all passed but power ir drc lvs and levels (no passing partition run beside it then) and the record
+signoff-chan-11,d0d49d3+,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,make signoff in a working tree (d0d49d3 with the release changes); SIGNOFF PASS at the ordinary bars (30 passed with the record); four threads; same figures as signoff-chan-10
+signoff-top-8,d0d49d3+,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),0,480730,26715,--release in the same make signoff: 30 passed; levels drc and lvs pass with the partition black-boxed on signoff-chan-11; failed the record only (rows of route-top-6)
+signoff-top-9,d0d49d3+,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),0,480733,26715,ordinary bars with --record on the same working tree (the sign-off command writes the record only outside a release): SIGNOFF PASS 30 passed; top rows of runs/signoff.csv renewed; power 249.74 mW

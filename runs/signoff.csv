@@ -6,19 +6,18 @@ hma_chan,bench_idle_end_ns,72018.8
 hma_chan,bench_idle_start_ns,23478.8
 hma_chan,bench_readout_latency_cycles,18
 hma_chan,bench_samples_per_cycle,1
-hma_chan,cell_area_um2,373032
+hma_chan,cell_area_um2,374440
 hma_chan,core_area_um2,2.68124e+06
 hma_chan,die_area_um2,2.71003e+06
-hma_chan,excepted_endpoints,11700
-hma_chan,exceptions,8
-hma_chan,hold_slack_ns,0.040445
-hma_chan,max_delays_ns,4.5
+hma_chan,excepted_endpoints,0
+hma_chan,exceptions,4
+hma_chan,hold_slack_ns,0.040723
 hma_chan,period_ns,9.7087
-hma_chan,power_mw,45.6673
-hma_chan,setup_slack_ns,0.967961
+hma_chan,power_mw,45.9085
+hma_chan,setup_slack_ns,1.22459
 hma_chan,synth_cells,18729
-hma_chan,timed_endpoints,17966
-hma_chan,wire_length_um,1.17428e+06
+hma_chan,timed_endpoints,17964
+hma_chan,wire_length_um,1.16605e+06
 hma_top,bench_accumulate_end_ns,83367.4
 hma_top,bench_accumulate_start_ns,25119.5
 hma_top,bench_cycles,6000
@@ -26,16 +25,16 @@ hma_top,bench_idle_end_ns,72018.8
 hma_top,bench_idle_start_ns,23478.8
 hma_top,bench_readout_latency_cycles,18
 hma_top,bench_samples_per_cycle,1
-hma_top,cell_area_um2,494747
+hma_top,cell_area_um2,480733
 hma_top,core_area_um2,1.46718e+07
 hma_top,die_area_um2,1.48366e+07
 hma_top,excepted_endpoints,32
-hma_top,exceptions,16
-hma_top,hold_slack_ns,0.078395
+hma_top,exceptions,18
+hma_top,hold_slack_ns,0.109927
 hma_top,max_delays_ns,47.1261
 hma_top,period_ns,9.7087
-hma_top,power_mw,252.767
-hma_top,setup_slack_ns,0.663309
-hma_top,synth_cells,18224
+hma_top,power_mw,249.744
+hma_top,setup_slack_ns,0.92402
+hma_top,synth_cells,18311
 hma_top,timed_endpoints,22162
-hma_top,wire_length_um,4.52004e+06
+hma_top,wire_length_um,3.73978e+06
