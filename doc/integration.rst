@@ -89,9 +89,68 @@ Clocks
 
 Every path between the core and lite domains is timed at the core period with the two clocks
 aligned at the pins. A difference in arrival between ``core_clk`` and ``lite_clk`` at the pins
-therefore counts against the slack of those paths. The smallest slack of the core/lite paths
-at each corner will be recorded in runs/, and it bounds the skew that the chip's clock tree
-may leave between the two pins.
+therefore counts against the slack of those paths. Flat timing of the routed top with the
+partitions' netlists and each level's parasitics (``make flat-timing``, functional mode, run
+release-2) gives their worst slack:
+
+.. list-table:: Slack of the core/lite paths, ns
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Paths
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``core_clk`` to ``lite_clk``
+     - 3.799
+     - 0.724
+     - 6.975
+     - 0.216
+   * - ``lite_clk`` to ``core_clk``
+     - 0.967
+     - 0.815
+     - 6.190
+     - 0.286
+
+A ``lite_clk`` edge that arrives late at its pin delays the lite launches and captures alike,
+so it costs the setup slack of lite-to-core paths and the hold slack of core-to-lite paths;
+one that arrives early costs the other two. The chip may therefore let a ``lite_clk`` edge
+arrive at most 0.216 ns after and at most 0.286 ns before the ``core_clk`` edge it goes with,
+at every corner; the limits come from the fast corner's hold checks and leave no margin.
+
+Inside the block each clock is balanced from its pin. The arrival of the rising edge at the
+register and SRAM clock pins, measured from the clock pin with the block's derates, is
+(``make flat-timing``, run release-2; late arrivals for setup, early for hold):
+
+.. list-table:: Clock insertion delay from the pin, ns
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - slow, late
+     - slow, early
+     - fast, late
+     - fast, early
+   * - ``core_clk``
+     - 2.267 to 2.746
+     - 2.001 to 2.433
+     - 1.008 to 1.279
+     - 0.878 to 1.121
+   * - ``lite_clk``
+     - 2.476 to 2.487
+     - 2.205 to 2.215
+     - 1.109 to 1.112
+     - 0.980 to 0.983
+   * - ``pt_clk``
+     - 1.681 to 1.696
+     - 1.490 to 1.504
+     - 0.748 to 0.765
+     - 0.657 to 0.671
+
+``core_clk`` reaches 3,743 pins in the top and 11,728 in the four partitions; ``lite_clk``
+98 and ``pt_clk`` 386, all in the top. The timing views carry these delays in their arcs, so
+the chip's timer needs no latency of its own for the block's clocks.
 
 
 Resets
@@ -119,7 +178,17 @@ Resets
 
 The resets are active low. Assertion and release may come at any time and in any order,
 since each is synchronized inside the block. The clocks must run during the minimum low
-time.
+time. The lengths and their reasons are given in *Gaillardia-HMA specification*, section
+Resets.
+
+Each reset pin drives only its domain's synchronizers, and its constraints bound that wire
+alone: an input delay of 0 ns against its own clock, at most 10 ns from the pin to the
+synchronizers and no minimum, so the chip needs no timing of its own on the three pins. The
+synchronized core reset is released on a ``core_clk`` edge and reaches the top's 2,882
+asynchronous clears and the four partitions' ``rst_n`` through a buffer tree built for it,
+which the partitions' ``rst_n`` continue to their 2,924 flops each; recovery and removal are
+timed on all of it at every corner (section Timing views and *Gaillardia-HMA specification*,
+section Partition port budgets). In ``test_mode`` every synchronized reset is held inactive.
 
 
 Modes
@@ -149,27 +218,42 @@ Scan chains
 ===========
 
 Every flop is a scan flop. ``scan_in`` enters on the north edge and ``scan_out`` leaves on the
-south edge. Chain lengths will be recorded in runs/ after scan insertion.
+south edge. Shift runs in the ``shift`` mode at 20 MHz; each chain stays in one clock domain,
+so the three clocks need no relation during shift. The lengths are those of the final
+netlists, traced and shifted end to end by ``make scan-chan scan-top`` (run release-2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 30 38 16 16
 
    * - Top ports
      - Chain
      - Shift clock
+     - Flops
    * - ``scan_in[4c+k]``, ``scan_out[4c+k]``, c = 0 to 3, k = 0 to 3
      - chain k of partition ``u_chan<c>``
      - ``core_clk``
-   * - ``[16]`` to ``[19]``
-     - top core-domain chains 0 to 3
+     - 731 each
+   * - ``[16]``
+     - top core-domain chain 0
      - ``core_clk``
+     - 933
+   * - ``[17]`` to ``[19]``
+     - top core-domain chains 1 to 3
+     - ``core_clk``
+     - 934 each
    * - ``[20]``
      - top lite-domain chain
      - ``lite_clk``
+     - 98
    * - ``[21]``
      - top pass-through chain
      - ``pt_clk``
+     - 386
+
+The longest chain has 934 flops, so a full load or unload takes 934 shift cycles (46.7 us at
+20 MHz). The partitions' 16 chains hold 11,696 flops and the top's six 4,219. A partition
+chain passes two to four buffers between each top scan port and the partition's pin.
 
 
 Constraints
@@ -195,44 +279,46 @@ endpoint, a port without a delay, a loop, an unclocked register) and on a driver
 but no parasitics. ``make handoff-sdc-test`` removes the output delays of ``smp_ready`` from
 the top's functional file, and the read-back must then fail on that port.
 
-.. list-table:: Read-back and worst slack, run handoff-1
+.. list-table:: Read-back and worst slack, run release-2
    :header-rows: 1
-   :widths: 22 12 36 15 15
+   :widths: 22 12 22 22 22
 
    * - File
      - Verdict
+     - Setup, slow / typical / fast (ns)
+     - Hold, slow / typical / fast (ns)
      - Gaps and warnings
-     - Setup, slow
-     - Hold, fast
    * - ``hma_chan_func.sdc``
      - pass
+     - +0.746 / +3.845 / +4.227
+     - +0.145 / +0.069 / +0.020
      - none
-     - +0.525 ns
-     - +0.028 ns
    * - ``hma_chan_shift.sdc``
      - pass
+     - +26.677 / +27.428 / +27.810
+     - +0.145 / +0.069 / +0.020
      - none
-     - +25.078 ns
-     - +0.028 ns
    * - ``hma_top_func.sdc``
-     - fail
-     - 3 inputs without a delay, 6 unconstrained endpoints
-     - +0.068 ns
-     - +0.085 ns
+     - pass
+     - +0.505 / +2.189 / +2.848
+     - +0.265 / +0.164 / +0.104
+     - none
    * - ``hma_top_shift.sdc``
-     - fail
-     - the same, and a warning on tied partition resets
-     - +6.394 ns
-     - +0.085 ns
+     - pass
+     - +4.602 / +6.707 / +7.837
+     - +0.387 / +0.211 / +0.108
+     - one warning, waived (below)
 
-The top's gaps are the same at every corner, and the project's own SDC files show them on the
-routed database too, so the writing adds none. The inputs without a delay are the three
-resets, which only ``set_max_delay`` bounds. The unconstrained endpoints are the inputs
-``s_axil_araddr[1:0]`` and ``s_axil_awaddr[1:0]``, which no logic reads, and the D pins of
-the first stages of the core-crossing and lite reset synchronizers, whose hold check the
-false path from the raw resets removes. In the shift mode the timer also warns that
-``rst_n`` of the four partitions is held by case analysis, which their Liberty view cannot
-show.
+The slack comes from the hand-off netlist with each level's own SPEF and, at the top, the
+partition's timing views; the partition's figures are those of the partition alone at the
+budgets of its ports. The top's three resets take an input delay of 0 ns against their own
+domain's clock, a bound of 10 ns and a minimum delay of 0 ns, and the four address bits
+``s_axil_araddr[1:0]`` and ``s_axil_awaddr[1:0]``, which no logic reads, are held by case
+analysis, so no input lacks a delay and no endpoint is unconstrained. One warning is waived,
+in the top's shift mode alone: test mode holds the synchronized core reset inactive, so the
+partitions' ``rst_n`` pins are tied, which their functional timing views cannot show
+(STA-3793). The partition's own shift-mode timing leaves ``rst_n`` free, which covers the
+tied case.
 
 
 Timing views
@@ -263,31 +349,31 @@ latency while their Liberty checks count the clock tree's latency, ``scan_en`` a
 ``test_mode``, which case analysis holds, the four address bits that no logic reads, and the
 clock pins' own arcs.
 
-.. list-table:: Liberty slack less routed slack, worst each way
+.. list-table:: Liberty slack less routed slack, ps, run release-2
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Corner
-     - handoff-1, views of the flow
-     - handoff-trial-1, views from the corner's SPEF
-     - Largest in handoff-trial-1
+     - Most optimistic
+     - Most pessimistic
+     - Verdict
    * - slow
-     - +473.2 / -433.5 ps, fail
-     - +1.3 / -35.3 ps, pass
-     - ``s_axil_awvalid`` hold, the rest within 7.0 ps
+     - +1.9 (``m_axis_tuser[0]`` clock to output)
+     - -9.1 (``s_axil_wdata[27]`` hold)
+     - pass
    * - typical
-     - +1.0 / -20.1 ps, pass
-     - +1.0 / -20.1 ps, pass
-     - ``s_axil_awvalid`` hold, the rest within 4.0 ps
+     - +1.4 (``m_axis_tuser[2]`` clock to output)
+     - -4.4 (``s_axil_wdata[27]`` hold)
+     - pass
    * - fast
-     - +193.5 / -213.7 ps, fail
-     - +1.1 / -13.8 ps, pass
-     - ``s_axil_awvalid`` hold, the rest within 1.7 ps
+     - +1.0 (``m_axis_tdata[1]`` clock to output)
+     - -2.1 (``s_axil_wdata[27]`` hold)
+     - pass
 
-In run handoff-1 the slow and fast Liberty files were written from the nominal extraction,
-while their SPEF files and sign-off scale its capacitance, so their arcs miss the corner's
-wire load (the largest at ``scan_out[19]``). Run handoff-trial-1 wrote the three Liberty files
-again, outside the flow, from the scaled SPEF of each corner, and they passed at every corner.
+Each Liberty file is written from its corner's scaled SPEF in a session of its own, so that
+its arcs carry the corner's wire load. Earlier views wrote the slow and fast files from the
+nominal extraction and missed the routed top by up to 473 ps at ``scan_out[19]``
+(runs/closure.rst, section Via resistance and the timing views).
 
 
 Pass-through pin order
@@ -320,44 +406,225 @@ of ``make signoff``, fails on any difference between the committed files and the
 layout, and ``make pin-order-check-test`` moves ``pt_in[5]`` by one pin pitch in a copy of the
 north file, which the check must then fail.
 
-In the layout of run handoff-1 the pins stand 0.96 um apart, even bits on Metal4 and odd bits
+In the layout of run release-2 the pins stand 0.96 um apart, even bits on Metal4 and odd bits
 on Metal2, each shape 0.20 um wide and 0.72 um deep with its centre 0.36 um inside the die
 edge. ``pt_in`` spans x = 2277.120 to 2460.480 um and ``pt_out`` x = 2262.720 to
 2446.080 um, so each ``pt_out[i]`` lies 14.40 um west of ``pt_in[i]``. ``pt_clk`` (Metal2)
 stands at x = 2274.240 um and ``pt_rst_n`` (Metal4) at x = 2275.200 um.
 
-Other pins are placed by edge: samples, clocks, resets, ``scan_en``, ``test_mode`` and
-``scan_in`` on the north edge within the spine, readout and ``scan_out`` on the south edge
-within the spine, and AXI4-Lite on the west edge at the mouth of the channel between the two
-west partitions.
+
+Pins by edge
+============
+
+``make pin-summary`` lists every signal pin of both routed layouts by edge, with its layers and
+its span along the edge (``flow/pin_summary.py``, from each level's routed DEF). The top's die
+is 3940.80 x 3764.88 um; positions are from its lower left corner, x on the north and south
+edges and y on the west edge. Run release-2:
+
+.. list-table:: ``hma_top``, 702 signal pins
+   :header-rows: 1
+   :widths: 10 44 10 16 20
+
+   * - Edge
+     - Pins
+     - Count
+     - Layers
+     - Span (um)
+   * - north
+     - ``lite_clk``, ``lite_rst_n``, ``scan_in``, ``core_clk``, ``core_rst_n``, ``scan_en``,
+       ``test_mode``, west to east
+     - 28
+     - Metal2, Metal4
+     - x 1807.680 to 1813.440, ``scan_in`` to 2276.160
+   * - north
+     - ``smp_valid``, ``smp_ready``, ``smp_data[95:0]``
+     - 98
+     - Metal2, Metal4
+     - x 2180.160 to 2273.280
+   * - north
+     - ``pt_clk``, ``pt_rst_n``, ``pt_in[191:0]``
+     - 194
+     - Metal2, Metal4
+     - x 2274.240 to 2460.480
+   * - south
+     - ``scan_out``
+     - 22
+     - Metal2, Metal4
+     - x 1810.560 to 2261.760
+   * - south
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tuser[2:0]``,
+       ``m_axis_tdata[63:0]``
+     - 70
+     - Metal2, Metal4
+     - x 2194.560 to 2260.800
+   * - south
+     - ``pt_out[191:0]``
+     - 192
+     - Metal2, Metal4
+     - x 2262.720 to 2446.080
+   * - west
+     - AXI4-Lite: write address, write data and strobes, write response, read address, read
+       data and response, south to north
+     - 98
+     - Metal3, Metal5
+     - y 1872.360 to 1892.520
+
+No pin stands on the east edge. The north pins lie within 1807.68 to 2460.48 um and the south
+pins within 1810.56 to 2446.08 um, inside the spine and its lane; the AXI4-Lite pins stand at
+the mouth of the channel between the two west partitions, at a pitch of 0.42 um with one pin
+on Metal3 and one on Metal5 at each position. The partition's 272 signal pins all stand on one edge, the one that faces
+the spine (east in the partition's own view), between 453.60 and 820.26 um of it, on Metal3
+and Metal5 at a pitch of 1.26 um; the top places the partition mirrored as needed, so
+integration does not connect to them directly.
 
 
 Power
 =====
 
-The block has one supply and one ground net. Its grid ends on TopMetal2, with straps along
-the north and south edges that take five taps per rail each. The chip must feed those taps.
-The static drop limit of the block is 2% per rail at 1.25 times full-load power, shared
-between the levels as given in *Gaillardia-HMA specification*, section Power grid and IR
-drop.
+The block has one supply and one ground net, ``VDD`` and ``VSS`` at 1.2 V. Its grid ends on
+TopMetal2, with straps along the north and south edges that take five taps per rail each. The
+chip must feed those taps. Each tap lies on the outermost TopMetal2 strap of its rail (20 um
+wide, running the die's width) along the north or the south edge, at the positions below (um
+from the die's lower left corner, the strap's centre line in y; ``signoff/hma_top.toml``,
+``[power]``, which ``make taps-top`` compares with the taps that the floorplan writes).
+
+.. list-table:: Supply taps
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Rail
+     - y (um)
+     - x (um)
+   * - ``VDD``
+     - 51.12 and 3743.22
+     - 449.15, 1209.70, 1970.24, 2730.78, 3491.33
+   * - ``VSS``
+     - 21.34 and 3713.44
+     - 418.91, 1194.58, 1970.24, 2745.90, 3521.57
 
 Three power figures are measured from the activity of final-netlist simulation, as cell and
-SRAM power without the pass-through stages. Their limits are given in *Gaillardia-HMA
-specification*, section Clock gating and power.
+SRAM power without the pass-through stages, at the typical corner with extracted parasitics.
+Their limits are given in *Gaillardia-HMA specification*, section Clock gating and power.
+``make power-report`` writes them with each level's share and the cell and SRAM split
+(``build/handoff/power.rst``); the figures below are from run release-2.
 
-.. list-table::
+.. list-table:: Power from final-netlist activity, mW, run release-2
    :header-rows: 1
-   :widths: 24 76
+   :widths: 16 16 18 18 16 16
 
    * - Case
-     - Activity
+     - Top's own
+     - Partitions
+     - Total
+     - Of full load
+     - Limit
    * - full load
-     - four channels at one sample per cycle, ring refits running, pass-through bus at half
-       rate (testbench run ``workload``)
+     - 55.285
+     - 4 x 45.908
+     - 238.919
+     - 100%
+     -
    * - two-channel
-     - two channels enabled (testbench run ``two_channel``)
+     - 54.808
+     - 2 x 45.756, 2 x 0.007
+     - 146.335
+     - 61.2%
+     - 65%
    * - idle
-     - clocks running, no samples (testbench run ``idle``)
+     - 11.087
+     - 4 x 0.007
+     - 11.115
+     - 4.7%
+     - 15%
 
-The measured figures will be in the table of the README once the runs exist, each naming
-the run that made it.
+The SRAMs' share of full load is 131.484 mW (55.0%), an estimate from the kit's typical view.
+The pass-through stages, left out above, add about 10.8 mW in every case. A disabled or idle
+partition draws its leakage alone, since its clock gate in the top stays closed.
+
+At full load the block draws 208 mA per rail at 1.2 V, from the sign-off power of 249.74 mW
+with the pass-through stages (260 mA at 1.25 times full load), which the chip delivers through
+the ten taps of each rail, on average 20.8 mA a tap (26.0 mA at 1.25 times). The sign-off IR analysis feeds
+each rail at all ten taps at once and does not give the current of each tap, so how the current
+divides among them was not measured.
+
+The static drop limit of the block is 2% per rail at 1.25 times full-load power, shared
+between the levels as given in *Gaillardia-HMA specification*, section Power grid and IR
+drop. Run release-2 gives:
+
+.. list-table:: Static IR drop, run release-2
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Level
+     - Rail
+     - Full load
+     - 1.25 x full load
+     - Limit
+   * - top
+     - VDD
+     - 0.517% (6.20 mV)
+     - 0.646%
+     - 1.2% at full load
+   * - top
+     - VSS
+     - 0.474% (5.69 mV)
+     - 0.592%
+     - 1.2% at full load
+   * - partition
+     - VDD
+     - 0.030% (0.36 mV)
+     - 0.038%
+     - 0.4% at full load
+   * - partition
+     - VSS
+     - 0.046% (0.55 mV)
+     - 0.057%
+     - 0.4% at full load
+   * - both
+     - VDD
+     -
+     - 0.684%
+     - 2%
+   * - both
+     - VSS
+     -
+     - 0.649%
+     - 2%
+
+The two levels' worst drops are added per rail although they lie at different places, and the
+drop at 1.25 times is 1.25 times the checked one, since the static drop is linear in the load
+current.
+
+
+Metal fill and density
+======================
+
+Both levels hold filler cells in every free placement site (``sg13g2_fill_1`` to
+``sg13g2_fill_8``; no decap cells, which break the kit's Metal1 rule M1.b), so the rows are
+continuous. Neither level holds metal fill, and no density rule was run on either: the
+sign-off DRC, as run, leaves density out. Metal and Activ fill and the density checks are left
+to the chip, over the whole block, the partitions included. The block has no keep-out of its
+own for fill.
+
+
+DRC deck as run
+===============
+
+Sign-off runs the kit's KLayout DRC deck on each level's merged GDS. The partition's run
+(signoff-chan-12, at the ordinary bars) ran the kit's extra rules as well, 862 rules in all,
+with 0 markers. The top's run (signoff-top-10, at the release bars) left the extra rules out,
+as the sign-off command does at a release above 10,000 cells, and found 0 markers; it takes
+the partitions as black boxes on the strength of their own run and the SRAMs as the kit's.
+Neither run checked density. The chip's DRC with the full deck, the extra rules and density
+included, is therefore the first to see the top with everything merged.
+
+
+Open items
+==========
+
+* The partition's mutant score by the design's own bench is 25 of 30, under the 85% that binds
+  at a release, so the design is not signed off at the release bars and release 1.0 is not
+  declared (README, section Status).
+* The top's DRC with the kit's extra rules and the density rules of either level were not run
+  (sections Metal fill and density, DRC deck as run).
+* The current of each supply tap was not measured (section Power).

@@ -80,16 +80,16 @@ partition pin lies beside a bank. On the partition's earlier abstract it failed 
 The buffer beside each partition output stays, for the 300 fF that the view allows; the
 detour past the bank and the routing order are gone.
 
-=====================================  ==================  ==================
+=====================================  ====================  ====================
 figure                                 before (route-top-6)  after (route-top-7)
-=====================================  ==================  ==================
-partition pins beside a bank           432                 0
-outputs buffered past a bank           44                  0
-final global route, overflowing edges  5 (west channel)    0
-router violations                      0                   0
-top wire length (mm, sign-off)         4.520               3.740
-top placed cells                       27,825              26,715
-=====================================  ==================  ==================
+=====================================  ====================  ====================
+partition pins beside a bank           432                   0
+outputs buffered past a bank           44                    0
+final global route, overflowing edges  5 (west channel)      0
+router violations                      0                     0
+top wire length (mm, sign-off)         4.520                 3.740
+top placed cells                       27,825                26,715
+=====================================  ====================  ====================
 
 The router writes its congestion report only where edges overflow, so the lane check now
 reads a missing report as none and keeps the final report as ``congestion_final.rpt``. The
@@ -196,6 +196,40 @@ banks 1 and 2, and still runs 0.15 mm and prints its result without judging it::
     u_coverage.g_bank\[2\].u_bank.u_ram.u_macro    809.4      100.0     197/208   197/208   355    413  DOES NOT FIT
     lane check: FAIL, the wires do not fit the lane
     lane-top-test PASS: a 0.10 mm lane failed
+
+Release run
+-----------
+
+``make signoff`` first ran in a working tree (commit d0d49d3 with the changes of 6ce09e1 and
+7e4b815, four threads, a new machine with an empty build folder). The partition passed at the
+ordinary bars (signoff-chan-11, with the same figures as signoff-chan-10), and the top at the
+release bars failed its record alone (signoff-top-8), whose top rows were those of route-top-6.
+The sign-off command refuses ``--record`` at a release (``CI and releases compare figures with
+the record; write it in a run of your own``), so signoff-top-9 wrote the record at the ordinary
+bars and passed (commit bdb3afb).
+
+Run release-2 then ran ``make signoff`` and ``make handoff`` on a clean clone of commit bdb3afb
+in 4,368 s. Both layouts came out identical to the working tree's (DEF SHA-256
+``86b903d09b88`` for the top and ``f933f3ec58e3`` for the partition), and so did flat timing,
+the hand-off read-back and the Liberty comparison.
+
+====================================  ==============================  ==============================
+figure                                partition (signoff-chan-12)     top (signoff-top-10)
+====================================  ==============================  ==============================
+verdict                               SIGNOFF PASS, ordinary bars     SIGNOFF PASS, release bars
+setup, slow (ns)                      +1.225                          +0.924
+hold, fast (ns)                       +0.041                          +0.110
+recovery / removal, worst (ns)        +3.400 / +0.302                 +3.699 / +0.449
+utilization                           53.37%                          84.36%
+IR drop VDD / VSS                     0.030% / 0.046%                 0.517% / 0.474%
+coverage, lines / branches            98.7% / 98.2%                   98.6% / 98.6%
+mutants, all of 30 / control of 20    26 / 17                         26 / 19
+levels, drc, lvs                      levels not applicable           all pass
+====================================  ==============================  ==============================
+
+Every project check and every negative case of ``make signoff`` passed; the power ratios are
+4.7% (idle) and 61.2% (two-channel), and the static drop at 1.25 times full load 0.684% on VDD
+and 0.649% on VSS (runs/power.rst). ``make handoff`` collected 24 files.
 
 What stays open
 ---------------

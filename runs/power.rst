@@ -28,7 +28,7 @@ Combining the levels
 --------------------
 
 At the top a hardened partition counts at a fixed figure, ``macro_mw`` of the top's
-configuration (45.67 mW, the partition's full-load sign-off power), whatever the top's
+configuration (45.91 mW since the closure layouts, 45.67 mW before; the partition's full-load sign-off power), whatever the top's
 workload is, so the top's report gives only the top's own cells and SRAMs with it. The
 partition is measured instead in runs where its final netlist stands in the top's testbench.
 The bench runs every copy of the partition as that netlist and gives the power of the instance
@@ -71,12 +71,36 @@ must equal that figure rounded to 0.01 mW, that is, lie within 0.005 mW of it.
 Results
 -------
 
-Layouts: the partition of commit 6f9f3b6 (DEF SHA-256 ``bae45792b7ff``, its whole sign-off run
-on d70c9d2 gave the full-load figure) and the top of commit cba50df (route-top-6). The runs of
-the disabled channels used the configuration of this change on 181c9f5 and the same partition
-layout, the other partition runs the configuration of d70c9d2, and the top runs that of
-06c093b. All figures are in mW. The partition column gives one partition, running or disabled,
-and the total leaves out the pass-through.
+Run release-2 (``make signoff`` on a clean clone of commit bdb3afb) measured every case on the
+final layouts (top DEF SHA-256 ``86b903d09b88``, partition ``f933f3ec58e3``), with the disabled
+channels in runs of their own. ``make power-report`` wrote the tables below to
+``build/handoff/power.rst``. All figures are in mW; a partition row gives one instance, and the
+total leaves out the pass-through.
+
+=============  =========  ============  ===============================  ========
+case           top own    pass-through  partition                        total
+=============  =========  ============  ===============================  ========
+full load      55.285     10.819        45.908 (x4)                      238.919
+two-channel    54.808     10.814        45.756 (x2), 0.007 (u_chan1),    146.335
+                                        0.007 (u_chan3)
+idle           11.087     10.815        0.007 (x4)                       11.115
+=============  =========  ============  ===============================  ========
+
+=============  ====================  ====================  =======  ======
+ratio          earlier (06c093b)     release-2             limit    result
+=============  ====================  ====================  =======  ======
+idle           5.2%                  4.7%                  15%      met
+two-channel    61.9%                 61.2%                 65%      met
+=============  ====================  ====================  =======  ======
+
+The SRAMs take 131.484 mW of full load (55.0%, an estimate). The top's own power fell from
+59.324 to 55.285 mW at full load with the shorter wiring of the closure layout (4.520 to
+3.740 mm) and the reset tree. The static drop at 1.25 times full load, both levels' worst
+drops added, is 0.684% on VDD and 0.649% on VSS against 2% (top 0.517% and 0.474% at full
+load, partition 0.030% and 0.046%).
+
+The earlier figures, on the top of commit cba50df (route-top-6) and the partition of commit
+6f9f3b6, were:
 
 =============  =========  ================================  ================================  ========
 run            top own    pass-through (flops + repeaters)  partition                         total
@@ -87,38 +111,9 @@ two_channel    58.737     10.758 (3.597 + 7.161)            45.516 (x2), 0.00705
 idle           12.671     10.758 (3.597 + 7.161)            0.00705 (x4)                      12.699
 =============  =========  ================================  ================================  ========
 
-Both disabled channels draw leakage alone over the window (0.0070548 mW for ``u_chan1`` and
-0.0070542 mW for ``u_chan3``, no internal or switching power), because their clock gates stay
-closed while channels 0 and 2 accumulate. This is what the earlier combination assumed when it
-counted them at the partition's idle run (0.0070522 mW), so the ratio does not move:
-
-================================  =====================  =====================
-two-channel figure                before (idle run)      after (own runs)
-================================  =====================  =====================
-disabled partitions, 2 together   0.0141044              0.0141090
-two-channel total                 149.7826               149.7826
-two-channel / full load           61.9% (61.8954%)       61.9% (61.8954%)
-================================  =====================  =====================
-
-=============  ===========  =======  ======
-ratio          measured     limit    result
-=============  ===========  =======  ======
-idle           5.2%         15%      met
-two-channel    61.9%        65%      met
-=============  ===========  =======  ======
-
-The partition's idle figure is its leakage alone, because the closed gate in the top stops its
-clock. An earlier measurement, on the partition before its outline shrink and the top of commit
-56492f9, gave 5.0% and 61.6%.
-
-The static drop at 1.25 times full-load power, which the specification limits to 2% per rail
-for both levels together, is 1.25 times the ir check's drop at full load, because the sign-off
-command has no setting that scales power and the static drop is linear in the load current.
-From the whole runs above (top 0.626% on VDD and 0.5195% on VSS, partition 0.0349% and 0.0513%)
-it is 0.826% on VDD and 0.713% on VSS, with the two levels' worst drops added although they lie
-at different places. ``make power-report`` writes these tables, the cell and SRAM split of
-every case and the drop at 1.25 times to ``BUILD/handoff/power.rst`` from the runs of ``make
-signoff``, and ``make signoff`` writes it through ``signoff-power``.
+Both disabled channels drew leakage alone over the window (0.0070548 mW for ``u_chan1`` and
+0.0070542 mW for ``u_chan3``), as the earlier combination had assumed when it counted them at
+the partition's idle run (0.0070522 mW); the two-channel ratio did not move (61.8954%).
 
 Caveats
 -------
@@ -129,6 +124,6 @@ comes from a simulation without cell delays, so glitch power is left out. Channe
 at channel 0's two-channel run and was not measured as its own instance. The top's power and ir
 checks count every partition at ``macro_mw`` in every case, so the top's IR run is at full load
 and the top's own report of the two-channel and idle runs is of no use without the partitions'
-runs. The disabled channels' runs of this record took their copies of the design description
-from a folder outside the project, and their reports then do not list it among their inputs, so
-only the make rule ties such a run to its instance.
+runs. The disabled channels' runs take their copies of the design description from the build
+folder; where that folder lies outside the project, their reports do not list the copy among
+their inputs, and only the make rule ties such a run to its instance.

@@ -39,3 +39,6 @@ signoff-top-7,5a00309,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),,480730,2671
 signoff-chan-11,d0d49d3+,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,make signoff in a working tree (d0d49d3 with the release changes); SIGNOFF PASS at the ordinary bars (30 passed with the record); four threads; same figures as signoff-chan-10
 signoff-top-8,d0d49d3+,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),0,480730,26715,--release in the same make signoff: 30 passed; levels drc and lvs pass with the partition black-boxed on signoff-chan-11; failed the record only (rows of route-top-6)
 signoff-top-9,d0d49d3+,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),0,480733,26715,ordinary bars with --record on the same working tree (the sign-off command writes the record only outside a release): SIGNOFF PASS 30 passed; top rows of runs/signoff.csv renewed; power 249.74 mW
+signoff-chan-12,bdb3afb,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,make signoff on a clean clone (release-2): SIGNOFF PASS at the ordinary bars (30 passed with the record); DRC with the kit's extra rules 0 markers
+signoff-top-10,bdb3afb,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),0,480733,26715,make signoff on the same clone (release-2): SIGNOFF PASS at the release bars (31 passed with the record); levels lvs and drc on signoff-chan-12; IR 0.517% VDD 0.474% VSS
+release-2,bdb3afb,both,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,make signoff and make handoff on a clean clone in 4368 s: both sign-off runs pass; own checks and every negative case PASS; flat setup +0.505 hold +0.104; power ratios 4.7% and 61.2%; IR at 1.25 x 0.684% VDD 0.649% VSS; handoff 24 files; layouts identical to the working-tree run (DEF SHA-256 86b903d09b88 and f933f3ec58e3)

@@ -14,103 +14,165 @@ and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverag
 
 ![Routed top level: four partitions around the spine](doc/layout_top.png)
 
-Both levels end **SIGNOFF PASS** in the sign-off command's whole run: the partition in runs
-signoff-chan-7 and signoff-chan-8, the top in signoff-top-6 (commit 06c093b, on a clean clone
-after `make signoff`). `make signoff` on a clean clone of commit 8ae4d8c then rebuilt both
-levels and passed as a whole: both sign-off runs, the own checks and the power ratios
-(run release-1), and `make signoff-negative` passed on commit 8acd60e. What the testbench leaves out stands in `tb/pending`, and the weak
-points found so far are listed below the table.
+## Status
+
+Run release-2 rebuilt both levels with `make signoff` and `make handoff` on a clean clone of
+commit bdb3afb and passed as a whole: the top `hma_top` ends **SIGNOFF PASS at the release
+bars** (`signoff run --release`, run signoff-top-10), the partition `hma_chan` ends **SIGNOFF
+PASS** at the ordinary bars (run signoff-chan-12), and every project check with its negative
+case passed. The top's hierarchy check (`levels`) applies and passes: it ties each placed
+partition to the partition's own passing run on the same GDS.
+
+**Release 1.0 is not declared.** The partition misses one release bar: its mutant score by the
+design's own bench, which is what counts at a release, is 25 of 30 (83.3%) against 85%. The
+five survivors change nothing at the top's ports within the interface's rules, as two probes
+of them found (`tb/README.rst`, section Mutant check), so no better run of that bench can catch
+them; the partition's own bench catches one, but it does not count at a release. The item stays
+open in `tb/pending`, and the design is not signed off at the release bars until it is closed.
+`make signoff` therefore runs the partition at the ordinary bars and the top at the release
+bars.
 
 ## Targets and results
 
-Each figure names the run that made it; run names are those of `runs/runs.csv`, and
-sign-off figures come from the `signoff` command. SRAM timing and power rest on the kit's
-Liberty views of the macro; SRAM power comes from its typical view and is an estimate.
+Figures come from run release-2 (commit bdb3afb) unless a row names another run; run names
+are those of `runs/runs.csv`, and sign-off figures come from the `signoff` command. SRAM timing
+and power rest on the kit's Liberty views of the macro; SRAM power comes from its typical view
+and is an estimate.
 
 | target | limit | partition `hma_chan` | top `hma_top` |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **PASS** (signoff-chan-8, commit 06c093b) | **PASS** (signoff-top-6, commit 06c093b) |
-| setup slack, slow corner, 5% OCV | >= 0 | +0.968 ns (signoff-chan-8) | +0.663 ns (signoff-top-6) |
-| hold slack, fast corner | >= 0 | +0.040 ns (signoff-chan-8) | +0.078 ns (signoff-top-6) |
-| flat timing across the hierarchy | >= 0 | | setup +0.068 ns, hold +0.078 ns (`make flat-timing`, route-top-6, commit 273deae) |
-| clock insertion delay and skew, slow corner | | latency 1.004 ns, skew 0.074 ns, port skew 0.047 ns (signoff-chan-8) | top's registers: 2.265 ns, 0.424 ns, 0.291 ns (signoff-top-6); across the hierarchy: core_clk 2.197 to 2.701 ns, spread 0.504 ns (`make flat-timing`, route-top-6) |
-| throughput | 1 sample a cycle | 1.000 (bench workload, signoff-top-6) | |
-| sample input to SRAM write | <= 20 cycles | 15 (partition banks), 12 (coverage) (`make latency`, commit d84047b) | |
-| cells (estimate) | 17,000 / 13,000 | 18,729 at `POLY_ORDER` 1 (signoff-chan-8) | 18,224 own cells (signoff-top-6) |
+| sign-off verdict | SIGNOFF PASS | **PASS** at the ordinary bars (signoff-chan-12); at the release bars it fails the mutant bar alone (signoff-chan-13) | **PASS** at the release bars (signoff-top-10) |
+| setup slack, slow corner, 5% OCV | >= 0 | +1.225 ns | +0.924 ns |
+| hold slack, fast corner | >= 0 | +0.041 ns | +0.110 ns |
+| recovery and removal of the core reset | >= 0 | recovery +3.400 ns, removal +0.302 ns | recovery +3.699 ns, removal +0.449 ns (all three resets) |
+| flat timing across the hierarchy, both modes, both corners | >= 0 | | func: setup +0.505 ns (slow), hold +0.104 ns (fast); shift: hold +0.104 ns, setup +4.602 ns (`make flat-timing`) |
+| clock insertion delay and skew, slow corner | | latency 1.099 ns, skew 0.157 ns, port skew 0.091 ns | top's registers: latency 2.344 ns, skew 0.366 ns, port skew 0.054 ns; across the hierarchy core_clk 2.267 to 2.746 ns (`make flat-timing`) |
+| throughput | 1 sample a cycle | | 1.000 (bench workload) |
+| sample input to SRAM write | <= 20 cycles | | 15 cycles to the partitions' banks, 12 to the coverage banks (`make latency`) |
+| cells (estimate 17,000 / 13,000) | | 18,729 synthesized at `POLY_ORDER` 1, 22,688 placed | 18,311 own cells synthesized, 26,715 placed |
 | SRAMs | 20 | 4 per partition | 4 coverage, 20 in all |
-| utilization, routed | 53% | 53.3% (signoff-chan-8) | 84.5% of the core with the partitions (signoff-top-6) |
-| plain channels between partitions | <= 30 um | | 29.82 um (route-top-5) |
-| static IR drop at full-load power | 0.4% / 1.2% | VDD 0.035%, VSS 0.051% (signoff-chan-8) | VDD 0.63%, VSS 0.52%, partitions at full load (signoff-top-6) |
-| spine lane global-route overflow | none | | 0 in the lane, 5 edges elsewhere (route-top-6, commit cba50df) |
-| DRC and LVS | clean | 0 markers, LVS pass (signoff-chan-8) | 0 markers, LVS pass (signoff-top-6) |
-| idle power | <= 15% of full load | | 5.2% (runs/power.rst, commit 06c093b) |
-| two-channel power | <= 65% of full load | | 61.9% (runs/power.rst, commit 06c093b) |
-| testbench coverage | 90% lines and branches | 98.7% and 98.2% (signoff-chan-8) | 98.6% and 98.6% (signoff-top-6) |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 with its extra bench; 25 of 30 by the top's bench alone (signoff-chan-8) | 26 of 30, 19 of 20 (signoff-top-6) |
+| outline | goal on die area | 1460.16 x 1855.98 um | 3940.80 x 3764.88 um |
+| utilization, routed | 53% | 53.37% | 84.36% of the core with the partitions |
+| plain channels between partitions | <= 30 um | | 29.82 um |
+| spine lane and final global route | no overflow | | 0 overflowing edges in the final global route, lane included; lane tracks fit (`make lane-top`) |
+| static IR drop at full-load power | 0.4% / 1.2% | VDD 0.030%, VSS 0.046% | VDD 0.517%, VSS 0.474%, partitions at full load |
+| static IR drop at 1.25 x full load, both levels | 2% per rail | | VDD 0.684%, VSS 0.649% (`make power-report`) |
+| DRC and LVS | clean | 0 markers with the kit's extra rules, LVS pass | 0 markers without the extra rules (left out above 10,000 cells at a release), LVS pass with the partitions black-boxed on their own run |
+| full-load power | | 45.91 mW a partition | 238.9 mW without the pass-through (249.7 mW with it) in all (`make power-report`) |
+| idle power | <= 15% of full load | | 4.7% (11.1 of 238.9 mW) |
+| two-channel power | <= 65% of full load | | 61.2% (146.3 of 238.9 mW) |
+| testbench coverage | 90% lines and branches | 98.7% and 98.2% | 98.6% and 98.6% |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 17 of 20 counting the partition's own bench; **25 of 30 by the design's bench, under the release bar** | 26 of 30 (2 more proved equivalent), 19 of 20 |
 
-Weak points, each described in `runs/layout_top.rst` or `tb/README.rst`:
+## Size
 
-- The synchronized core reset reaches its loads through a chain of about 45 repair buffers in
-  series (7.7 ns in flat timing); recovery is met by 1.379 ns at the top (signoff-top-6), but
-  a longer net would show it again.
-- The top's DRC ran without the kit's extra rules, which the sign-off command leaves to the
-  release run above 10,000 cells; density was not checked.
-- The partition's mutant score by the top's bench alone is 25 of 30, under the 85% that binds
-  at a release; the partition's extra bench brings it to 26.
-- The power ratios combine each level's runs under the assumption that a disabled channel
-  sees what a channel sees in the idle run (runs/power.rst).
+The plan estimated about 81,000 cells: 17,000 in each partition and 13,000 in the top. The
+corrected planned size, as placed in run release-2, is 4 x 22,688 + 26,715 = 117,467 cells,
+buffers, clock tree and the top's pass-through repeaters included (4 x 18,729 + 18,311 =
+93,227 as synthesized). `POLY_ORDER` is 1, the order nearest the estimate: the partition
+synthesized to 18,504 cells at order 1, 22,341 at order 2 and 25,892 at order 3. Of the cells at
+order 2, the refit engine with its floating-point units takes about 10,950, the background
+evaluator 5,080, the partition's own registers and weighting 3,290 and the four banks 2,450. The
+top's own logic is larger than planned in its configuration copies and read-back (about 4,100
+cells), the CORDIC (4,400), the readout skid buffer (2,500 to 2,900), the per-channel scatter
+registers (2,500) and the coverage banks (1,700). The figures and their runs are in
+runs/synthesis.rst. The design is neither padded nor cut to come nearer the estimate.
 
-RTL freeze is declared at commit 0e3e1a3. At freeze the partition holds 373,032 um2 of cells
-and 1,056,669 um2 of SRAM, which 53% utilization puts in a core of 1450.56 x 1848.42 um (die
-1460.16 x 1855.98 um); the top's die is then 3940.80 x 3764.88 um. One RTL change followed,
-with the reason that a report gave: commit 8046f19 gives the CORDIC's stage directions scalar
-names, since the sign-off rtl check paired the unpacked array's registers wrongly (45
-registers, runs/layout_top.rst); it changes no logic, and the bench passes unchanged. Later
-RTL changes need a reason from a report, a review or a failing test.
+## Closed, open and not run
+
+Closed in this release's work (runs/closure.rst): the outline goals in the limits; the top's
+hierarchy check; the core reset distribution, now a buffer tree built on purpose with its
+release timed both ways at the partition (top: 41 stages to 6; partition: 15 to 4); the
+partition pins, which no longer face the coverage banks (432 to 0), and the west channel's
+overflow (5 edges to 0); flat timing in both modes at both corners, each judged at zero with
+its negative case; the disabled channels' power measured in the two-channel run, and the
+partition's power at the top checked against its own run; the coverage wrap, checked by a
+directed run (`make coverage-wrap`); the hand-off views with their read-back and Liberty
+checks, the pass-through pin order and the power report (`doc/integration.rst`).
+
+Open:
+
+- The partition's mutant bar at a release (`tb/pending`): 25 of 30 by the design's bench.
+- Release 1.0, which waits for the item above.
+
+Not run, or run only in part:
+
+- The top's DRC without the kit's extra rules, which the sign-off command leaves out at a
+  release above 10,000 cells; the partition's ran them (non-release run).
+- Metal density: no metal fill is inserted and no density rule was run at either level
+  (`doc/integration.rst`, section Metal fill and density).
+- The sign-off command's `faults`, `frozen` and `rebuilt` checks do not apply: no fault,
+  frozen view or rebuilt view is listed.
+- The coverage wrap run and the partition's own bench do not count for the mutant check at a
+  release, and the coverage wrap run counts for no coverage figure.
+- The current of each supply tap: the IR analysis feeds each rail at its ten taps at once, and
+  only the rail's total is stated (`doc/integration.rst`, section Power).
+- Power with glitches: activity comes from simulation without cell delays.
+
+RTL freeze is declared at commit 0e3e1a3. One RTL change followed, with the reason that a
+report gave: commit 8046f19 gives the CORDIC's stage directions scalar names, since the
+sign-off rtl check paired the unpacked array's registers wrongly (45 registers,
+runs/layout_top.rst); it changes no logic, and the bench passes unchanged.
 
 ## Documents
 
 - `doc/specification.rst`: the specification, with floorplan, clocking, sizes and margins
 - `doc/interface.rst`: ports, registers and their rules
-- `doc/integration.rst`: notes for chip integration, including the pass-through pin order
+- `doc/integration.rst`: notes for chip integration: views, clocks, resets, modes, scan
+  chains, pins, power, fill and what is open
 - `doc/design_review.rst`: the review findings and what covers each
 - `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and
-  a record of each run that decided something
-- `tb/README.rst`: the testbench's runs and what they leave out
+  a record of each run that decided something; runs/closure.rst records this release's work
+- `tb/README.rst`: the testbench's runs and what they leave out; `tb/pending` lists what is
+  open
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It runs the model tests, the testbench with coverage and
 mutants, the partition's flow through placement with its checks and equivalence, the early
 sign-off of both levels, and the top's placement with the spine lane's track count and the
-sign-off supply taps against the floorplan's. It ends
-with a line `N passed, M failed`.
+sign-off supply taps against the floorplan's. It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command
-on each, whole, then the project's own checks, and the power ratios from both levels' three
-runs; `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty and SPEF
-per corner, netlist, SDC, and the pass-through pin order) in `build/handoff/`. The main targets by stage are `synth-chan`, `floorplan-chan`,
-`place-chan`, `cts-chan`, `route-chan`, `gds-chan`, `views-chan` for the partition and
-`synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `gds-top` for the top.
-Results go to `build/`, which may be a link to a cache folder. `THREADS` sets the thread count
-of every step (default 4).
+on each, whole (the partition at the ordinary bars, the top with `--release`), then the
+project's own checks, the power runs and the power report, and the negative cases.
+`make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty and SPEF per
+corner, netlist, SDC, and the pass-through pin order) in `build/handoff/`. On this machine
+(15 cores) the two take about 73 minutes together. The main targets by stage are `synth-chan`,
+`floorplan-chan`, `place-chan`, `cts-chan`, `route-chan`, `gds-chan`, `views-chan` for the
+partition and `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `gds-top`,
+`views-top` for the top. Results go to `build/`, which may be a link to a cache folder. A stage
+is redone when the content of its inputs changes. `THREADS` sets the thread count of every step
+(default 4; the layouts of this release were made with 4).
 
-The project's own checks, beside the sign-off command, are `make scan-chan scan-top` (scan
-shift through every chain), `make xreset` (four-state reset run), `make latency` (sample input
-to SRAM write), `make checks-chan` (floorplan and scan rules), `make lane-top` (spine lane
-tracks against wires), `make taps-top` (the sign-off supply sources against the floorplan's
-taps), `make flat-timing` (setup, hold and each clock's insertion delay and skew across the
-hierarchy) and `make power-ratios` (idle and two-channel power against full load). Their negative
-cases, each of which must see its check fail on a bad input, are `scan-negative`,
-`xreset-negative`, `latency-negative`, `lane-top-test`, `taps-top-test`,
-`flat-timing-negative` and `power-ratios-test` (all in `make signoff-negative`, the last step
-of `make signoff`); the floorplan and placement checks run theirs inside `checks-chan` and
-`placed-checks-chan`.
+The project's own checks, beside the sign-off command, all run in `make signoff`:
+
+| target | what it checks | negative case |
+|---|---|---|
+| `scan-chan`, `scan-top` | scan shift through every chain of the final netlists | `scan-negative` |
+| `xreset` | the four-state reset run of the partition's final netlist | `xreset-negative` |
+| `latency` | sample input to SRAM write, at most 20 cycles | `latency-negative` |
+| `coverage-wrap` | the coverage banks' wrap and overflow flag, by a directed run | `coverage-wrap-negative` |
+| `checks-chan` | the partition's floorplan and scan rules | inside the target |
+| `lane-top` | the spine lane's tracks against its wires, and global-route overflow | `lane-top-test` |
+| `taps-top` | the sign-off supply taps against the floorplan's | `taps-top-test` |
+| `flat-timing` | setup, hold, insertion delay and skew across the hierarchy, both modes and corners | `flat-timing-negative` |
+| `signoff-power` | the idle and two-channel ratios, from the power runs of both levels | `power-ratios-test` |
+| `power-macro` | the partition's power at the top against its own run | `power-macro-test` |
+| `pin-order-check` | the committed pass-through pin order against the routed layout | `pin-order-check-test` |
+| `handoff-sdc-check` | the hand-off SDC read back with the hand-off netlist and SPEF | `handoff-sdc-test` |
+| `handoff-lib-check` | the top's Liberty against the routed top's own timing | `handoff-lib-test` |
+
+`make signoff-negative` runs the negative cases alone. Reports without a verdict of their own:
+`make reset-report` (the reset tree's stages, slew, recovery and removal), `make power-report`
+(every power case and the drop at 1.25 times full load), `make pin-summary` (pins by edge),
+and `make pin-order-doc`, which writes `doc/pins/` from the routed top.
 
 ## Tools
 
 The project needs the sign-off command `signoff` (version 1.6d was used), configured in
-`signoff/`, which judges every level. Synthesis, layout, simulation and equivalence checking
-are described in `tools/README.rst`, with their versions and which tool runs each step. The
-rest is open software: OpenROAD (timing reports, pictures), KLayout (GDS merge), Verilator,
-Python 3 with NumPy and pytest, and the IHP SG13G2 process kit under `$PDK_ROOT`.
+`signoff/`, which judges every level; the project does not check its checks. Synthesis,
+layout, simulation and equivalence checking are described in `tools/README.rst`, with their
+versions and which tool runs each step. The rest is open software: OpenROAD (timing reports,
+pictures), KLayout (GDS merge and picture), Verilator, Python 3 with NumPy and pytest, and the
+IHP SG13G2 process kit under `$PDK_ROOT`.
