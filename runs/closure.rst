@@ -231,6 +231,13 @@ Every project check and every negative case of ``make signoff`` passed; the powe
 4.7% (idle) and 61.2% (two-channel), and the static drop at 1.25 times full load 0.684% on VDD
 and 0.649% on VSS (runs/power.rst). ``make handoff`` collected 24 files.
 
+The partition's release run on the same build, ``signoff run signoff/hma_chan.toml --release``
+(signoff-chan-13), failed on its mutants alone and passed the other 29 checks, its record
+included::
+
+    FAIL  mutants      1 of 2 items passed, 569 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
 What stays open
 ---------------
 

@@ -42,3 +42,4 @@ signoff-top-9,d0d49d3+,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),0,480733,26
 signoff-chan-12,bdb3afb,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,make signoff on a clean clone (release-2): SIGNOFF PASS at the ordinary bars (30 passed with the record); DRC with the kit's extra rules 0 markers
 signoff-top-10,bdb3afb,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),0,480733,26715,make signoff on the same clone (release-2): SIGNOFF PASS at the release bars (31 passed with the record); levels lvs and drc on signoff-chan-12; IR 0.517% VDD 0.474% VSS
 release-2,bdb3afb,both,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,make signoff and make handoff on a clean clone in 4368 s: both sign-off runs pass; own checks and every negative case PASS; flat setup +0.505 hold +0.104; power ratios 4.7% and 61.2%; IR at 1.25 x 0.684% VDD 0.649% VSS; handoff 24 files; layouts identical to the working-tree run (DEF SHA-256 86b903d09b88 and f933f3ec58e3)
+signoff-chan-13,bdb3afb,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,--release on the build of release-2: SIGNOFF FAIL on mutants alone (25 of 30 by the design's bench; 29 passed with the record); the open item of tb/pending
