@@ -27,44 +27,24 @@
   "sync": false
  },
  "bench": {
-  "top": "hma_tb",
+  "top": "hma_chan_tb",
   "files": [
-   "rtl/hma_sync.sv",
    "rtl/hma_clock_gate.sv",
-   "rtl/hma_reset.sv",
-   "rtl/hma_sample_input.sv",
-   "rtl/hma_cordic_stage.sv",
-   "rtl/hma_cordic.sv",
-   "rtl/hma_footprint.sv",
-   "rtl/hma_scatter.sv",
-   "rtl/hma_coverage.sv",
-   "rtl/hma_readout.sv",
-   "rtl/hma_lite_slave.sv",
-   "rtl/hma_registers.sv",
-   "rtl/hma_clock_control.sv",
-   "rtl/hma_passthrough.sv",
-   "rtl/hma_top.sv",
-   "tb/hma_tb_pkg.sv",
-   "tb/hma_tb.sv"
+   "tb/hma_chan_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/chan_cases"
   ],
-  "seconds": 40,
-  "instance": "dut.u_chan0",
+  "seconds": 10,
   "plusargs": [
    "+test=workload",
-   "+test=two_channel",
-   "+test=idle",
-   "+test=resets",
-   "+test=readout_backpressure",
-   "+test=registers",
-   "+test=edges",
-   "+test=rings",
+   "+test=refits",
    "+test=overflow",
-   "+test=partitions",
-   "+test=refits"
+   "+test=config",
+   "+test=resets",
+   "+test=readout_pacing",
+   "+test=ignored_inputs"
   ]
  },
  "spec": "doc/specification.rst",

@@ -2,17 +2,29 @@
 
 .PHONY: signoff-power power-ratios power-ratios-test power-report power-macro power-macro-test
 
-# Power on the two-channel and idle runs
-# Each level's whole run gives full-load power on its workload. The two other runs repeat
-# only the power check, with the run and its window set through the configuration's
-# variables: two_channel while it accumulates, idle between the times it prints.
+# Power on the full-load, two-channel and idle runs
+# The partition's own sign-off runs its own testbench at its ports. Its power at each level
+# is taken in place instead, from the top's testbench through the copy of its design
+# description that names channel 0 (designs/hma_chan_in_top.json), so that the partition's
+# figures and the top's come from the same activity. Each run repeats only the power check
+# (and the drop, at full load), with the run and its window set through the configuration's
+# variables: the workload and
+# two_channel while they accumulate, idle between the times it prints. The top's own
+# full-load power and drop come from its whole run.
 POWER_RUNS := two_channel idle
+CHAN_IN_TOP := designs/hma_chan_in_top.json
+# The full-load run in place also gives the partition's static drop
+power_checks_workload := power,ir
+power_checks_two_channel := power
+power_checks_idle := power
+power_window_workload := -D power_from=accumulate_start_ns -D power_to=accumulate_end_ns
 power_window_two_channel := -D power_from=accumulate_start_ns -D power_to=accumulate_end_ns
 power_window_idle := -D power_from=idle_start_ns -D power_to=idle_end_ns
 
-$(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/hma_chan-$(run).verdict): $(SIGNOFF_OUT)/hma_chan-%.verdict: \
-  $(SIGNOFF_OUT)/hma_chan.verdict FORCE
-	@$(call signoff_run,signoff/hma_chan.toml,hma_chan-$*,--only power -D power_run=test=$* $(power_window_$*))
+$(foreach run,workload $(POWER_RUNS),$(SIGNOFF_OUT)/hma_chan-$(run).verdict): $(SIGNOFF_OUT)/hma_chan-%.verdict: \
+  $(SIGNOFF_OUT)/hma_chan.verdict $(CHAN_IN_TOP) FORCE
+	@$(call signoff_run,signoff/hma_chan.toml,hma_chan-$*,--only $(power_checks_$*) -D power_run=test=$* \
+	  $(power_window_$*) -D chan_design=$(CHAN_IN_TOP))
 
 $(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/hma_top-$(run).verdict): $(SIGNOFF_OUT)/hma_top-%.verdict: \
   $(SIGNOFF_OUT)/hma_top.verdict FORCE
@@ -25,18 +37,18 @@ $(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/hma_top-$(run).verdict): $(SIGNOFF_OU
 TWO_CHANNEL_DISABLED := u_chan1 u_chan3
 POWER_DESIGNS := $(SIGNOFF_OUT)/designs
 
-$(POWER_DESIGNS)/hma_chan-%.json: designs/hma_chan.json rtl/hma_top.sv flow/bench_instance.py
-	$(PYTHON) flow/bench_instance.py designs/hma_chan.json dut.$* $@
+$(POWER_DESIGNS)/hma_chan-%.json: $(CHAN_IN_TOP) rtl/hma_top.sv flow/bench_instance.py
+	$(PYTHON) flow/bench_instance.py $(CHAN_IN_TOP) dut.$* $@
 
 $(foreach name,$(TWO_CHANNEL_DISABLED),$(SIGNOFF_OUT)/hma_chan-two_channel-$(name).verdict): \
   $(SIGNOFF_OUT)/hma_chan-two_channel-%.verdict: $(SIGNOFF_OUT)/hma_chan.verdict $(POWER_DESIGNS)/hma_chan-%.json FORCE
 	@$(call signoff_run,signoff/hma_chan.toml,hma_chan-two_channel-$*,--only power -D power_run=test=two_channel \
 	  $(power_window_two_channel) -D chan_design=$(POWER_DESIGNS)/hma_chan-$*.json)
 
-POWER_LEVEL_RUNS := $(foreach level,hma_chan hma_top,$(level) $(addprefix $(level)-,$(POWER_RUNS))) \
+POWER_LEVEL_RUNS := hma_top $(addprefix hma_top-,$(POWER_RUNS)) $(addprefix hma_chan-,workload $(POWER_RUNS)) \
   $(addprefix hma_chan-two_channel-,$(TWO_CHANNEL_DISABLED))
 
-signoff-power: $(foreach run,$(filter-out hma_chan hma_top,$(POWER_LEVEL_RUNS)),$(SIGNOFF_OUT)/$(run).verdict)
+signoff-power: $(foreach run,$(filter-out hma_top,$(POWER_LEVEL_RUNS)),$(SIGNOFF_OUT)/$(run).verdict)
 	@for run in $(POWER_LEVEL_RUNS); do \
 	  if ! grep -s -q -E '^PASS +power ' $(SIGNOFF_OUT)/$$run.log || [ ! -f $(SIGNOFF_OUT)/$$run/power/instances.tsv ]; then \
 	    grep -s -E 'power' $(SIGNOFF_OUT)/$$run.log | head -n 5; \
@@ -53,7 +65,7 @@ signoff-power: $(foreach run,$(filter-out hma_chan hma_top,$(POWER_LEVEL_RUNS)),
 POWER_WORKLOAD ?= $(SIGNOFF_OUT)/hma_top
 POWER_TWO_CHANNEL ?= $(SIGNOFF_OUT)/hma_top-two_channel
 POWER_IDLE ?= $(SIGNOFF_OUT)/hma_top-idle
-POWER_CHAN_WORKLOAD ?= $(SIGNOFF_OUT)/hma_chan
+POWER_CHAN_WORKLOAD ?= $(SIGNOFF_OUT)/hma_chan-workload
 POWER_CHAN_TWO_CHANNEL ?= $(SIGNOFF_OUT)/hma_chan-two_channel
 POWER_CHAN_IDLE ?= $(SIGNOFF_OUT)/hma_chan-idle
 POWER_CHAN_DISABLED ?= $(foreach name,$(TWO_CHANNEL_DISABLED),$(name)=$(SIGNOFF_OUT)/hma_chan-two_channel-$(name))
@@ -82,9 +94,11 @@ power-report:
 
 # Partition's power at the top
 # macro_mw.hma_chan of the top's configuration is copied by hand from the partition's
-# full-load run, so the top's run starts only when it is that run's power_mw rounded to 0.01 mW.
-power-macro: $(SIGNOFF_OUT)/hma_chan.verdict
-	@$(PYTHON) flow/power_macro.py signoff/hma_top.toml hma_chan $(SIGNOFF_OUT)/hma_chan/report.json
+# full-load run in place, so the top's run starts only when it is that run's power_mw rounded
+# to 0.01 mW.
+power-macro: $(SIGNOFF_OUT)/hma_chan-workload.verdict
+	@$(PYTHON) flow/power_macro.py signoff/hma_top.toml hma_chan $(SIGNOFF_OUT)/hma_chan-workload/report.json
 
 power-macro-test:
 	@$(PYTHON) tests/power_macro_test.py
+

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The top's fixed power figure for a hardened partition against the partition's own sign-off run."""
+"""The top's fixed power figure for a hardened partition against the partition's full-load power run in place."""
 
 import argparse
 import json
@@ -14,7 +14,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config", help="the top's sign-off configuration")
     parser.add_argument("macro", help="the partition's name under [power] macro_mw")
-    parser.add_argument("report", help="report.json of the partition's whole sign-off run")
+    parser.add_argument("report", help="report.json of the partition's full-load power run")
     args = parser.parse_args()
 
     try:
@@ -39,8 +39,8 @@ def main():
     if name != args.macro:
         print(f"macro power FAIL: {args.report} is the run of {name}, not of {args.macro}")
         return 2
-    if report.get("not_run"):
-        print(f"macro power FAIL: {args.report} is not a whole run (not run: {', '.join(report['not_run'])})")
+    if power.get("status") != "pass":
+        print(f"macro power FAIL: the power check of {args.report} says {power.get('status')}, not pass")
         return 2
 
     difference = copied - measured

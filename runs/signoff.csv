@@ -1,11 +1,7 @@
 name,figure,value
-hma_chan,bench_accumulate_end_ns,83367.4
-hma_chan,bench_accumulate_start_ns,25119.5
-hma_chan,bench_cycles,6000
-hma_chan,bench_idle_end_ns,72018.8
-hma_chan,bench_idle_start_ns,23478.8
-hma_chan,bench_readout_latency_cycles,18
-hma_chan,bench_samples_per_cycle,1
+hma_chan,bench_accumulate_end_ns,78552.8
+hma_chan,bench_accumulate_start_ns,10596.8
+hma_chan,bench_cycles,7000
 hma_chan,cell_area_um2,374440
 hma_chan,core_area_um2,2.68124e+06
 hma_chan,die_area_um2,2.71003e+06
@@ -13,7 +9,7 @@ hma_chan,excepted_endpoints,0
 hma_chan,exceptions,4
 hma_chan,hold_slack_ns,0.040723
 hma_chan,period_ns,9.7087
-hma_chan,power_mw,45.9085
+hma_chan,power_mw,45.9078
 hma_chan,setup_slack_ns,1.22459
 hma_chan,synth_cells,18729
 hma_chan,timed_endpoints,17964

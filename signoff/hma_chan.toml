@@ -4,7 +4,8 @@ design = "$chan_design"
 
 [vars]
 build = "build"
-# The two-channel power runs of the disabled channels give a copy that names their instance
+# The partition's testbench drives it at its own ports. The power runs measure it in place in
+# the top's testbench instead, through copies of the description that name an instance.
 chan_design = "designs/hma_chan.json"
 power_run = "test=workload"
 power_from = "accumulate_start_ns"
@@ -45,12 +46,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first placement; the RTL ties scan_out low and leaves scan_in unread"
-
-# Partition driven at its own ports, with bg_first and bg_ring_start toggled while bg_valid is low
-[[extra_bench]]
-top = "hma_chan_tb"
-files = ["rtl/hma_clock_gate.sv", "tb/hma_chan_tb.sv"]
-plusargs = ["+test=ignored_inputs"]
 
 # Power is that of full load: the workload run between the two times it prints as it
 # starts and ends accumulating. The other runs of the power ratios set the three variables.

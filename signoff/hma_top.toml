@@ -90,10 +90,11 @@ extra_rules = false
 [power]
 # Power is that of full load: the workload run between the two times it prints as it
 # starts and ends accumulating. The other runs of the power ratios set the three variables.
-# Each partition counts at the full-load power of its own sign-off run over the same window,
-# so that the drop includes the partitions' current: without this entry the top's power report
-# gave each partition 0 W. The figure is power_mw of that run rounded to 0.01 mW, which make
-# signoff checks before the top's run starts (power-macro).
+# Each partition counts at its full-load power measured in place, on channel 0 of this
+# testbench's workload over the same window, so that the drop includes the partitions'
+# current: without this entry the top's power report gave each partition 0 W. The figure is
+# power_mw of that run rounded to 0.01 mW, which make signoff checks before the top's run
+# starts (power-macro).
 macro_mw.hma_chan = 45.91
 workload = "$power_run"
 from_ns = "$power_from"

@@ -1,4 +1,4 @@
-// Partition testbench of hma_chan: one wafer from a fresh reset, run twice
+// Partition testbench of hma_chan: command files from the reference model, and one wafer run twice
 module hma_chan_tb;
 
   real period_ns = 9.7087;
@@ -14,6 +14,7 @@ module hma_chan_tb;
   localparam int BEATS = 2048;
   localparam int READ_LATENCY = 4;
   localparam longint WATCHDOG_CYCLES = 100000;
+  localparam int MAX_COMMANDS = 1 << 18;
 
   // Configuration: b(rho) = -65536 + 2 * radius in haze units
   localparam logic [31:0] COEF0 = 32'hf000_0000;
@@ -129,11 +130,12 @@ module hma_chan_tb;
 
   // Watchdog
   longint cycle = 0;
+  longint watchdog_limit = WATCHDOG_CYCLES;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-    if (cycle >= WATCHDOG_CYCLES) begin
-      fail($sformatf("watchdog: still running after %0d core cycles", WATCHDOG_CYCLES));
+    if (cycle >= watchdog_limit) begin
+      fail($sformatf("watchdog: still running after %0d core cycles", watchdog_limit));
       finish_run();
     end
   end
@@ -199,11 +201,26 @@ module hma_chan_tb;
 
   // One core cycle: the sample (or an idle slot) on bg_*, the group of ten cycles ago on sc_*,
   // and cfg_write and ro_req back at 0 unless the caller raises them for this cycle. In an
-  // idle slot of the second pass bg_first is held high and bg_ring_start toggles.
+  // idle slot of the second pass bg_first is held high and bg_ring_start toggles. The command
+  // runs put random values on every input that its valid or write bit leaves unused.
+  bit junk_inputs = 1'b0;
+  bit playing = 1'b0;
+  logic [63:0] junk_state = 64'h9e37_79b9_7f4a_7c15;
+  longint tick_count = 0;
+
+  function automatic logic [63:0] junk();
+    junk_state ^= junk_state << 13;
+    junk_state ^= junk_state >> 7;
+    junk_state ^= junk_state << 17;
+    return junk_state;
+  endfunction
+
   task automatic tick(input sample_t sample = IDLE);
     sample_t scattered;
+    logic [63:0] noise;
     @(posedge core_clk);
     #(DRIVE_DELAY_NS);
+    tick_count++;
     scattered = scatter_line[SCATTER_DELAY-1];
     for (int stage = SCATTER_DELAY - 1; stage > 0; stage--)
       scatter_line[stage] = scatter_line[stage-1];
@@ -225,6 +242,27 @@ module hma_chan_tb;
 
     cfg_write = 1'b0;
     ro_req = 1'b0;
+
+    if (junk_inputs) begin
+      noise = junk();
+      cfg_addr = noise[2:0];
+      cfg_wdata = noise[34:3];
+      ro_row_parity = noise[35];
+      ro_addr = noise[45:36];
+      if (!sample.valid) begin
+        bg_first = noise[46];
+        bg_ring_start = noise[47];
+        bg_radius = noise[63:48];
+        bg_haze = 16'(junk());
+      end
+      if (!scattered.valid) begin
+        noise = junk();
+        sc_addr = noise[39:0];
+        sc_weight = {noise[63:40], 12'(junk())};
+      end
+    end
+    if (playing)
+      tick_checks(sample.valid);
   endtask
 
   task automatic idle(input int cycles);
@@ -492,24 +530,255 @@ module hma_chan_tb;
     end
   endtask
 
+  // Command runs
+  // Each line of tests/chan_cases/NAME.hex is one command, with its kind in [127:124]. Samples,
+  // idle cycles, configuration writes and reads take cycles; the checks take none.
+  localparam logic [3:0] KIND_SAMPLE = 4'h1;
+  localparam logic [3:0] KIND_IDLE = 4'h2;
+  localparam logic [3:0] KIND_CONFIG = 4'h3;
+  localparam logic [3:0] KIND_COEF = 4'h4;
+  localparam logic [3:0] KIND_READ = 4'h5;
+  localparam logic [3:0] KIND_DRAIN = 4'h6;
+  localparam logic [3:0] KIND_RESET = 4'h7;
+  localparam logic [3:0] KIND_CHECK = 4'h8;
+  localparam logic [3:0] KIND_HEADER = 4'he;
+  localparam logic [3:0] KIND_END = 4'hf;
+  localparam logic [15:0] MAGIC = 16'h4843;
+
+  // A sample keeps st_busy high from the second edge after it is driven until its bank write
+  // (E15), and a read until its data register loads
+  localparam int SAMPLE_BUSY_FIRST = 2;
+  localparam int SAMPLE_BUSY_LAST = 14;
+  localparam int READ_BUSY_FIRST = 2;
+  localparam int READ_BUSY_LAST = 3;
+
+  logic [127:0] commands [MAX_COMMANDS];
+
+  typedef struct {
+    longint      due;
+    logic [63:0] expected;
+    int          select;
+    logic        parity;
+    logic [9:0]  addr;
+  } pending_t;
+
+  pending_t read_checks [$];
+  pending_t coef_checks [$];
+  logic [15:0] sample_history = '0;
+  logic [15:0] read_history = '0;
+  logic [31:0] coef_shown;
+
+  // Longest stretch of samples on consecutive cycles
+  longint stretch = 0;
+  realtime stretch_start = 0;
+  longint longest_stretch = 0;
+  realtime longest_start = 0;
+  realtime longest_end = 0;
+
+  task automatic clear_pending();
+    read_checks.delete();
+    coef_checks.delete();
+    sample_history = '0;
+    read_history = '0;
+    foreach (scatter_line[stage])
+      scatter_line[stage] = IDLE;
+  endtask
+
+  task automatic tick_checks(input logic sample_valid);
+    sample_history = {sample_history[14:0], sample_valid};
+    read_history = {read_history[14:0], ro_req};
+
+    if (sample_valid) begin
+      if (stretch == 0)
+        stretch_start = $realtime;
+      stretch++;
+    end else if (stretch > 0) begin
+      if (stretch > longest_stretch) begin
+        longest_stretch = stretch;
+        longest_start = stretch_start;
+        longest_end = $realtime;
+      end
+      stretch = 0;
+    end
+
+    if (rst_n === 1'b1) begin
+      if ((|sample_history[SAMPLE_BUSY_LAST:SAMPLE_BUSY_FIRST] || |read_history[READ_BUSY_LAST:READ_BUSY_FIRST])
+          && st_busy !== 1'b1)
+        fail($sformatf("st_busy is %b with a sample or read in the partition", st_busy));
+    end
+
+    while (read_checks.size() > 0 && read_checks[0].due <= tick_count) begin
+      pending_t check = read_checks.pop_front();
+      if (ro_data !== check.expected)
+        fail($sformatf("beat of banks %0d and %0d at word %0d reads %h, expected %h", 2*check.parity,
+                       2*check.parity+1, check.addr, ro_data, check.expected));
+    end
+
+    while (coef_checks.size() > 0 && coef_checks[0].due <= tick_count) begin
+      pending_t check = coef_checks.pop_front();
+      if (st_coef !== check.expected[31:0])
+        fail($sformatf("st_coef reads %h %s cfg_coef_sel moved to %0d, expected %h", st_coef,
+                       check.expected[32] ? "two edges after" : "one edge after", check.select,
+                       check.expected[31:0]));
+    end
+  endtask
+
+  task automatic play(input string name);
+    string path = {"tests/chan_cases/", name, ".hex"};
+    logic [127:0] command;
+    int count;
+    bit ended = 1'b0;
+
+    foreach (commands[index])
+      commands[index] = '0;
+    $readmemh(path, commands);
+    if (commands[0][127:124] !== KIND_HEADER || commands[0][47:32] !== MAGIC) begin
+      fail($sformatf("%s does not start with a command header", path));
+      finish_run();
+    end
+    watchdog_limit = longint'(commands[0][31:0]);
+    junk_inputs = 1'b1;
+    playing = 1'b1;
+    cfg_coef_sel = 2'd0;
+
+    for (int index = 1; index < MAX_COMMANDS && !ended; index++) begin
+      command = commands[index];
+      case (command[127:124])
+        KIND_SAMPLE: begin
+          sample_t sample;
+          sample.valid = 1'b1;
+          sample.radius = command[15:0];
+          sample.haze = command[31:16];
+          sample.addr = command[71:32];
+          sample.weight = command[107:72];
+          sample.first = command[108];
+          sample.ring_start = command[109];
+          for (int copy = 0; copy <= int'(command[123:112]); copy++)
+            tick(sample);
+        end
+
+        KIND_IDLE: begin
+          for (int step = 0; step < int'(command[31:0]); step++) begin
+            tick();
+            if (command[32] && st_busy !== 1'b0)
+              fail($sformatf("st_busy is %b in a quiet time (command %0d)", st_busy, index));
+            if (command[33] && st_busy !== 1'b1)
+              fail($sformatf("st_busy is %b in the clear sweep (command %0d)", st_busy, index));
+            if (command[34] && st_overflow !== command[35])
+              fail($sformatf("st_overflow is %b, expected %b (command %0d)", st_overflow, command[35], index));
+          end
+        end
+
+        KIND_CONFIG: begin
+          tick();
+          cfg_write = 1'b1;
+          cfg_addr = command[34:32];
+          cfg_wdata = command[31:0];
+        end
+
+        KIND_COEF: begin
+          pending_t check;
+          check.select = int'(command[33:32]);
+          check.due = tick_count + 1;
+          check.expected = {32'd0, st_coef};
+          coef_checks.push_back(check);
+          check.due = tick_count + 2;
+          check.expected = {32'd1, command[31:0]};
+          coef_checks.push_back(check);
+          cfg_coef_sel = command[33:32];
+        end
+
+        KIND_READ: begin
+          pending_t check;
+          tick();
+          ro_req = 1'b1;
+          ro_row_parity = command[74];
+          ro_addr = command[73:64];
+          check.due = tick_count + READ_LATENCY;
+          check.expected = command[63:0];
+          check.parity = command[74];
+          check.addr = command[73:64];
+          read_checks.push_back(check);
+        end
+
+        KIND_DRAIN: begin
+          count = 0;
+          while (st_busy !== 1'b0) begin
+            tick();
+            count++;
+            if (count > int'(command[31:0])) begin
+              fail($sformatf("st_busy still high %0d cycles into a drain (command %0d)", count, index));
+              finish_run();
+            end
+          end
+          if (count < int'(command[63:32]))
+            fail($sformatf("st_busy fell %0d cycles into a drain, at least %0d expected (command %0d)",
+                           count, command[63:32], index));
+        end
+
+        // Asserted between edges, released just after an edge as the top's synchronizer does
+        KIND_RESET: begin
+          #(period_ns * 0.3);
+          rst_n = 1'b0;
+          clear_pending();
+          for (int step = 0; step < int'(command[31:0]); step++) begin
+            tick();
+            if (st_overflow !== 1'b0)
+              fail($sformatf("st_overflow is %b during a reset (command %0d)", st_overflow, index));
+          end
+          rst_n = 1'b1;
+        end
+
+        KIND_CHECK: begin
+          if (command[1] && st_busy !== command[0])
+            fail($sformatf("st_busy is %b, expected %b (command %0d)", st_busy, command[0], index));
+          if (command[3] && st_overflow !== command[2])
+            fail($sformatf("st_overflow is %b, expected %b (command %0d)", st_overflow, command[2], index));
+        end
+
+        KIND_END:
+          ended = 1'b1;
+
+        default: begin
+          fail($sformatf("unknown command %h at line %0d of %s", command, index, path));
+          finish_run();
+        end
+      endcase
+    end
+    if (!ended)
+      fail($sformatf("%s has no end command", path));
+    repeat (READ_LATENCY + 2) tick();
+    if (read_checks.size() != 0 || coef_checks.size() != 0)
+      fail("checks left over at the end of the commands");
+    playing = 1'b0;
+
+    if (name == "workload") begin
+      $display("FIGURE accumulate_start_ns %0.1f", longest_start);
+      $display("FIGURE accumulate_end_ns %0.1f", longest_end);
+      $display("FIGURE cycles %0d", longest_stretch);
+    end
+  endtask
+
   // Run
   initial begin
     string test_name = "ignored_inputs";
     void'($value$plusargs("test=%s", test_name));
-    if (test_name != "ignored_inputs") begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
-    end
-    set_expected();
-    make_ring();
-
     #1;
-    run_pass(1);
-    run_pass(2);
-    if (trace_index != trace.size())
-      fail($sformatf("pass 2 recorded %0d cycles, pass 1 %0d", trace_index, trace.size()));
-    check_maps();
-    $display("hma_chan_tb: %0d cycles, %0d beats a pass, %0d errors", cycle, BEATS, error_count);
+    if (test_name == "ignored_inputs") begin
+      set_expected();
+      make_ring();
+      run_pass(1);
+      run_pass(2);
+      if (trace_index != trace.size())
+        fail($sformatf("pass 2 recorded %0d cycles, pass 1 %0d", trace_index, trace.size()));
+      check_maps();
+      $display("hma_chan_tb: %0d cycles, %0d beats a pass, %0d errors", cycle, BEATS, error_count);
+    end else if (test_name inside {"workload", "refits", "overflow", "config", "resets", "readout_pacing"}) begin
+      play(test_name);
+      $display("hma_chan_tb: %s, %0d cycles, %0d errors", test_name, cycle, error_count);
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
     finish_run();
   end
 

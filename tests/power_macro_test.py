@@ -18,8 +18,8 @@ workload = "test=workload"
 """
 
 
-def report(power_mw=45.6673, name="hma_chan", not_run=(), figure=True):
-    power = {"status": "pass", "items": [{"name": "total", "status": "pass",
+def report(power_mw=45.6673, name="hma_chan", not_run=(), figure=True, status="pass"):
+    power = {"status": status, "items": [{"name": "total", "status": "pass",
                                           "text": f"{power_mw:.4g} mW on the run test=workload"}],
              "figures": {"power_mw": {"value": power_mw}} if figure else {}}
     return {"name": name, "verdict": "PASS", "not_run": list(not_run), "checks": {"power": power}}
@@ -52,7 +52,8 @@ def main():
         case("no macro_mw entry", 2, "cannot read macro_mw.hma_chan", value=None),
         case("a missing report", 2, "gives no power_mw", write_report=False),
         case("a report without the power figure", 2, "gives no power_mw", contents=report(figure=False)),
-        case("a partial run", 2, "is not a whole run", contents=report(not_run=["drc"])),
+        case("a power-only run passes", 0, "PASS", contents=report(not_run=["drc", "ir"])),
+        case("a run whose power check failed", 2, "says fail, not pass", contents=report(status="fail")),
         case("another design's report", 2, "not of hma_chan", contents=report(name="hma_top")),
     ]
     print(f"power-macro-test {'PASS' if all(results) else 'FAIL'}")
