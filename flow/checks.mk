@@ -184,3 +184,24 @@ reset-report: $(TOP)/views/hma_top.lef $(CHAN)/views/hma_chan.lef
 	    RESET_SDC=constraints/hma_top_func.sdc $(PNR) flow/reset_report.tcl) || exit 1; \
 	  grep -h '^reset ' $(CHECKS)/reset/hma_chan_$$corner.log $(CHECKS)/reset/hma_top_$$corner.log; \
 	done
+
+# Metal density
+# The kit's density rules on each level's GDS as built, without fill, for the integration
+# notes. The block holds no fill, so the minimum densities are expected to fail here. About
+# ten minutes for the partition and longer for the top.
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_OUT = $(BUILD)/density
+
+.PHONY: density-report
+
+density-report: $(CHAN)/gds/hma_chan.gds $(TOP)/gds/hma_top.gds
+	@mkdir -p $(DENSITY_OUT)
+	@for level in hma_chan hma_top; do \
+	  gds=$(CHAN)/gds/hma_chan.gds; [ $$level = hma_top ] && gds=$(TOP)/gds/hma_top.gds; \
+	  rm -rf $(DENSITY_OUT)/$$level; \
+	  $${PYTHON_EXE:-python3} $(DENSITY_DECK) --path=$$gds --topcell=$$level --density_only \
+	    --density_thr=$(THREADS) --run_dir=$(DENSITY_OUT)/$$level > $(DENSITY_OUT)/$$level.log 2>&1; \
+	  if ! grep -q 'Density Report' $(DENSITY_OUT)/$$level.log; then \
+	    echo "density report FAIL: no density table for $$level, see $(DENSITY_OUT)/$$level.log"; exit 1; fi; \
+	  echo "$$level:"; grep -E 'Density % =' $(DENSITY_OUT)/$$level.log | sed 's/.*: //'; \
+	done

@@ -1,6 +1,7 @@
 # Power of both levels on the full-load, two-channel and idle runs, their ratios and the power report
 
-.PHONY: signoff-power power-ratios power-ratios-test power-report power-macro power-macro-test
+.PHONY: signoff-power power-ratios power-ratios-test power-report power-macro power-macro-test tap-current \
+  tap-current-test
 
 # Power on the full-load, two-channel and idle runs
 # The partition's own sign-off runs its own testbench at its ports. Its power at each level
@@ -102,3 +103,11 @@ power-macro: $(SIGNOFF_OUT)/hma_chan-workload.verdict
 power-macro-test:
 	@$(PYTHON) tests/power_macro_test.py
 
+# Current of each supply tap
+# Counted from the segment currents of the top's IR analysis at full load, across a box
+# around each tap, and checked against the rail's total current
+tap-current: $(SIGNOFF_OUT)/hma_top.verdict
+	@$(PYTHON) flow/tap_current.py signoff/hma_top.toml $(SIGNOFF_OUT)/hma_top
+
+tap-current-test:
+	@$(PYTHON) tests/tap_current_test.py

@@ -62,7 +62,7 @@ signoff-top: $(SIGNOFF_OUT)/hma_top.verdict
 # The project's own checks follow the two runs in this order when make runs one job at a time,
 # then the negative cases that each must fail.
 signoff: signoff-chan signoff-top scan-chan scan-top xreset latency coverage-wrap checks-chan lane-top taps-top flat-timing signoff-power \
-  pin-order-check handoff-sdc-check handoff-lib-check signoff-negative
+  tap-current pin-order-check handoff-sdc-check handoff-lib-check signoff-negative
 
 signoff-negative: scan-negative xreset-negative latency-negative coverage-wrap-negative lane-top-test taps-top-test flat-timing-negative \
-  power-ratios-test power-macro-test pin-order-check-test handoff-sdc-test handoff-lib-test
+  power-ratios-test power-macro-test tap-current-test pin-order-check-test handoff-sdc-test handoff-lib-test
