@@ -32,11 +32,10 @@ $(TOP_VIEWS)/hma_top.lef: $(TOP_VIEWS)/inputs.hash
 # the partition and on the top, whole and one after the other, then the project's own
 # checks. The top's levels check reads the partition's run at $(SIGNOFF_OUT)/hma_chan,
 # where its configuration points. A run's record is written whatever its verdict, so that
-# the top still runs when the partition fails; signoff-chan and signoff-top judge them. The
-# top's run applies the release bars. The partition's cannot pass them yet (tb/pending), so
-# its run takes the ordinary bars, and the top's LVS and levels check need that run to pass.
+# the top still runs when the partition fails; signoff-chan and signoff-top judge them. Both
+# runs apply the release bars.
 SIGNOFF_OPTIONS ?= --release
-CHAN_SIGNOFF_OPTIONS ?=
+CHAN_SIGNOFF_OPTIONS ?= --release
 # $(call signoff_run,CONFIG,NAME,OPTIONS)
 signoff_run = mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$(2).verdict; \
   signoff run $(1) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(2) $(3) > $(SIGNOFF_OUT)/$(2).log 2>&1; \
@@ -62,7 +61,8 @@ signoff-top: $(SIGNOFF_OUT)/hma_top.verdict
 # The project's own checks follow the two runs in this order when make runs one job at a time,
 # then the negative cases that each must fail.
 signoff: signoff-chan signoff-top scan-chan scan-top xreset latency coverage-wrap checks-chan lane-top taps-top flat-timing signoff-power \
-  tap-current pin-order-check handoff-sdc-check handoff-lib-check signoff-negative
+  tap-current \
+  pin-order-check handoff-sdc-check handoff-lib-check signoff-negative
 
 signoff-negative: scan-negative xreset-negative latency-negative coverage-wrap-negative lane-top-test taps-top-test flat-timing-negative \
   power-ratios-test power-macro-test tap-current-test pin-order-check-test handoff-sdc-test handoff-lib-test
