@@ -91,7 +91,7 @@ Every path between the core and lite domains is timed at the core period with th
 aligned at the pins. A difference in arrival between ``core_clk`` and ``lite_clk`` at the pins
 therefore counts against the slack of those paths. Flat timing of the routed top with the
 partitions' netlists and each level's parasitics (``make flat-timing``, functional mode, run
-release-2) gives their worst slack:
+release-3) gives their worst slack:
 
 .. list-table:: Slack of the core/lite paths, ns
    :header-rows: 1
@@ -121,7 +121,7 @@ at every corner; the limits come from the fast corner's hold checks and leave no
 
 Inside the block each clock is balanced from its pin. The arrival of the rising edge at the
 register and SRAM clock pins, measured from the clock pin with the block's derates, is
-(``make flat-timing``, run release-2; late arrivals for setup, early for hold):
+(``make flat-timing``, run release-3; late arrivals for setup, early for hold):
 
 .. list-table:: Clock insertion delay from the pin, ns
    :header-rows: 1
@@ -220,7 +220,7 @@ Scan chains
 Every flop is a scan flop. ``scan_in`` enters on the north edge and ``scan_out`` leaves on the
 south edge. Shift runs in the ``shift`` mode at 20 MHz; each chain stays in one clock domain,
 so the three clocks need no relation during shift. The lengths are those of the final
-netlists, traced and shifted end to end by ``make scan-chan scan-top`` (run release-2).
+netlists, traced and shifted end to end by ``make scan-chan scan-top`` (run release-3).
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +279,7 @@ endpoint, a port without a delay, a loop, an unclocked register) and on a driver
 but no parasitics. ``make handoff-sdc-test`` removes the output delays of ``smp_ready`` from
 the top's functional file, and the read-back must then fail on that port.
 
-.. list-table:: Read-back and worst slack, run release-2
+.. list-table:: Read-back and worst slack, run release-3
    :header-rows: 1
    :widths: 22 12 22 22 22
 
@@ -349,7 +349,7 @@ latency while their Liberty checks count the clock tree's latency, ``scan_en`` a
 ``test_mode``, which case analysis holds, the four address bits that no logic reads, and the
 clock pins' own arcs.
 
-.. list-table:: Liberty slack less routed slack, ps, run release-2
+.. list-table:: Liberty slack less routed slack, ps, run release-3
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -406,7 +406,7 @@ of ``make signoff``, fails on any difference between the committed files and the
 layout, and ``make pin-order-check-test`` moves ``pt_in[5]`` by one pin pitch in a copy of the
 north file, which the check must then fail.
 
-In the layout of run release-2 the pins stand 0.96 um apart, even bits on Metal4 and odd bits
+In the layout of run release-3 the pins stand 0.96 um apart, even bits on Metal4 and odd bits
 on Metal2, each shape 0.20 um wide and 0.72 um deep with its centre 0.36 um inside the die
 edge. ``pt_in`` spans x = 2277.120 to 2460.480 um and ``pt_out`` x = 2262.720 to
 2446.080 um, so each ``pt_out[i]`` lies 14.40 um west of ``pt_in[i]``. ``pt_clk`` (Metal2)
@@ -419,7 +419,7 @@ Pins by edge
 ``make pin-summary`` lists every signal pin of both routed layouts by edge, with its layers and
 its span along the edge (``flow/pin_summary.py``, from each level's routed DEF). The top's die
 is 3940.80 x 3764.88 um; positions are from its lower left corner, x on the north and south
-edges and y on the west edge. Run release-2:
+edges and y on the west edge. Run release-3:
 
 .. list-table:: ``hma_top``, 702 signal pins
    :header-rows: 1
@@ -506,9 +506,9 @@ Three power figures are measured from the activity of final-netlist simulation, 
 SRAM power without the pass-through stages, at the typical corner with extracted parasitics.
 Their limits are given in *Gaillardia-HMA specification*, section Clock gating and power.
 ``make power-report`` writes them with each level's share and the cell and SRAM split
-(``build/handoff/power.rst``); the figures below are from run release-2.
+(``build/handoff/power.rst``); the figures below are from run release-3.
 
-.. list-table:: Power from final-netlist activity, mW, run release-2
+.. list-table:: Power from final-netlist activity, mW, run release-3
    :header-rows: 1
    :widths: 16 16 18 18 16 16
 
@@ -542,16 +542,62 @@ The pass-through stages, left out above, add about 10.8 mW in every case. A disa
 partition draws its leakage alone, since its clock gate in the top stays closed.
 
 At full load the block draws 208 mA per rail at 1.2 V, from the sign-off power of 249.74 mW
-with the pass-through stages (260 mA at 1.25 times full load), which the chip delivers through
-the ten taps of each rail, on average 20.8 mA a tap (26.0 mA at 1.25 times). The sign-off IR analysis feeds
-each rail at all ten taps at once and does not give the current of each tap, so how the current
-divides among them was not measured.
+with the pass-through stages (260 mA at 1.25 times full load). The current divides unevenly
+among the taps. The centre tap of each edge, at the spine, carries about a quarter of the
+rail, and each outer tap about a twentieth. ``make tap-current`` counts each tap's current from the segment currents of the
+top's sign-off IR analysis, which holds every tap at the supply at once, and checks that the
+taps together carry the rail's current (208.1 mA on both rails). The chip must deliver, per
+tap, in mA, run release-3:
+
+.. list-table:: Current per supply tap at full load, mA (1.25 x full load in parentheses), run release-3
+   :header-rows: 1
+   :widths: 14 14 14 14 14 14 16
+
+   * - Rail, edge
+     - x = 449 / 419
+     - 1210 / 1195
+     - 1970
+     - 2731 / 2746
+     - 3491 / 3522
+     - Sum
+   * - ``VDD``, south
+     - 10.1 (12.6)
+     - 14.7 (18.4)
+     - 52.0 (64.9)
+     - 15.6 (19.5)
+     - 10.4 (13.0)
+     - 102.8
+   * - ``VDD``, north
+     - 10.4 (13.0)
+     - 15.5 (19.3)
+     - 52.5 (65.6)
+     - 16.4 (20.5)
+     - 10.6 (13.3)
+     - 105.4
+   * - ``VSS``, south
+     - 9.8 (12.3)
+     - 15.4 (19.2)
+     - 50.0 (62.5)
+     - 15.4 (19.2)
+     - 10.0 (12.5)
+     - 100.6
+   * - ``VSS``, north
+     - 10.3 (12.9)
+     - 16.8 (20.9)
+     - 52.9 (66.1)
+     - 17.0 (21.2)
+     - 10.6 (13.2)
+     - 107.6
+
+The x positions name ``VDD`` first and ``VSS`` second where they differ (table Supply taps).
+The split rests on the analysis's ideal taps: a chip grid with its own resistance in front of
+each tap shifts current towards the outer taps.
 
 The static drop limit of the block is 2% per rail at 1.25 times full-load power, shared
 between the levels as given in *Gaillardia-HMA specification*, section Power grid and IR
-drop. Run release-2 gives:
+drop. Run release-3 gives:
 
-.. list-table:: Static IR drop, run release-2
+.. list-table:: Static IR drop, run release-3
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -601,30 +647,77 @@ Metal fill and density
 
 Both levels hold filler cells in every free placement site (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``; no decap cells, which break the kit's Metal1 rule M1.b), so the rows are
-continuous. Neither level holds metal fill, and no density rule was run on either: the
-sign-off DRC, as run, leaves density out. Metal and Activ fill and the density checks are left
-to the chip, over the whole block, the partitions included. The block has no keep-out of its
-own for fill.
+continuous. Neither level holds metal or Activ fill, and the sign-off DRC, as run, leaves
+density out. Fill and the density checks are left to the chip, over the whole block, the
+partitions included. The block has no keep-out of its own for fill.
+
+``make density-report`` runs the kit's density rules on each level's GDS as built. On the
+partition (the GDS of run release-3, byte for byte that of release-2) they give the densities below, so the
+chip's fill must bring every layer but GatPoly up to its minimum. On the top the run was
+stopped after 90 minutes without a result, so the top's densities were not measured.
+
+.. list-table:: Partition density without fill
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Density
+     - Minimum
+     - Maximum
+   * - Activ
+     - 33.95%
+     - 35%
+     - 55%
+   * - GatPoly
+     - 25.37%
+     - 15%
+     -
+   * - Metal1
+     - 25.20%
+     - 35%
+     - 60%
+   * - Metal2
+     - 18.62%
+     - 35%
+     - 60%
+   * - Metal3
+     - 21.09%
+     - 35%
+     - 60%
+   * - Metal4
+     - 20.88%
+     - 35%
+     - 60%
+   * - Metal5
+     - 7.15%
+     - 35%
+     - 60%
+   * - TopMetal1
+     - 9.77%
+     - 25%
+     - 70%
+   * - TopMetal2
+     - 0%
+     - 25%
+     - 70%
 
 
 DRC deck as run
 ===============
 
-Sign-off runs the kit's KLayout DRC deck on each level's merged GDS. The partition's run
-(signoff-chan-12, at the ordinary bars) ran the kit's extra rules as well, 862 rules in all,
-with 0 markers. The top's run (signoff-top-10, at the release bars) left the extra rules out,
-as the sign-off command does at a release above 10,000 cells, and found 0 markers; it takes
-the partitions as black boxes on the strength of their own run and the SRAMs as the kit's.
-Neither run checked density. The chip's DRC with the full deck, the extra rules and density
-included, is therefore the first to see the top with everything merged.
+Sign-off runs the kit's KLayout DRC deck on each level's merged GDS. At a release the sign-off
+command leaves the kit's extra rules out above 10,000 cells, so both release runs of run
+release-3 (signoff-chan-15 and signoff-top-11) ran the deck without them and found 0 markers.
+The partition's run at the ordinary bars on the same layout (signoff-chan-14) ran the extra
+rules as well, 862 rules in all, with 0 markers. The top's run takes the partitions as black
+boxes on the strength of their own run and the SRAMs as the kit's. The top's GDS has not been
+checked with the extra rules, and the sign-off runs check no density. The chip's DRC with the
+full deck, the extra rules and density included, is therefore the first to see the top with
+everything merged.
 
 
 Open items
 ==========
 
-* The partition's mutant score by the design's own bench is 25 of 30, under the 85% that binds
-  at a release, so the design is not signed off at the release bars and release 1.0 is not
-  declared (README, section Status).
-* The top's DRC with the kit's extra rules and the density rules of either level were not run
-  (sections Metal fill and density, DRC deck as run).
-* The current of each supply tap was not measured (section Power).
+No item is open at release 1.0. Not run are the top's DRC with the kit's extra rules and the
+top's density (sections Metal fill and density, DRC deck as run).

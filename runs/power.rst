@@ -65,8 +65,13 @@ finds the repeaters by tracing the top's final netlist back from the stages. The
 pass-through clock tree stays counted, because it also drives that synchronizer.
 
 Because ``macro_mw`` is copied by hand, ``make signoff`` compares it with ``power_mw`` of the
-partition's whole run in the same make before the top's run starts (``make power-macro``). It
-must equal that figure rounded to 0.01 mW, that is, lie within 0.005 mW of it.
+partition's full-load run in the same make before the top's run starts (``make power-macro``).
+It must equal that figure rounded to 0.01 mW, that is, lie within 0.005 mW of it. Since
+release 1.0 the partition's own sign-off runs its own testbench, so every partition power run
+(full load, two-channel, idle and the disabled channels) is a power run of its own in place,
+through ``designs/hma_chan_in_top.json`` (the top's testbench with channel 0 named); the
+full-load one also gives the partition's static drop. Run release-3 gave the same figures as
+release-2 below.
 
 Results
 -------

@@ -18,7 +18,7 @@ route-top-4,af9ea94,hma_top,routed,0.595,0.000,0.103,5 (lane 0),0,,28121,sign-of
 signoff-top-1,2794eb9,hma_top,sign-off,0.791,0.000,0.080,5 (lane 0),2,503706,28113,whole run on the af9ea94 layout: FAIL rtl structure crossings drc (TM2.bR x2) lvs (no partition netlist) levels record; IR 0.42% without partition power
 route-top-5,0b7cfbf,hma_top,routed,0.052,0.000,0.093,4 (lane 0),0,,,signals below TopMetal2; port buffers held; sign-off --only: setup -0.125 at u_chan0/rst_n; electrical PASS; drc PASS (0 markers)
 route-chan-4,6f9f3b6,hma_chan,routed,0.974,0.000,0.039,0,0,1429701,23071,die height 1855.98 um (53.3% measured); flow's own extraction
-signoff-chan-5,6f9f3b6,hma_chan,sign-off,0.968,0.000,0.040,0,0,1429701,23071,FAIL: record only, before the record was renewed; mutants 86.7%
+signoff-chan-5,6f9f3b6,hma_chan,sign-off,0.968,0.000,0.040,0,0,1429701,23071,FAIL: record only (before the record was renewed); mutants 86.7%
 route-top-5,6f9f3b6,hma_top,routed,0.397,0.000,0.053,2 (lane 0),0,12387929,27622,partition die height 1855.98 um; top die 3940.80 x 3764.88 um; flow figures; no sign-off run
 signoff-chan-6,6f9f3b6,hma_chan,sign-off,0.968,0.000,0.040,0,0,1429701,23071,SIGNOFF PASS; record renewed (runs/signoff.csv)
 signoff-chan-7,d70c9d2,hma_chan,sign-off,0.968,0.000,0.040,0,0,1429701,23071,SIGNOFF PASS; power measured over the accumulate window (45.67 mW); record renewed
@@ -43,3 +43,7 @@ signoff-chan-12,bdb3afb,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,mak
 signoff-top-10,bdb3afb,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),0,480733,26715,make signoff on the same clone (release-2): SIGNOFF PASS at the release bars (31 passed with the record); levels lvs and drc on signoff-chan-12; IR 0.517% VDD 0.474% VSS
 release-2,bdb3afb,both,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,make signoff and make handoff on a clean clone in 4368 s: both sign-off runs pass; own checks and every negative case PASS; flat setup +0.505 hold +0.104; power ratios 4.7% and 61.2%; IR at 1.25 x 0.684% VDD 0.649% VSS; handoff 24 files; layouts identical to the working-tree run (DEF SHA-256 86b903d09b88 and f933f3ec58e3)
 signoff-chan-13,bdb3afb,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,--release on the build of release-2: SIGNOFF FAIL on mutants alone (25 of 30 by the design's bench; 29 passed with the record); the open item of tb/pending
+signoff-chan-14,81d09fb,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,partition testbench as the design's bench; ordinary bars with --record on the release-2 build: SIGNOFF PASS 29 passed; coverage 99.7% / 99.5%; mutants 26 of 30 and 17 of 20; DRC with the kit's extra rules 0 markers; partition rows of runs/signoff.csv renewed
+signoff-chan-15,3940046,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,make signoff on a clean clone (release-3): SIGNOFF PASS at the release bars (30 passed with the record); mutants 26 of 30 and 17 of 20; IR 0.030% VDD 0.058% VSS
+signoff-top-11,3940046,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),0,480733,26715,make signoff on the same clone (release-3): SIGNOFF PASS at the release bars (31 passed with the record); levels lvs and drc on signoff-chan-15
+release-3,3940046,both,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,release 1.0: make signoff and make handoff on a clean clone in 4390 s and 16 s: both sign-off runs pass at the release bars; own checks and every negative case PASS; tap current 9.8 to 52.9 mA a tap; layouts identical to release-2 (DEF SHA-256 86b903d09b88 and f933f3ec58e3)

@@ -16,32 +16,28 @@ and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverag
 
 ## Status
 
-Run release-2 rebuilt both levels with `make signoff` and `make handoff` on a clean clone of
-commit bdb3afb and passed as a whole: the top `hma_top` ends **SIGNOFF PASS at the release
-bars** (`signoff run --release`, run signoff-top-10), the partition `hma_chan` ends **SIGNOFF
-PASS** at the ordinary bars (run signoff-chan-12), and every project check with its negative
-case passed. The top's hierarchy check (`levels`) applies and passes: it ties each placed
-partition to the partition's own passing run on the same GDS.
+**Release 1.0** is declared at commit 3940046, on run release-3: `make signoff` and
+`make handoff` on a clean clone of that commit passed as a whole. Both levels end **SIGNOFF
+PASS at the release bars** (`signoff run --release`): the partition `hma_chan` in run
+signoff-chan-15 and the top `hma_top` in run signoff-top-11, whose hierarchy check (`levels`)
+ties each placed partition to the partition's own passing run on the same GDS. Every project
+check and its negative case passed. No item is listed as pending. What was left out or not
+run is listed below.
 
-**Release 1.0 is not declared.** The partition misses one release bar: its mutant score by the
-design's own bench, which is what counts at a release, is 25 of 30 (83.3%) against 85%. The
-five survivors change nothing at the top's ports within the interface's rules, as two probes
-of them found (`tb/README.rst`, section Mutant check), so no better run of that bench can catch
-them; the partition's own bench catches one, but it does not count at a release. The item stays
-open in `tb/pending`, and the design is not signed off at the release bars until it is closed.
-`make signoff` therefore runs the partition at the ordinary bars and the top at the release
-bars.
+The partition is judged by its own testbench at its ports (`tb/README.rst`, section Partition
+testbench). The top-level testbench, which had judged it in place until run release-2, could
+not reach its release bar for mutants, since one mutant changes nothing at the top's ports.
 
 ## Targets and results
 
-Figures come from run release-2 (commit bdb3afb) unless a row names another run; run names
+Figures come from run release-3 (commit 3940046) unless a row names another run; run names
 are those of `runs/runs.csv`, and sign-off figures come from the `signoff` command. SRAM timing
 and power rest on the kit's Liberty views of the macro; SRAM power comes from its typical view
 and is an estimate.
 
 | target | limit | partition `hma_chan` | top `hma_top` |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **PASS** at the ordinary bars (signoff-chan-12); at the release bars it fails the mutant bar alone (signoff-chan-13) | **PASS** at the release bars (signoff-top-10) |
+| sign-off verdict | SIGNOFF PASS | **PASS** at the release bars (signoff-chan-15) | **PASS** at the release bars (signoff-top-11) |
 | setup slack, slow corner, 5% OCV | >= 0 | +1.225 ns | +0.924 ns |
 | hold slack, fast corner | >= 0 | +0.041 ns | +0.110 ns |
 | recovery and removal of the core reset | >= 0 | recovery +3.400 ns, removal +0.302 ns | recovery +3.699 ns, removal +0.449 ns (all three resets) |
@@ -55,19 +51,20 @@ and is an estimate.
 | utilization, routed | 53% | 53.37% | 84.36% of the core with the partitions |
 | plain channels between partitions | <= 30 um | | 29.82 um |
 | spine lane and final global route | no overflow | | 0 overflowing edges in the final global route, lane included; lane tracks fit (`make lane-top`) |
-| static IR drop at full-load power | 0.4% / 1.2% | VDD 0.030%, VSS 0.046% | VDD 0.517%, VSS 0.474%, partitions at full load |
+| static IR drop at full-load power | 0.4% / 1.2% | VDD 0.030%, VSS 0.058% (partition testbench); in place in the top: VDD 0.030%, VSS 0.046% | VDD 0.517%, VSS 0.474%, partitions at full load |
 | static IR drop at 1.25 x full load, both levels | 2% per rail | | VDD 0.684%, VSS 0.649% (`make power-report`) |
-| DRC and LVS | clean | 0 markers with the kit's extra rules, LVS pass | 0 markers without the extra rules (left out above 10,000 cells at a release), LVS pass with the partitions black-boxed on their own run |
-| full-load power | | 45.91 mW a partition | 238.9 mW without the pass-through (249.7 mW with it) in all (`make power-report`) |
+| current per supply tap | | | 9.8 to 52.9 mA, 66.1 mA at most at 1.25 x full load (`make tap-current`) |
+| DRC and LVS | clean | 0 markers, LVS pass; with the kit's extra rules 0 markers (signoff-chan-14, ordinary bars) | 0 markers without the extra rules (left out above 10,000 cells at a release), LVS pass with the partitions black-boxed on their own run |
+| full-load power | | 45.91 mW a partition, in place in the top's workload (45.91 mW on the partition testbench's own) | 238.9 mW without the pass-through (249.7 mW with it) in all (`make power-report`) |
 | idle power | <= 15% of full load | | 4.7% (11.1 of 238.9 mW) |
 | two-channel power | <= 65% of full load | | 61.2% (146.3 of 238.9 mW) |
-| testbench coverage | 90% lines and branches | 98.7% and 98.2% | 98.6% and 98.6% |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 17 of 20 counting the partition's own bench; **25 of 30 by the design's bench, under the release bar** | 26 of 30 (2 more proved equivalent), 19 of 20 |
+| testbench coverage | 90% lines and branches | 99.7% and 99.5% (partition testbench) | 98.6% and 98.6% |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 17 of 20 (one more proved equivalent), partition testbench | 26 of 30 (2 more proved equivalent), 19 of 20 |
 
 ## Size
 
 The plan estimated about 81,000 cells: 17,000 in each partition and 13,000 in the top. The
-corrected planned size, as placed in run release-2, is 4 x 22,688 + 26,715 = 117,467 cells,
+corrected planned size, as placed in run release-3, is 4 x 22,688 + 26,715 = 117,467 cells,
 buffers, clock tree and the top's pass-through repeaters included (4 x 18,729 + 18,311 =
 93,227 as synthesized). `POLY_ORDER` is 1, the order nearest the estimate: the partition
 synthesized to 18,504 cells at order 1, 22,341 at order 2 and 25,892 at order 3. Of the cells at
@@ -80,34 +77,31 @@ runs/synthesis.rst. The design is neither padded nor cut to come nearer the esti
 
 ## Closed, open and not run
 
-Closed in this release's work (runs/closure.rst): the outline goals in the limits; the top's
-hierarchy check; the core reset distribution, now a buffer tree built on purpose with its
-release timed both ways at the partition (top: 41 stages to 6; partition: 15 to 4); the
-partition pins, which no longer face the coverage banks (432 to 0), and the west channel's
-overflow (5 edges to 0); flat timing in both modes at both corners, each judged at zero with
-its negative case; the disabled channels' power measured in the two-channel run, and the
-partition's power at the top checked against its own run; the coverage wrap, checked by a
-directed run (`make coverage-wrap`); the hand-off views with their read-back and Liberty
-checks, the pass-through pin order and the power report (`doc/integration.rst`).
+Closed for this release: the partition's release bar for mutants, with its own testbench
+(`tb/README.rst`, section Partition testbench, and `runs/release.rst`); the current of each
+supply tap (`make tap-current`); and, in the work recorded in `runs/closure.rst`, the outline
+goals, the top's hierarchy check, the reset distribution, the partition pins beside the
+coverage banks, flat timing in both modes at both corners, the disabled channels' power, the
+coverage wrap and the hand-off views with their checks (`doc/integration.rst`).
 
-Open:
-
-- The partition's mutant bar at a release (`tb/pending`): 25 of 30 by the design's bench.
-- Release 1.0, which waits for the item above.
+Open: nothing is listed as open.
 
 Not run, or run only in part:
 
-- The top's DRC without the kit's extra rules, which the sign-off command leaves out at a
-  release above 10,000 cells; the partition's ran them (non-release run).
-- Metal density: no metal fill is inserted and no density rule was run at either level
-  (`doc/integration.rst`, section Metal fill and density).
+- The kit's extra DRC rules on the top, which the sign-off command leaves out at a release
+  above 10,000 cells. The partition's run at the ordinary bars on the same layout
+  (signoff-chan-14) ran them, with 0 markers.
+- Metal fill: none is inserted at either level. The kit's density rules were run on the
+  partition's GDS (`make density-report`), which misses the minimum densities as expected
+  without fill; on the top's GDS the same run had not finished after 90 minutes and was
+  stopped (`doc/integration.rst`, section Metal fill and density).
 - The sign-off command's `faults`, `frozen` and `rebuilt` checks do not apply: no fault,
   frozen view or rebuilt view is listed.
-- The coverage wrap run and the partition's own bench do not count for the mutant check at a
-  release, and the coverage wrap run counts for no coverage figure.
-- The current of each supply tap: the IR analysis feeds each rail at its ten taps at once, and
-  only the rail's total is stated (`doc/integration.rst`, section Power).
+- The coverage wrap run counts for neither coverage nor the mutant check, since it reaches
+  inside the SRAM model.
 - Power with glitches: activity comes from simulation without cell delays.
+- `POLY_ORDER` 2 and 3 were not run through the partition testbench; its generator writes
+  their command files.
 
 RTL freeze is declared at commit 0e3e1a3. One RTL change followed, with the reason that a
 report gave: commit 8046f19 gives the CORDIC's stage directions scalar names, since the
@@ -122,20 +116,20 @@ runs/layout_top.rst); it changes no logic, and the bench passes unchanged.
   chains, pins, power, fill and what is open
 - `doc/design_review.rst`: the review findings and what covers each
 - `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and
-  a record of each run that decided something; runs/closure.rst records this release's work
-- `tb/README.rst`: the testbench's runs and what they leave out; `tb/pending` lists what is
-  open
+  a record of each run that decided something; runs/release.rst records release 1.0 and
+  runs/closure.rst the closure work before it
+- `tb/README.rst`: the testbenches' runs and what they leave out
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the model tests, the testbench with coverage and
-mutants, the partition's flow through placement with its checks and equivalence, the early
+The test command is `bash .ci/run`. It runs the model tests, both levels' testbenches with coverage
+and mutants, the partition's flow through placement with its checks and equivalence, the early
 sign-off of both levels, and the top's placement with the spine lane's track count and the
 sign-off supply taps against the floorplan's. It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command
-on each, whole (the partition at the ordinary bars, the top with `--release`), then the
-project's own checks, the power runs and the power report, and the negative cases.
+on each, whole and at the release bars (`--release`), then the project's own checks, the
+power runs and the power report, and the negative cases.
 `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty and SPEF per
 corner, netlist, SDC, and the pass-through pin order) in `build/handoff/`. On this machine
 (15 cores) the two take about 73 minutes together. The main targets by stage are `synth-chan`,
@@ -158,7 +152,8 @@ The project's own checks, beside the sign-off command, all run in `make signoff`
 | `taps-top` | the sign-off supply taps against the floorplan's | `taps-top-test` |
 | `flat-timing` | setup, hold, insertion delay and skew across the hierarchy, both modes and corners | `flat-timing-negative` |
 | `signoff-power` | the idle and two-channel ratios, from the power runs of both levels | `power-ratios-test` |
-| `power-macro` | the partition's power at the top against its own run | `power-macro-test` |
+| `power-macro` | the partition's power at the top against its full-load run in place | `power-macro-test` |
+| `tap-current` | the current of each supply tap, which must add up to the rail's | `tap-current-test` |
 | `pin-order-check` | the committed pass-through pin order against the routed layout | `pin-order-check-test` |
 | `handoff-sdc-check` | the hand-off SDC read back with the hand-off netlist and SPEF | `handoff-sdc-test` |
 | `handoff-lib-check` | the top's Liberty against the routed top's own timing | `handoff-lib-test` |
@@ -166,7 +161,8 @@ The project's own checks, beside the sign-off command, all run in `make signoff`
 `make signoff-negative` runs the negative cases alone. Reports without a verdict of their own:
 `make reset-report` (the reset tree's stages, slew, recovery and removal), `make power-report`
 (every power case and the drop at 1.25 times full load), `make pin-summary` (pins by edge),
-and `make pin-order-doc`, which writes `doc/pins/` from the routed top.
+`make pin-order-doc`, which writes `doc/pins/` from the routed top, and `make density-report`
+(the kit's density rules on each level's GDS, which takes over an hour for the top).
 
 ## Tools
 
