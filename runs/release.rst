@@ -66,7 +66,8 @@ centre tap of each edge carries 50.0 to 52.9 mA and the others 9.8 to 17.0 mA
 ten minutes and gave, without fill, Activ 33.95%, Metal1 25.20%, Metal2 18.62%, Metal3 21.09%,
 Metal4 20.88%, Metal5 7.15%, TopMetal1 9.77% and TopMetal2 0%, under the minimum of each but
 GatPoly (25.37%). On the top the run was stopped after 90 minutes, in the windowed Metal3
-rules, without a result.
+rules, without a result. A second run on release-3's GDS with 14 threads spent 24 minutes in
+the first windowed Metal1 rule alone, about as long as the first run, and was stopped as well.
 
 Run release-3
 -------------
