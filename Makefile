@@ -201,3 +201,5 @@ FORCE:
 -include flow/flat.mk
 -include flow/power.mk
 -include flow/handoff.mk
+-include flow/eco.mk
+-include flow/eco_checks.mk
