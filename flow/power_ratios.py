@@ -39,6 +39,11 @@ REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 REPEATER_OUTPUTS = ("X", "Y")
 
 
+# Layouts that a run reads only as the start of its frozen check, such as the released top
+# under an ECO, and which are therefore not the layout whose power it gives
+FROZEN_STARTS = set()
+
+
 class ReportError(Exception):
     pass
 
@@ -192,7 +197,8 @@ class Run:
         if len(windows) != 1:
             raise ReportError(f"{self.report}: the power check's notes give no single window")
         self.window = tuple(float(bound) for bound in windows[0].groups())
-        layouts = [digest for name, digest in self.inputs.items() if name.endswith(".def")]
+        layouts = [digest for name, digest in self.inputs.items()
+                   if name.endswith(".def") and name not in FROZEN_STARTS]
         if len(layouts) != 1:
             raise ReportError(f"{self.report}: the inputs name {len(layouts)} layouts (.def), expected one")
         self.layout = layouts[0]
@@ -404,8 +410,11 @@ def main():
                         help="the partition's two-channel run as a disabled channel, once for each")
     parser.add_argument("--netlist", help="the top's final netlist (default: layout/final.v in the workload's folder)")
     parser.add_argument("--rtl", default="rtl/hma_top.sv", help="the top's RTL, which names the pass-through instance")
+    parser.add_argument("--frozen-start", action="append", default=[],
+                        help="a layout that the runs read only as the start of their frozen check")
     parser.add_argument("--report", help="write the power and IR drop report here (needs the partition's runs)")
     args = parser.parse_args()
+    FROZEN_STARTS.update(args.frozen_start)
 
     top_paths = {"workload": args.workload, "two_channel": args.two_channel, "idle": args.idle}
     chan_paths = {"workload": args.chan_workload, "two_channel": args.chan_two_channel, "idle": args.chan_idle}
