@@ -56,6 +56,31 @@ for the fast corner. Each Liberty file is written in a session that has its corn
 loaded, from the functional constraints without their driving cells, so that neither another
 corner's delays nor the driving cell's delay enter its arcs.
 
+Release 1.1 adds the register ``ID`` (section Identification register) by a functional ECO on
+the routed top of release 1.0. The ECO adds 96 connected cells and 16 spare ties to the top and
+removes 58, and moves no released cell, pin or clock tree cell. The partition and its layout
+are unchanged. The top's GDS, LEF, Liberty, netlist and SPEF views are therefore new at
+release 1.1, and the partition's views are those of release 1.0. The figures of run release-3
+in these notes were taken on release 1.0. Those that the ECO could move were taken again on
+the ECO's layout (run signoff-eco-1, and ``make eco-checks`` on it):
+
+.. list-table:: The top at release 1.1
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Result
+   * - equivalence of the routed netlist with the synthesized release 1.1 RTL
+     - pass
+   * - sign-off of the top (signoff-eco-1, ordinary bars)
+     - SIGNOFF PASS, setup +0.924 ns, hold +0.110 ns, as release 1.0
+   * - flat timing, both modes and corners
+     - func setup +0.505 ns (slow), hold +0.104 ns (fast), as release 1.0
+   * - full-load power and static IR drop
+     - 249.75 mW, VDD 0.517%, VSS 0.474%
+   * - pass-through pin order against ``doc/pins``
+     - unchanged
+
 
 Clocks
 ======
@@ -714,6 +739,56 @@ boxes on the strength of their own run and the SRAMs as the kit's. The top's GDS
 checked with the extra rules, and the sign-off runs check no density. The chip's DRC with the
 full deck, the extra rules and density included, is therefore the first to see the top with
 everything merged.
+
+
+Identification register
+=======================
+
+``ID`` (address 0x18) reads the block code and the release number, as given in
+*Gaillardia-HMA specification*, section Identification. The block code is constant logic in
+the lite slave's read data path. Each of the 16 bits of the release number is driven by a tie cell of its
+own, and beside each tie, in the same row, the layout places a spare tie of the other value
+with its output unconnected. The run record of each ECO lists the positions of all ties and
+spares.
+
+.. list-table:: Release-number ties for bit N of ``ID``, N = 0 to 15
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Bit
+     - Driving tie
+     - Spare
+   * - 1
+     - ``sg13g2_tiehi``, ``u_lite_slave.u_release.g_bit[N].g_high.u_tie``
+     - ``sg13g2_tielo``, ``u_lite_slave.u_release.g_bit[N].u_spare``
+   * - 0
+     - ``sg13g2_tielo``, ``u_lite_slave.u_release.g_bit[N].g_low.u_tie``
+     - ``sg13g2_tiehi``, ``u_lite_slave.u_release.g_bit[N].u_spare``
+
+In release 1.1 bits 0 and 8 have high ties and the other 14 bits low ones. A later release
+changes the number by a metal-only ECO on the routed top. No cell is added or moved, so the
+base layers stay the same and only the wires of the changed bits differ. For each bit that
+changes:
+
+#. Disconnect the output pin of the bit's tie from its net, which runs to the read
+   multiplexer.
+#. Connect the output pin of the bit's spare to that net.
+#. Remove the net's routed wires.
+
+Then, once for all changed bits:
+
+#. Run incremental global routing and then detailed routing.
+#. Run the fill step and the global connection of the supply nets again.
+#. Set the parameter ``NUMBER`` of the module ``hma_release`` in the RTL to the new number,
+   and run the equivalence check of the routed netlist against that RTL.
+#. Write the top's views again and run the top's sign-off. The partition's views do not
+   change.
+
+As an example, a release 1.2 (0x0102) changes bits 0 and 1. Bit 0 moves from its high tie to its
+low spare, and bit 1 from its low tie to its high spare. The tie that was disconnected is left
+in place with its output open and serves as the spare for a later change. The instance names
+then no longer tell which tie drives a bit, so the ECO's run record gives the driving tie of
+every bit.
 
 
 Open items

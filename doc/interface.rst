@@ -268,6 +268,12 @@ by byte. Reset values are those after a core reset.
      - read
      - 0x00000000
      - samples accepted in the current or last wafer
+   * - 0x18
+     - ``ID``
+     - read
+     - constant
+     - ``[31:16]`` block code, ``[15:8]`` major release number, ``[7:0]`` minor release
+       number
    * - base + 0x00 to + 0x0C
      - ``COEF_INIT0`` to ``COEF_INIT3``
      - read, write (configuration)
@@ -290,7 +296,7 @@ by byte. Reset values are those after a core reset.
      - the partition's active coefficients, Q20.12
 
 The channel words of channel c start at base = 0x40 + 0x30 * c, which is 0x40, 0x70, 0xA0
-and 0xD0 for channels 0 to 3. All other addresses are unmapped (0x18 to 0x3C, and base + 0x28
+and 0xD0 for channels 0 to 3. All other addresses are unmapped (0x1C to 0x3C, and base + 0x28
 and base + 0x2C of each channel).
 
 ``STATUS`` bit 3 is set while a sample is in the top's pipeline or any partition is busy
@@ -302,6 +308,13 @@ command or a configuration write from the edge after the one that takes it.
 ``OVERFLOW``, ``RING_COUNT`` and ``SAMPLE_COUNT`` are cleared when a wafer opens and keep their
 values after its readout until the next wafer opens. The first sample of a wafer counts, so
 ``SAMPLE_COUNT`` reads 1 after it. Both counters are 32 bits and wrap.
+
+``ID`` came with release 1.1. It holds the block code and the release number, whose values
+are given in *Gaillardia-HMA specification*, section Identification. It is read like every
+other register, and the rules of section Responses apply to it unchanged, those during a core
+reset included. In release 1.0 the address 0x18 was unmapped, so a read returned 0 and a write got
+SLVERR. Software can therefore tell the releases apart, because a release 1.0 block reads 0
+where a later one reads its block code.
 
 ``COEF_INIT`` words above ``POLY_ORDER`` read back as written and are not used.
 ``COEF_CUR`` words above ``POLY_ORDER`` read 0. ``COEF_CUR`` of a partition reads its initial
@@ -324,8 +337,9 @@ Responses
 ---------
 
 The configuration registers are ``CTRL``, ``COEF_INIT0`` to ``COEF_INIT3``, ``PSCALE`` and
-``LAMBDA``. ``CMD`` is not configuration. The core decides an access from the state before the
-edge that takes it.
+``LAMBDA``. ``CMD`` is not configuration. The read-only registers are ``STATUS``,
+``OVERFLOW``, ``RING_COUNT``, ``SAMPLE_COUNT``, ``ID`` and ``COEF_CUR0`` to ``COEF_CUR3``. The
+core decides an access from the state before the edge that takes it.
 
 .. list-table:: AXI4-Lite responses
    :header-rows: 1

@@ -669,6 +669,38 @@ The lite slave and the core side exchange one access at a time over a four-phase
 served first.
 
 
+Identification
+==============
+
+The read-only register ``ID`` tells software which block it is talking to and which release.
+It came with release 1.1. Its address and field positions are given in *Gaillardia-HMA
+interface*, section Registers, and its values are these:
+
+.. list-table:: ``ID`` in release 1.1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Value
+   * - block code
+     - 0x484D, the ASCII letters "HM", the same in every release
+   * - major release number
+     - 0x01
+   * - minor release number
+     - 0x01
+
+Release 1.1 therefore reads 0x484D0101. In release 1.0 the address of ``ID`` was unmapped and
+read 0, so a block that reads 0 there is a release 1.0 block.
+
+The register file answers a read of ``ID`` with 0 like an unmapped word, and the lite slave
+puts the identification into the read data of an access whose held address is that of ``ID``.
+The read therefore takes the same handshake and gets the same response as any other read. The
+block code is constant logic there. The release number is the parameter ``NUMBER`` of the
+module ``hma_release``, which drives each of its 16 bits from a tie cell of its own. Beside each tie the layout places a spare tie of the opposite value with its output
+unconnected, so a later release can change the number by a change of metal alone, without
+adding or moving a cell (*Gaillardia-HMA integration notes*, section Identification register).
+
+
 Clock gating and power
 ======================
 
