@@ -16,6 +16,12 @@ and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverag
 
 ## Status
 
+**Release 1.1** adds the read-only register `ID` at 0x18 (block code 0x484D and release
+number 0x0101) by a functional ECO on release 1.0's routed top, with the partition unchanged
+(`runs/eco.rst`). Its whole sign-off passed at the ordinary bars in run signoff-eco-1. It is not
+declared yet: its declaration needs a clean-checkout `make signoff` and `make handoff` that
+pass, which rebuild release 1.0 as well.
+
 **Release 1.0** is declared at commit 3940046, on run release-3: `make signoff` and
 `make handoff` on a clean clone of that commit passed as a whole. Both levels end **SIGNOFF
 PASS at the release bars** (`signoff run --release`): the partition `hma_chan` in run
