@@ -75,6 +75,30 @@ $(ECO)/route/routed.odb: $(ECO)/route/inputs.hash
 	  ECO_EDITS=$(ECO)/cones/edits.tcl $(PNR) flow/eco.tcl)
 	@grep -E '^(eco |spare ties|worst slack|tns)|DRT-0199|ANT-000' $(ECO)/route/eco.log
 
+# Release ties and their spares as written: one load on each tie, an open spare of the other
+# value abutting it. The test moves one spare by a site and connects another, and must fail.
+ECO_CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+ECO_SPARES = $(PYTHON) flow/eco_spares.py --lef $(ECO_CELL_LEF)
+
+.PHONY: eco-spares eco-spares-test
+eco-spares: $(ECO)/route/routed.odb
+	@$(ECO_SPARES) --def $(ECO)/route/routed.def --netlist $(ECO)/route/routed.v > $(ECO)/route/spares.log 2>&1; \
+	  status=$$?; tail -n 1 $(ECO)/route/spares.log; [ $$status -eq 0 ] || { cat $(ECO)/route/spares.log; exit 1; }
+
+eco-spares-test: $(ECO)/route/routed.odb
+	@mkdir -p $(ECO)/negative
+	@awk '$$2 == "u_lite_slave.u_release.g_bit\\[3\\].u_spare" { $$7 += 480 } { print }' \
+	  $(ECO)/route/routed.def > $(ECO)/negative/spare_moved.def
+	@if cmp -s $(ECO)/route/routed.def $(ECO)/negative/spare_moved.def; then echo "eco-spares-test FAIL: the move was not applied"; exit 1; fi
+	@sed 's/^\( *sg13g2_tie\w* \\u_lite_slave.u_release.g_bit\[5\].u_spare *\)();/\1(.L_HI(eco_net_0));/' \
+	  $(ECO)/route/routed.v > $(ECO)/negative/spare_connected.v
+	@if cmp -s $(ECO)/route/routed.v $(ECO)/negative/spare_connected.v; then echo "eco-spares-test FAIL: the connection was not applied"; exit 1; fi
+	@if $(ECO_SPARES) --def $(ECO)/negative/spare_moved.def --netlist $(ECO)/negative/spare_connected.v \
+	  > $(ECO)/negative/spares.log 2>&1; then cat $(ECO)/negative/spares.log; echo "eco-spares-test FAIL: a bad pairing passed"; exit 1; fi
+	@if grep -q '^release ties: bit 3: .*abutting' $(ECO)/negative/spares.log && grep -q '^release ties: bit 5: .*connected' $(ECO)/negative/spares.log; then \
+	  grep '^release ties' $(ECO)/negative/spares.log; echo "eco-spares-test PASS: a moved and a connected spare failed"; \
+	else cat $(ECO)/negative/spares.log; echo "eco-spares-test FAIL: not failed on both faults"; exit 1; fi
+
 # Merged GDS with the unchanged partition
 $(ECO)/gds/hma_top.gds: $(ECO)/route/routed.odb $(CHAN_GDS) flow/top_gds.py
 	@mkdir -p $(ECO)/gds
@@ -119,5 +143,5 @@ eco-paths: $(ECO)/route/routed.odb
 
 # make signoff and make handoff end with release 1.1: the ECO's whole sign-off at the release
 # bars, the project's checks on its layout with their negative cases, and its hand-off views
-signoff: signoff-eco eco-checks eco-negative
+signoff: signoff-eco eco-spares eco-checks eco-negative eco-spares-test
 handoff: handoff-eco

@@ -264,11 +264,14 @@ foreach net $touched_nets {
 puts "eco nets: [llength $touched_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-# Antennas on the new global routes, with the released cells locked while the diodes are placed
+# Antennas on the new global routes, with the released cells and the release ties with their
+# spares locked while the diodes are placed
 repair_antennas sg13g2_antennanp -ratio_margin 10
-foreach inst $locked { $inst setPlacementStatus LOCKED }
+set held $locked
+foreach pair $spare_pairs { lappend held {*}$pair }
+foreach inst $held { $inst setPlacementStatus LOCKED }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Fill and supplies, then detailed routing
