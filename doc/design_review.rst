@@ -5,7 +5,9 @@ Gaillardia-HMA design review
 Gaillardia-HMA was reviewed as a plan before design work, against the requirements and the
 plan alone, by working concrete cases through it. Cases R1 to R9 come from that review. Cases
 S1 and S2 come from a second review of the refit arithmetic and of the reset scheme between
-the core and lite domains. Each fix is part of *Gaillardia-HMA specification*. The last column
+the core and lite domains. Cases E1 to E8 come from a review of release 1.1, the register
+``ID`` added by ECO, against the change request and the change itself. Each fix is part of
+*Gaillardia-HMA specification*, or of the flow where the row says so. The last column
 names the test or run that must cover the case. Test names are runs of the top-level
 testbench unless stated otherwise.
 
@@ -133,6 +135,65 @@ testbench unless stated otherwise.
        minimum reset lengths include its delay.
      - ``resets``: each reset alone, in mid-traffic, at its minimum length, all together,
        from a random start and in each cycle of a core/lite transfer.
+
+   * - E1
+     - A core reset that meets a read of ``ID`` before the acknowledge must answer SLVERR
+       with read data 0. The testbench never reset the core inside an ``ID`` read, so a
+       lite slave that puts the identification into that answer passed all eleven runs.
+     - medium
+     - None in the RTL, which answers 0 in both branches. The testbench resets the core
+       in each core cycle of an ``ID`` read, and of an ``ID`` read taken behind a write.
+     - ``resets``: each answer is OKAY with 0x484D0101 or SLVERR with 0. Both faults were
+       seen to fail it.
+   * - E2
+     - A write and a read of ``ID`` waiting together, and an ``ID`` read offered with a
+       ``CTRL`` write, were not offered by the testbench.
+     - low
+     - None in the RTL. The testbench offers both pairs.
+     - ``registers``: SLVERR for the write to ``ID`` and 0x484D0101 for the read, and the
+       written ``CTRL`` value afterwards.
+   * - E3
+     - The ECO stage checked the spares beside their ties before its last legalisation
+       and left them free there, and nothing read the pairing from the written layout.
+     - low
+     - The flow locks the release ties and spares during the antenna legalisation, and
+       ``make eco-spares`` checks the written DEF and netlist: one load on each tie, an
+       open spare of the other value abutting it in the same row and orientation.
+     - ``eco-spares``, and ``eco-spares-test``, which moves one spare by a site and
+       connects another and must fail on both.
+   * - E4
+     - The metal-only change of the release number had no check that it stayed in metal,
+       and its procedure said that only the changed bits' wires move. A trial to 0x0102
+       also moved two neighbouring nets.
+     - medium
+     - The integration notes give the order of the steps, say that neighbouring nets may
+       be routed again, and ask for a sign-off with ``[frozen]`` ``base_layers``. No flow
+       step for the change is part of release 1.1, and the item stays open there.
+     - A later release's sign-off with ``base_layers`` kept and equivalence against its
+       ``NUMBER``.
+   * - E5
+     - The changed-cone step cannot run on release 1.1's layout, since the release ties and
+       the copied cells already carry the names that it would give.
+     - low
+     - None for release 1.1. Open in the integration notes for a later functional ECO.
+     - The step stops with an error rather than writing a wrong patch.
+   * - E6
+     - The cone copy took a register's output net and so left out the hold buffer on
+       ``acknowledge_data[1]`` that release 1.0 had in front of the read data.
+     - low
+     - None. Hold into the read data stays at +0.217 ns at the fast corner.
+     - Sign-off ``slack`` (hold, fast corner) on the ECO, and ``make eco-paths``.
+   * - E7
+     - An ``ID`` read offered in the first lite cycle after a lite reset and after a core
+       reset, at both phases of the release against the lite edge.
+     - sound
+     - None.
+     - ``resets``: OKAY with 0x484D0101 after each reset.
+   * - E8
+     - A release tie driving the wrong bit, or a spare wired in place of its tie.
+     - sound
+     - None. Each tie has one load, in the read data cone of its own bit.
+     - Sign-off ``equiv`` and ``rtl``, ``registers`` reading 0x484D0101, and ``eco-spares``.
 
 Checked and found sound in the first review: the pixel split and bank mapping (map centre and
 clamped edges included), forwarding at distances 1 to 3, the SRAM read path and hold, the

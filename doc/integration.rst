@@ -765,24 +765,35 @@ spares.
      - ``sg13g2_tielo``, ``u_lite_slave.u_release.g_bit[N].g_low.u_tie``
      - ``sg13g2_tiehi``, ``u_lite_slave.u_release.g_bit[N].u_spare``
 
-In release 1.1 bits 0 and 8 have high ties and the other 14 bits low ones. A later release
-changes the number by a metal-only ECO on the routed top. No cell is added or moved, so the
-base layers stay the same and only the wires of the changed bits differ. For each bit that
-changes:
+In release 1.1 bits 0 and 8 have high ties and the other 14 bits low ones. ``make
+eco-spares`` checks the written layout and netlist: each tie drives exactly one load, and
+its spare has an open output and abuts it on its right in the same row and orientation.
 
-#. Disconnect the output pin of the bit's tie from its net, which runs to the read
-   multiplexer.
+A later release changes the number by a metal-only ECO on the routed top. No cell is added
+or moved, so the base layers stay the same, while the router may also move the wires of a few
+neighbouring nets. Start the incremental global routing on the routed database before the
+edits, so that it keeps the other routes. Then, for each bit that changes:
+
+#. Disconnect the output pin of the bit's tie from its net, which runs to the read data
+   logic.
 #. Connect the output pin of the bit's spare to that net.
 #. Remove the net's routed wires.
 
 Then, once for all changed bits:
 
-#. Run incremental global routing and then detailed routing.
+#. End the incremental global routing and run detailed routing.
 #. Run the fill step and the global connection of the supply nets again.
 #. Set the parameter ``NUMBER`` of the module ``hma_release`` in the RTL to the new number,
    and run the equivalence check of the routed netlist against that RTL.
-#. Write the top's views again and run the top's sign-off. The partition's views do not
-   change.
+#. Write the top's views again and run the top's sign-off with a ``[frozen]`` table that starts
+   from the previous release's routed DEF and keeps ``base_layers`` besides ports, pins,
+   outline, clock tree and placement, which proves that the change stayed in metal. The
+   partition's views do not change.
+
+No flow step or configuration for such a change is part of release 1.1. A trial change to
+0x0102 on a copy of the layout routed clean, left every cell and the supply wiring as they
+were, moved two neighbouring nets besides the two tie nets, and matched the RTL with the new
+number in an exhaustive comparison of the read data cones. It was not signed off.
 
 As an example, a release 1.2 (0x0102) changes bits 0 and 1. Bit 0 moves from its high tie to its
 low spare, and bit 1 from its low tie to its high spare. The tie that was disconnected is left
@@ -796,3 +807,15 @@ Open items
 
 No item is open at release 1.0. Not run are the top's DRC with the kit's extra rules and the
 top's density (sections Metal fill and density, DRC deck as run).
+
+At release 1.1 these stay open for a later change of the top:
+
+- The metal-only change of the release number has a procedure (section Identification
+  register) but no flow step and no sign-off configuration of its own.
+- The changed-cone step of the ECO (``flow/eco_cones.py``) cannot run on release 1.1's layout
+  as it stands, because the release ties and the copied cells already carry the names that it
+  would give a second patch. It stops with an error at its first step, so a later functional
+  ECO first needs a prefix of its own for its copied cells and must take the ties as they are.
+- The ECO removed the one hold buffer that release 1.0 had on ``acknowledge_data[1]``, since the
+  new cone takes the register's output net. Hold into the lite slave's read data stays at
+  +0.217 ns at the fast corner (``runs/eco.rst``).
