@@ -17,7 +17,93 @@
    endtask
  
    // A write and a read offered together: the write is served first, so the read returns
-@@ -1425,6 +1428,59 @@
+@@ -1362,6 +1365,85 @@
+       shadow_write(address, data, 4'hf);
+   endtask
+ 
++  // A write and a read of another word (or of ID) both offered, the read lag lite cycles after
++  // the write, or before it when lag is negative. The written word is read back afterwards.
++  task automatic write_beside_read(input logic [7:0] write_address, input logic [31:0] data,
++                                   input logic [7:0] read_address, input logic [31:0] read_expected,
++                                   input int lag);
++    logic [1:0] write_response;
++    logic [1:0] read_response;
++    logic [31:0] read_data;
++    logic [1:0] write_expected;
++    bit write_done;
++    bit read_done;
++    int cycles;
++    string where;
++
++    where = $sformatf("write to 0x%02h with a read of 0x%02h %0d lite cycles behind it", write_address,
++                      read_address, lag);
++    write_expected = config_index(write_address) < 0 ? RESP_SLVERR : RESP_OKAY;
++    lite_acquire();
++    @(posedge lite_clk);
++    s_axil_awaddr_drive = write_address;
++    s_axil_wdata_drive = data;
++    s_axil_wstrb_drive = 4'hf;
++    s_axil_araddr_drive = read_address;
++    s_axil_awvalid_drive = lag >= 0;
++    s_axil_wvalid_drive = lag >= 0;
++    s_axil_arvalid_drive = lag <= 0;
++    s_axil_bready_drive = 1'b1;
++    s_axil_rready_drive = 1'b1;
++    write_done = 1'b0;
++    read_done = 1'b0;
++    cycles = 0;
++    while (!(write_done && read_done) && cycles < LITE_TIMEOUT) begin
++      @(posedge lite_clk);
++      cycles++;
++      if (s_axil_awvalid && s_axil_awready)
++        s_axil_awvalid_drive = 1'b0;
++      if (s_axil_wvalid && s_axil_wready)
++        s_axil_wvalid_drive = 1'b0;
++      if (s_axil_arvalid && s_axil_arready)
++        s_axil_arvalid_drive = 1'b0;
++      if (s_axil_bvalid && s_axil_bready) begin
++        write_done = 1'b1;
++        write_response = s_axil_bresp;
++        s_axil_bready_drive = 1'b0;
++      end
++      if (s_axil_rvalid && s_axil_rready) begin
++        read_done = 1'b1;
++        read_response = s_axil_rresp;
++        read_data = s_axil_rdata;
++        s_axil_rready_drive = 1'b0;
++      end
++      if (cycles == lag) begin
++        s_axil_arvalid_drive = 1'b1;
++      end
++      if (cycles == -lag) begin
++        s_axil_awvalid_drive = 1'b1;
++        s_axil_wvalid_drive = 1'b1;
++      end
++    end
++    lite_lock = 1'b0;
++
++    if (!(write_done && read_done)) begin
++      fail($sformatf("%s: the write or the read got no response", where));
++      return;
++    end
++    if (write_response !== write_expected)
++      fail($sformatf("%s: write answered %0d, expected %0d", where, write_response, write_expected));
++    if (read_response !== RESP_OKAY || read_data !== read_expected)
++      fail($sformatf("%s: read 0x%08h answered %0d, expected 0x%08h with OKAY", where, read_data,
++                     read_response, read_expected));
++    if (write_response === RESP_OKAY)
++      shadow_write(write_address, data, 4'hf);
++    if (write_address == ADDR_ID)
++      expect_read(ADDR_ID, ID_VALUE, 32'hffff_ffff, {where, ", ID afterwards"});
++    else
++      expect_read(write_address, config_shadow[config_index(write_address)], 32'hffff_ffff,
++                  {where, ", written word afterwards"});
++  endtask
++
+   // With PSCALE a NaN, the covariance and so every refit result is NaN, which converts to
+   // coefficient 0: COEF_CUR leaves the initial set for zeros at index 512 of the second ring
+   task automatic refit_with_nan_scale();
+@@ -1425,6 +1507,59 @@
        fail("readout ended before the lite reset test finished; the test did not run mid-traffic");
    endtask
  
@@ -77,7 +163,146 @@
    // Random traffic for a random start state
    logic [15:0] random_angle = '0;
  
-@@ -1738,17 +1794,41 @@
+@@ -1726,6 +1861,138 @@
+     expect_read(SWEEP_TARGET, 32'd0, 32'hffff_ffff, where);
+   endtask
+ 
++  // Core resets inside ID reads. A read that the reset meets before the acknowledge must be
++  // answered SLVERR with data 0, so the identification never rides on a refused answer.
++  int id_refused_reads = 0;
++  int id_served_reads = 0;
++
++  task automatic check_id_answer(input string where, input bit completed, input logic [1:0] response,
++                                 input logic [31:0] data);
++    if (!completed)
++      fail($sformatf("%s: ID read got no response", where));
++    else if (response === RESP_SLVERR && data === 32'd0)
++      id_refused_reads++;
++    else if (response === RESP_OKAY && data === ID_VALUE)
++      id_served_reads++;
++    else
++      fail($sformatf("%s: ID read 0x%08h answered %0d, expected 0x%08h with OKAY or 0 with SLVERR",
++                     where, data, response, ID_VALUE));
++  endtask
++
++  task automatic id_read_core_reset(input int offset);
++    logic [31:0] data;
++    logic [1:0] response;
++    bit completed;
++    string where;
++
++    where = $sformatf("core reset %0d core cycles into an ID read", offset);
++    fork
++      lite_read(ADDR_ID, data, response, completed);
++      begin
++        @(posedge lite_clk);
++        repeat (offset)
++          @(posedge core_clk);
++        #(core_period_ns / 4.0);
++        pulse_core_reset();
++      end
++    join
++    check_id_answer(where, completed, response, data);
++    wait_sweep_end(where);
++    reset_shadow();
++  endtask
++
++  // The write goes first and the ID read waits behind it, so a reset during the write's
++  // service reaches the branch of a read that waits while the core is in reset
++  task automatic id_read_behind_write_core_reset(input int offset);
++    logic [1:0] write_response;
++    logic [1:0] read_response;
++    logic [31:0] read_data;
++    bit write_done;
++    bit read_done;
++    int cycles;
++    string where;
++
++    where = $sformatf("core reset %0d core cycles after an ID read taken behind a write", offset);
++    lite_acquire();
++    @(posedge lite_clk);
++    s_axil_awvalid_drive = 1'b1;
++    s_axil_awaddr_drive = SWEEP_TARGET;
++    s_axil_wvalid_drive = 1'b1;
++    s_axil_wdata_drive = 32'h5555_aaaa;
++    s_axil_wstrb_drive = 4'hf;
++    s_axil_bready_drive = 1'b1;
++    @(posedge lite_clk);
++    s_axil_arvalid_drive = 1'b1;
++    s_axil_araddr_drive = ADDR_ID;
++    s_axil_rready_drive = 1'b1;
++    if (s_axil_awvalid && s_axil_awready)
++      s_axil_awvalid_drive = 1'b0;
++    if (s_axil_wvalid && s_axil_wready)
++      s_axil_wvalid_drive = 1'b0;
++    write_done = 1'b0;
++    read_done = 1'b0;
++    cycles = 0;
++    fork
++      while (!(write_done && read_done) && cycles < LITE_TIMEOUT) begin
++        @(posedge lite_clk);
++        cycles++;
++        if (s_axil_arvalid && s_axil_arready)
++          s_axil_arvalid_drive = 1'b0;
++        if (s_axil_awvalid && s_axil_awready)
++          s_axil_awvalid_drive = 1'b0;
++        if (s_axil_wvalid && s_axil_wready)
++          s_axil_wvalid_drive = 1'b0;
++        if (s_axil_bvalid && s_axil_bready) begin
++          write_done = 1'b1;
++          write_response = s_axil_bresp;
++          s_axil_bready_drive = 1'b0;
++        end
++        if (s_axil_rvalid && s_axil_rready) begin
++          read_done = 1'b1;
++          read_response = s_axil_rresp;
++          read_data = s_axil_rdata;
++          s_axil_rready_drive = 1'b0;
++        end
++      end
++      begin
++        @(posedge lite_clk);
++        repeat (offset)
++          @(posedge core_clk);
++        #(core_period_ns / 4.0);
++        pulse_core_reset();
++      end
++    join
++    lite_lock = 1'b0;
++
++    if (!write_done)
++      fail($sformatf("%s: the write got no response", where));
++    else if (write_response !== RESP_OKAY && write_response !== RESP_SLVERR)
++      fail($sformatf("%s: write answered %0d", where, write_response));
++    check_id_answer(where, read_done, read_response, read_data);
++    wait_sweep_end(where);
++    reset_shadow();
++  endtask
++
++  // Both sweeps must meet some reads before their acknowledge and serve others, or they
++  // missed the window they are meant to cover
++  task automatic id_read_resets();
++    id_refused_reads = 0;
++    id_served_reads = 0;
++    for (int offset = 0; offset <= transfer_cycles + 2; offset++)
++      id_read_core_reset(offset);
++    if (id_refused_reads == 0 || id_served_reads == 0)
++      fail($sformatf("core resets into an ID read: %0d refused and %0d served, expected some of each",
++                     id_refused_reads, id_served_reads));
++
++    id_refused_reads = 0;
++    id_served_reads = 0;
++    for (int offset = 0; offset < 12; offset++)
++      id_read_behind_write_core_reset(offset);
++    if (id_refused_reads == 0 || id_served_reads == 0)
++      fail($sformatf("core resets after an ID read behind a write: %0d refused and %0d served, expected some of each",
++                     id_refused_reads, id_served_reads));
++  endtask
++
+   task automatic sweep_transfer_resets();
+     lite_skew = 1'b0;
+     for (int index = 0; index < CONFIG_WORDS; index++)
+@@ -1738,17 +2005,41 @@
    endtask
  
    // Unmapped words read 0 and refuse writes, also once the coefficients have moved
@@ -122,7 +347,7 @@
    endtask
  
    // Four partitions with one configuration and one haze must give four equal maps and
-@@ -1873,11 +1953,14 @@
+@@ -1873,11 +2164,14 @@
      expect_write(ADDR_CMD, 32'h1, RESP_SLVERR, "readout command during the sweep");
      expect_write(CHANNEL_BASE + OFFSET_LAMBDA, 32'h3f00_0000, RESP_SLVERR, "LAMBDA write during the sweep");
      expect_read(ADDR_CTRL, 32'h0, 32'hffff_ffff, "CTRL read during the sweep");
@@ -137,7 +362,20 @@
  
      wafer_hook_registers = 1'b1;
      readout_hook_registers = 1'b1;
-@@ -1989,6 +2072,9 @@
+@@ -1888,6 +2182,12 @@
+ 
+     write_with_read(CHANNEL_BASE + 3 * CHANNEL_STRIDE + 8'h0c, 32'ha5c3_5a3c);
+     write_with_read(ADDR_CTRL, 32'h9);
++
++    // ID beside a write to itself and beside a CTRL write, in both orders and together
++    write_beside_read(ADDR_ID, ~ID_VALUE, ADDR_ID, ID_VALUE, 0);
++    write_beside_read(ADDR_CTRL, 32'h6, ADDR_ID, ID_VALUE, 0);
++    write_beside_read(ADDR_CTRL, 32'h3, ADDR_ID, ID_VALUE, 1);
++    write_beside_read(ADDR_CTRL, 32'h9, ADDR_ID, ID_VALUE, -1);
+     check_configuration("after writes and reads offered together");
+     refit_with_nan_scale();
+   endtask
+@@ -1989,11 +2289,17 @@
      centre_sample_after_reset("first sample after a core reset mid-readout");
      check_configuration("after a core reset mid-readout");
  
@@ -147,6 +385,14 @@
      // Each reset in each cycle of a register write and read
      sweep_transfer_resets();
      for (int offset = 0; offset < 4; offset++)
+       write_behind_read_across_core_reset(offset);
+ 
++    // Core resets inside ID reads, alone and behind a write
++    id_read_resets();
++
+     // Core resets across a refit
+     refit_resets();
+   endtask
 --- a/tb/hma_tb_pkg.sv
 +++ b/tb/hma_tb_pkg.sv
 @@ -8,6 +8,7 @@

@@ -132,6 +132,20 @@ was seen once, with one context line of ``eco/rtl.patch`` changed::
     Hunk #1 FAILED at 40.
     eco-src FAIL: /tmp/ecowork/bad_rtl.patch does not apply
 
+Review
+------
+
+A review of the change worked its cases through (``doc/design_review.rst``, E1 to E8). It
+compared the D cones of all 32 ``s_axil_rdata`` flops of the routed netlist with the patched
+RTL over every input combination, which matched, and found two test gaps and two flow gaps.
+A core reset inside an ``ID`` read was never tested (E1), so two faults that put the
+identification into a SLVERR answer passed every run; the testbench patch now resets the core
+in each cycle of such a read. The spares were checked before the last legalisation, where
+they were free (E3); the stage now locks them there, and ``make eco-spares`` checks the
+written layout::
+
+    release ties PASS: 16 ties with their spares
+
 Not run
 -------
 
