@@ -16,11 +16,9 @@ and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverag
 
 ## Status
 
-**Release 1.1** adds the read-only register `ID` at 0x18 (block code 0x484D and release
-number 0x0101) by a functional ECO on release 1.0's routed top, with the partition unchanged
-(`runs/eco.rst`). Its whole sign-off passed at the ordinary bars in run signoff-eco-1. It is not
-declared yet: its declaration needs a clean-checkout `make signoff` and `make handoff` that
-pass, which rebuild release 1.0 as well.
+**Release 1.1** adds the read-only register `ID` at 0x18 (block code 0x484D, release number
+0x0101) by a functional ECO on release 1.0's routed top, with the partition and its layout
+unchanged (`runs/eco.rst`). Its whole sign-off passed at the ordinary bars in run signoff-eco-1. It is declared only once a clean-checkout `make signoff` and `make handoff`, which rebuild release 1.0 as well, pass.
 
 **Release 1.0** is declared at commit 3940046, on run release-3: `make signoff` and
 `make handoff` on a clean clone of that commit passed as a whole. Both levels end **SIGNOFF
@@ -67,6 +65,26 @@ and is an estimate.
 | testbench coverage | 90% lines and branches | 99.7% and 99.5% (partition testbench) | 98.6% and 98.6% |
 | mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 17 of 20 (one more proved equivalent), partition testbench | 26 of 30 (2 more proved equivalent), 19 of 20 |
 
+### Release 1.1
+
+The top of release 1.1 is the ECO's layout, signed off by `signoff/hma_top_eco.toml` with the
+top's locked limits. The partition's figures in the table above stay those of release 1.0,
+since its layout and runs are unchanged; the top's figures that the ECO moved are these.
+Figures come from run signoff-eco-1 (the ECO's whole sign-off with `--record`) unless a row names another run.
+
+| target | limit or goal | top `hma_top`, release 1.1 |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS at the ordinary bars (signoff-eco-1) |
+| cells added by the ECO | at most 200 | 96, and 16 spare ties with open outputs (signoff-eco-1) |
+| cells removed, resized, moved; nets rerouted | | 58 removed (listed under `except`), 0 resized, 0 moved; 331 nets rerouted (signoff-eco-1) |
+| ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`) |
+| setup slack, slow corner / hold slack, fast corner | >= 0 | +0.924 ns / +0.110 ns, as release 1.0 (signoff-eco-1) |
+| flat timing across the hierarchy | >= 0 | func setup +0.505 ns (slow), hold +0.104 ns (fast), as release 1.0 (`make eco-checks`) |
+| full-load power, idle, two channels | <= 15%, <= 65% | 249.75 mW; 4.7% and 61.2% (`make eco-checks`) |
+| static IR drop at full load; at 1.25 x, both levels | 1.2%; 2% | VDD 0.517%, VSS 0.474%; 0.684% and 0.649% |
+| testbench coverage and mutants (patched RTL and testbench) | 90%; 85% of 30, 70% of 20 | 98.6% and 98.6%; 26 of 30 and 19 of 20 (signoff-eco-1) |
+| `ID` read and write | 0x484D0101 OKAY; SLVERR | both, including the first lite cycle after each reset (testbench `registers` and `resets`) |
+
 ## Size
 
 The plan estimated about 81,000 cells: 17,000 in each partition and 13,000 in the top. The
@@ -82,6 +100,18 @@ registers (2,500) and the coverage banks (1,700). The figures and their runs are
 runs/synthesis.rst. The design is neither padded nor cut to come nearer the estimate.
 
 ## Closed, open and not run
+
+Release 1.1: the register `ID`, its patches, the ECO stage, its sign-off configuration with
+the `[frozen]` table and the goal on added cells, the project's checks on the ECO layout with
+their negative cases, the check of the spare ties (`make eco-spares`), the hand-off views and
+the review cases E1 to E8 (`doc/design_review.rst`) are closed. Open for a later change, and
+listed in `doc/integration.rst`, section Open items: the metal-only change of the release
+number has a procedure but no flow step of its own; the changed-cone step cannot run again on
+release 1.1's layout without new names for its cells; and the ECO dropped one hold buffer on
+the read data, whose hold stays at +0.217 ns. Not run on the ECO's GDS, as on release 1.0's
+top: the kit's extra DRC rules and the density rules.
+
+The rest of this section is release 1.0's.
 
 Closed for this release: the partition's release bar for mutants, with its own testbench
 (`tb/README.rst`, section Partition testbench, and `runs/release.rst`); the current of each
@@ -122,20 +152,27 @@ runs/layout_top.rst); it changes no logic, and the bench passes unchanged.
   chains, pins, power, fill and what is open
 - `doc/design_review.rst`: the review findings and what covers each
 - `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and
-  a record of each run that decided something; runs/release.rst records release 1.0 and
-  runs/closure.rst the closure work before it
+  a record of each run that decided something; runs/eco.rst records release 1.1's ECO,
+  runs/release.rst release 1.0 and runs/closure.rst the closure work before it
+- `eco/`: release 1.1's patches to the RTL, model, cases and testbench
 - `tb/README.rst`: the testbenches' runs and what they leave out
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It runs the model tests, both levels' testbenches with coverage
-and mutants, the partition's flow through placement with its checks and equivalence, the early
+and mutants, release 1.1's patches (which must apply exactly) with its model tests and
+testbench, the partition's flow through placement with its checks and equivalence, the early
 sign-off of both levels, and the top's placement with the spine lane's track count and the
 sign-off supply taps against the floorplan's. It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command
 on each, whole and at the release bars (`--release`), then the project's own checks, the
-power runs and the power report, and the negative cases.
+power runs and the power report, and the negative cases. It then builds release 1.1 from
+release 1.0's routed top: `eco-src` applies the patches in `eco/` to a copy, `eco-synth`,
+`eco-cones` and `eco-route` make the ECO layout, and the ECO's configuration is signed off at
+the release bars, followed by the same checks on its layout (`eco-checks`, `eco-spares`) and
+their negative cases (`eco-negative`, `eco-spares-test`). `make handoff` also writes release
+1.1's views to `build/handoff/release-1.1/`.
 `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty and SPEF per
 corner, netlist, SDC, and the pass-through pin order) in `build/handoff/`. On this machine
 (15 cores) the two take about 73 minutes together. The main targets by stage are `synth-chan`,
