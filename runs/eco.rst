@@ -152,3 +152,15 @@ Not run
 The ECO stage was not repeated with other seeds, and no metal-only change of the release number
 was tried on the layout. The kit's extra DRC rules and the density rules were not run on the
 ECO's GDS, as on release 1.0's top.
+
+Release runs
+------------
+
+Run release-4 (commit 7e8ad95) and run release-5 (commit 0832727, with the review's testbench
+steps and the spare check) each ran ``make signoff`` and ``make handoff`` on a clean clone.
+Both passed, release-5 in 6,430 s and 24 s. Release 1.0's layouts came out identical to
+release-3's, and the ECO's DEF was ``fa098feb57f6`` again. ::
+
+    SIGNOFF PASS hma_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hma_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS hma_top-eco: 32 passed; not applicable: rebuilt, faults

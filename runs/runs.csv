@@ -48,3 +48,5 @@ signoff-chan-15,3940046,hma_chan,sign-off,1.225,0.000,0.041,0,0,374440,22688,mak
 signoff-top-11,3940046,hma_top,sign-off,0.924,0.000,0.110,0 (lane 0),0,480733,26715,make signoff on the same clone (release-3): SIGNOFF PASS at the release bars (31 passed with the record); levels lvs and drc on signoff-chan-15
 release-3,3940046,both,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,release 1.0: make signoff and make handoff on a clean clone in 4390 s and 16 s: both sign-off runs pass at the release bars; own checks and every negative case PASS; tap current 9.8 to 52.9 mA a tap; layouts identical to release-2 (DEF SHA-256 86b903d09b88 and f933f3ec58e3)
 signoff-eco-1,adf6d56,hma_top (release 1.1),sign-off,0.924,0.000,0.110,,0,481235,,ECO on release 1.0's routed top with --record: SIGNOFF PASS at the ordinary bars (31 passed); cells_added 96 (goal at most 200) and 16 spare ties; cells_removed 58; cells_resized 0; nets_rerouted 331; mutants 26 of 30 and 19 of 20; IR 0.517% VDD 0.474% VSS
+release-4,7e8ad95,both,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,make signoff and make handoff on a clean clone in 5551 s and 19 s (beside other runs): SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) and hma_top-eco (32); release 1.0 layouts rebuilt identical (86b903d09b88 f933f3ec58e3) and the ECO layout fa098feb57f6; every own check and negative PASS on both tops; superseded by release-5 after the review's testbench steps
+release-5,0832727,both,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,release 1.1: make signoff and make handoff on a clean clone in 6430 s and 24 s: SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) and hma_top-eco (32 with the record); release 1.0 layouts rebuilt identical (86b903d09b88 f933f3ec58e3); ECO layout fa098feb57f6; every own check and negative PASS on both tops

@@ -18,7 +18,7 @@ and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverag
 
 **Release 1.1** adds the read-only register `ID` at 0x18 (block code 0x484D, release number
 0x0101) by a functional ECO on release 1.0's routed top, with the partition and its layout
-unchanged (`runs/eco.rst`). Its whole sign-off passed at the ordinary bars in run signoff-eco-1. It is declared only once a clean-checkout `make signoff` and `make handoff`, which rebuild release 1.0 as well, pass.
+unchanged (`runs/eco.rst`). It is declared at commit 0832727, on run release-5: `make signoff` and `make handoff` on a clean clone of that commit passed (6,430 s and 24 s, exit 0). The ECO's configuration ends **SIGNOFF PASS at the release bars** (32 passed), and in the same run release 1.0 was rebuilt with identical layouts (DEF SHA-256 86b903d09b88 and f933f3ec58e3) and both its configurations passed at the release bars again. Every project check and negative case passed on both tops.
 
 **Release 1.0** is declared at commit 3940046, on run release-3: `make signoff` and
 `make handoff` on a clean clone of that commit passed as a whole. Both levels end **SIGNOFF
@@ -70,11 +70,11 @@ and is an estimate.
 The top of release 1.1 is the ECO's layout, signed off by `signoff/hma_top_eco.toml` with the
 top's locked limits. The partition's figures in the table above stay those of release 1.0,
 since its layout and runs are unchanged; the top's figures that the ECO moved are these.
-Figures come from run signoff-eco-1 (the ECO's whole sign-off with `--record`) unless a row names another run.
+Figures come from the ECO's runs: the verdict from release-5 (commit 0832727), the other figures from signoff-eco-1 (the ECO's whole sign-off with `--record`, same layout, DEF SHA-256 fa098feb57f6) unless a row names another run.
 
 | target | limit or goal | top `hma_top`, release 1.1 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS at the ordinary bars (signoff-eco-1) |
+| sign-off verdict | SIGNOFF PASS | **PASS** at the release bars (release-5); PASS at the ordinary bars (signoff-eco-1) |
 | cells added by the ECO | at most 200 | 96, and 16 spare ties with open outputs (signoff-eco-1) |
 | cells removed, resized, moved; nets rerouted | | 58 removed (listed under `except`), 0 resized, 0 moved; 331 nets rerouted (signoff-eco-1) |
 | ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`) |
@@ -175,7 +175,7 @@ their negative cases (`eco-negative`, `eco-spares-test`). `make handoff` also wr
 1.1's views to `build/handoff/release-1.1/`.
 `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty and SPEF per
 corner, netlist, SDC, and the pass-through pin order) in `build/handoff/`. On this machine
-(15 cores) the two take about 73 minutes together. The main targets by stage are `synth-chan`,
+(15 cores) the two take about 107 minutes together, release 1.1 included (run release-5). The main targets by stage are `synth-chan`,
 `floorplan-chan`, `place-chan`, `cts-chan`, `route-chan`, `gds-chan`, `views-chan` for the
 partition and `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `gds-top`,
 `views-top` for the top. Results go to `build/`, which may be a link to a cache folder. A stage
