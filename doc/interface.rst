@@ -310,11 +310,13 @@ values after its readout until the next wafer opens. The first sample of a wafer
 ``SAMPLE_COUNT`` reads 1 after it. Both counters are 32 bits and wrap.
 
 ``ID`` came with release 1.1. It holds the block code and the release number, whose values
-are given in *Gaillardia-HMA specification*, section Identification. It is read like every
-other register, and the rules of section Responses apply to it unchanged, those during a core
-reset included. In release 1.0 the address 0x18 was unmapped, so a read returned 0 and a write got
-SLVERR. Software can therefore tell the releases apart, because a release 1.0 block reads 0
-where a later one reads its block code.
+are given in *Gaillardia-HMA specification*, section Identification. Release 1.1 reads
+0x484D0101 there. Release 1.2 reads 0x484D0102 (release number 0x0102), which it got by a
+metal-only change on release 1.1's layout. ``ID`` is read like every other register, and the
+rules of section Responses apply to it unchanged, those during a core reset included. In
+release 1.0 the address 0x18 was unmapped, so a read returned 0 and a write got SLVERR.
+Software can therefore tell the releases apart, because a release 1.0 block reads 0 where a
+later one reads its block code.
 
 ``COEF_INIT`` words above ``POLY_ORDER`` read back as written and are not used.
 ``COEF_CUR`` words above ``POLY_ORDER`` read 0. ``COEF_CUR`` of a partition reads its initial

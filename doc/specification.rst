@@ -676,21 +676,25 @@ The read-only register ``ID`` tells software which block it is talking to and wh
 It came with release 1.1. Its address and field positions are given in *Gaillardia-HMA
 interface*, section Registers, and its values are these:
 
-.. list-table:: ``ID`` in release 1.1
+.. list-table:: ``ID`` in releases 1.1 and 1.2
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 35 35
 
    * - Field
-     - Value
+     - Release 1.1
+     - Release 1.2
    * - block code
-     - 0x484D, the ASCII letters "HM", the same in every release
+     - 0x484D, the ASCII letters "HM"
+     - 0x484D
    * - major release number
+     - 0x01
      - 0x01
    * - minor release number
      - 0x01
+     - 0x02
 
-Release 1.1 therefore reads 0x484D0101. In release 1.0 the address of ``ID`` was unmapped and
-read 0, so a block that reads 0 there is a release 1.0 block.
+Release 1.1 therefore reads 0x484D0101 and release 1.2 reads 0x484D0102. In release 1.0 the
+address of ``ID`` was unmapped and read 0, so a block that reads 0 there is a release 1.0 block.
 
 The register file answers a read of ``ID`` with 0 like an unmapped word, and the lite slave
 puts the identification into the read data of an access whose held address is that of ``ID``.
@@ -699,6 +703,11 @@ block code is constant logic there. The release number is the parameter ``NUMBER
 module ``hma_release``, which drives each of its 16 bits from a tie cell of its own. Beside each tie the layout places a spare tie of the opposite value with its output
 unconnected, so a later release can change the number by a change of metal alone, without
 adding or moving a cell (*Gaillardia-HMA integration notes*, section Identification register).
+
+Release 1.2 is such a change. It is release 1.1's layout with the release number changed from
+0x0101 to 0x0102 in metal alone. The load nets of bits 0 and 1 moved to their spare ties, so
+bit 0 now comes from a low tie and bit 1 from a high one, and no cell was added, removed or
+moved.
 
 
 Clock gating and power
