@@ -201,5 +201,11 @@ FORCE:
 -include flow/flat.mk
 -include flow/power.mk
 -include flow/handoff.mk
+# A run of the release checks on another layout (CHECKS_LAYOUT) leaves the releases' own
+# rules out, so that none of them can remake that run's inputs.
+ifndef CHECKS_LAYOUT
 -include flow/eco.mk
+-include flow/metal_src.mk
+-include flow/metal.mk
+endif
 -include flow/eco_checks.mk

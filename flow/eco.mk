@@ -82,7 +82,7 @@ ECO_SPARES = $(PYTHON) flow/eco_spares.py --lef $(ECO_CELL_LEF)
 
 .PHONY: eco-spares eco-spares-test
 eco-spares: $(ECO)/route/routed.odb
-	@$(ECO_SPARES) --def $(ECO)/route/routed.def --netlist $(ECO)/route/routed.v > $(ECO)/route/spares.log 2>&1; \
+	@$(ECO_SPARES) --def $(ECO)/route/routed.def --netlist $(ECO)/route/routed.v --number 0x0101 > $(ECO)/route/spares.log 2>&1; \
 	  status=$$?; tail -n 1 $(ECO)/route/spares.log; [ $$status -eq 0 ] || { cat $(ECO)/route/spares.log; exit 1; }
 
 eco-spares-test: $(ECO)/route/routed.odb

@@ -12,6 +12,7 @@ ECO_VIEWS ?= $(ECO)/views
 ECO_CHECKS ?= $(ECO)/checks
 ECO_FLAT ?= $(ECO)/flat_timing
 ECO_HANDOFF ?= $(HANDOFF)/release-1.1
+ECO_FROZEN_START ?= $(TOP)/route/routed.def
 
 ECO_NEGATIVE := $(ECO_CHECKS)/negative
 ECO_POWER := $(ECO_CHECKS)/power
@@ -222,7 +223,7 @@ eco-power: $(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/$(ECO_RUN)-$(run).verdict)
 	    echo "eco-power FAIL: the power check of $$run did not pass or gave no power/instances.tsv" \
 	      "(see $(SIGNOFF_OUT)/$$run.log)"; exit 1; fi; \
 	done
-	@$(call power_ratios,--rtl $(ECO_SRC)/rtl/hma_top.sv --frozen-start $(TOP)/route/routed.def --report $(ECO_POWER_REPORT))
+	@$(call power_ratios,--rtl $(ECO_SRC)/rtl/hma_top.sv --frozen-start $(ECO_FROZEN_START) --report $(ECO_POWER_REPORT))
 
 # The idle run with five times its power must fail the idle ratio
 eco-power-ratios-test: private POWER_IDLE = $(ECO_POWER)/idle_high
@@ -233,7 +234,7 @@ eco-power-ratios-test:
 	  { $$column = 5 * $$column; print }' $(SIGNOFF_OUT)/$(ECO_RUN)-idle/power/instances.tsv > $(ECO_POWER)/idle_high/power/instances.tsv
 	@if cmp -s $(SIGNOFF_OUT)/$(ECO_RUN)-idle/power/instances.tsv $(ECO_POWER)/idle_high/power/instances.tsv; then \
 	  echo "eco-power-ratios-test FAIL: the fault was not applied"; exit 1; fi
-	@if ( $(call power_ratios,--rtl $(ECO_SRC)/rtl/hma_top.sv --frozen-start $(TOP)/route/routed.def) ) > $(ECO_POWER)/idle_high.log 2>&1; then \
+	@if ( $(call power_ratios,--rtl $(ECO_SRC)/rtl/hma_top.sv --frozen-start $(ECO_FROZEN_START)) ) > $(ECO_POWER)/idle_high.log 2>&1; then \
 	  cat $(ECO_POWER)/idle_high.log; echo "eco-power-ratios-test FAIL: five times the idle power passed"; exit 1; \
 	elif grep -q '^power: idle / workload = .* FAIL$$' $(ECO_POWER)/idle_high.log; then \
 	  grep -E '^power: idle / workload|^power ratios' $(ECO_POWER)/idle_high.log; \

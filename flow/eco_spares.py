@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Release ties and their spares in a written layout and netlist.
 
-For each bit of the release number: one driving tie with exactly one load, and one tie of the
-other value with its output open, abutting the driving tie on its right in the same row and
-orientation.
+Each bit of the release number is a pair of ties, one of each value: the tie that the RTL
+names and the spare that abuts it on its right in the same row and orientation. Either of the
+two may drive the bit's one load, and the other's output is open. With --number, the drivers
+must give that number.
 """
 import argparse
 import re
@@ -19,6 +20,7 @@ def main():
     parser.add_argument("--lef", required=True, help="the cells' LEF, for the ties' width")
     parser.add_argument("--prefix", default="u_lite_slave.u_release.g_bit")
     parser.add_argument("--bits", type=int, default=16)
+    parser.add_argument("--number", help="the release number that the drivers must give")
     arguments = parser.parse_args()
 
     lef = open(arguments.lef).read()
@@ -46,13 +48,15 @@ def main():
         escaped = re.escape(net)
         return len(re.findall(rf"\(\s*\\?{escaped}\s*\)", netlist)) - 1
 
+    value = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
+    number = int(arguments.number, 0) if arguments.number else None
     failures = []
     for bit in range(arguments.bits):
         base = f"{arguments.prefix}[{bit}]"
         ties = [name for name in places if name.startswith(base + ".") and name.endswith(".u_tie")]
         spare = f"{base}.u_spare"
         if len(ties) != 1 or spare not in places:
-            failures.append(f"bit {bit}: {len(ties)} driving ties, spare {'found' if spare in places else 'missing'}")
+            failures.append(f"bit {bit}: {len(ties)} ties, spare {'found' if spare in places else 'missing'}")
             continue
         tie = ties[0]
         tie_master, tie_x, tie_y, tie_orient = places[tie]
@@ -65,23 +69,37 @@ def main():
         if spare_x != tie_x + width[tie_master]:
             problems.append(f"spare at x {spare_x / 1000:.2f} um, not abutting the tie's right edge "
                             f"{(tie_x + width[tie_master]) / 1000:.2f} um")
-        tie_nets = connections.get(tie, [])
-        if len(tie_nets) != 1 or loads(tie_nets[0]) != 1:
-            problems.append(f"driving tie has {len(tie_nets)} nets and "
-                            f"{loads(tie_nets[0]) if len(tie_nets) == 1 else 0} loads, expected one load")
-        if connections.get(spare, None) != []:
-            problems.append(f"spare output is connected ({connections.get(spare)})")
+        drivers = []
+        for name in (tie, spare):
+            nets = connections.get(name, None)
+            if nets is None:
+                problems.append(f"{name} not in the netlist")
+            elif nets and loads(nets[0]) >= 1:
+                drivers.append((name, loads(nets[0])))
+            elif nets:
+                problems.append(f"{name} connected to {nets[0]} without a load")
+        if len(drivers) != 1:
+            problems.append(f"{len(drivers)} of the pair's outputs connected to loads, expected one")
+        elif drivers[0][1] != 1:
+            problems.append(f"the driving tie has {drivers[0][1]} loads, expected one")
+        driver = drivers[0][0] if len(drivers) == 1 else None
+        if driver and number is not None:
+            driven = value[places[driver][0]]
+            if driven != (number >> bit) & 1:
+                problems.append(f"drives {driven}, release number {number:#06x} wants {(number >> bit) & 1}")
         if problems:
             failures.append(f"bit {bit}: " + "; ".join(problems))
         else:
+            driving = "tie" if driver == tie else "spare"
             print(f"release tie: bit {bit} {tie_master} {tie} at ({tie_x / 1000:.2f}, {tie_y / 1000:.2f}) {tie_orient}, "
-                  f"spare {spare_master} abutting")
+                  f"spare {spare_master} abutting, the {driving} drives")
     for failure in failures:
         print(f"release ties: {failure}")
     if failures:
         print(f"release ties FAIL: {len(failures)} of {arguments.bits} bits")
         return 1
-    print(f"release ties PASS: {arguments.bits} ties with their spares")
+    given = f", release number {number:#06x}" if number is not None else ""
+    print(f"release ties PASS: {arguments.bits} ties with their spares{given}")
     return 0
 
 

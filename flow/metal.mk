@@ -1,0 +1,185 @@
+# Release 1.2: the release number changed in metal alone on release 1.1's routed top
+#
+# Each bit's load net moves to the other tie of its pair where the requested number needs it.
+# No cell is added, removed, resized or moved, fill included, and only the moved nets are
+# routed again. The number is given as METAL_NUMBER, release 1.2's by default.
+
+METAL ?= $(BUILD)/metal
+METAL_SRC ?= $(METAL)/src
+METAL_NUMBER ?= 0x0102
+METAL_ROUTE := $(METAL)/route
+METAL_START_DEF := $(ECO)/route/routed.def
+# Signal layers offered to the router, in turn, until the moved nets route clean. The
+# lowest ranges come first, and the last is the most the change may use.
+METAL_LAYER_RANGES ?= Metal1-Metal2 Metal1-Metal3
+METAL_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+METAL_ALL_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+METAL_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS)
+
+.PHONY: metal-route metal-gds metal-cells metal-cells-test metal-wires metal-negative metal-spares metal-spares-test signoff-metal \
+  metal-checks metal-checks-negative handoff-metal metal-paths layouts-identical
+
+metal-route: $(METAL_ROUTE)/routed.odb
+metal-gds: $(METAL)/gds/hma_top.gds
+
+# $(call metal_stage,START DEF,OUT,RANGES): the stage on a start layout, trying each layer
+# range in turn. A request that the tie pairs can't meet stops at once.
+metal_stage = rm -rf $(2) && mkdir -p $(2); routed=; \
+  for range in $(3); do \
+    mkdir -p $(2)/$$range; \
+    if env $(METAL_ENV) METAL_OUT=$(2)/$$range METAL_START_DEF=$(1) METAL_NUMBER=$(METAL_NUMBER) \
+      METAL_BOTTOM_LAYER=$${range%-*} METAL_TOP_LAYER=$${range\#*-} $(PNR) flow/metal_eco.tcl > $(2)/$$range/metal.log 2>&1; then \
+      grep -E '^metal (move|route)' $(2)/$$range/metal.log; routed=$$range; break; fi; \
+    if grep -q '^metal FAIL' $(2)/$$range/metal.log; then grep -E '^metal FAIL|^Error' $(2)/$$range/metal.log; \
+      echo "metal-route FAIL: release number $(METAL_NUMBER) needs a change below the metal layers"; exit 1; fi; \
+    grep -E '^metal route|^Error|ERROR' $(2)/$$range/metal.log | tail -n 4; echo "metal route: not routed with $$range"; \
+  done; \
+  if [ -z "$$routed" ]; then echo "metal-route FAIL: the moved nets do not route within $(lastword $(3))"; exit 1; fi; \
+  echo "$$routed" > $(2)/layers.txt; \
+  $(PYTHON) flow/metal_splice.py --start $(1) --scratch $(2)/$$routed/scratch.def --nets $(2)/$$routed/moved.txt --out $(2)/routed.def
+
+# The stage
+$(METAL_ROUTE)/inputs.hash: $(ECO)/route/routed.odb FORCE
+	@$(STAMP) $@ --set "number=$(METAL_NUMBER) ranges=$(METAL_LAYER_RANGES)" $(METAL_START_DEF) flow/metal_eco.tcl \
+	  flow/metal_splice.py flow/metal_final.tcl flow/metal_wires.py flow/top_setup.tcl flow/spef_scale.tcl flow/wire_rc.tcl \
+	  tools/pnr_options.tcl $(CHAN_VIEWS)/hma_chan.lef
+
+$(METAL_ROUTE)/routed.odb: $(METAL_ROUTE)/inputs.hash
+	@rm -f $@
+	@$(call metal_stage,$(METAL_START_DEF),$(METAL)/stage,$(METAL_LAYER_RANGES))
+	@mkdir -p $(METAL_ROUTE) && cp $(METAL)/stage/routed.def $(METAL_ROUTE)/routed.def
+	$(call run,$(METAL_ROUTE)/final.log,env $(TOP_ENV_TREE) TOP_OUT=$(METAL_ROUTE) METAL_DEF=$(METAL_ROUTE)/routed.def \
+	  $(PNR) flow/metal_final.tcl)
+	@grep -E '^(worst slack|tns)' $(METAL_ROUTE)/final.log
+	@$(PYTHON) flow/metal_wires.py --before $(METAL_START_DEF) --after $(METAL_ROUTE)/routed.def --lef $(METAL_TECH_LEF) \
+	  --layers $(METAL_ALL_LAYERS) --changed $(METAL_ROUTE)/masks.txt > $(METAL_ROUTE)/wires.txt
+	@grep -E '^metal wires: (.* differ|masks)' $(METAL_ROUTE)/wires.txt
+
+# Cells against release 1.1's, fill and taps included. The sign-off command counts a spare
+# that the change connects as an added cell, so this comparison stands in for its figures.
+metal-cells: $(METAL_ROUTE)/routed.odb
+	@$(PYTHON) flow/metal_cells.py --start $(METAL_START_DEF) --final $(METAL_ROUTE)/routed.def
+
+# The comparison must fail on a tie moved by one site and a spare of the other cell
+metal-cells-test: $(METAL_ROUTE)/routed.odb
+	@mkdir -p $(METAL)/negative
+	@awk '$$2 == "u_lite_slave.u_release.g_bit\\[5\\].g_low.u_tie" { $$7 += 480 } \
+	  $$2 == "u_lite_slave.u_release.g_bit\\[6\\].u_spare" { $$3 = "sg13g2_tielo" } { print }' \
+	  $(METAL_ROUTE)/routed.def > $(METAL)/negative/cells.def
+	@if cmp -s $(METAL_ROUTE)/routed.def $(METAL)/negative/cells.def; then echo "metal-cells-test FAIL: the faults were not applied"; exit 1; fi
+	@if $(PYTHON) flow/metal_cells.py --start $(METAL_START_DEF) --final $(METAL)/negative/cells.def > $(METAL)/negative/cells.log 2>&1; then \
+	  cat $(METAL)/negative/cells.log; echo "metal-cells-test FAIL: a moved and a resized cell passed"; exit 1; fi
+	@if grep -q 'moved u_lite_slave.u_release.g_bit\\\[5\\\].g_low.u_tie' $(METAL)/negative/cells.log \
+	  && grep -q 'resized u_lite_slave.u_release.g_bit\\\[6\\\].u_spare' $(METAL)/negative/cells.log; then \
+	  grep '^metal cells' $(METAL)/negative/cells.log; echo "metal-cells-test PASS: a moved and a resized cell failed"; \
+	else cat $(METAL)/negative/cells.log; echo "metal-cells-test FAIL: not failed on both cells"; exit 1; fi
+
+metal-wires: $(METAL_ROUTE)/routed.odb
+	@cat $(METAL_ROUTE)/wires.txt
+
+# Requests that need a change below the metal layers, each of which must stop the stage: a
+# pair without its spare, a spare of the tie's own value, and layers too few to reach a load
+metal-negative: $(ECO)/route/routed.odb
+	@rm -rf $(METAL)/negative && mkdir -p $(METAL)/negative
+	@awk '$$2 == "u_lite_slave.u_release.g_bit\\[0\\].u_spare" { next } \
+	  /^COMPONENTS [0-9]+ ;/ { $$2 -= 1 } { print }' $(METAL_START_DEF) > $(METAL)/negative/no_spare.def
+	@sed 's/^\( *- u_lite_slave\.u_release\.g_bit\\\[1\\\]\.u_spare \)sg13g2_tiehi /\1sg13g2_tielo /' \
+	  $(METAL_START_DEF) > $(METAL)/negative/same_value.def
+	@for case in no_spare same_value; do \
+	  if cmp -s $(METAL_START_DEF) $(METAL)/negative/$$case.def; then echo "metal-negative FAIL: the $$case fault was not applied"; exit 1; fi; \
+	done
+	@if ( $(call metal_stage,$(METAL)/negative/no_spare.def,$(METAL)/negative/no_spare,$(METAL_LAYER_RANGES)) ) \
+	  > $(METAL)/negative/no_spare.log 2>&1; then cat $(METAL)/negative/no_spare.log; echo "metal-negative FAIL: a missing spare passed"; exit 1; fi
+	@grep -q '^metal FAIL: bit 0: no open spare' $(METAL)/negative/no_spare.log \
+	  || { tail -n 5 $(METAL)/negative/no_spare.log; echo "metal-negative FAIL: not failed on bit 0's missing spare"; exit 1; }
+	@grep -E '^metal(-route)? FAIL' $(METAL)/negative/no_spare.log
+	@if ( $(call metal_stage,$(METAL)/negative/same_value.def,$(METAL)/negative/same_value,$(METAL_LAYER_RANGES)) ) \
+	  > $(METAL)/negative/same_value.log 2>&1; then cat $(METAL)/negative/same_value.log; echo "metal-negative FAIL: a spare of the wrong value passed"; exit 1; fi
+	@grep -q '^metal FAIL: bit 1: the spare .* the tie'"'"'s own value' $(METAL)/negative/same_value.log \
+	  || { tail -n 5 $(METAL)/negative/same_value.log; echo "metal-negative FAIL: not failed on bit 1's spare"; exit 1; }
+	@grep -E '^metal(-route)? FAIL' $(METAL)/negative/same_value.log
+	@if ( $(call metal_stage,$(METAL_START_DEF),$(METAL)/negative/few_layers,Metal1-Metal2) ) \
+	  > $(METAL)/negative/few_layers.log 2>&1; then cat $(METAL)/negative/few_layers.log; echo "metal-negative FAIL: routing on Metal1 and Metal2 alone passed"; exit 1; fi
+	@grep -q '^metal-route FAIL: the moved nets do not route within Metal1-Metal2' $(METAL)/negative/few_layers.log \
+	  || { tail -n 5 $(METAL)/negative/few_layers.log; echo "metal-negative FAIL: not failed on the layers"; exit 1; }
+	@grep -E '^metal route: [0-9]+ violations|^metal-route FAIL' $(METAL)/negative/few_layers.log
+	@echo "metal-negative PASS: a missing spare, a spare of the wrong value and too few layers stopped the stage"
+
+# Merged GDS with the unchanged partition
+$(METAL)/gds/hma_top.gds: $(METAL_ROUTE)/routed.odb $(CHAN_GDS) flow/top_gds.py
+	@mkdir -p $(METAL)/gds
+	$(call run,$(METAL)/gds/stream.log,$(or $(KLAYOUT),klayout) -b -r flow/top_gds.py \
+	  -rd def=$(METAL_ROUTE)/routed.def -rd out=$(METAL)/gds/streamed.gds -rd top=hma_top \
+	  -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS)")
+	@if grep -q 'Macro not found' $(METAL)/gds/stream.log; then grep 'Macro not found' $(METAL)/gds/stream.log; \
+	  echo "metal-gds FAIL: a block was placed without its LEF"; exit 1; fi
+	@mv $(METAL)/gds/streamed.gds $@ && grep '^stream:' $(METAL)/gds/stream.log
+
+# Release ties of the written layout: either tie of each pair may drive, and together they
+# must give the requested number. The test breaks two pairs and must fail on both.
+metal-spares: $(METAL_ROUTE)/routed.odb
+	@$(ECO_SPARES) --def $(METAL_ROUTE)/routed.def --netlist $(METAL_ROUTE)/routed.v --number $(METAL_NUMBER) \
+	  > $(METAL_ROUTE)/spares.log 2>&1; status=$$?; tail -n 1 $(METAL_ROUTE)/spares.log; \
+	  [ $$status -eq 0 ] || { cat $(METAL_ROUTE)/spares.log; exit 1; }
+
+metal-spares-test: $(METAL_ROUTE)/routed.odb
+	@mkdir -p $(METAL)/negative
+	@awk '$$2 == "u_lite_slave.u_release.g_bit\\[0\\].g_high.u_tie" { $$7 -= 480 } { print }' \
+	  $(METAL_ROUTE)/routed.def > $(METAL)/negative/tie_moved.def
+	@if cmp -s $(METAL_ROUTE)/routed.def $(METAL)/negative/tie_moved.def; then echo "metal-spares-test FAIL: the move was not applied"; exit 1; fi
+	@sed 's/^\( *sg13g2_tie\w* \\u_lite_slave.u_release.g_bit\[1\].g_low.u_tie *\)();/\1(.L_LO(eco_net_44));/' \
+	  $(METAL_ROUTE)/routed.v > $(METAL)/negative/both_drive.v
+	@if cmp -s $(METAL_ROUTE)/routed.v $(METAL)/negative/both_drive.v; then echo "metal-spares-test FAIL: the connection was not applied"; exit 1; fi
+	@if $(ECO_SPARES) --def $(METAL)/negative/tie_moved.def --netlist $(METAL)/negative/both_drive.v --number $(METAL_NUMBER) \
+	  > $(METAL)/negative/spares.log 2>&1; then cat $(METAL)/negative/spares.log; echo "metal-spares-test FAIL: broken pairs passed"; exit 1; fi
+	@if grep -q '^release ties: bit 0: .*abutting' $(METAL)/negative/spares.log && grep -q '^release ties: bit 1: .*connected to loads' $(METAL)/negative/spares.log; then \
+	  grep '^release ties' $(METAL)/negative/spares.log; echo "metal-spares-test PASS: a moved tie and a pair that drives twice failed"; \
+	else cat $(METAL)/negative/spares.log; echo "metal-spares-test FAIL: not failed on both faults"; exit 1; fi
+
+# Whole sign-off, after the partition's run that its levels check reads
+METAL_SIGNOFF_OPTIONS ?= --release
+
+$(SIGNOFF_OUT)/hma_top_metal.verdict: $(SIGNOFF_OUT)/hma_chan.verdict power-macro $(METAL)/gds/hma_top.gds \
+  $(METAL)/synth/hma_top.v $(METAL_SRC)/design_eco.json FORCE
+	@$(call signoff_run,signoff/hma_top_metal.toml,hma_top_metal,$(METAL_SIGNOFF_OPTIONS))
+
+signoff-metal: $(SIGNOFF_OUT)/hma_top_metal.verdict
+	@$(call signoff_judge,hma_top_metal,signoff-metal)
+
+# The project's checks on release 1.2's layout, by release 1.1's targets with its paths. The
+# release make files stay out of that run, so that none of their rules can remake its inputs.
+METAL_CHECK_VARS = CHECKS_LAYOUT=metal ECO=$(METAL) ECO_SRC=$(METAL_SRC) ECO_DB=$(METAL_ROUTE)/routed.odb \
+  ECO_DEF=$(METAL_ROUTE)/routed.def ECO_GDS=$(METAL)/gds/hma_top.gds ECO_SIGNOFF=signoff/hma_top_metal.toml \
+  ECO_RUN=hma_top_metal ECO_HANDOFF=$(HANDOFF)/release-1.2 ECO_FROZEN_START=$(METAL_START_DEF)
+
+metal-checks: $(SIGNOFF_OUT)/hma_top_metal.verdict $(METAL_ROUTE)/routed.odb $(METAL_SRC)/design_eco.json
+	@$(MAKE) --no-print-directory eco-checks $(METAL_CHECK_VARS)
+
+metal-checks-negative: $(SIGNOFF_OUT)/hma_top_metal.verdict $(METAL_ROUTE)/routed.odb $(METAL_SRC)/design_eco.json
+	@$(MAKE) --no-print-directory eco-negative $(METAL_CHECK_VARS)
+
+handoff-metal: $(SIGNOFF_OUT)/hma_top_metal.verdict $(METAL_ROUTE)/routed.odb $(METAL)/gds/hma_top.gds
+	@$(MAKE) --no-print-directory handoff-eco $(METAL_CHECK_VARS)
+
+# Worst paths before and after at both corners
+metal-paths: $(METAL_ROUTE)/routed.odb
+	@mkdir -p $(METAL)/paths
+	@for corner in $(ECO_PATH_CORNERS); do \
+	  short=$$(echo $$corner | cut -d_ -f1); \
+	  for stage in release-1.1 release-1.2; do \
+	    if [ $$stage = release-1.1 ]; then db=$(ECO)/route/routed.odb; spef=$(ECO)/route/routed_$$short.spef; \
+	    else db=$(METAL_ROUTE)/routed.odb; spef=$(METAL_ROUTE)/routed_$$short.spef; fi; \
+	    $(call run,$(METAL)/paths/$${stage}_$$corner.rpt,env PATHS_CORNER=$$corner PATHS_NAME=$$stage PATHS_DB=$$db \
+	      PATHS_SPEF=$$spef CHAN_VIEWS=$(CHAN_VIEWS) TOP_SDC=constraints/hma_top_func.sdc $(PNR) flow/eco_paths.tcl) || exit 1; \
+	    echo "$$stage $$corner: $$(grep -E '^worst slack' $(METAL)/paths/$${stage}_$$corner.rpt | tr '\n' ' ')"; \
+	  done; \
+	done
+
+# Released layouts
+# Every earlier release must come out of this checkout as it was released, DEF for DEF.
+layouts-identical: $(CHAN)/route/route.odb $(TOP)/route/routed.odb $(ECO)/route/routed.odb
+	@$(PYTHON) flow/layout_hashes.py runs/released_layouts.txt --root $(BUILD)
+
+# make signoff and make handoff end with release 1.2, the change that is handed over
+signoff: layouts-identical signoff-metal metal-spares metal-checks metal-negative metal-spares-test metal-checks-negative
+handoff: handoff-metal
