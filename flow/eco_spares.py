@@ -49,7 +49,12 @@ def main():
         return len(re.findall(rf"\(\s*\\?{escaped}\s*\)", netlist)) - 1
 
     value = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
-    number = int(arguments.number, 0) if arguments.number else None
+    number = None
+    if arguments.number:
+        if not re.fullmatch(r"0[xX][0-9a-fA-F]{1,4}", arguments.number):
+            print(f"release ties FAIL: release number {arguments.number} is not written as 0x and one to four hex digits")
+            return 1
+        number = int(arguments.number, 16)
     failures = []
     for bit in range(arguments.bits):
         base = f"{arguments.prefix}[{bit}]"

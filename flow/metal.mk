@@ -9,34 +9,43 @@ METAL_SRC ?= $(METAL)/src
 METAL_NUMBER ?= 0x0102
 METAL_ROUTE := $(METAL)/route
 METAL_START_DEF := $(ECO)/route/routed.def
-# Signal layers offered to the router, in turn, until the moved nets route clean. The
-# lowest ranges come first, and the last is the most the change may use.
+# Signal layers offered to the router, each in a session of its own. The last is the most
+# that the change may use.
 METAL_LAYER_RANGES ?= Metal1-Metal2 Metal1-Metal3
 METAL_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 METAL_ALL_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
 METAL_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS)
 
-.PHONY: metal-route metal-gds metal-cells metal-cells-test metal-wires metal-negative metal-spares metal-spares-test signoff-metal \
-  metal-checks metal-checks-negative handoff-metal metal-paths layouts-identical
+.PHONY: metal-route metal-gds metal-cells metal-cells-test metal-wires signoff-metal-test metal-negative metal-spares metal-spares-test signoff-metal \
+  metal-checks metal-checks-negative handoff-metal metal-paths layouts-identical layouts-identical-test
 
 metal-route: $(METAL_ROUTE)/routed.odb
 metal-gds: $(METAL)/gds/hma_top.gds
 
-# $(call metal_stage,START DEF,OUT,RANGES): the stage on a start layout, trying each layer
-# range in turn. A request that the tie pairs can't meet stops at once.
-metal_stage = rm -rf $(2) && mkdir -p $(2); routed=; \
+# $(call metal_stage,START DEF,OUT,RANGES[,NUMBER]): the stage on a start layout with each layer range.
+# Of the ranges that route clean, the one that changes the fewest masks wins, then the one
+# with the least wire. A request that the tie pairs can't meet stops at once.
+metal_stage = rm -rf $(2) && mkdir -p $(2) && : > $(2)/routes.txt; \
   for range in $(3); do \
     mkdir -p $(2)/$$range; \
-    if env $(METAL_ENV) METAL_OUT=$(2)/$$range METAL_START_DEF=$(1) METAL_NUMBER=$(METAL_NUMBER) \
+    if env $(METAL_ENV) METAL_OUT=$(2)/$$range METAL_START_DEF=$(1) METAL_NUMBER=$(or $(4),$(METAL_NUMBER)) \
       METAL_BOTTOM_LAYER=$${range%-*} METAL_TOP_LAYER=$${range\#*-} $(PNR) flow/metal_eco.tcl > $(2)/$$range/metal.log 2>&1; then \
-      grep -E '^metal (move|route)' $(2)/$$range/metal.log; routed=$$range; break; fi; \
-    if grep -q '^metal FAIL' $(2)/$$range/metal.log; then grep -E '^metal FAIL|^Error' $(2)/$$range/metal.log; \
-      echo "metal-route FAIL: release number $(METAL_NUMBER) needs a change below the metal layers"; exit 1; fi; \
-    grep -E '^metal route|^Error|ERROR' $(2)/$$range/metal.log | tail -n 4; echo "metal route: not routed with $$range"; \
+      $(PYTHON) flow/metal_splice.py --start $(1) --scratch $(2)/$$range/scratch.def --nets $(2)/$$range/moved.txt \
+        --out $(2)/$$range/routed.def > $(2)/$$range/splice.log 2>&1 || { cat $(2)/$$range/splice.log; exit 1; }; \
+      $(PYTHON) flow/metal_wires.py --before $(1) --after $(2)/$$range/routed.def --lef $(METAL_TECH_LEF) \
+        --layers $(METAL_ALL_LAYERS) > $(2)/$$range/wires.txt 2>&1 || { cat $(2)/$$range/wires.txt; exit 1; }; \
+      total=$$(sed -n 's/^metal wires: total: \([0-9]*\) masks, \([0-9.]*\) um .*/\1 \2/p' $(2)/$$range/wires.txt); \
+      [ -n "$$total" ] || { echo "metal-route FAIL: no total in $(2)/$$range/wires.txt"; exit 1; }; \
+      echo "$$total $$range" >> $(2)/routes.txt; \
+      echo "metal route: $$range routed clean, masks changed:$$(grep '^metal wires: masks changed' $(2)/$$range/wires.txt | cut -d: -f3) ($$total)"; \
+    elif grep -q '^metal FAIL' $(2)/$$range/metal.log; then grep -E '^metal FAIL' $(2)/$$range/metal.log; \
+      echo "metal-route FAIL: the stage stopped on release number $(or $(4),$(METAL_NUMBER))"; exit 1; \
+    else grep -E '^metal route: [0-9]+ violations|^Error|ERROR' $(2)/$$range/metal.log | tail -n 3; echo "metal route: $$range not routed"; fi; \
   done; \
+  routed=$$(sort -s -k1,1n -k2,2g $(2)/routes.txt | head -n 1 | cut -d' ' -f3); \
   if [ -z "$$routed" ]; then echo "metal-route FAIL: the moved nets do not route within $(lastword $(3))"; exit 1; fi; \
-  echo "$$routed" > $(2)/layers.txt; \
-  $(PYTHON) flow/metal_splice.py --start $(1) --scratch $(2)/$$routed/scratch.def --nets $(2)/$$routed/moved.txt --out $(2)/routed.def
+  echo "$$routed" > $(2)/layers.txt; grep -E '^metal move' $(2)/$$routed/metal.log; echo "metal route: $$routed taken"; \
+  cp $(2)/$$routed/routed.def $(2)/routed.def
 
 # The stage
 $(METAL_ROUTE)/inputs.hash: $(ECO)/route/routed.odb FORCE
@@ -103,7 +112,18 @@ metal-negative: $(ECO)/route/routed.odb
 	@grep -q '^metal-route FAIL: the moved nets do not route within Metal1-Metal2' $(METAL)/negative/few_layers.log \
 	  || { tail -n 5 $(METAL)/negative/few_layers.log; echo "metal-negative FAIL: not failed on the layers"; exit 1; }
 	@grep -E '^metal route: [0-9]+ violations|^metal-route FAIL' $(METAL)/negative/few_layers.log
-	@echo "metal-negative PASS: a missing spare, a spare of the wrong value and too few layers stopped the stage"
+	@awk '$$2 == "u_lite_slave.u_release.g_bit\\[0\\].u_spare" { $$7 += 480 } { print }' $(METAL_START_DEF) > $(METAL)/negative/apart.def
+	@if ( $(call metal_stage,$(METAL)/negative/apart.def,$(METAL)/negative/apart,$(METAL_LAYER_RANGES)) ) \
+	  > $(METAL)/negative/apart.log 2>&1; then cat $(METAL)/negative/apart.log; echo "metal-negative FAIL: a spare apart from its tie passed"; exit 1; fi
+	@grep -q '^metal FAIL: bit 0: the spare .* does not abut' $(METAL)/negative/apart.log \
+	  || { tail -n 5 $(METAL)/negative/apart.log; echo "metal-negative FAIL: not failed on bit 0's spare"; exit 1; }
+	@grep -E '^metal FAIL' $(METAL)/negative/apart.log
+	@if ( $(call metal_stage,$(METAL_START_DEF),$(METAL)/negative/octal,$(METAL_LAYER_RANGES),0102) ) \
+	  > $(METAL)/negative/octal.log 2>&1; then cat $(METAL)/negative/octal.log; echo "metal-negative FAIL: a number without 0x passed"; exit 1; fi
+	@grep -q '^metal FAIL: release number 0102 is not written as 0x' $(METAL)/negative/octal.log \
+	  || { tail -n 5 $(METAL)/negative/octal.log; echo "metal-negative FAIL: not failed on the number"; exit 1; }
+	@grep -E '^metal FAIL' $(METAL)/negative/octal.log
+	@echo "metal-negative PASS: a missing spare, a spare of the wrong value, a spare apart from its tie, too few layers and a number without 0x stopped the stage"
 
 # Merged GDS with the unchanged partition
 $(METAL)/gds/hma_top.gds: $(METAL_ROUTE)/routed.odb $(CHAN_GDS) flow/top_gds.py
@@ -143,8 +163,25 @@ $(SIGNOFF_OUT)/hma_top_metal.verdict: $(SIGNOFF_OUT)/hma_chan.verdict power-macr
   $(METAL)/synth/hma_top.v $(METAL_SRC)/design_eco.json FORCE
 	@$(call signoff_run,signoff/hma_top_metal.toml,hma_top_metal,$(METAL_SIGNOFF_OPTIONS))
 
+# The command counts a spare put into use as an added cell (signoff/pending), so the run
+# passes here when it is open on those tool rows alone, and make says it is not signed off.
 signoff-metal: $(SIGNOFF_OUT)/hma_top_metal.verdict
-	@$(call signoff_judge,hma_top_metal,signoff-metal)
+	@grep -E 'FAIL|ERROR|OPEN' $(SIGNOFF_OUT)/hma_top_metal.log | head -n 40; head -n 1 $(SIGNOFF_OUT)/hma_top_metal.verdict
+	@$(PYTHON) flow/signoff_open.py $(SIGNOFF_OUT)/hma_top_metal/report.json || \
+	  { echo "signoff-metal FAIL: see $(SIGNOFF_OUT)/hma_top_metal.log"; exit 1; }
+
+# The judgement must fail when one of the open rows is not a tool row
+signoff-metal-test: $(SIGNOFF_OUT)/hma_top_metal.verdict
+	@mkdir -p $(METAL)/negative
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  items = [item for body in report["checks"].values() for item in body.get("items", []) if item.get("pending")]; \
+	  items[0]["pending"] = "the spares are counted"; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(SIGNOFF_OUT)/hma_top_metal/report.json $(METAL)/negative/report.json
+	@if $(PYTHON) flow/signoff_open.py $(METAL)/negative/report.json > $(METAL)/negative/report.log 2>&1; then \
+	  cat $(METAL)/negative/report.log; echo "signoff-metal-test FAIL: an open row that is not a tool row passed"; exit 1; \
+	elif grep -q '^sign-off report: open without a tool row: goals:cells_' $(METAL)/negative/report.log; then \
+	  grep -E '^sign-off report' $(METAL)/negative/report.log; echo "signoff-metal-test PASS: an open row that is not a tool row failed"; \
+	else cat $(METAL)/negative/report.log; echo "signoff-metal-test FAIL: not failed on the row"; exit 1; fi
 
 # The project's checks on release 1.2's layout, by release 1.1's targets with its paths. The
 # release make files stay out of that run, so that none of their rules can remake its inputs.
@@ -158,8 +195,16 @@ metal-checks: $(SIGNOFF_OUT)/hma_top_metal.verdict $(METAL_ROUTE)/routed.odb $(M
 metal-checks-negative: $(SIGNOFF_OUT)/hma_top_metal.verdict $(METAL_ROUTE)/routed.odb $(METAL_SRC)/design_eco.json
 	@$(MAKE) --no-print-directory eco-negative $(METAL_CHECK_VARS)
 
-handoff-metal: $(SIGNOFF_OUT)/hma_top_metal.verdict $(METAL_ROUTE)/routed.odb $(METAL)/gds/hma_top.gds
+# Views that differ from release 1.1's hand-off, by their manifests
+handoff-metal: $(SIGNOFF_OUT)/hma_top_metal.verdict $(METAL_ROUTE)/routed.odb $(METAL)/gds/hma_top.gds handoff-eco
 	@$(MAKE) --no-print-directory handoff-eco $(METAL_CHECK_VARS)
+	@sort -k 2 $(HANDOFF)/release-1.1/manifest.sha256 > $(HANDOFF)/release-1.2/release-1.1.sorted
+	@sort -k 2 $(HANDOFF)/release-1.2/manifest.sha256 > $(HANDOFF)/release-1.2/release-1.2.sorted
+	@join -j 2 $(HANDOFF)/release-1.2/release-1.1.sorted $(HANDOFF)/release-1.2/release-1.2.sorted \
+	  | awk '{ print "handoff-metal: " $$1 ($$2 == $$3 ? " same as release 1.1" : " differs from release 1.1") }' \
+	  | tee $(HANDOFF)/release-1.2/compare.txt
+	@if [ $$(wc -l < $(HANDOFF)/release-1.2/compare.txt) -ne $$(wc -l < $(HANDOFF)/release-1.2/manifest.sha256) ]; then \
+	  echo "handoff-metal FAIL: the two releases' hand-off folders hold different files"; exit 1; fi
 
 # Worst paths before and after at both corners
 metal-paths: $(METAL_ROUTE)/routed.odb
@@ -180,6 +225,18 @@ metal-paths: $(METAL_ROUTE)/routed.odb
 layouts-identical: $(CHAN)/route/route.odb $(TOP)/route/routed.odb $(ECO)/route/routed.odb
 	@$(PYTHON) flow/layout_hashes.py runs/released_layouts.txt --root $(BUILD)
 
+# The check must fail when one released hash is off by a digit
+layouts-identical-test: $(CHAN)/route/route.odb $(TOP)/route/routed.odb $(ECO)/route/routed.odb
+	@mkdir -p $(METAL)/negative
+	@sed '/ eco\/route\/routed.def /s/^f/0/' runs/released_layouts.txt > $(METAL)/negative/layouts.txt
+	@if cmp -s runs/released_layouts.txt $(METAL)/negative/layouts.txt; then echo "layouts-identical-test FAIL: the fault was not applied"; exit 1; fi
+	@if $(PYTHON) flow/layout_hashes.py $(METAL)/negative/layouts.txt --root $(BUILD) > $(METAL)/negative/layouts.log 2>&1; then \
+	  cat $(METAL)/negative/layouts.log; echo "layouts-identical-test FAIL: a wrong hash passed"; exit 1; \
+	elif grep -q '^layouts: release 1.1 top: .* FAIL$$' $(METAL)/negative/layouts.log; then \
+	  grep -E 'release 1.1|^layouts FAIL' $(METAL)/negative/layouts.log; echo "layouts-identical-test PASS: a wrong hash failed"; \
+	else cat $(METAL)/negative/layouts.log; echo "layouts-identical-test FAIL: not failed on release 1.1"; exit 1; fi
+
 # make signoff and make handoff end with release 1.2, the change that is handed over
-signoff: layouts-identical signoff-metal metal-spares metal-checks metal-negative metal-spares-test metal-checks-negative
+signoff: layouts-identical signoff-metal metal-cells metal-spares metal-checks metal-negative metal-cells-test metal-spares-test \
+  signoff-metal-test metal-checks-negative layouts-identical-test
 handoff: handoff-metal

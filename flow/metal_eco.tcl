@@ -9,7 +9,11 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $::env(METAL_OUT)
-set number [expr {$::env(METAL_NUMBER) + 0}]
+if {![regexp {^0[xX][0-9a-fA-F]{1,4}$} $::env(METAL_NUMBER)]} {
+  puts "metal FAIL: release number $::env(METAL_NUMBER) is not written as 0x and one to four hex digits"
+  error "metal: bad release number"
+}
+set number [expr {$::env(METAL_NUMBER)}]
 set top_layer $::env(METAL_TOP_LAYER)
 set bottom_layer $::env(METAL_BOTTOM_LAYER)
 
@@ -22,7 +26,6 @@ set_thread_count $::env(THREADS)
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-if {$number < 0 || $number > 0xffff} { error "metal: release number $::env(METAL_NUMBER) is not a 16-bit value" }
 if {[$tech findLayer $top_layer] eq "NULL"} { error "metal: no layer $top_layer" }
 
 # Release tie pairs, found by name and told apart by their loads
@@ -48,6 +51,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
   set members [expr {[info exists pair($bit)] ? $pair($bit) : {}}]
   set drivers {}
   set open {}
+  set dangling {}
   foreach inst $members {
     set master [[$inst getMaster] getName]
     if {![info exists value($master)]} {
@@ -55,7 +59,13 @@ for {set bit 0} {$bit < 16} {incr bit} {
       continue
     }
     set net [[$inst findITerm $output($master)] getNet]
-    if {[load_count $net] > 0} { lappend drivers $inst } elseif {$net eq "NULL"} { lappend open $inst }
+    if {[load_count $net] > 0} {
+      lappend drivers $inst
+    } elseif {$net eq "NULL"} {
+      lappend open $inst
+    } else {
+      lappend dangling "[$inst getName] drives [$net getName], which has no load"
+    }
   }
   if {[llength $drivers] != 1} {
     lappend problems "bit $bit: [llength $drivers] ties of the pair drive a load, not one"
@@ -65,12 +75,21 @@ for {set bit 0} {$bit < 16} {incr bit} {
   if {$value([[$driver getMaster] getName]) == $want} continue
 
   # The bit changes, so it needs an open tie of the other value beside its tie.
+  foreach text $dangling { lappend problems "bit $bit: $text" }
   set spares {}
   foreach inst $open {
     if {$value([[$inst getMaster] getName]) == $want} { lappend spares $inst }
   }
   if {[llength $spares] == 1} {
-    lappend moves [list $bit $driver [lindex $spares 0]]
+    set spare [lindex $spares 0]
+    set driver_box [$driver getBBox]
+    set spare_box [$spare getBBox]
+    if {[$spare_box yMin] != [$driver_box yMin] || [$spare getOrient] ne [$driver getOrient]
+        || ([$spare_box xMin] != [$driver_box xMax] && [$spare_box xMax] != [$driver_box xMin])} {
+      lappend problems "bit $bit: the spare [$spare getName] does not abut [$driver getName] in its row and orientation"
+    } else {
+      lappend moves [list $bit $driver $spare]
+    }
   } elseif {[llength $open] == 0} {
     lappend problems "bit $bit: no open spare beside [$driver getName]"
   } elseif {[llength $spares] == 0} {
@@ -83,7 +102,10 @@ if {[llength $problems] > 0} {
   foreach problem $problems { puts "metal FAIL: $problem" }
   error "metal: the release number [format 0x%04X $number] needs a change below the metal layers"
 }
-if {[llength $moves] == 0} { error "metal: the layout already has release number [format 0x%04X $number]" }
+if {[llength $moves] == 0} {
+  puts "metal FAIL: the layout already has release number [format 0x%04X $number]"
+  error "metal: nothing to change"
+}
 
 # Reconnection
 set moved_nets {}

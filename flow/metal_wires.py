@@ -116,6 +116,7 @@ def main():
     all_layers = arguments.layers.split(",")
 
     changed_layers = set()
+    new_wire = 0
     differing = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
     try:
         for key in differing:
@@ -123,6 +124,7 @@ def main():
             old_body, new_body = before.get(key, ""), after.get(key, "")
             old_shapes, old_length, old_vias = shapes(old_body, before_vias)
             new_shapes, new_length, new_vias = shapes(new_body, after_vias)
+            new_wire += sum(new_length.values())
             for layer, _ in (old_shapes - new_shapes) + (new_shapes - old_shapes):
                 changed_layers.add(layer)
             print(f"metal wires: {section.lower()} {name}")
@@ -142,6 +144,7 @@ def main():
     ordered = [layer for layer in all_layers if layer in changed_layers]
     print(f"metal wires: {len(differing)} nets differ")
     print(f"metal wires: masks changed: {', '.join(ordered) if ordered else 'none'}")
+    print(f"metal wires: total: {len(ordered)} masks, {new_wire / units:.2f} um of wire on the changed nets")
     print(f"metal wires: masks unchanged: {', '.join(layer for layer in all_layers if layer not in changed_layers)}")
     if arguments.changed:
         open(arguments.changed, "w").write("".join(f"{layer}\n" for layer in ordered))
