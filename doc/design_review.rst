@@ -6,7 +6,9 @@ Gaillardia-HMA was reviewed as a plan before design work, against the requiremen
 plan alone, by working concrete cases through it. Cases R1 to R9 come from that review. Cases
 S1 and S2 come from a second review of the refit arithmetic and of the reset scheme between
 the core and lite domains. Cases E1 to E8 come from a review of release 1.1, the register
-``ID`` added by ECO, against the change request and the change itself. Each fix is part of
+``ID`` added by ECO, against the change request and the change itself. Cases E9 to E14 come
+from a review of release 1.2, the release number changed in metal alone, worked the same way
+on its stage, its layout and its testbench. Each fix is part of
 *Gaillardia-HMA specification*, or of the flow where the row says so. The last column
 names the test or run that must cover the case. Test names are runs of the top-level
 testbench unless stated otherwise.
@@ -194,6 +196,59 @@ testbench unless stated otherwise.
      - sound
      - None. Each tie has one load, in the read data cone of its own bit.
      - Sign-off ``equiv`` and ``rtl``, ``registers`` reading 0x484D0101, and ``eco-spares``.
+   * - E9
+     - The stage offered Metal1 and Metal2 before Metal1 to Metal3 and took the first range
+       that routed clean. For 0x0103 the narrow range routed clean but changed the same five
+       masks as the wide one, since the old wires' Via2 and Metal3 go in any case, with
+       6.24 um of Metal1 and 22.92 um of Metal2 where the wide range needs a few microns.
+     - medium
+     - Flow: every range is routed in a session of its own, and of the clean routes the one
+       with the fewest changed masks and then the least wire is taken.
+     - ``make metal-route`` prints each range's masks and wire, and the one taken.
+   * - E10
+     - A spare moved away from its tie, a spare turned to another orientation, and a request
+       for the number that the layout already has ended without a ``FAIL`` line of the
+       stage, so the next range was tried and the message blamed the layers. A number
+       written 0102 was read as octal (0x0042) and moved four bits.
+     - low
+     - Flow: the stage checks that the spare abuts its tie in the same row and orientation
+       and takes a number only as 0x and one to four hex digits. Every stop prints its
+       reason.
+     - ``make metal-negative`` (a spare apart from its tie, the number 0102) and ``make
+       metal-spares``.
+   * - E11
+     - No ``ID`` read was offered in the first lite cycle after power-up or after all three
+       resets together. Those are the cases a chip meets first.
+     - low
+     - Release 1.2's testbench reads ``ID`` in the first lite cycle after both.
+     - ``resets``, which fails both reads on release 1.1's number.
+   * - E12
+     - The moved nets and their neighbours: crosstalk and antenna. The flow's own SPEF holds
+       no coupling, so crosstalk cannot be judged from it.
+     - sound
+     - None. With coupling kept, bit 1's net rose from 0.730 to 1.020 fF of coupling, at most
+       0.338 fF to one neighbour (16% of its total). A tie's net is static, so it adds no
+       noise, and a glitch on it could not exceed 0.2 V even undriven. The new wires reach
+       one gate of 0.24 um2 with about 2.4 um2 of metal, against a ratio of 200.
+     - ``make metal-coupling``, and sign-off ``antenna`` on release 1.2.
+   * - E13
+     - A spare in a flipped row (bit 0's pair sits in an FS row, bit 1's in an N row), and a
+       spare whose orientation differs from its tie's.
+     - sound
+     - None. Both new pin ends land inside the mirrored pin shapes, and 0x0103, 0x0100 and
+       0x8102 routed clean. A spare turned to N beside its FS tie is refused by the stage
+       (E10) and by the tie check.
+     - ``make metal-spares`` and sign-off ``lvs`` on release 1.2.
+   * - E14
+     - A request for a bit whose pair is broken: spare missing, spare of the tie's value,
+       spare on a dangling net, spare on another bit's net, tie and spare on one net. Also
+       the same pairs when the request leaves that bit alone.
+     - sound
+     - None. Each stops the stage with its reason when the bit changes. A pair that drives
+       twice stops it whatever is asked, and the other faults let a request that keeps the
+       bit go on.
+     - ``make metal-negative`` (missing spare, spare of the tie's value) and ``make
+       metal-spares-test`` (a pair that drives twice).
 
 Checked and found sound in the first review: the pixel split and bank mapping (map centre and
 clamped edges included), forwarding at distances 1 to 3, the SRAM read path and hold, the

@@ -17,7 +17,7 @@ METAL_ALL_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,TopVi
 METAL_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS)
 
 .PHONY: metal-route metal-gds metal-cells metal-cells-test metal-wires signoff-metal-test metal-negative metal-spares metal-spares-test signoff-metal \
-  metal-checks metal-checks-negative handoff-metal metal-paths layouts-identical layouts-identical-test
+  metal-checks metal-checks-negative handoff-metal metal-paths metal-coupling layouts-identical layouts-identical-test
 
 metal-route: $(METAL_ROUTE)/routed.odb
 metal-gds: $(METAL)/gds/hma_top.gds
@@ -205,6 +205,17 @@ handoff-metal: $(SIGNOFF_OUT)/hma_top_metal.verdict $(METAL_ROUTE)/routed.odb $(
 	  | tee $(HANDOFF)/release-1.2/compare.txt
 	@if [ $$(wc -l < $(HANDOFF)/release-1.2/compare.txt) -ne $$(wc -l < $(HANDOFF)/release-1.2/manifest.sha256) ]; then \
 	  echo "handoff-metal FAIL: the two releases' hand-off folders hold different files"; exit 1; fi
+
+# Coupling of the moved nets before and after, from an extraction that keeps each coupled pair
+metal-coupling: $(METAL_ROUTE)/routed.odb
+	@mkdir -p $(METAL)/coupling
+	@for stage in release-1.1 release-1.2; do \
+	  if [ $$stage = release-1.1 ]; then db=$(ECO)/route/routed.odb; else db=$(METAL_ROUTE)/routed.odb; fi; \
+	  $(call run,$(METAL)/coupling/$$stage.log,env $(TOP_ENV) TOP_OUT=$(METAL)/coupling COUPLING_DB=$$db \
+	    COUPLING_SPEF=$(METAL)/coupling/$$stage.spef $(PNR) flow/metal_coupling.tcl) || exit 1; \
+	done
+	@$(PYTHON) flow/spef_coupling.py --before $(METAL)/coupling/release-1.1.spef --after $(METAL)/coupling/release-1.2.spef \
+	  $(addprefix --net ,$(shell cat $(METAL)/stage/$(shell cat $(METAL)/stage/layers.txt)/moved.txt)) | tee $(METAL)/coupling/coupling.txt
 
 # Worst paths before and after at both corners
 metal-paths: $(METAL_ROUTE)/routed.odb

@@ -8,7 +8,7 @@ be open, and then says that the level is not signed off. Anything else fails.
 import json
 import sys
 
-PASSED = {"pass", "na"}
+PASSED = {"pass", "na", "n/a"}
 
 
 def main():

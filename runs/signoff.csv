@@ -54,3 +54,23 @@ hma_top-eco,setup_slack_ns,0.92402
 hma_top-eco,synth_cells,18264
 hma_top-eco,timed_endpoints,22162
 hma_top-eco,wire_length_um,3.74273e+06
+hma_top-metal,bench_accumulate_end_ns,83367.4
+hma_top-metal,bench_accumulate_start_ns,25119.5
+hma_top-metal,bench_cycles,6000
+hma_top-metal,bench_idle_end_ns,72018.8
+hma_top-metal,bench_idle_start_ns,23478.8
+hma_top-metal,bench_readout_latency_cycles,18
+hma_top-metal,bench_samples_per_cycle,1
+hma_top-metal,cell_area_um2,481235
+hma_top-metal,core_area_um2,1.46718e+07
+hma_top-metal,die_area_um2,1.48366e+07
+hma_top-metal,excepted_endpoints,32
+hma_top-metal,exceptions,18
+hma_top-metal,hold_slack_ns,0.109927
+hma_top-metal,max_delays_ns,47.1261
+hma_top-metal,period_ns,9.7087
+hma_top-metal,power_mw,249.746
+hma_top-metal,setup_slack_ns,0.92402
+hma_top-metal,synth_cells,18291
+hma_top-metal,timed_endpoints,22162
+hma_top-metal,wire_length_um,3.74273e+06
