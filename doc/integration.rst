@@ -751,7 +751,7 @@ own, and beside each tie, in the same row, the layout places a spare tie of the 
 with its output unconnected. The run record of each ECO lists the positions of all ties and
 spares.
 
-.. list-table:: Release-number ties for bit N of ``ID``, N = 0 to 15
+.. list-table:: Release-number ties for bit N of ``ID``, N = 0 to 15, as release 1.1 placed them
    :header-rows: 1
    :widths: 12 44 44
 
@@ -769,38 +769,48 @@ In release 1.1 bits 0 and 8 have high ties and the other 14 bits low ones. ``mak
 eco-spares`` checks the written layout and netlist: each tie drives exactly one load, and
 its spare has an open output and abuts it on its right in the same row and orientation.
 
-A later release changes the number by a metal-only ECO on the routed top. No cell is added
-or moved, so the base layers stay the same, while the router may also move the wires of a few
-neighbouring nets. Start the incremental global routing on the routed database before the
-edits, so that it keeps the other routes. Then, for each bit that changes:
+Release 1.2 changed the number to 0x0102 by a change of metal alone on release 1.1's routed
+top. Bit 0 moved
+from its high tie to its low spare and bit 1 from its low tie to its high spare. The ties
+that were disconnected stay in place with their outputs open and serve as the spares for a
+later change, so the instance names no longer tell which tie drives a bit. ``make
+metal-spares`` reads that from the written layout and netlist: either tie of a pair may drive
+the bit's one load, the other's output must be open, the two must abut, and the drivers must
+give the requested number.
 
-#. Disconnect the output pin of the bit's tie from its net, which runs to the read data
-   logic.
-#. Connect the output pin of the bit's spare to that net.
-#. Remove the net's routed wires.
+The change is a flow step, ``make metal-route``, which takes the number as ``METAL_NUMBER``
+(any 16-bit value, 0x0102 by default) and works on the previous release's routed DEF:
 
-Then, once for all changed bits:
+#. It finds each bit's pair by name and its driver by the loads on the pins, and stops with an
+   error when a bit that must change has no open spare of the wanted value. A bit that keeps
+   its value is not touched.
+#. It moves the load net of each changing bit from the driving tie to the spare.
+#. It turns the wires of every other net into fixed special wires, so that the router can
+   neither move them nor reuse their tracks, and routes the moved nets alone. The signal
+   layers offered grow from Metal1 and Metal2 to Metal1 to Metal3 until the nets route with
+   no violation. Wider ranges are not tried.
+#. It puts the moved nets' wiring into the previous DEF, whose every other byte stays the
+   same, then writes the database, netlist and parasitics from it.
 
-#. End the incremental global routing and run detailed routing.
-#. Run the fill step and the global connection of the supply nets again.
-#. Set the parameter ``NUMBER`` of the module ``hma_release`` in the RTL to the new number,
-   and run the equivalence check of the routed netlist against that RTL.
-#. Write the top's views again and run the top's sign-off with a ``[frozen]`` table that starts
-   from the previous release's routed DEF and keeps ``base_layers`` besides ports, pins,
-   outline, clock tree and placement, which proves that the change stayed in metal. The
-   partition's views do not change.
+The sign-off configuration of the change (``signoff/hma_top_metal.toml``) starts its frozen
+check from the previous release's routed DEF and keeps the base layers and every routing and
+via layer that the change must not touch. Equivalence is proved against the netlist that
+synthesis makes from the RTL with the new number.
 
-No flow step or configuration for such a change is part of release 1.1. A trial change to
-0x0102 on a copy of the layout routed clean, left every cell and the supply wiring as they
-were, moved two neighbouring nets besides the two tie nets, and matched the RTL with the new
-number in an exhaustive comparison of the read data cones. It was not signed off.
+Masks and views of release 1.2
+------------------------------
 
-As an example, a release 1.2 (0x0102) changes bits 0 and 1. Bit 0 moves from its high tie to its
-low spare, and bit 1 from its low tie to its high spare. The tie that was disconnected is left
-in place with its output open and serves as the spare for a later change. The instance names
-then no longer tell which tie drives a bit, so the ECO's run record gives the driving tie of
-every bit.
+A foundry remakes five masks for release 1.2: Metal1, Via1, Metal2, Via2 and Metal3. The old
+wires of the two moved nets ran on Metal2 and Metal3 through Via1 and Via2, so removing them
+changes all four, and the new wires reach the spares' Metal1 pins with short Metal1 stubs.
+Via3 and every layer above it keep release 1.1's shapes, as do all base layers (the sign-off
+check ``frozen``). ``make metal-wires`` lists each moved net's wires by layer before and after.
 
+Of the hand-off views, the top's GDS, netlist, SPEF files and Liberty views come from the new
+layout. The netlist differs in the two ties' connections, the SPEF in the two nets'
+parasitics. The LEF abstract, the SDC files, the pass-through pin order and every partition
+view are the same as release 1.1's. ``make handoff`` prints the comparison of the two
+releases' manifests, file by file.
 
 Open items
 ==========
@@ -808,14 +818,25 @@ Open items
 No item is open at release 1.0. Not run are the top's DRC with the kit's extra rules and the
 top's density (sections Metal fill and density, DRC deck as run).
 
-At release 1.1 these stay open for a later change of the top:
+At release 1.1 three items stayed open. The first, a metal-only change of the release number
+with no flow step or configuration of its own, is closed by release 1.2's stage and
+configuration (section Identification register). These stay open at release 1.2:
 
-- The metal-only change of the release number has a procedure (section Identification
-  register) but no flow step and no sign-off configuration of its own.
-- The changed-cone step of the ECO (``flow/eco_cones.py``) cannot run on release 1.1's layout
-  as it stands, because the release ties and the copied cells already carry the names that it
-  would give a second patch. It stops with an error at its first step, so a later functional
-  ECO first needs a prefix of its own for its copied cells and must take the ties as they are.
-- The ECO removed the one hold buffer that release 1.0 had on ``acknowledge_data[1]``, since the
-  new cone takes the register's output net. Hold into the lite slave's read data stays at
-  +0.217 ns at the fast corner (``runs/eco.rst``).
+- The changed-cone step of the functional ECO (``flow/eco_cones.py``) cannot run on release
+  1.1's or 1.2's layout as it stands, because the release ties and the copied cells already
+  carry the names that it would give a second patch. It stops with an error at its first
+  step, so a later functional ECO first needs a prefix of its own for its copied cells and
+  must take the ties as they are.
+- Release 1.1's ECO removed the one hold buffer that release 1.0 had on
+  ``acknowledge_data[1]``, since the new cone takes the register's output net. Hold into the
+  lite slave's read data stays at +0.217 ns at the fast corner (``runs/eco.rst``).
+- The sign-off command counts the two spare ties that release 1.2 connects as added cells and
+  the two ties that it leaves open as removed ones, while its own frozen placement and
+  base-layer checks find every cell in place. The goals ``cells_added`` and
+  ``cells_removed`` at most 0 therefore stand in ``signoff/pending`` as the command's fault,
+  ``make metal-cells`` compares every cell in their place, and release 1.2's top is not
+  signed off.
+- Release 1.1 placed the spares but kept no Metal2 track free over their pins, so the moved
+  nets reach them by Metal1 stubs. A later spare placement should keep those tracks.
+- The moved nets' old Metal3 wires could be kept and joined from the spares, which might leave
+  Via2 and Metal3 unchanged. This was not tried.

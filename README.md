@@ -16,6 +16,18 @@ and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverag
 
 ## Status
 
+**Release 1.2** reads 0x484D0102 in `ID` (release number 0x0102). It is release 1.1's routed
+top with the release number changed in metal alone: the load nets of bits 0 and 1 moved to
+the spare ties beside their ties, every cell, fill cell and base layer stayed as it was, and
+only those two nets were routed again (`runs/metal.rst`). The partition is release 1.0's.
+@RELEASE12@ Release 1.2's top ends **SIGNOFF OPEN**, with 30 checks passed and two goals
+open: the sign-off command counts the two spares put into use as added cells and the two
+ties left open as removed ones, while its own frozen checks find every cell in place. Those
+goals stand in `signoff/pending` as the command's fault, with `make metal-cells` (0 added, 0
+removed, 0 resized, 0 moved) in their place. **Release 1.2's top is therefore not signed off**,
+at the ordinary or the release bars; every other check of the command and every project check
+passed on it.
+
 **Release 1.1** adds the read-only register `ID` at 0x18 (block code 0x484D, release number
 0x0101) by a functional ECO on release 1.0's routed top, with the partition and its layout
 unchanged (`runs/eco.rst`). It is declared at commit 0832727, on run release-5: `make signoff` and `make handoff` on a clean clone of that commit passed (6,430 s and 24 s, exit 0). The ECO's configuration ends **SIGNOFF PASS at the release bars** (32 passed), and in the same run release 1.0 was rebuilt with identical layouts (DEF SHA-256 86b903d09b88 and f933f3ec58e3) and both its configurations passed at the release bars again. Every project check and negative case passed on both tops.
@@ -59,9 +71,9 @@ and is an estimate.
 | static IR drop at 1.25 x full load, both levels | 2% per rail | | VDD 0.684%, VSS 0.649% (`make power-report`) |
 | current per supply tap | | | 9.8 to 52.9 mA, 66.1 mA at most at 1.25 x full load (`make tap-current`) |
 | DRC and LVS | clean | 0 markers, LVS pass; with the kit's extra rules 0 markers (signoff-chan-14, ordinary bars) | 0 markers without the extra rules (left out above 10,000 cells at a release), LVS pass with the partitions black-boxed on their own run |
-| full-load power | | 45.91 mW a partition, in place in the top's workload (45.91 mW on the partition testbench's own) | 238.9 mW without the pass-through (249.7 mW with it) in all (`make power-report`) |
-| idle power | <= 15% of full load | | 4.7% (11.1 of 238.9 mW) |
-| two-channel power | <= 65% of full load | | 61.2% (146.3 of 238.9 mW) |
+| full-load power | | 45.91 mW a partition, in place in the top's workload (45.91 mW on the partition testbench's own) | 238.9 mW without the pass-through, the basis of the ratios below; 249.7 mW with it, the sign-off figure that the drop uses (`make power-report`) |
+| idle power | <= 15% of full load | | 4.7% (11.1 of 238.9 mW, both without the pass-through) |
+| two-channel power | <= 65% of full load | | 61.2% (146.3 of 238.9 mW, both without the pass-through) |
 | testbench coverage | 90% lines and branches | 99.7% and 99.5% (partition testbench) | 98.6% and 98.6% |
 | mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 17 of 20 (one more proved equivalent), partition testbench | 26 of 30 (2 more proved equivalent), 19 of 20 |
 
@@ -80,10 +92,34 @@ Figures come from the ECO's runs: the verdict from release-5 (commit 0832727), t
 | ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`) |
 | setup slack, slow corner / hold slack, fast corner | >= 0 | +0.924 ns / +0.110 ns, as release 1.0 (signoff-eco-1) |
 | flat timing across the hierarchy | >= 0 | func setup +0.505 ns (slow), hold +0.104 ns (fast), as release 1.0 (`make eco-checks`) |
-| full-load power, idle, two channels | <= 15%, <= 65% | 249.75 mW; 4.7% and 61.2% (`make eco-checks`) |
+| full-load power | | 249.75 mW with the pass-through (sign-off `power`, which the drop uses); @POWER11@ |
+| idle and two-channel power, without the pass-through | <= 15%, <= 65% | @RATIOS11@ |
 | static IR drop at full load; at 1.25 x, both levels | 1.2%; 2% | VDD 0.517%, VSS 0.474%; 0.684% and 0.649% |
 | testbench coverage and mutants (patched RTL and testbench) | 90%; 85% of 30, 70% of 20 | 98.6% and 98.6%; 26 of 30 and 19 of 20 (signoff-eco-1) |
 | `ID` read and write | 0x484D0101 OKAY; SLVERR | both, including the first lite cycle after each reset (testbench `registers` and `resets`) |
+
+### Release 1.2
+
+The top of release 1.2 is the metal-only change's layout, checked by
+`signoff/hma_top_metal.toml` with the top's locked limits. The partition's figures stay those
+of release 1.0. Figures come from signoff-metal-1 (the change's whole sign-off with
+`--record`, commit 64ced47, DEF SHA-256 72b8a4a425a2) unless a row names another run.
+
+| target | limit or goal | top `hma_top`, release 1.2 |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN at the ordinary bars (30 passed; open only on the two tool rows below); @RELEASE_VERDICT@ |
+| cells added, removed, resized, moved | each at most 0 | 0, 0, 0, 0 by `make metal-cells` (every one of 185,943 cells, fill included); the sign-off command counts 2 added and 2 removed (the spares put into use and the ties left open), pending as its fault |
+| nets rerouted | recorded | 2 (`eco_net_7`, `eco_net_44`) |
+| ports, pins, pin order, outline, clock tree, placement, base layers | unchanged | unchanged (sign-off `frozen`) |
+| routing and via layers | unchanged where not needed | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged; Metal1, Via1, Metal2, Via2 and Metal3 changed (`make metal-wires`) |
+| equivalence with release 1.2's synthesized RTL | proved | 4,224 registers, 303 outputs and 1,944 macro inputs proved |
+| setup slack, slow corner / hold slack, fast corner | >= 0 | +0.924 ns / +0.110 ns, as release 1.1 |
+| flat timing across the hierarchy | >= 0 | @FLAT12@ |
+| full-load power | | 249.7 mW with the pass-through (sign-off `power`, which the drop uses); @POWER12@ |
+| idle and two-channel power, without the pass-through | <= 15%, <= 65% | @RATIOS12@ |
+| static IR drop at full load; at 1.25 x, both levels | 1.2%; 2% | VDD 0.517%, VSS 0.474%; @IR125_12@ |
+| testbench coverage and mutants (patched RTL and testbench) | 90%; 85% of 30, 70% of 20 | 99.0% and 98.8%; 26 of 30 and 19 of 20 |
+| `ID` read | 0x484D0102 OKAY | in every read, including the first lite cycle after power-up, after each reset and after all three together (testbench `registers` and `resets`) |
 
 ## Size
 
@@ -101,15 +137,35 @@ runs/synthesis.rst. The design is neither padded nor cut to come nearer the esti
 
 ## Closed, open and not run
 
+Release 1.2: the metal-only stage with its request checks and negative cases, the change's
+sign-off configuration with its `[frozen]` table, layers and goals, the project's checks on its
+layout with their negative cases, the release tie check that takes either tie of a pair, the
+check that releases 1.0 and 1.1 rebuild to their DEFs, the hand-off views with their
+comparison to release 1.1's, and the review cases E9 to E14 (`doc/design_review.rst`) are
+closed. So is the first open item of release 1.1, the metal-only change that had a procedure
+but no flow step.
+
+Open, and listed in `doc/integration.rst`, section Open items:
+
+- Release 1.2's top is not signed off. Two goals, `cells_added` and `cells_removed` at most
+  0, stand in `signoff/pending` with reasons that start with `tool:`: the sign-off command
+  counts the two spare ties that the change connects as added cells and the two ties that it
+  leaves open as removed cells (2 and 2), while its own frozen `placement` and `base_layers`
+  items find every cell of release 1.1 in its place. `make metal-cells` stands in for them
+  (0 added, 0 removed, 0 resized, 0 moved). `make signoff` accepts the change's run only when
+  every item left open is such a tool row (`flow/signoff_open.py`), and says so.
+- From release 1.1: the changed-cone step cannot run again on the released layouts without new
+  names for its cells, and the ECO dropped one hold buffer on the read data, whose hold stays
+  at +0.217 ns.
+
+Not run on release 1.2's GDS, as on the earlier tops: the kit's extra DRC rules and the density
+rules. Not tried: keeping the moved nets' old Metal3 wires, which might have left Via2 and
+Metal3 unchanged.
+
 Release 1.1: the register `ID`, its patches, the ECO stage, its sign-off configuration with
 the `[frozen]` table and the goal on added cells, the project's checks on the ECO layout with
 their negative cases, the check of the spare ties (`make eco-spares`), the hand-off views and
-the review cases E1 to E8 (`doc/design_review.rst`) are closed. Open for a later change, and
-listed in `doc/integration.rst`, section Open items: the metal-only change of the release
-number has a procedure but no flow step of its own; the changed-cone step cannot run again on
-release 1.1's layout without new names for its cells; and the ECO dropped one hold buffer on
-the read data, whose hold stays at +0.217 ns. Not run on the ECO's GDS, as on release 1.0's
-top: the kit's extra DRC rules and the density rules.
+the review cases E1 to E8 are closed.
 
 The rest of this section is release 1.0's.
 
@@ -152,9 +208,11 @@ runs/layout_top.rst); it changes no logic, and the bench passes unchanged.
   chains, pins, power, fill and what is open
 - `doc/design_review.rst`: the review findings and what covers each
 - `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and
-  a record of each run that decided something; runs/eco.rst records release 1.1's ECO,
+  a record of each run that decided something; runs/metal.rst records release 1.2's metal-only
+  change, runs/eco.rst release 1.1's ECO,
   runs/release.rst release 1.0 and runs/closure.rst the closure work before it
-- `eco/`: release 1.1's patches to the RTL, model, cases and testbench
+- `eco/`: release 1.1's patches to the RTL, model, cases and testbench, and in
+  `eco/release-1.2/` release 1.2's, which go on top of them
 - `tb/README.rst`: the testbenches' runs and what they leave out
 
 ## Building and testing
@@ -168,19 +226,29 @@ sign-off supply taps against the floorplan's. It ends with a line `N passed, M f
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command
 on each, whole and at the release bars (`--release`), then the project's own checks, the
 power runs and the power report, and the negative cases. It then builds release 1.1 from
-release 1.0's routed top: `eco-src` applies the patches in `eco/` to a copy, `eco-synth`,
-`eco-cones` and `eco-route` make the ECO layout, and the ECO's configuration is signed off at
-the release bars, followed by the same checks on its layout (`eco-checks`, `eco-spares`) and
-their negative cases (`eco-negative`, `eco-spares-test`). `make handoff` also writes release
-1.1's views to `build/handoff/release-1.1/`.
-`make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty and SPEF per
-corner, netlist, SDC, and the pass-through pin order) in `build/handoff/`. On this machine
-(15 cores) the two take about 107 minutes together, release 1.1 included (run release-5). The main targets by stage are `synth-chan`,
+release 1.0's routed top (`eco-src`, `eco-synth`, `eco-cones`, `eco-route`) and release 1.2
+from release 1.1's (`metal-src`, `metal-synth`, `metal-route`), checks that the layouts of
+releases 1.0 and 1.1 are the released ones (`layouts-identical`, against
+`runs/released_layouts.txt`), and signs off both changes at the release bars, each followed by
+the same checks on its layout with their negative cases. `make handoff` collects the hand-off
+views of each release: release 1.0's in `build/handoff/`, release 1.1's in
+`build/handoff/release-1.1/` and release 1.2's in `build/handoff/release-1.2/`, with a
+file-by-file comparison of the last two (`compare.txt`).
+
+The hand-off views of a level are its GDS, LEF, Liberty and SPEF per corner, netlist, SDC,
+and the pass-through pin order. On this machine (15 cores) the two commands take about
+@RELEASE_TIME@ together, all three releases included (run @RELEASE_RUN@). The main targets by stage are `synth-chan`,
 `floorplan-chan`, `place-chan`, `cts-chan`, `route-chan`, `gds-chan`, `views-chan` for the
 partition and `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `gds-top`,
 `views-top` for the top. Results go to `build/`, which may be a link to a cache folder. A stage
 is redone when the content of its inputs changes. `THREADS` sets the thread count of every step
-(default 4; the layouts of this release were made with 4).
+(default 4; the layouts of every release were made with 4).
+
+Each release's sign-off runs by a target of its own: `signoff-chan` (the partition),
+`signoff-top` (release 1.0's top), `signoff-eco` (release 1.1's) and `signoff-metal`
+(release 1.2's). The metal-only stage takes the release number as `METAL_NUMBER` (for example
+`make metal-route METAL_NUMBER=0x0103`, in a build folder of its own), and
+`make metal-src` refuses a number that the patched RTL does not hold.
 
 The project's own checks, beside the sign-off command, all run in `make signoff`:
 
@@ -200,17 +268,32 @@ The project's own checks, beside the sign-off command, all run in `make signoff`
 | `pin-order-check` | the committed pass-through pin order against the routed layout | `pin-order-check-test` |
 | `handoff-sdc-check` | the hand-off SDC read back with the hand-off netlist and SPEF | `handoff-sdc-test` |
 | `handoff-lib-check` | the top's Liberty against the routed top's own timing | `handoff-lib-test` |
+| `layouts-identical` | the rebuilt layouts of releases 1.0 and 1.1 against their released DEF hashes | `layouts-identical-test` |
+| `eco-spares`, `metal-spares` | the release ties: one driver a bit with one load, an open spare of the other value abutting it, the drivers giving the release number | `eco-spares-test`, `metal-spares-test` |
+| `metal-route` | the metal-only stage itself: a request that needs a change below the metal layers stops it | `metal-negative` |
+| `metal-cells` | every cell of release 1.2 against release 1.1's: none added, removed, resized or moved | `metal-cells-test` |
+| `signoff-metal` | release 1.2's sign-off passes, or is open only on the command's own faults (`signoff/pending`) | `signoff-metal-test` |
 
-`make signoff-negative` runs the negative cases alone. Reports without a verdict of their own:
+The checks of the two changes' layouts are release 1.0's, run with each layout's paths:
+`eco-checks` and `eco-negative` on release 1.1, `metal-checks` and `metal-checks-negative`
+on release 1.2.
+
+`make signoff-negative` runs release 1.0's negative cases alone. Reports without a verdict of their own:
 `make reset-report` (the reset tree's stages, slew, recovery and removal), `make power-report`
 (every power case and the drop at 1.25 times full load), `make pin-summary` (pins by edge),
-`make pin-order-doc`, which writes `doc/pins/` from the routed top, and `make density-report`
-(the kit's density rules on each level's GDS, which takes over an hour for the top).
+`make pin-order-doc`, which writes `doc/pins/` from the routed top, `make density-report`
+(the kit's density rules on each level's GDS, which takes over an hour for the top), `make
+eco-paths` and `make metal-paths` (worst paths before and after each change), `make
+metal-wires` (the moved nets' wires by layer and the masks changed) and `make metal-coupling`
+(the moved nets' coupling before and after).
 
 ## Tools
 
 The project needs the sign-off command `signoff` (version 1.6d was used), configured in
-`signoff/`, which judges every level; the project does not check its checks. Synthesis,
+`signoff/`, which judges every level; the project does not check its checks. Where the
+command was seen to be wrong for this design, the item stands in `signoff/pending` with a
+reason that starts with `tool:`, and a project check stands in (at release 1.2, `make
+metal-cells` for the command's count of added and removed cells). Synthesis,
 layout, simulation and equivalence checking are described in `tools/README.rst`, with their
 versions and which tool runs each step. The rest is open software: OpenROAD (timing reports,
 pictures), KLayout (GDS merge and picture), Verilator, Python 3 with NumPy and pytest, and the
