@@ -2,6 +2,12 @@
 
 THREADS ?= 4
 BUILD ?= build
+
+# The machine's kit, flow platform and Python, unless the caller gives others
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PDK_ROOT FLOW_HOME PYTHON_EXE
 PYTHON ?= python3
 OPENROAD ?= openroad
 KLAYOUT ?= klayout

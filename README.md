@@ -217,9 +217,19 @@ runs/layout_top.rst); it changes no logic, and the bench passes unchanged.
 
 ## Building and testing
 
+The build needs the IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`), OpenROAD-flow-scripts'
+`flow` folder under `$FLOW_HOME` (default `/opt/orfs/flow`, for its IHP SG13G2 platform files),
+and on `PATH` the sign-off command, the four tools that `tools/README.rst` names, OpenROAD,
+KLayout and Verilator. Python 3 needs NumPy and pytest, which `.ci/run` installs when they are
+missing. From a clean checkout:
+
+    bash .ci/run       # the test command, about 15 minutes
+    make signoff       # every release, rebuilt and signed off
+    make handoff       # the hand-off views of every release
+
 The test command is `bash .ci/run`. It runs the model tests, both levels' testbenches with coverage
-and mutants, release 1.1's patches (which must apply exactly) with its model tests and
-testbench, the partition's flow through placement with its checks and equivalence, the early
+and mutants, release 1.1's and release 1.2's patches (which must apply exactly) with their model
+tests and testbenches, the partition's flow through placement with its checks and equivalence, the early
 sign-off of both levels, and the top's placement with the spine lane's track count and the
 sign-off supply taps against the floorplan's. It ends with a line `N passed, M failed`.
 
