@@ -806,11 +806,12 @@ changes all four, and the new wires reach the spares' Metal1 pins with short Met
 Via3 and every layer above it keep release 1.1's shapes, as do all base layers (the sign-off
 check ``frozen``). ``make metal-wires`` lists each moved net's wires by layer before and after.
 
-Of the hand-off views, the top's GDS, netlist, SPEF files and Liberty views come from the new
-layout. The netlist differs in the two ties' connections, the SPEF in the two nets'
-parasitics. The LEF abstract, the SDC files, the pass-through pin order and every partition
-view are the same as release 1.1's. ``make handoff`` prints the comparison of the two
-releases' manifests, file by file.
+Of the hand-off views, five of the top's differ from release 1.1's: the GDS, the netlist (the
+two ties' connections), the SPEF of each corner (the two nets' parasitics) and the slow
+Liberty view, in which four timing values moved by 0.01 ps. The typical and fast Liberty
+views, the LEF abstract, both SDC files, the pass-through pin order and every partition view
+are byte for byte release 1.1's. ``make handoff`` writes this comparison of the two
+releases' manifests to ``build/handoff/release-1.2/compare.txt``.
 
 Open items
 ==========

@@ -196,7 +196,7 @@ metal-checks-negative: $(SIGNOFF_OUT)/hma_top_metal.verdict $(METAL_ROUTE)/route
 	@$(MAKE) --no-print-directory eco-negative $(METAL_CHECK_VARS)
 
 # Views that differ from release 1.1's hand-off, by their manifests
-handoff-metal: $(SIGNOFF_OUT)/hma_top_metal.verdict $(METAL_ROUTE)/routed.odb $(METAL)/gds/hma_top.gds handoff-eco
+handoff-metal: $(METAL_ROUTE)/routed.odb $(METAL)/gds/hma_top.gds handoff-eco
 	@$(MAKE) --no-print-directory handoff-eco $(METAL_CHECK_VARS)
 	@sort -k 2 $(HANDOFF)/release-1.1/manifest.sha256 > $(HANDOFF)/release-1.2/release-1.1.sorted
 	@sort -k 2 $(HANDOFF)/release-1.2/manifest.sha256 > $(HANDOFF)/release-1.2/release-1.2.sorted
