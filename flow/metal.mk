@@ -167,19 +167,22 @@ $(SIGNOFF_OUT)/hma_top_metal.verdict: $(SIGNOFF_OUT)/hma_chan.verdict power-macr
 # passes here when it is open on those tool rows alone, and make says it is not signed off.
 signoff-metal: $(SIGNOFF_OUT)/hma_top_metal.verdict
 	@grep -E 'FAIL|ERROR|OPEN' $(SIGNOFF_OUT)/hma_top_metal.log | head -n 40; head -n 1 $(SIGNOFF_OUT)/hma_top_metal.verdict
-	@$(PYTHON) flow/signoff_open.py $(SIGNOFF_OUT)/hma_top_metal/report.json || \
+	@$(PYTHON) flow/signoff_open.py $(SIGNOFF_OUT)/hma_top_metal/report.json --pending signoff/pending --name hma_top_metal || \
 	  { echo "signoff-metal FAIL: see $(SIGNOFF_OUT)/hma_top_metal.log"; exit 1; }
 
 # The judgement must fail when one of the open rows is not a tool row
 signoff-metal-test: $(SIGNOFF_OUT)/hma_top_metal.verdict
 	@mkdir -p $(METAL)/negative
+	@sed '/^hma_top_metal:goals:cells_added /s/  *tool: /  /' signoff/pending > $(METAL)/negative/pending
+	@if cmp -s signoff/pending $(METAL)/negative/pending; then echo "signoff-metal-test FAIL: the row was not changed"; exit 1; fi
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	  items = [item for body in report["checks"].values() for item in body.get("items", []) if item.get("pending")]; \
-	  items[0]["pending"] = "the spares are counted"; json.dump(report, open(sys.argv[2], "w"))' \
+	  [item.pop("pending", None) for body in report["checks"].values() for item in body.get("items", []) \
+	    if item.get("name") == "cells_added"]; json.dump(report, open(sys.argv[2], "w"))' \
 	  $(SIGNOFF_OUT)/hma_top_metal/report.json $(METAL)/negative/report.json
-	@if $(PYTHON) flow/signoff_open.py $(METAL)/negative/report.json > $(METAL)/negative/report.log 2>&1; then \
+	@if $(PYTHON) flow/signoff_open.py $(METAL)/negative/report.json --pending $(METAL)/negative/pending --name hma_top_metal \
+	  > $(METAL)/negative/report.log 2>&1; then \
 	  cat $(METAL)/negative/report.log; echo "signoff-metal-test FAIL: an open row that is not a tool row passed"; exit 1; \
-	elif grep -q '^sign-off report: open without a tool row: goals:cells_' $(METAL)/negative/report.log; then \
+	elif grep -q '^sign-off report: open without a tool row: goals:cells_added' $(METAL)/negative/report.log; then \
 	  grep -E '^sign-off report' $(METAL)/negative/report.log; echo "signoff-metal-test PASS: an open row that is not a tool row failed"; \
 	else cat $(METAL)/negative/report.log; echo "signoff-metal-test FAIL: not failed on the row"; exit 1; fi
 

@@ -5,16 +5,34 @@ SIGNOFF PASS passes. Any other verdict passes only when every item that did not 
 on a pending row whose reason starts with 'tool:', as at the release bars, where nothing may
 be open, and then says that the level is not signed off. Anything else fails.
 """
+import argparse
+import fnmatch
 import json
+import os
 import sys
 
 PASSED = {"pass", "na", "n/a"}
 
 
+def tool_rows_of(path):
+    """Rows of a pending file whose reason starts with 'tool:', as (key pattern, reason)."""
+    rows = []
+    if path and os.path.isfile(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if len(words) == 2 and words[1].startswith("tool:"):
+                rows.append((words[0], words[1].strip()))
+    return rows
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: signoff_open.py REPORT")
-    path = sys.argv[1]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report")
+    parser.add_argument("--pending", help="the pending file, for runs at the release bars")
+    parser.add_argument("--name", default="", help="the configuration's file name, which the pending keys use")
+    arguments = parser.parse_args()
+    path = arguments.report
+    pending = tool_rows_of(arguments.pending)
     try:
         report = json.load(open(path))
         verdict = report["verdict"]
@@ -36,6 +54,14 @@ def main():
         for item in failing:
             key = f"{check}:{item.get('name')}"
             reason = item.get("pending") or ""
+            # At the release bars an open row fails like any other, so its reason is looked up
+            # in the pending file by the run's file name.
+            if not reason:
+                names = {report.get("name", ""), arguments.name}
+                for pattern, text in pending:
+                    if any(fnmatch.fnmatchcase(f"{name}:{key}", pattern) for name in names):
+                        reason = text
+                        break
             (tool_rows if reason.startswith("tool:") else other).append(f"{key} {item.get('status')}: {item.get('text')}")
     for line in other:
         print(f"sign-off report: open without a tool row: {line}")
