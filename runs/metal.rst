@@ -30,6 +30,18 @@ antenna, the grid, power (249.7 mW on the workload, pass-through included) and t
 on the way), and stand in ``signoff/pending`` with ``make metal-cells`` in their place. The
 level is therefore not signed off, at the ordinary bars or at the release bars.
 
+Run signoff-metal-2 is the same layout at the release bars (``--release``), on commit
+47bbb58. Nothing may be open there, so the two rows fail like any other, and every other check
+passed, the record comparison included::
+
+    FAIL  goals        4 of 6 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL hma_top-metal (not signed off): 31 passed; failed: goals; not applicable: rebuilt, faults
+
+``make signoff-metal`` reads the report with ``flow/signoff_open.py``, which passes it only
+because every failed item is one of the tool rows of ``signoff/pending``, and prints that the
+level is not signed off.
+
 Nets and pins reconnected
 -------------------------
 
