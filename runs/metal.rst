@@ -195,3 +195,16 @@ Not run
 -------
 
 The kit's extra DRC rules and density on the top's GDS, as for the earlier releases.
+
+Release run
+-----------
+
+Run release-6 is ``make signoff`` and ``make handoff`` on a clean clone of 47bbb58 (9,870 s and
+31 s, both exit 0). The partition, release 1.0's top and release 1.1's top ended SIGNOFF PASS
+at the release bars (30, 31 and 32 passed). ``make layouts-identical`` found the three released
+DEFs rebuilt exactly, and the stage wrote release 1.2's DEF ``72b8a4a425a2`` again. Release
+1.2's run ended as signoff-metal-2 did, SIGNOFF FAIL on the two tool rows alone with 31 passed,
+which ``make signoff-metal`` accepted as not signed off. Every project check and negative case
+passed on all three tops. The hand-off comparison listed the top's GDS, netlist, three SPEF
+files and slow Liberty as differing from release 1.1's and the other 18 views as the same.
+A clean clone of the same commit passed the test command, 12 of 12 steps in 1,102 s.

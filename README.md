@@ -20,13 +20,18 @@ and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverag
 top with the release number changed in metal alone: the load nets of bits 0 and 1 moved to
 the spare ties beside their ties, every cell, fill cell and base layer stayed as it was, and
 only those two nets were routed again (`runs/metal.rst`). The partition is release 1.0's.
-@RELEASE12@ Release 1.2's top ends **SIGNOFF OPEN**, with 30 checks passed and two goals
-open: the sign-off command counts the two spares put into use as added cells and the two
-ties left open as removed ones, while its own frozen checks find every cell in place. Those
-goals stand in `signoff/pending` as the command's fault, with `make metal-cells` (0 added, 0
-removed, 0 resized, 0 moved) in their place. **Release 1.2's top is therefore not signed off**,
-at the ordinary or the release bars; every other check of the command and every project check
-passed on it.
+It is declared at commit 47bbb58, on run release-6: `make signoff` and `make handoff` on a
+clean clone of that commit passed (9,870 s and 31 s, exit 0). In the same run the partition,
+release 1.0's top and release 1.1's top ended SIGNOFF PASS at the release bars again (30, 31
+and 32 passed), and releases 1.0 and 1.1 were rebuilt with identical layouts (DEF SHA-256
+86b903d09b88, f933f3ec58e3 and fa098feb57f6). Release 1.2's top ends **SIGNOFF OPEN** at the ordinary bars (signoff-metal-1, 30
+passed) and SIGNOFF FAIL at the release bars (signoff-metal-2 and release-6, 31 passed), in
+both cases on two goals alone: the sign-off command counts the two spares put into use as
+added cells and the two ties left open as removed ones, while its own frozen checks find every
+cell in place. Those goals stand in `signoff/pending` as the command's fault, with `make
+metal-cells` (0 added, 0 removed, 0 resized, 0 moved) in their place. **Release 1.2's top is
+therefore not signed off**; every other check of the command and every project check passed
+on it.
 
 **Release 1.1** adds the read-only register `ID` at 0x18 (block code 0x484D, release number
 0x0101) by a functional ECO on release 1.0's routed top, with the partition and its layout
@@ -37,7 +42,7 @@ unchanged (`runs/eco.rst`). It is declared at commit 0832727, on run release-5: 
 PASS at the release bars** (`signoff run --release`): the partition `hma_chan` in run
 signoff-chan-15 and the top `hma_top` in run signoff-top-11, whose hierarchy check (`levels`)
 ties each placed partition to the partition's own passing run on the same GDS. Every project
-check and its negative case passed. No item is listed as pending. What was left out or not
+check and its negative case passed. No item of release 1.0 is listed as pending. What was left out or not
 run is listed below.
 
 The partition is judged by its own testbench at its ports (`tb/README.rst`, section Partition
@@ -92,8 +97,8 @@ Figures come from the ECO's runs: the verdict from release-5 (commit 0832727), t
 | ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`) |
 | setup slack, slow corner / hold slack, fast corner | >= 0 | +0.924 ns / +0.110 ns, as release 1.0 (signoff-eco-1) |
 | flat timing across the hierarchy | >= 0 | func setup +0.505 ns (slow), hold +0.104 ns (fast), as release 1.0 (`make eco-checks`) |
-| full-load power | | 249.75 mW with the pass-through (sign-off `power`, which the drop uses); @POWER11@ |
-| idle and two-channel power, without the pass-through | <= 15%, <= 65% | @RATIOS11@ |
+| full-load power | | 249.75 mW with the pass-through (sign-off `power`, which the drop uses); 238.9 mW without it, the basis of the ratios (release-6, `make eco-checks`) |
+| idle and two-channel power, without the pass-through | <= 15%, <= 65% | idle 4.7% (11.1 of 238.9 mW), two channels 61.2% (146.3 of 238.9 mW) (release-6, `make eco-checks`) |
 | static IR drop at full load; at 1.25 x, both levels | 1.2%; 2% | VDD 0.517%, VSS 0.474%; 0.684% and 0.649% |
 | testbench coverage and mutants (patched RTL and testbench) | 90%; 85% of 30, 70% of 20 | 98.6% and 98.6%; 26 of 30 and 19 of 20 (signoff-eco-1) |
 | `ID` read and write | 0x484D0101 OKAY; SLVERR | both, including the first lite cycle after each reset (testbench `registers` and `resets`) |
@@ -107,17 +112,17 @@ of release 1.0. Figures come from signoff-metal-1 (the change's whole sign-off w
 
 | target | limit or goal | top `hma_top`, release 1.2 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN at the ordinary bars (30 passed; open only on the two tool rows below); @RELEASE_VERDICT@ |
+| sign-off verdict | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN at the ordinary bars (30 passed, open only on the two tool rows below); SIGNOFF FAIL at the release bars on the same two goals alone (31 passed, signoff-metal-2 and release-6) |
 | cells added, removed, resized, moved | each at most 0 | 0, 0, 0, 0 by `make metal-cells` (every one of 185,943 cells, fill included); the sign-off command counts 2 added and 2 removed (the spares put into use and the ties left open), pending as its fault |
 | nets rerouted | recorded | 2 (`eco_net_7`, `eco_net_44`) |
 | ports, pins, pin order, outline, clock tree, placement, base layers | unchanged | unchanged (sign-off `frozen`) |
 | routing and via layers | unchanged where not needed | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged; Metal1, Via1, Metal2, Via2 and Metal3 changed (`make metal-wires`) |
 | equivalence with release 1.2's synthesized RTL | proved | 4,224 registers, 303 outputs and 1,944 macro inputs proved |
 | setup slack, slow corner / hold slack, fast corner | >= 0 | +0.924 ns / +0.110 ns, as release 1.1 |
-| flat timing across the hierarchy | >= 0 | @FLAT12@ |
-| full-load power | | 249.7 mW with the pass-through (sign-off `power`, which the drop uses); @POWER12@ |
-| idle and two-channel power, without the pass-through | <= 15%, <= 65% | @RATIOS12@ |
-| static IR drop at full load; at 1.25 x, both levels | 1.2%; 2% | VDD 0.517%, VSS 0.474%; @IR125_12@ |
+| flat timing across the hierarchy | >= 0 | func setup +0.505 ns (slow), hold +0.104 ns (fast); shift hold +0.104 ns, setup +4.601 ns (release-6, `make metal-checks`) |
+| full-load power | | 249.7 mW with the pass-through (sign-off `power`, which the drop uses); 238.9 mW without it, the basis of the ratios (release-6, `make metal-checks`) |
+| idle and two-channel power, without the pass-through | <= 15%, <= 65% | idle 4.7% (11.1 of 238.9 mW), two channels 61.2% (146.3 of 238.9 mW) (release-6, `make metal-checks`) |
+| static IR drop at full load; at 1.25 x, both levels | 1.2%; 2% | VDD 0.517%, VSS 0.474%; VDD 0.684%, VSS 0.649% (release-6, `make metal-checks`) |
 | testbench coverage and mutants (patched RTL and testbench) | 90%; 85% of 30, 70% of 20 | 99.0% and 98.8%; 26 of 30 and 19 of 20 |
 | `ID` read | 0x484D0102 OKAY | in every read, including the first lite cycle after power-up, after each reset and after all three together (testbench `registers` and `resets`) |
 
@@ -247,7 +252,7 @@ file-by-file comparison of the last two (`compare.txt`).
 
 The hand-off views of a level are its GDS, LEF, Liberty and SPEF per corner, netlist, SDC,
 and the pass-through pin order. On this machine (15 cores) the two commands take about
-@RELEASE_TIME@ together, all three releases included (run @RELEASE_RUN@). The main targets by stage are `synth-chan`,
+165 minutes together, all three releases included (run release-6). The main targets by stage are `synth-chan`,
 `floorplan-chan`, `place-chan`, `cts-chan`, `route-chan`, `gds-chan`, `views-chan` for the
 partition and `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `gds-top`,
 `views-top` for the top. Results go to `build/`, which may be a link to a cache folder. A stage
