@@ -16,7 +16,7 @@ METAL_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 METAL_ALL_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
 METAL_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS)
 
-.PHONY: metal-route metal-gds metal-cells metal-cells-test metal-wires signoff-metal-test metal-negative metal-spares metal-spares-test signoff-metal \
+.PHONY: metal-route metal-gds metal-wires metal-negative metal-spares metal-spares-test signoff-metal \
   metal-checks metal-checks-negative handoff-metal metal-paths metal-coupling layouts-identical layouts-identical-test
 
 metal-route: $(METAL_ROUTE)/routed.odb
@@ -63,25 +63,6 @@ $(METAL_ROUTE)/routed.odb: $(METAL_ROUTE)/inputs.hash
 	@$(PYTHON) flow/metal_wires.py --before $(METAL_START_DEF) --after $(METAL_ROUTE)/routed.def --lef $(METAL_TECH_LEF) \
 	  --layers $(METAL_ALL_LAYERS) --changed $(METAL_ROUTE)/masks.txt > $(METAL_ROUTE)/wires.txt
 	@grep -E '^metal wires: (.* differ|masks)' $(METAL_ROUTE)/wires.txt
-
-# Cells against release 1.1's, fill and taps included. The sign-off command counts a spare
-# that the change connects as an added cell, so this comparison stands in for its figures.
-metal-cells: $(METAL_ROUTE)/routed.odb
-	@$(PYTHON) flow/metal_cells.py --start $(METAL_START_DEF) --final $(METAL_ROUTE)/routed.def
-
-# The comparison must fail on a tie moved by one site and a spare of the other cell
-metal-cells-test: $(METAL_ROUTE)/routed.odb
-	@mkdir -p $(METAL)/negative
-	@awk '$$2 == "u_lite_slave.u_release.g_bit\\[5\\].g_low.u_tie" { $$7 += 480 } \
-	  $$2 == "u_lite_slave.u_release.g_bit\\[6\\].u_spare" { $$3 = "sg13g2_tielo" } { print }' \
-	  $(METAL_ROUTE)/routed.def > $(METAL)/negative/cells.def
-	@if cmp -s $(METAL_ROUTE)/routed.def $(METAL)/negative/cells.def; then echo "metal-cells-test FAIL: the faults were not applied"; exit 1; fi
-	@if $(PYTHON) flow/metal_cells.py --start $(METAL_START_DEF) --final $(METAL)/negative/cells.def > $(METAL)/negative/cells.log 2>&1; then \
-	  cat $(METAL)/negative/cells.log; echo "metal-cells-test FAIL: a moved and a resized cell passed"; exit 1; fi
-	@if grep -q 'moved u_lite_slave.u_release.g_bit\\\[5\\\].g_low.u_tie' $(METAL)/negative/cells.log \
-	  && grep -q 'resized u_lite_slave.u_release.g_bit\\\[6\\\].u_spare' $(METAL)/negative/cells.log; then \
-	  grep '^metal cells' $(METAL)/negative/cells.log; echo "metal-cells-test PASS: a moved and a resized cell failed"; \
-	else cat $(METAL)/negative/cells.log; echo "metal-cells-test FAIL: not failed on both cells"; exit 1; fi
 
 metal-wires: $(METAL_ROUTE)/routed.odb
 	@cat $(METAL_ROUTE)/wires.txt
@@ -163,28 +144,8 @@ $(SIGNOFF_OUT)/hma_top_metal.verdict: $(SIGNOFF_OUT)/hma_chan.verdict power-macr
   $(METAL)/synth/hma_top.v $(METAL_SRC)/design_eco.json FORCE
 	@$(call signoff_run,signoff/hma_top_metal.toml,hma_top_metal,$(METAL_SIGNOFF_OPTIONS))
 
-# The command counts a spare put into use as an added cell (signoff/pending), so the run
-# passes here when it is open on those tool rows alone, and make says it is not signed off.
 signoff-metal: $(SIGNOFF_OUT)/hma_top_metal.verdict
-	@grep -E 'FAIL|ERROR|OPEN' $(SIGNOFF_OUT)/hma_top_metal.log | head -n 40; head -n 1 $(SIGNOFF_OUT)/hma_top_metal.verdict
-	@$(PYTHON) flow/signoff_open.py $(SIGNOFF_OUT)/hma_top_metal/report.json --pending signoff/pending --name hma_top_metal || \
-	  { echo "signoff-metal FAIL: see $(SIGNOFF_OUT)/hma_top_metal.log"; exit 1; }
-
-# The judgement must fail when one of the open rows is not a tool row
-signoff-metal-test: $(SIGNOFF_OUT)/hma_top_metal.verdict
-	@mkdir -p $(METAL)/negative
-	@sed '/^hma_top_metal:goals:cells_added /s/  *tool: /  /' signoff/pending > $(METAL)/negative/pending
-	@if cmp -s signoff/pending $(METAL)/negative/pending; then echo "signoff-metal-test FAIL: the row was not changed"; exit 1; fi
-	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	  [item.pop("pending", None) for body in report["checks"].values() for item in body.get("items", []) \
-	    if item.get("name") == "cells_added"]; json.dump(report, open(sys.argv[2], "w"))' \
-	  $(SIGNOFF_OUT)/hma_top_metal/report.json $(METAL)/negative/report.json
-	@if $(PYTHON) flow/signoff_open.py $(METAL)/negative/report.json --pending $(METAL)/negative/pending --name hma_top_metal \
-	  > $(METAL)/negative/report.log 2>&1; then \
-	  cat $(METAL)/negative/report.log; echo "signoff-metal-test FAIL: an open row that is not a tool row passed"; exit 1; \
-	elif grep -q '^sign-off report: open without a tool row: goals:cells_added' $(METAL)/negative/report.log; then \
-	  grep -E '^sign-off report' $(METAL)/negative/report.log; echo "signoff-metal-test PASS: an open row that is not a tool row failed"; \
-	else cat $(METAL)/negative/report.log; echo "signoff-metal-test FAIL: not failed on the row"; exit 1; fi
+	@$(call signoff_judge,hma_top_metal,signoff-metal)
 
 # The project's checks on release 1.2's layout, by release 1.1's targets with its paths. The
 # release make files stay out of that run, so that none of their rules can remake its inputs.
@@ -236,11 +197,11 @@ metal-paths: $(METAL_ROUTE)/routed.odb
 
 # Released layouts
 # Every earlier release must come out of this checkout as it was released, DEF for DEF.
-layouts-identical: $(CHAN)/route/route.odb $(TOP)/route/routed.odb $(ECO)/route/routed.odb
+layouts-identical: $(CHAN)/route/route.odb $(TOP)/route/routed.odb $(ECO)/route/routed.odb $(METAL_ROUTE)/routed.odb
 	@$(PYTHON) flow/layout_hashes.py runs/released_layouts.txt --root $(BUILD)
 
 # The check must fail when one released hash is off by a digit
-layouts-identical-test: $(CHAN)/route/route.odb $(TOP)/route/routed.odb $(ECO)/route/routed.odb
+layouts-identical-test: $(CHAN)/route/route.odb $(TOP)/route/routed.odb $(ECO)/route/routed.odb $(METAL_ROUTE)/routed.odb
 	@mkdir -p $(METAL)/negative
 	@sed '/ eco\/route\/routed.def /s/^f/0/' runs/released_layouts.txt > $(METAL)/negative/layouts.txt
 	@if cmp -s runs/released_layouts.txt $(METAL)/negative/layouts.txt; then echo "layouts-identical-test FAIL: the fault was not applied"; exit 1; fi
@@ -251,6 +212,28 @@ layouts-identical-test: $(CHAN)/route/route.odb $(TOP)/route/routed.odb $(ECO)/r
 	else cat $(METAL)/negative/layouts.log; echo "layouts-identical-test FAIL: not failed on release 1.1"; exit 1; fi
 
 # make signoff and make handoff end with release 1.2, the change that is handed over
-signoff: layouts-identical signoff-metal metal-cells metal-spares metal-checks metal-negative metal-cells-test metal-spares-test \
-  signoff-metal-test metal-checks-negative layouts-identical-test
+signoff: layouts-identical signoff-metal metal-spares metal-checks metal-negative metal-spares-test \
+  metal-checks-negative layouts-identical-test
 handoff: handoff-metal
+
+# The kit's extra DRC rules on release 1.2's top GDS, at the ordinary bars. The release runs
+# leave them out above 10,000 cells, so this run has a configuration of its own: release
+# 1.2's with the line that leaves them out taken away, and its own name, which signoff/pending
+# keys its rows by. The run is capped at four hours (DRC_EXTRA_CAP); a run that reaches the
+# cap has not run, which is a failure, not a clean result.
+DRC_EXTRA_CAP ?= 4h
+DRC_EXTRA := $(SIGNOFF_OUT)/hma_top_metal_extra
+.PHONY: drc-extra
+drc-extra: $(METAL)/gds/hma_top.gds $(SIGNOFF_OUT)/hma_chan/report.json
+	@mkdir -p $(DRC_EXTRA)-config
+	@sed -e '/^\[decks\]$$/d' -e '/^extra_rules = false$$/d' -e 's/^name = "hma_top-metal"$$/name = "hma_top-metal-extra"/' \
+	  signoff/hma_top_metal.toml > $(DRC_EXTRA)-config/hma_top_metal_extra.toml
+	@if grep -q 'extra_rules' $(DRC_EXTRA)-config/hma_top_metal_extra.toml || ! grep -q '^name = "hma_top-metal-extra"$$' \
+	  $(DRC_EXTRA)-config/hma_top_metal_extra.toml; then echo "drc-extra FAIL: the configuration was not derived"; exit 1; fi
+	@rm -f $(DRC_EXTRA).verdict; start=$$(date +%s); \
+	  timeout -k 120 $(DRC_EXTRA_CAP) signoff run $(DRC_EXTRA)-config/hma_top_metal_extra.toml --only drc -j $(SIGNOFF_JOBS) \
+	    -D build=$(BUILD) --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; status=$$?; \
+	  { tail -n 1 $(DRC_EXTRA).log; echo "exit $$status after $$(( $$(date +%s) - start )) s"; } > $(DRC_EXTRA).verdict; \
+	  grep -E '^[A-Z/]+ +drc |^ +(rule/|note: the kit)' $(DRC_EXTRA).log | head -n 60; cat $(DRC_EXTRA).verdict; \
+	  if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then echo "drc-extra FAIL: not finished within $(DRC_EXTRA_CAP)"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS  drc ' $(DRC_EXTRA).log; then echo "drc-extra FAIL: see $(DRC_EXTRA).log"; exit 1; fi

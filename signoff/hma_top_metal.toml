@@ -34,14 +34,21 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "bas
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.2 is a metal-only ECO on release 1.1's routed top: two load nets move from their ties to the spare ties beside them"
 
-# Targets of the ECO
+# Targets of the ECO. The figures count the cells and nets of the netlist, that is, connected
+# cells. Each release bit that changes puts one spare tie into use, which joins the netlist as
+# an added cell, and leaves its old tie open, which leaves the netlist as a removed cell; both
+# stay placed, which the frozen placement and base_layers items check. From 0x0101 to 0x0102
+# two bits change: two cells added, two removed, none resized or moved, and at most the two
+# moved load nets rerouted.
 [[goal]]
 figure = "cells_added"
-max = 0
+min = 2
+max = 2
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+min = 2
+max = 2
 
 [[goal]]
 figure = "cells_resized"
@@ -53,6 +60,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+max = 2
 
 [[mode]]
 name = "func"
