@@ -8,7 +8,8 @@ S1 and S2 come from a second review of the refit arithmetic and of the reset sch
 the core and lite domains. Cases E1 to E8 come from a review of release 1.1, the register
 ``ID`` added by ECO, against the change request and the change itself. Cases E9 to E14 come
 from a review of release 1.2, the release number changed in metal alone, worked the same way
-on its stage, its layout and its testbench. Each fix is part of
+on its stage, its layout and its testbench. Case E15 comes from a later review of release
+1.2's corrected goals. Each fix is part of
 *Gaillardia-HMA specification*, or of the flow where the row says so. The last column
 names the test or run that must cover the case. Test names are runs of the top-level
 testbench unless stated otherwise.
@@ -249,6 +250,22 @@ testbench unless stated otherwise.
        bit go on.
      - ``make metal-negative`` (missing spare, spare of the tie's value) and ``make
        metal-spares-test`` (a pair that drives twice).
+   * - E15
+     - Release 1.2's goals against wrong changes from 0x0101: a spare put into use on a bit
+       that must stay, a bit left on its tie, a tie taken out of the layout, a cell resized
+       or moved (fill and the open ties included), and a third net or a neighbour's wire
+       rerouted.
+     - sound
+     - None. The goals count connected cells. 0x0101 and 0x0102 differ in bits 0 and 1, so
+       exactly 2 cells added, 2 removed and at most 2 nets rerouted are right. One spare too
+       many gives 3 added, a bit left alone gives 1, and a neighbour's wire gives 3 rerouted
+       nets. A tie taken out, or a moved or resized cell, fails the frozen ``placement`` or
+       ``base_layers`` item, which also see the open ties and fill that the netlist figures
+       miss. The wrong pair of bits (0x0104) keeps every count at 2 and is left to
+       equivalence. Another number needs its goals set again (open item).
+     - ``make signoff-metal`` on run release-7: ``goals`` items ``cells_added``,
+       ``cells_removed``, ``cells_resized``, ``cells_moved`` and ``nets_rerouted``;
+       ``frozen`` items ``placement`` and ``base_layers``; ``equiv`` and ``rtl``.
 
 Checked and found sound in the first review: the pixel split and bank mapping (map centre and
 clamped edges included), forwarding at distances 1 to 3, the SRAM read path and hold, the

@@ -26,9 +26,9 @@ RTL (4,224 registers, 303 outputs, 1,944 macro inputs), the rtl check against th
 testbench's eleven runs with coverage of 99.0% of lines and 98.8% of branches, mutants 26 of
 30 and 19 of 20 (the survivors 3, 13, 17, 28 and 105 lie in release 1.0's logic), LVS, DRC,
 antenna, the grid, power (249.7 mW on the workload, pass-through included) and the drop
-(VDD 0.517%, VSS 0.474%). The two open goals are the command's own fault, below (What failed
-on the way), and stand in ``signoff/pending`` with ``make metal-cells`` in their place. The
-level is therefore not signed off, at the ordinary bars or at the release bars.
+(VDD 0.517%, VSS 0.474%). The two open goals were then listed in ``signoff/pending`` as the
+command's own fault, with a cell comparison in their place, and the level was not signed
+off. Section Goals in the command's terms shows that the goals were wrong.
 
 Run signoff-metal-2 is the same layout at the release bars (``--release``), on commit
 47bbb58. Nothing may be open there, so the two rows fail like any other, and every other check
@@ -38,9 +38,43 @@ passed, the record comparison included::
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF FAIL hma_top-metal (not signed off): 31 passed; failed: goals; not applicable: rebuilt, faults
 
-``make signoff-metal`` reads the report with ``flow/signoff_open.py``, which passes it only
-because every failed item is one of the tool rows of ``signoff/pending``, and prints that the
-level is not signed off.
+``make signoff-metal`` then read the report with a script of its own, which passed it only
+because every failed item was one of the tool rows of ``signoff/pending``, and printed that the
+level was not signed off. Both runs were made under the goals that the next section corrects.
+
+Goals in the command's terms
+----------------------------
+
+The two failed goals were not the command's fault. Its cell figures count cells of the
+netlist, that is, connected cells: release 1.1's run gave ``cells_added`` 96 while the same
+ECO also placed 16 spare ties with open outputs, which were not counted. By that rule a spare
+tie that the metal change connects joins the netlist and is an added cell, and the tie that it
+leaves open leaves the netlist and is a removed one. The change request's own terms (no cell
+created, removed, resized or moved, fill included) are physical, and the frozen
+``placement`` and ``base_layers`` items check exactly those, which passed in both runs. The
+goals of at most 0 read netlist figures as physical ones.
+
+The fix, in commit cbe3ef2, states the netlist change that the request makes. Each changed
+bit puts one spare into use and leaves one tie open, and 0x0101 to 0x0102 changes two bits::
+
+    before                                  after
+    [[goal]]  cells_added    max = 0        [[goal]]  cells_added    min = 2, max = 2
+    [[goal]]  cells_removed  max = 0        [[goal]]  cells_removed  min = 2, max = 2
+    [[goal]]  cells_resized  max = 0        [[goal]]  cells_resized  max = 0
+    [[goal]]  cells_moved    max = 0        [[goal]]  cells_moved    max = 0
+    [[goal]]  nets_rerouted  (no bound)     [[goal]]  nets_rerouted  max = 2
+
+``[frozen]`` keeps ``placement`` and ``base_layers`` with the same eight layers. The two tool
+rows left ``signoff/pending``, and with them the script that accepted an open verdict, its
+negative case and the cell comparison (``make metal-cells``) that had stood in for the goals.
+``make signoff-metal`` now passes on SIGNOFF PASS alone, as every other level's target does.
+A run of the ``frozen`` and ``goals`` checks alone on the unchanged layout passed all 15
+frozen items and the seven goal items of the change::
+
+    PASS  frozen       15 of 15 items passed, 87 s
+
+Release 1.2's DEF hash was added to ``runs/released_layouts.txt``, so that ``make
+layouts-identical`` holds it as it holds the earlier releases'.
 
 Nets and pins reconnected
 -------------------------
@@ -83,8 +117,10 @@ Wires before and after
     metal wires: masks changed: Metal1, Via1, Metal2, Via2, Metal3
 
 Every other net keeps its wiring byte for byte: ``flow/metal_splice.py`` replaces the two nets'
-entries in release 1.1's DEF and fails if anything else differs, and ``make metal-cells``
-finds all 185,943 cells, fill and taps included, with the same cell, place and orientation.
+entries in release 1.1's DEF and fails if anything else differs. The sign-off command's frozen
+``placement`` and ``base_layers`` items find every cell, fill and taps included, with the same
+cell, place and orientation (185,943 cells by the comparison that stood in until commit
+cbe3ef2).
 
 Masks changed
 -------------
@@ -185,16 +221,44 @@ What failed on the way
 - The sign-off command counts the two spares that the change connects as added cells and the
   two ties that it disconnects as removed cells (``cells_added`` 2, ``cells_removed`` 2),
   while its own ``frozen`` placement and base-layer items find no cell changed. Its
-  ``except`` list does not change those figures either (tried with the four names: the items
-  reported that the names matched no change). The two goals stand in ``signoff/pending`` as
-  the command's fault, and ``make metal-cells`` stands in for them.
+  ``except`` list does not change those figures (tried with the four names: the items
+  reported that the names matched no change). The two goals were first listed as the
+  command's fault; section Goals in the command's terms gives the correction.
 - The first review of the stage found the faults E9 to E11 (``doc/design_review.rst``),
   which were fixed before the sign-off run above.
+
+Extra DRC rules on the top
+--------------------------
+
+The release runs leave the kit's extra DRC rules out above 10,000 cells, so no top GDS had
+met them. Run drc-extra-1 is ``make drc-extra`` on release 1.2's top GDS (DEF
+``72b8a4a425a2``) at the ordinary bars, on the tree of commit cbe3ef2, with its own output
+folder and a cap of four hours that the target sets before it starts. It runs the command's
+``drc`` check alone, with release 1.2's configuration less the line that leaves the rules out,
+beside the release run below. It finished in 2,521 s::
+
+    PASS  drc          3 of 3 items passed, 2516 s
+            note: black boxes, not checked inside: hma_chan (passed in build/signoff/hma_chan/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL hma_top-metal-extra (not signed off): 1 passed; not run: ...
+
+The deck item reads ``ran 862 KLayout rules``, the main and the extra ones, and the command
+counted 0 markers (``drc_violations`` 0), so no rule has a marker and nothing goes into
+``signoff/pending``. The largest extra-rule pass took 1,349 s and 2.5 GB on one core.
+
+One of the deck's own marker files (``extra5.lyrdb``) holds one ``M4.d`` (Metal4 area)
+marker, at (2470.62, 1064.135) to (2470.82, 1064.655), which the command did not count. It
+lies 0.38 um inside ``u_chan3``, a black box, on the partition's own Metal4 under the via
+stack of its pin ``cfg_wdata[10]``. In the checked GDS that shape stands without the stack's
+Metal4 landing pads, which in the partition's GDS join it into one shape of about 0.145 um2,
+over the rule's 0.144 um2. The partition's own run with the extra rules (signoff-chan-14)
+found 0 markers on that layout.
 
 Not run
 -------
 
-The kit's extra DRC rules and density on the top's GDS, as for the earlier releases.
+The density rules on the top's GDS, as for the earlier releases.
 
 Release run
 -----------
@@ -208,3 +272,29 @@ which ``make signoff-metal`` accepted as not signed off. Every project check and
 passed on all three tops. The hand-off comparison listed the top's GDS, netlist, three SPEF
 files and slow Liberty as differing from release 1.1's and the other 18 views as the same.
 A clean clone of the same commit passed the test command, 12 of 12 steps in 1,102 s.
+
+Run release-7 is ``make signoff`` and ``make handoff`` on a clean clone of cbe3ef2, the commit
+that holds the corrected goals (9,410 s and 34 s, both exit 0). All four configurations ended
+SIGNOFF PASS at the release bars: the partition (30 passed), release 1.0's top (31), release
+1.1's top (32) and release 1.2's top (32). ``make layouts-identical`` found the released DEFs
+of all three releases rebuilt exactly::
+
+    layouts: release 1.0 partition: build/hma_chan/route/route.def f933f3ec58e3 same
+    layouts: release 1.0 top: build/hma_top/route/routed.def 86b903d09b88 same
+    layouts: release 1.1 top: build/eco/route/routed.def fa098feb57f6 same
+    layouts: release 1.2 top: build/metal/route/routed.def 72b8a4a425a2 same
+    layouts PASS: 4 layouts rebuilt as released
+
+Release 1.2's run, judged by ``make signoff-metal`` on SIGNOFF PASS alone::
+
+    PASS  frozen       15 of 15 items passed, 408 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS hma_top-metal: 32 passed; not applicable: rebuilt, faults
+
+The goal items read ``cells_added`` 2 and ``cells_removed`` 2 (at least 2, at most 2),
+``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 2 (at most 2). Every project check
+and negative case passed on all three tops, with the figures of release-6 (idle 4.7%, two
+channels 61.2%, drop at 1.25 times full load 0.684% and 0.649%). The hand-off comparison again
+listed the top's GDS, netlist, three SPEF files and slow Liberty as differing from release
+1.1's and the other 18 views as the same.

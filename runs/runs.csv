@@ -53,3 +53,5 @@ release-5,0832727,both,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,release 1.1: ma
 signoff-metal-1,64ced47,hma_top (release 1.2),sign-off,0.924,0.000,0.110,,0,481235,,metal-only change on release 1.1 with --record: SIGNOFF OPEN at the ordinary bars (30 passed) on two tool rows: cells_added 2 and cells_removed 2 counted for the spares put into use and the ties left open; make metal-cells 0 added 0 removed 0 resized 0 moved; nets_rerouted 2; frozen Via3 to TopMetal2 and base layers unchanged; DEF 72b8a4a425a2; mutants 26 of 30 and 19 of 20; IR 0.517% VDD 0.474% VSS
 signoff-metal-2,47bbb58,hma_top (release 1.2),sign-off,0.924,0.000,0.110,,0,481235,,the same layout at the release bars: SIGNOFF FAIL on the goals cells_added 2 and cells_removed 2 alone (31 passed; their tool rows are open and nothing may be open at a release); every other check passed
 release-6,47bbb58,all,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,release 1.2: make signoff and make handoff on a clean clone in 9870 s and 31 s: SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) and hma_top-eco (32); hma_top-metal SIGNOFF FAIL at the release bars on the two tool rows alone (31 passed) and accepted by make signoff-metal as not signed off; layouts 1.0 and 1.1 rebuilt identical (f933f3ec58e3 86b903d09b88 fa098feb57f6); release 1.2 DEF 72b8a4a425a2; every own check and negative PASS on all three tops
+drc-extra-1,cbe3ef2,hma_top (release 1.2),drc with the extra rules,,,,,0,,,make drc-extra at the ordinary bars with its own output folder and a 4 h cap: drc PASS (862 rules including the extra ones; 0 markers counted) in 2521 s; SIGNOFF PARTIAL as the other checks were left out; one M4.d marker in the deck file extra5.lyrdb inside black box u_chan3 not counted by the command
+release-7,cbe3ef2,all,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,release 1.2 signed off: make signoff and make handoff on a clean clone in 9410 s and 34 s: SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) hma_top-eco (32) and hma_top-metal (32; goals cells_added 2 cells_removed 2 resized 0 moved 0 nets_rerouted 2); layouts 1.0 1.1 and 1.2 rebuilt identical (f933f3ec58e3 86b903d09b88 fa098feb57f6 72b8a4a425a2); every own check and negative PASS on three tops

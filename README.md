@@ -20,18 +20,17 @@ and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverag
 top with the release number changed in metal alone: the load nets of bits 0 and 1 moved to
 the spare ties beside their ties, every cell, fill cell and base layer stayed as it was, and
 only those two nets were routed again (`runs/metal.rst`). The partition is release 1.0's.
-It is declared at commit 47bbb58, on run release-6: `make signoff` and `make handoff` on a
-clean clone of that commit passed (9,870 s and 31 s, exit 0). In the same run the partition,
-release 1.0's top and release 1.1's top ended SIGNOFF PASS at the release bars again (30, 31
-and 32 passed), and releases 1.0 and 1.1 were rebuilt with identical layouts (DEF SHA-256
-86b903d09b88, f933f3ec58e3 and fa098feb57f6). Release 1.2's top ends **SIGNOFF OPEN** at the ordinary bars (signoff-metal-1, 30
-passed) and SIGNOFF FAIL at the release bars (signoff-metal-2 and release-6, 31 passed), in
-both cases on two goals alone: the sign-off command counts the two spares put into use as
-added cells and the two ties left open as removed ones, while its own frozen checks find every
-cell in place. Those goals stand in `signoff/pending` as the command's fault, with `make
-metal-cells` (0 added, 0 removed, 0 resized, 0 moved) in their place. **Release 1.2's top is
-therefore not signed off**; every other check of the command and every project check passed
-on it.
+It was declared at commit 47bbb58 on run release-6, and is **signed off at the release bars
+on run release-7**: `make signoff` and `make handoff` on a clean clone of commit cbe3ef2
+passed (9,410 s and 34 s, exit 0), and all four configurations ended SIGNOFF PASS
+at the release bars: the partition (30 passed), release 1.0's top (31), release 1.1's top
+(32) and release 1.2's top (32). In the same run releases 1.0 and 1.1 were rebuilt with
+identical layouts (DEF SHA-256 f933f3ec58e3, 86b903d09b88 and fa098feb57f6), and release
+1.2's layout was rebuilt unchanged (72b8a4a425a2). Release 1.2's goals count cells of the
+netlist, as the sign-off command does: the two spares put into use are its 2 added cells and
+the two ties left open its 2 removed ones, while the frozen placement and base layers hold
+every cell in place. Before commit cbe3ef2 the goals asked for no added or removed cell at
+all, which read those netlist figures as physical ones, and the level failed on them.
 
 **Release 1.1** adds the read-only register `ID` at 0x18 (block code 0x484D, release number
 0x0101) by a functional ECO on release 1.0's routed top, with the partition and its layout
@@ -112,9 +111,10 @@ of release 1.0. Figures come from signoff-metal-1 (the change's whole sign-off w
 
 | target | limit or goal | top `hma_top`, release 1.2 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN at the ordinary bars (30 passed, open only on the two tool rows below); SIGNOFF FAIL at the release bars on the same two goals alone (31 passed, signoff-metal-2 and release-6) |
-| cells added, removed, resized, moved | each at most 0 | 0, 0, 0, 0 by `make metal-cells` (every one of 185,943 cells, fill included); the sign-off command counts 2 added and 2 removed (the spares put into use and the ties left open), pending as its fault |
-| nets rerouted | recorded | 2 (`eco_net_7`, `eco_net_44`) |
+| sign-off verdict | SIGNOFF PASS at the release bars | **SIGNOFF PASS**, 32 passed (release-7, commit cbe3ef2) |
+| cells added and removed, in the netlist | exactly 2 each (one spare put into use and one tie left open for each changed bit) | 2 and 2 (release-7) |
+| cells resized, moved | at most 0 | 0, 0 (release-7) |
+| nets rerouted | at most 2 | 2 (`eco_net_7`, `eco_net_44`) (release-7) |
 | ports, pins, pin order, outline, clock tree, placement, base layers | unchanged | unchanged (sign-off `frozen`) |
 | routing and via layers | unchanged where not needed | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged; Metal1, Via1, Metal2, Via2 and Metal3 changed (`make metal-wires`) |
 | equivalence with release 1.2's synthesized RTL | proved | 4,224 registers, 303 outputs and 1,944 macro inputs proved |
@@ -146,26 +146,27 @@ Release 1.2: the metal-only stage with its request checks and negative cases, th
 sign-off configuration with its `[frozen]` table, layers and goals, the project's checks on its
 layout with their negative cases, the release tie check that takes either tie of a pair, the
 check that releases 1.0 and 1.1 rebuild to their DEFs, the hand-off views with their
-comparison to release 1.1's, and the review cases E9 to E14 (`doc/design_review.rst`) are
+comparison to release 1.1's, and the review cases E9 to E15 (`doc/design_review.rst`) are
 closed. So is the first open item of release 1.1, the metal-only change that had a procedure
 but no flow step.
 
+Release 1.2's goals now count cells of the netlist, as the sign-off command does, and its run
+is judged like every other level's, on SIGNOFF PASS alone. Nothing stands in `signoff/pending`
+as the command's fault.
+
 Open, and listed in `doc/integration.rst`, section Open items:
 
-- Release 1.2's top is not signed off. Two goals, `cells_added` and `cells_removed` at most
-  0, stand in `signoff/pending` with reasons that start with `tool:`: the sign-off command
-  counts the two spare ties that the change connects as added cells and the two ties that it
-  leaves open as removed cells (2 and 2), while its own frozen `placement` and `base_layers`
-  items find every cell of release 1.1 in its place. `make metal-cells` stands in for them
-  (0 added, 0 removed, 0 resized, 0 moved). `make signoff` accepts the change's run only when
-  every item left open is such a tool row (`flow/signoff_open.py`), and says so.
 - From release 1.1: the changed-cone step cannot run again on the released layouts without new
   names for its cells, and the ECO dropped one hold buffer on the read data, whose hold stays
   at +0.217 ns.
+- The goals of release 1.2 hold the number of changed bits (2) as a constant, so a change to
+  another release number must set them again.
 
-Not run on release 1.2's GDS, as on the earlier tops: the kit's extra DRC rules and the density
-rules. Not tried: keeping the moved nets' old Metal3 wires, which might have left Via2 and
-Metal3 unchanged.
+The kit's extra DRC rules ran once on release 1.2's top GDS at the ordinary bars (run
+drc-extra-1, `make drc-extra`, 2,521 s within its cap of four hours): 862 rules, and the
+sign-off command counted 0 markers, so none is listed as open (`runs/metal.rst`, section Extra
+DRC rules on the top). Not run on release 1.2's GDS, as on the earlier tops: the density rules. Not tried: keeping
+the moved nets' old Metal3 wires, which might have left Via2 and Metal3 unchanged.
 
 Release 1.1: the register `ID`, its patches, the ECO stage, its sign-off configuration with
 the `[frozen]` table and the goal on added cells, the project's checks on the ECO layout with
@@ -185,9 +186,9 @@ Open: nothing is listed as open.
 
 Not run, or run only in part:
 
-- The kit's extra DRC rules on the top, which the sign-off command leaves out at a release
-  above 10,000 cells. The partition's run at the ordinary bars on the same layout
-  (signoff-chan-14) ran them, with 0 markers.
+- The kit's extra DRC rules on release 1.0's top, which the sign-off command leaves out at a
+  release above 10,000 cells. The partition's run at the ordinary bars on the same layout
+  (signoff-chan-14) ran them, with 0 markers. They were run once on release 1.2's top (above).
 - Metal fill: none is inserted at either level. The kit's density rules were run on the
   partition's GDS (`make density-report`), which misses the minimum densities as expected
   without fill; on the top's GDS the same run had not finished after 90 minutes and was
@@ -243,7 +244,7 @@ on each, whole and at the release bars (`--release`), then the project's own che
 power runs and the power report, and the negative cases. It then builds release 1.1 from
 release 1.0's routed top (`eco-src`, `eco-synth`, `eco-cones`, `eco-route`) and release 1.2
 from release 1.1's (`metal-src`, `metal-synth`, `metal-route`), checks that the layouts of
-releases 1.0 and 1.1 are the released ones (`layouts-identical`, against
+releases 1.0, 1.1 and 1.2 are the released ones (`layouts-identical`, against
 `runs/released_layouts.txt`), and signs off both changes at the release bars, each followed by
 the same checks on its layout with their negative cases. `make handoff` collects the hand-off
 views of each release: release 1.0's in `build/handoff/`, release 1.1's in
@@ -252,7 +253,7 @@ file-by-file comparison of the last two (`compare.txt`).
 
 The hand-off views of a level are its GDS, LEF, Liberty and SPEF per corner, netlist, SDC,
 and the pass-through pin order. On this machine (15 cores) the two commands take about
-165 minutes together, all three releases included (run release-6). The main targets by stage are `synth-chan`,
+160 minutes together, all three releases included (run release-7). The main targets by stage are `synth-chan`,
 `floorplan-chan`, `place-chan`, `cts-chan`, `route-chan`, `gds-chan`, `views-chan` for the
 partition and `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `gds-top`,
 `views-top` for the top. Results go to `build/`, which may be a link to a cache folder. A stage
@@ -283,15 +284,20 @@ The project's own checks, beside the sign-off command, all run in `make signoff`
 | `pin-order-check` | the committed pass-through pin order against the routed layout | `pin-order-check-test` |
 | `handoff-sdc-check` | the hand-off SDC read back with the hand-off netlist and SPEF | `handoff-sdc-test` |
 | `handoff-lib-check` | the top's Liberty against the routed top's own timing | `handoff-lib-test` |
-| `layouts-identical` | the rebuilt layouts of releases 1.0 and 1.1 against their released DEF hashes | `layouts-identical-test` |
+| `layouts-identical` | the rebuilt layouts of releases 1.0, 1.1 and 1.2 against their released DEF hashes | `layouts-identical-test` |
 | `eco-spares`, `metal-spares` | the release ties: one driver a bit with one load, an open spare of the other value abutting it, the drivers giving the release number | `eco-spares-test`, `metal-spares-test` |
 | `metal-route` | the metal-only stage itself: a request that needs a change below the metal layers stops it | `metal-negative` |
-| `metal-cells` | every cell of release 1.2 against release 1.1's: none added, removed, resized or moved | `metal-cells-test` |
-| `signoff-metal` | release 1.2's sign-off passes, or is open only on the command's own faults (`signoff/pending`) | `signoff-metal-test` |
 
 The checks of the two changes' layouts are release 1.0's, run with each layout's paths:
 `eco-checks` and `eco-negative` on release 1.1, `metal-checks` and `metal-checks-negative`
 on release 1.2.
+
+`make drc-extra` runs the kit's extra DRC rules, which the release runs leave out above
+10,000 cells, on release 1.2's top GDS at the ordinary bars. It runs the sign-off command's
+`drc` check alone with a copy of release 1.2's configuration that keeps those rules in
+(`build/signoff/hma_top_metal_extra-config/`), after the partition's sign-off run that the
+check reads, so run it after `make signoff`. It is capped at four hours (`DRC_EXTRA_CAP`),
+took 2,521 s on this machine (run drc-extra-1), and fails on any marker or at the cap.
 
 `make signoff-negative` runs release 1.0's negative cases alone. Reports without a verdict of their own:
 `make reset-report` (the reset tree's stages, slew, recovery and removal), `make power-report`
@@ -306,9 +312,8 @@ metal-wires` (the moved nets' wires by layer and the masks changed) and `make me
 
 The project needs the sign-off command `signoff` (version 1.6d was used), configured in
 `signoff/`, which judges every level; the project does not check its checks. Where the
-command was seen to be wrong for this design, the item stands in `signoff/pending` with a
-reason that starts with `tool:`, and a project check stands in (at release 1.2, `make
-metal-cells` for the command's count of added and removed cells). Synthesis,
+command is seen to be wrong for this design, the item stands in `signoff/pending` with a
+reason that starts with `tool:`, and a project check stands in. No such item is open. Synthesis,
 layout, simulation and equivalence checking are described in `tools/README.rst`, with their
 versions and which tool runs each step. The rest is open software: OpenROAD (timing reports,
 pictures), KLayout (GDS merge and picture), Verilator, Python 3 with NumPy and pytest, and the
