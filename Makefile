@@ -14,6 +14,17 @@ KLAYOUT ?= klayout
 
 include tools/tools.mk
 
+# Sources, constraints and sign-off configurations of the build. Release 1.0's are the
+# defaults; release 2.0 (flow/release2.mk) builds in a folder of its own with its own.
+CHAN_DESIGN ?= designs/hma_chan.json
+TOP_DESIGN ?= design.json
+CHAN_SDC ?= constraints/hma_chan
+TOP_SDC_BASE ?= constraints/hma_top
+CHAN_SIGNOFF ?= signoff/hma_chan.toml
+# Constraints that synthesis maps against
+CHAN_SYNTH_SDC ?= $(CHAN_SDC)_func.sdc
+TOP_SIGNOFF ?= signoff/hma_top.toml
+
 STAMP = $(PYTHON) flow/stamp.py
 # $(call run,LOG,COMMAND): run a step into its log and show the log's tail when it fails
 run = ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
@@ -25,10 +36,12 @@ all: place-chan
 # hma_chan
 
 CHAN := $(BUILD)/hma_chan
-CHAN_FILES ?= $(if $(wildcard designs/hma_chan.json),$(shell $(PYTHON) flow/design_files.py designs/hma_chan.json),$(wildcard rtl/*.sv))
-CHAN_FLOW_SDC := constraints/hma_chan_flow.sdc constraints/hma_chan_func.sdc
+CHAN_FILES ?= $(if $(wildcard $(CHAN_DESIGN)),$(shell $(PYTHON) flow/design_files.py $(CHAN_DESIGN)),$(wildcard rtl/*.sv))
+CHAN_FLOW_SDC := $(CHAN_SDC)_flow.sdc $(CHAN_SDC)_func.sdc
 CHAN_SETTINGS := flow/hma_chan.tcl flow/setup.tcl flow/wire_rc.tcl
-CHAN_ENV = FLOW_DESIGN=hma_chan THREADS=$(THREADS) FLOW_SDC=constraints/hma_chan_flow.sdc
+CHAN_SETUP_MARGIN ?=
+CHAN_ENV = FLOW_DESIGN=hma_chan THREADS=$(THREADS) FLOW_SDC=$(CHAN_SDC)_flow.sdc \
+  $(if $(CHAN_SETUP_MARGIN),FLOW_SETUP_MARGIN=$(CHAN_SETUP_MARGIN))
 # Corners of the stages from the clock tree on, slow first
 CHAN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
@@ -44,11 +57,11 @@ equiv-chan: $(CHAN)/equiv/verdict.txt
 checks-chan: $(CHAN)/checks/verdict.txt
 
 $(CHAN)/synth/inputs.hash: FORCE
-	@$(STAMP) $@ --set "files=$(CHAN_FILES)" $(CHAN_FILES) tools/synth.tcl constraints/hma_chan_func.sdc
+	@$(STAMP) $@ --set "files=$(CHAN_FILES)" $(CHAN_FILES) tools/synth.tcl $(CHAN_SYNTH_SDC) $(filter-out $(CHAN_SYNTH_SDC),$(CHAN_SDC)_func.sdc)
 
 $(CHAN)/synth/hma_chan.v: $(CHAN)/synth/inputs.hash
 	$(call run,$(CHAN)/synth/synth.log,env SYNTH_TOP=hma_chan SYNTH_FILES="$(CHAN_FILES)" \
-	  SYNTH_SDC=constraints/hma_chan_func.sdc SYNTH_OUT=$(CHAN)/synth THREADS=$(THREADS) $(SYNTH))
+	  SYNTH_SDC=$(CHAN_SYNTH_SDC) SYNTH_OUT=$(CHAN)/synth THREADS=$(THREADS) $(SYNTH))
 	@grep -E '^(cells|registers|area) |FLOW-040' $(CHAN)/synth/synth.log
 
 $(CHAN)/floorplan/inputs.hash: $(CHAN)/synth/hma_chan.v FORCE
@@ -61,7 +74,7 @@ $(CHAN)/floorplan/floorplan.odb: $(CHAN)/floorplan/inputs.hash
 	@grep -E '^(scan|pins|Design area)' $(CHAN)/floorplan/floorplan.log
 
 $(CHAN)/place/inputs.hash: $(CHAN)/floorplan/floorplan.odb FORCE
-	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) constraints/hma_chan_shift.sdc \
+	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) $(CHAN_SDC)_shift.sdc \
 	  flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/report.tcl flow/picture.tcl
 
 $(CHAN)/place/place.odb: $(CHAN)/place/inputs.hash
@@ -70,15 +83,15 @@ $(CHAN)/place/place.odb: $(CHAN)/place/inputs.hash
 	$(call run,$(CHAN)/place/picture.log,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHAN)/place/place.def \
 	  PICTURE_PNG=$(CHAN)/place/place.png PICTURE_WIDTH=480 $(OPENROAD) -no_splash -no_init -exit flow/picture.tcl)
 	$(call run,$(CHAN)/place/timing_func.rpt,env $(CHAN_ENV) FLOW_OUT=$(CHAN)/place FLOW_DB=$(CHAN)/place/place.odb \
-	  FLOW_SDC=constraints/hma_chan_func.sdc $(PNR) flow/report.tcl)
+	  FLOW_SDC=$(CHAN_SDC)_func.sdc $(PNR) flow/report.tcl)
 	$(call run,$(CHAN)/place/timing_shift.rpt,env $(CHAN_ENV) FLOW_OUT=$(CHAN)/place FLOW_DB=$(CHAN)/place/place.odb \
-	  FLOW_SDC=constraints/hma_chan_shift.sdc $(PNR) flow/report.tcl)
+	  FLOW_SDC=$(CHAN_SDC)_shift.sdc $(PNR) flow/report.tcl)
 	@grep -E '^scan: chain' $(CHAN)/place/place.log
 	@grep -E '^(worst slack|tns|Design area)' $(CHAN)/place/timing_func.rpt
 
 # Clock tree, port budgets from the tree, and setup and hold repair at both corners
 $(CHAN)/cts/inputs.hash: $(CHAN)/place/place.odb FORCE
-	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/cts.tcl
+	@$(STAMP) $@ $(if $(CHAN_SETUP_MARGIN),--set "margin=$(CHAN_SETUP_MARGIN)") $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/cts.tcl
 
 $(CHAN)/cts/cts.odb: $(CHAN)/cts/inputs.hash
 	$(call run,$(CHAN)/cts/cts.log,env $(CHAN_ENV) FLOW_CORNERS="$(CHAN_CORNERS)" FLOW_OUT=$(CHAN)/cts \
@@ -87,7 +100,7 @@ $(CHAN)/cts/cts.odb: $(CHAN)/cts/inputs.hash
 
 # Global route (which stops on overflow), repair, antennas, detailed route and fill
 $(CHAN)/route/inputs.hash: $(CHAN)/cts/cts.odb FORCE
-	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/route.tcl
+	@$(STAMP) $@ $(if $(CHAN_SETUP_MARGIN),--set "margin=$(CHAN_SETUP_MARGIN)") $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/route.tcl
 
 $(CHAN)/route/route.odb: $(CHAN)/route/inputs.hash
 	$(call run,$(CHAN)/route/route.log,env $(CHAN_ENV) FLOW_CORNERS="$(CHAN_CORNERS)" FLOW_OUT=$(CHAN)/route \
@@ -115,10 +128,10 @@ $(CHAN)/gds/hma_chan.gds: $(CHAN)/route/route.odb flow/stream_gds.py
 CHAN_VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 $(CHAN)/views/inputs.hash: $(CHAN)/route/route.odb FORCE
-	@$(STAMP) $@ $< constraints/hma_chan_func.sdc flow/abstract_chan.tcl flow/spef_scale.tcl flow/wire_rc.tcl
+	@$(STAMP) $@ $< $(CHAN_SDC)_func.sdc flow/abstract_chan.tcl flow/spef_scale.tcl flow/wire_rc.tcl
 
 $(CHAN)/views/hma_chan.lef: $(CHAN)/views/inputs.hash
-	sed '/set_driving_cell/d' constraints/hma_chan_func.sdc > $(CHAN)/views/views.sdc
+	sed '/set_driving_cell/d' $(CHAN_SDC)_func.sdc > $(CHAN)/views/views.sdc
 	@for corner in $(CHAN_VIEW_CORNERS); do \
 	  $(call run,$(CHAN)/views/$$corner.log,env ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(CHAN)/views \
 	    ABSTRACT_DB=$(CHAN)/route/route.odb ABSTRACT_SDC=$(CHAN)/views/views.sdc $(PNR) flow/abstract_chan.tcl) || exit 1; \
@@ -128,11 +141,11 @@ $(CHAN)/views/hma_chan.lef: $(CHAN)/views/inputs.hash
 # Constraints and taps on the placed design, by the sign-off command, which wants an output
 # folder of its own
 $(CHAN)/early.hash: $(CHAN)/place/place.odb FORCE
-	@$(STAMP) $@ $(CHAN)/place/place.def signoff/hma_chan.toml signoff/hma_chan.limits.toml \
-	  constraints/hma_chan_func.sdc constraints/hma_chan_shift.sdc $(wildcard designs/hma_chan.json)
+	@$(STAMP) $@ $(CHAN)/place/place.def $(CHAN_SIGNOFF) signoff/hma_chan.limits.toml \
+	  $(CHAN_SDC)_func.sdc $(CHAN_SDC)_shift.sdc $(wildcard $(CHAN_DESIGN))
 
 $(CHAN)/early.verdict: $(CHAN)/early.hash
-	$(call run,$(CHAN)/early.log,signoff run signoff/hma_chan.toml -j $(THREADS) -D build=$(BUILD) \
+	$(call run,$(CHAN)/early.log,signoff run $(CHAN_SIGNOFF) -j $(THREADS) -D build=$(BUILD) \
 	  --early $(CHAN)/place/place.def --out $(CHAN)/early)
 	@tail -n 1 $(CHAN)/early.log | tee $@
 
@@ -169,12 +182,12 @@ place-chan: $(PLACED)/verdict.txt
 placed-checks-chan: $(PLACED)/verdict.txt $(PLACED)/negative.txt
 
 $(PLACED)/inputs.hash: $(CHAN)/place/place.odb FORCE
-	@$(STAMP) $@ $< $(CHAN_SETTINGS) constraints/hma_chan_func.sdc constraints/hma_chan_shift.sdc \
+	@$(STAMP) $@ $< $(CHAN_SETTINGS) $(CHAN_SDC)_func.sdc $(CHAN_SDC)_shift.sdc \
 	  flow/check_placed.tcl
 
 $(PLACED)/verdict.txt: $(PLACED)/inputs.hash
-	$(call run,$(PLACED)/func.log,$(PLACED_CHECK) FLOW_SDC=constraints/hma_chan_func.sdc $(PNR) flow/check_placed.tcl)
-	$(call run,$(PLACED)/shift.log,$(PLACED_CHECK) FLOW_SDC=constraints/hma_chan_shift.sdc $(PNR) flow/check_placed.tcl)
+	$(call run,$(PLACED)/func.log,$(PLACED_CHECK) FLOW_SDC=$(CHAN_SDC)_func.sdc $(PNR) flow/check_placed.tcl)
+	$(call run,$(PLACED)/shift.log,$(PLACED_CHECK) FLOW_SDC=$(CHAN_SDC)_shift.sdc $(PNR) flow/check_placed.tcl)
 	@for mode in func shift; do echo "$$mode: $$(tail -n 1 $(PLACED)/$$mode.log)"; done | tee $@
 
 $(PLACED)/negative.txt: $(PLACED)/inputs.hash tests/check_placed_negative.py
@@ -213,5 +226,6 @@ ifndef CHECKS_LAYOUT
 -include flow/eco.mk
 -include flow/metal_src.mk
 -include flow/metal.mk
+-include flow/release2.mk
 endif
 -include flow/eco_checks.mk

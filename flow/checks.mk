@@ -177,11 +177,11 @@ reset-report: $(TOP)/views/hma_top.lef $(CHAN)/views/hma_chan.lef
 	@for corner in $(RESET_CORNERS); do \
 	  $(call run,$(CHECKS)/reset/hma_chan_$$corner.log,env RESET_CORNER=$$corner RESET_TOP=hma_chan RESET_ROOT=rst_n \
 	    RESET_NETLIST=$(CHAN)/views/hma_chan.v RESET_SPEF=$(CHAN)/views/hma_chan_$$corner.spef \
-	    RESET_SDC=constraints/hma_chan_func.sdc $(PNR) flow/reset_report.tcl) || exit 1; \
+	    RESET_SDC=$(CHAN_SDC)_func.sdc $(PNR) flow/reset_report.tcl) || exit 1; \
 	  $(call run,$(CHECKS)/reset/hma_top_$$corner.log,env RESET_CORNER=$$corner RESET_TOP=hma_top \
 	    'RESET_ROOT=u_reset.u_core_sync.stage2$$_DFF_PN0_/Q' RESET_CHAN_VIEWS=$(CHAN_VIEWS) \
 	    RESET_NETLIST=$(TOP_VIEWS)/hma_top.v RESET_SPEF=$(TOP_VIEWS)/hma_top_$$corner.spef \
-	    RESET_SDC=constraints/hma_top_func.sdc $(PNR) flow/reset_report.tcl) || exit 1; \
+	    RESET_SDC=$(TOP_SDC_BASE)_func.sdc $(PNR) flow/reset_report.tcl) || exit 1; \
 	  grep -h '^reset ' $(CHECKS)/reset/hma_chan_$$corner.log $(CHECKS)/reset/hma_top_$$corner.log; \
 	done
 
@@ -205,3 +205,13 @@ density-report: $(CHAN)/gds/hma_chan.gds $(TOP)/gds/hma_top.gds
 	    echo "density report FAIL: no density table for $$level, see $(DENSITY_OUT)/$$level.log"; exit 1; fi; \
 	  echo "$$level:"; grep -E 'Density % =' $(DENSITY_OUT)/$$level.log | sed 's/.*: //'; \
 	done
+
+# Worst setup slack by class of path on each level's routed layout (a report, no verdict)
+.PHONY: class-slack
+class-slack: $(CHAN)/route/route.odb $(TOP)/route/routed.odb
+	@mkdir -p $(CHAN)/class $(TOP)/class
+	$(call run,$(CHAN)/class/class.log,env FLOW_DESIGN=hma_chan FLOW_OUT=$(CHAN)/class THREADS=$(THREADS) CLASS_LEVEL=hma_chan \
+	  CLASS_DB=$(CHAN)/route/route.odb CLASS_SDC=$(CHAN_SDC)_func.sdc $(PNR) flow/class_slack.tcl)
+	$(call run,$(TOP)/class/class.log,env TOP_OUT=$(TOP)/class CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS) CLASS_LEVEL=hma_top \
+	  CLASS_DB=$(TOP)/route/routed.def CLASS_SDC=$(TOP_SDC_BASE)_func.sdc $(PNR) flow/class_slack.tcl)
+	@grep -h '^class slack' $(CHAN)/class/class.log $(TOP)/class/class.log

@@ -84,12 +84,12 @@ sdc_write = env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(HANDOFF_SD
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
-$(HANDOFF_SDC)/hma_chan_%.sdc: constraints/hma_chan_%.sdc $(CHAN)/route/route.odb $(CHAN)/views/hma_chan.lef \
+$(HANDOFF_SDC)/hma_chan_%.sdc: $(CHAN_SDC)_%.sdc $(CHAN)/route/route.odb $(CHAN)/views/hma_chan.lef \
   flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
 	$(call run,$(@D)/hma_chan_$*.log,$(call sdc_write,hma_chan,$*,$(CHAN)/route/route.odb))
 
-$(HANDOFF_SDC)/hma_top_%.sdc: constraints/hma_top_%.sdc $(TOP)/route/routed.odb $(TOP_VIEWS)/hma_top.lef \
+$(HANDOFF_SDC)/hma_top_%.sdc: $(TOP_SDC_BASE)_%.sdc $(TOP)/route/routed.odb $(TOP_VIEWS)/hma_top.lef \
   $(CHAN)/views/hma_chan.lef flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
 	$(call run,$(@D)/hma_top_$*.log,$(call sdc_write,hma_top,$*,$(TOP)/route/routed.odb))

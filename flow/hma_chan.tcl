@@ -88,6 +88,10 @@ set clock_max_skew 0.15
 # Hold is repaired with a small margin everywhere and 0.1 ns at the SRAM inputs, whose
 # hold windows are the widest in the partition.
 set setup_margin 0.05
+# Release 2.0 repairs to a wider setup margin (FLOW_SETUP_MARGIN), since flat timing with the
+# layout's own extraction reads the partition's long paths about 0.4 ns slower than the
+# repair's global-route estimate
+if {[info exists ::env(FLOW_SETUP_MARGIN)]} { set setup_margin $::env(FLOW_SETUP_MARGIN) }
 set hold_margin 0.03
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1

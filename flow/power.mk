@@ -13,7 +13,7 @@
 # two_channel while they accumulate, idle between the times it prints. The top's own
 # full-load power and drop come from its whole run.
 POWER_RUNS := two_channel idle
-CHAN_IN_TOP := designs/hma_chan_in_top.json
+CHAN_IN_TOP ?= designs/hma_chan_in_top.json
 # The full-load run in place also gives the partition's static drop
 power_checks_workload := power,ir
 power_checks_two_channel := power
@@ -24,12 +24,12 @@ power_window_idle := -D power_from=idle_start_ns -D power_to=idle_end_ns
 
 $(foreach run,workload $(POWER_RUNS),$(SIGNOFF_OUT)/hma_chan-$(run).verdict): $(SIGNOFF_OUT)/hma_chan-%.verdict: \
   $(SIGNOFF_OUT)/hma_chan.verdict $(CHAN_IN_TOP) FORCE
-	@$(call signoff_run,signoff/hma_chan.toml,hma_chan-$*,--only $(power_checks_$*) -D power_run=test=$* \
+	@$(call signoff_run,$(CHAN_SIGNOFF),hma_chan-$*,--only $(power_checks_$*) -D power_run=test=$* \
 	  $(power_window_$*) -D chan_design=$(CHAN_IN_TOP))
 
 $(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/hma_top-$(run).verdict): $(SIGNOFF_OUT)/hma_top-%.verdict: \
   $(SIGNOFF_OUT)/hma_top.verdict FORCE
-	@$(call signoff_run,signoff/hma_top.toml,hma_top-$*,--only power -D power_run=test=$* $(power_window_$*))
+	@$(call signoff_run,$(TOP_SIGNOFF),hma_top-$*,--only power -D power_run=test=$* $(power_window_$*))
 
 # Disabled channels of the two-channel run
 # The partition's power is that of the bench instance that its design description names
@@ -43,7 +43,7 @@ $(POWER_DESIGNS)/hma_chan-%.json: $(CHAN_IN_TOP) rtl/hma_top.sv flow/bench_insta
 
 $(foreach name,$(TWO_CHANNEL_DISABLED),$(SIGNOFF_OUT)/hma_chan-two_channel-$(name).verdict): \
   $(SIGNOFF_OUT)/hma_chan-two_channel-%.verdict: $(SIGNOFF_OUT)/hma_chan.verdict $(POWER_DESIGNS)/hma_chan-%.json FORCE
-	@$(call signoff_run,signoff/hma_chan.toml,hma_chan-two_channel-$*,--only power -D power_run=test=two_channel \
+	@$(call signoff_run,$(CHAN_SIGNOFF),hma_chan-two_channel-$*,--only power -D power_run=test=two_channel \
 	  $(power_window_two_channel) -D chan_design=$(POWER_DESIGNS)/hma_chan-$*.json)
 
 POWER_LEVEL_RUNS := hma_top $(addprefix hma_top-,$(POWER_RUNS)) $(addprefix hma_chan-,workload $(POWER_RUNS)) \
@@ -98,7 +98,7 @@ power-report:
 # full-load run in place, so the top's run starts only when it is that run's power_mw rounded
 # to 0.01 mW.
 power-macro: $(SIGNOFF_OUT)/hma_chan-workload.verdict
-	@$(PYTHON) flow/power_macro.py signoff/hma_top.toml hma_chan $(SIGNOFF_OUT)/hma_chan-workload/report.json
+	@$(PYTHON) flow/power_macro.py $(TOP_SIGNOFF) hma_chan $(SIGNOFF_OUT)/hma_chan-workload/report.json
 
 power-macro-test:
 	@$(PYTHON) tests/power_macro_test.py
@@ -107,7 +107,7 @@ power-macro-test:
 # Counted from the segment currents of the top's IR analysis at full load, across a box
 # around each tap, and checked against the rail's total current
 tap-current: $(SIGNOFF_OUT)/hma_top.verdict
-	@$(PYTHON) flow/tap_current.py signoff/hma_top.toml $(SIGNOFF_OUT)/hma_top
+	@$(PYTHON) flow/tap_current.py $(TOP_SIGNOFF) $(SIGNOFF_OUT)/hma_top
 
 tap-current-test:
 	@$(PYTHON) tests/tap_current_test.py

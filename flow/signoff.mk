@@ -15,12 +15,12 @@ views-top: $(TOP_VIEWS)/hma_top.lef
 # session of its own with the partition's view of that corner, from the constraints
 # without their driving cells, and the final netlist
 $(TOP_VIEWS)/inputs.hash: $(TOP)/route/routed.odb $(CHAN_VIEWS)/hma_chan.lef FORCE
-	@$(STAMP) $@ $(TOP)/route/routed.odb constraints/hma_top_func.sdc flow/views_top.tcl flow/spef_scale.tcl flow/wire_rc.tcl $(CHAN_VIEWS)/hma_chan.lef \
+	@$(STAMP) $@ $(TOP)/route/routed.odb $(TOP_SDC_BASE)_func.sdc flow/views_top.tcl flow/spef_scale.tcl flow/wire_rc.tcl $(CHAN_VIEWS)/hma_chan.lef \
 	  $(foreach corner,$(TOP_VIEW_CORNERS),$(CHAN_VIEWS)/hma_chan_$(corner).lib)
 
 $(TOP_VIEWS)/hma_top.lef: $(TOP_VIEWS)/inputs.hash
 	@rm -f $@
-	sed '/set_driving_cell/d' constraints/hma_top_func.sdc > $(TOP_VIEWS)/views.sdc
+	sed '/set_driving_cell/d' $(TOP_SDC_BASE)_func.sdc > $(TOP_VIEWS)/views.sdc
 	@for corner in $(TOP_VIEW_CORNERS); do \
 	  $(call run,$(TOP_VIEWS)/$$corner.log,env VIEWS_CORNER=$$corner VIEWS_OUT=$(TOP_VIEWS) CHAN_VIEWS=$(CHAN_VIEWS) \
 	    VIEWS_DB=$(TOP)/route/routed.odb VIEWS_SDC=$(TOP_VIEWS)/views.sdc $(PNR) flow/views_top.tcl) || exit 1; \
@@ -47,10 +47,10 @@ signoff_judge = grep -E 'FAIL|ERROR|OPEN' $(SIGNOFF_OUT)/$(1).log | head -n 40; 
     echo "$(2) FAIL: $$(head -n 1 $(SIGNOFF_OUT)/$(1).verdict), see $(SIGNOFF_OUT)/$(1).log"; exit 1; fi
 
 $(SIGNOFF_OUT)/hma_chan.verdict: $(CHAN)/gds/hma_chan.gds FORCE
-	@$(call signoff_run,signoff/hma_chan.toml,hma_chan,$(CHAN_SIGNOFF_OPTIONS))
+	@$(call signoff_run,$(CHAN_SIGNOFF),hma_chan,$(CHAN_SIGNOFF_OPTIONS))
 
 $(SIGNOFF_OUT)/hma_top.verdict: $(SIGNOFF_OUT)/hma_chan.verdict power-macro $(TOP)/gds/hma_top.gds FORCE
-	@$(call signoff_run,signoff/hma_top.toml,hma_top,$(SIGNOFF_OPTIONS))
+	@$(call signoff_run,$(TOP_SIGNOFF),hma_top,$(SIGNOFF_OPTIONS))
 
 signoff-chan: $(SIGNOFF_OUT)/hma_chan.verdict
 	@$(call signoff_judge,hma_chan,signoff-chan)

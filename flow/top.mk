@@ -1,7 +1,7 @@
 # hma_top: the top level, with hma_chan as a hardened partition
 
 TOP := $(BUILD)/hma_top
-TOP_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) flow/design_files.py design.json),$(wildcard rtl/*.sv))
+TOP_FILES ?= $(if $(wildcard $(TOP_DESIGN)),$(shell $(PYTHON) flow/design_files.py $(TOP_DESIGN)),$(wildcard rtl/*.sv))
 CHAN_VIEWS := $(TOP)/chan
 # The partition's views come from its routed database, as its own views-chan makes them
 CHAN_ABSTRACT_DB ?= $(CHAN)/route/route.odb
@@ -9,7 +9,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
   $(CHAN_VIEWS)/hma_chan.lef
-TOP_ENV = CHAN_VIEWS=$(CHAN_VIEWS) TOP_SDC=constraints/hma_top_func.sdc THREADS=$(THREADS)
+TOP_ENV = CHAN_VIEWS=$(CHAN_VIEWS) TOP_SDC=$(TOP_SDC_BASE)_func.sdc THREADS=$(THREADS)
 
 # The lane check takes the global router's layer adjustments (flow/top_routing.tcl).
 LANE_CHECK = $(OPENROAD) -python -no_splash -no_init -exit flow/lane_tracks.py \
@@ -33,10 +33,10 @@ early-top: $(TOP)/early/verdict.txt
 # Partition views: abstract LEF and one Liberty view per corner, each corner in a session of
 # its own, from the partition's constraints without their driving cells
 $(CHAN_VIEWS)/inputs.hash: $(CHAN_ABSTRACT_DB) FORCE
-	@$(STAMP) $@ $(CHAN_ABSTRACT_DB) constraints/hma_chan_func.sdc flow/abstract_chan.tcl flow/spef_scale.tcl flow/wire_rc.tcl
+	@$(STAMP) $@ $(CHAN_ABSTRACT_DB) $(CHAN_SDC)_func.sdc flow/abstract_chan.tcl flow/spef_scale.tcl flow/wire_rc.tcl
 
 $(CHAN_VIEWS)/hma_chan.lef: $(CHAN_VIEWS)/inputs.hash
-	sed '/set_driving_cell/d' constraints/hma_chan_func.sdc > $(CHAN_VIEWS)/views.sdc
+	sed '/set_driving_cell/d' $(CHAN_SDC)_func.sdc > $(CHAN_VIEWS)/views.sdc
 	$(call run,$(CHAN_VIEWS)/slow.log,env ABSTRACT_CORNER=slow_1p08V_125C ABSTRACT_OUT=$(CHAN_VIEWS) \
 	  ABSTRACT_DB=$(CHAN_ABSTRACT_DB) ABSTRACT_SDC=$(CHAN_VIEWS)/views.sdc $(PNR) flow/abstract_chan.tcl)
 	$(call run,$(CHAN_VIEWS)/typ.log,env ABSTRACT_CORNER=typ_1p20V_25C ABSTRACT_OUT=$(CHAN_VIEWS) \
@@ -46,18 +46,18 @@ $(CHAN_VIEWS)/hma_chan.lef: $(CHAN_VIEWS)/inputs.hash
 
 # Synthesis with the partition as a black box timed by its slow view
 $(TOP)/synth/inputs.hash: $(CHAN_VIEWS)/hma_chan.lef FORCE
-	@$(STAMP) $@ --set "files=$(TOP_FILES)" $(TOP_FILES) tools/synth.tcl constraints/hma_top_func.sdc \
+	@$(STAMP) $@ --set "files=$(TOP_FILES)" $(TOP_FILES) tools/synth.tcl $(TOP_SDC_BASE)_func.sdc \
 	  $(CHAN_VIEWS)/hma_chan_slow_1p08V_125C.lib
 
 $(TOP)/synth/hma_top.v: $(TOP)/synth/inputs.hash
 	$(call run,$(TOP)/synth/synth.log,env SYNTH_TOP=hma_top SYNTH_FILES="$(TOP_FILES)" \
-	  SYNTH_SDC=constraints/hma_top_func.sdc SYNTH_OUT=$(TOP)/synth SYNTH_BLACKBOX=hma_chan \
+	  SYNTH_SDC=$(TOP_SDC_BASE)_func.sdc SYNTH_OUT=$(TOP)/synth SYNTH_BLACKBOX=hma_chan \
 	  SYNTH_LIBS=$(CHAN_VIEWS)/hma_chan_slow_1p08V_125C.lib THREADS=$(THREADS) $(SYNTH))
 	@grep -E '^(cells|registers|area|worst slack) ' $(TOP)/synth/synth.log
 
 # Floorplan: outline, partitions, banks, regions, power grid and pins
 $(TOP)/floorplan/inputs.hash: $(TOP)/synth/hma_top.v FORCE
-	@$(STAMP) $@ $< $(CHAN_VIEWS)/hma_chan.lef constraints/hma_top_func.sdc flow/top_setup.tcl flow/wire_rc.tcl \
+	@$(STAMP) $@ $< $(CHAN_VIEWS)/hma_chan.lef $(TOP_SDC_BASE)_func.sdc flow/top_setup.tcl flow/wire_rc.tcl \
 	  flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_pdn.tcl flow/top_pins.tcl
 
 $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.hash
@@ -66,14 +66,14 @@ $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.hash
 	@grep -E '^(Design area|spine|fence|read data)' $(TOP)/floorplan/floorplan.log
 
 # The sign-off configuration's supply sources against the taps that the floorplan drew
-taps-top: $(TOP)/floorplan/floorplan.def flow/check_taps.py signoff/hma_top.toml
-	@$(PYTHON) flow/check_taps.py $(TOP)/floorplan/taps.toml signoff/hma_top.toml
+taps-top: $(TOP)/floorplan/floorplan.def flow/check_taps.py $(TOP_SIGNOFF)
+	@$(PYTHON) flow/check_taps.py $(TOP)/floorplan/taps.toml $(TOP_SIGNOFF)
 
 # The check must fail when the first VDD tap of the configuration lies 100 um north of the drawn one
-taps-top-test: $(TOP)/floorplan/floorplan.def flow/check_taps.py signoff/hma_top.toml
+taps-top-test: $(TOP)/floorplan/floorplan.def flow/check_taps.py $(TOP_SIGNOFF)
 	@sed '/^sources.VDD/s/\["TopMetal2", \([0-9.]*\), \([0-9]*\)\./["TopMetal2", \1, 1\2./' \
-	  signoff/hma_top.toml > $(TOP)/floorplan/taps_moved.toml
-	@if cmp -s signoff/hma_top.toml $(TOP)/floorplan/taps_moved.toml; then \
+	  $(TOP_SIGNOFF) > $(TOP)/floorplan/taps_moved.toml
+	@if cmp -s $(TOP_SIGNOFF) $(TOP)/floorplan/taps_moved.toml; then \
 	  echo "taps-top-test FAIL: the fault was not applied"; exit 1; fi
 	@if $(PYTHON) flow/check_taps.py $(TOP)/floorplan/taps.toml $(TOP)/floorplan/taps_moved.toml \
 	  > $(TOP)/floorplan/taps_moved.log; then \
@@ -83,16 +83,19 @@ taps-top-test: $(TOP)/floorplan/floorplan.def flow/check_taps.py signoff/hma_top
 # Global and detailed placement and the picture. The picture is 1200 pixels wide because at
 # more than about 3.5 um a pixel the viewer leaves the cells out.
 $(TOP)/place/inputs.hash: $(TOP)/floorplan/floorplan.def FORCE
-	@$(STAMP) $@ $< constraints/hma_top_func.sdc constraints/hma_top_shift.sdc flow/top_setup.tcl flow/wire_rc.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC_BASE)_func.sdc $(TOP_SDC_BASE)_shift.sdc flow/top_setup.tcl flow/wire_rc.tcl \
 	  flow/top_routing.tcl flow/top_scan_stitch.tcl flow/top_place.tcl flow/reset_tree.tcl flow/top_report.tcl flow/top_picture.tcl \
-	  tools/pnr_options.tcl
+	  tools/pnr_options.tcl $(if $(TOP_SPARES),flow/release_spares.tcl)
 
 $(TOP)/place/placed.def: $(TOP)/place/inputs.hash
 	$(call run,$(TOP)/place/place.log,env $(TOP_ENV) TOP_OUT=$(TOP)/place \
 	  TOP_FLOORPLAN=$(TOP)/floorplan/floorplan.def $(PNR) flow/top_place.tcl)
+	$(if $(TOP_SPARES),$(call run,$(TOP)/place/spares.log,env $(TOP_ENV) TOP_OUT=$(TOP)/place \
+	  SPARES_DB=$(TOP)/place/placed.odb $(PNR) flow/release_spares.tcl))
+	$(if $(TOP_SPARES),@grep -E '^release spares' $(TOP)/place/spares.log)
 	$(call run,$(TOP)/place/timing_func.rpt,env $(TOP_ENV) TOP_OUT=$(TOP)/place \
 	  TOP_PLACED=$(TOP)/place/placed.def $(PNR) flow/top_report.tcl)
-	$(call run,$(TOP)/place/timing_shift.rpt,env $(TOP_ENV) TOP_OUT=$(TOP)/place TOP_SDC=constraints/hma_top_shift.sdc \
+	$(call run,$(TOP)/place/timing_shift.rpt,env $(TOP_ENV) TOP_OUT=$(TOP)/place TOP_SDC=$(TOP_SDC_BASE)_shift.sdc \
 	  TOP_PLACED=$(TOP)/place/placed.def $(PNR) flow/top_report.tcl)
 	$(call run,$(TOP)/place/picture.log,env QT_QPA_PLATFORM=offscreen CHAN_VIEWS=$(CHAN_VIEWS) \
 	  PICTURE_DEF=$(TOP)/place/placed.def PICTURE_PNG=$(TOP)/place/placed.png PICTURE_WIDTH=1200 \
@@ -123,7 +126,7 @@ lane-top-test: $(TOP)/place/placed.def flow/lane_tracks.py
 TOP_ENV_TREE = $(TOP_ENV) TOP_CORNERS="slow fast"
 
 $(TOP)/cts/inputs.hash: $(TOP)/place/placed.def FORCE
-	@$(STAMP) $@ $(TOP)/place/placed.odb $(CHAN_VIEWS)/hma_chan_fast_1p32V_m40C.lib constraints/hma_top_func.sdc \
+	@$(STAMP) $@ $(TOP)/place/placed.odb $(CHAN_VIEWS)/hma_chan_fast_1p32V_m40C.lib $(TOP_SDC_BASE)_func.sdc \
 	  flow/top_setup.tcl flow/wire_rc.tcl flow/top_routing.tcl flow/top_cts.tcl tools/pnr_options.tcl
 
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.hash
@@ -170,11 +173,11 @@ doc/layout_top.png: $(TOP)/gds/hma_top.gds flow/gds_picture.py
 
 # Constraints and taps on the placed design, by the sign-off command
 $(TOP)/early/inputs.hash: $(TOP)/place/placed.def FORCE
-	@$(STAMP) $@ $< signoff/hma_top.toml signoff/hma_top.limits.toml constraints/hma_top_func.sdc \
-	  constraints/hma_top_shift.sdc $(CHAN_VIEWS)/hma_chan.lef $(wildcard design.json)
+	@$(STAMP) $@ $< $(TOP_SIGNOFF) signoff/hma_top.limits.toml $(TOP_SDC_BASE)_func.sdc \
+	  $(TOP_SDC_BASE)_shift.sdc $(CHAN_VIEWS)/hma_chan.lef $(wildcard $(TOP_DESIGN))
 
 $(TOP)/early/verdict.txt: $(TOP)/early/inputs.hash
-	$(call run,$(TOP)/early.log,signoff run signoff/hma_top.toml -D build=$(BUILD) \
+	$(call run,$(TOP)/early.log,signoff run $(TOP_SIGNOFF) -D build=$(BUILD) \
 	  --early $(TOP)/place/placed.def --out $(TOP)/early/report)
 	@tail -n 1 $(TOP)/early.log | tee $@
 

@@ -10,6 +10,11 @@ set_thread_count $::env(THREADS)
 # Routing layers and capacity
 source [file dirname [info script]]/top_routing.tcl
 
+# Release ties stay one a bit, since repair would merge ties of one value and a later release
+# changes the number in metal alone
+set release_ties [get_cells -quiet -hierarchical *.u_release.*]
+if {[llength $release_ties] > 0} { set_dont_touch $release_ties }
+
 # Placement for the chains
 global_placement -density 0.8
 source [file dirname [info script]]/top_scan_stitch.tcl
