@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Design description of release 2.0, the 115 MHz speed grade, from a description of release
+1.0 or 1.2.
+
+    release2_design.py BASE OUT --copy DIR [--sdc FILE ...]
+
+RTL files come from rtl/release-2.0/ where that folder holds a file of the same name, and from
+rtl/ otherwise. Testbench, cases and model come from DIR, the patched copy of release 1.2's
+with release 2.0's patches applied. The clocks get release 2.0's periods and targets; the sign-off
+command gives each bench run the first clock's period as +period_ns. Every path that the result names must exist.
+"""
+import argparse
+import json
+import os
+import sys
+
+RELEASE_RTL = "rtl/release-2.0"
+# Release 1.0's period of each clock, and release 2.0's
+PERIODS = {"core_clk": (9.7087, 8.6956), "lite_clk": (19.4175, 17.3912), "pt_clk": (8.0, 8.0)}
+
+
+def rtl_path(path):
+    name = os.path.basename(path)
+    if os.path.exists(os.path.join(RELEASE_RTL, name)):
+        return f"{RELEASE_RTL}/{name}"
+    return f"rtl/{name}"
+
+
+def copy_path(copy, path):
+    if path.startswith("rtl/"):
+        return rtl_path(path)
+    for folder in ("tb/", "tests/", "model/"):
+        if path.startswith(folder):
+            return f"{copy}/{path}"
+    raise SystemExit(f"release2_design FAIL: no rule for the path {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base")
+    parser.add_argument("out")
+    parser.add_argument("--copy", required=True)
+    parser.add_argument("--sdc", action="append", default=[])
+    args = parser.parse_args()
+
+    with open(args.base) as handle:
+        design = json.load(handle)
+    # Release 1.2's copy names its files under the copy; take them back to their own names
+    strip = lambda path: path[len(args.copy) + 1:] if path.startswith(args.copy + "/") else path
+    design["files"] = [rtl_path(strip(path)) for path in design["files"]]
+    bench = design["bench"]
+    bench["files"] = [copy_path(args.copy, strip(path)) for path in bench["files"]]
+    bench["data"] = [copy_path(args.copy, strip(path)) for path in bench["data"]]
+    design["model"] = copy_path(args.copy, strip(design["model"]))
+
+    for clock in design["clocks"]:
+        old, new = PERIODS[clock["port"]]
+        if abs(clock["period_ns"] - old) > 1e-6:
+            raise SystemExit(f"release2_design FAIL: {clock['port']} has period {clock['period_ns']}, not {old}")
+        clock["period_ns"] = new
+        clock["target_ns"] = new
+    # The sign-off command adds +period_ns with the first clock's period to every bench run
+    if any("+period_ns=" in arg for arg in bench["plusargs"]):
+        raise SystemExit("release2_design FAIL: the base sets +period_ns itself")
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
+
+    missing = [path for path in design["files"] + bench["files"] + bench["data"] + [design["model"]] + args.sdc
+               if not os.path.exists(path)]
+    if missing:
+        raise SystemExit(f"release2_design FAIL: missing {' '.join(missing)}")
+    os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
+    with open(args.out, "w") as handle:
+        json.dump(design, handle, indent=1)
+        handle.write("\n")
+    print(f"release 2.0 description {args.out}: {len(design['files'])} RTL files, "
+          f"{sum(path.startswith(RELEASE_RTL) for path in design['files'])} of release 2.0's own")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
