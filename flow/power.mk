@@ -98,7 +98,8 @@ power-report:
 # full-load run in place, so the top's run starts only when it is that run's power_mw rounded
 # to 0.01 mW.
 power-macro: $(SIGNOFF_OUT)/hma_chan-workload.verdict
-	@$(PYTHON) flow/power_macro.py $(TOP_SIGNOFF) hma_chan $(SIGNOFF_OUT)/hma_chan-workload/report.json
+	@$(PYTHON) flow/power_macro.py $(TOP_SIGNOFF) hma_chan $(SIGNOFF_OUT)/hma_chan-workload/report.json \
+	  $(if $(CHAN_RUN_NAME),--run $(CHAN_RUN_NAME))
 
 power-macro-test:
 	@$(PYTHON) tests/power_macro_test.py

@@ -15,7 +15,9 @@ def main():
     parser.add_argument("config", help="the top's sign-off configuration")
     parser.add_argument("macro", help="the partition's name under [power] macro_mw")
     parser.add_argument("report", help="report.json of the partition's full-load power run")
+    parser.add_argument("--run", help="the name of the partition's configuration, if not the partition's")
     args = parser.parse_args()
+    expected = args.run or args.macro
 
     try:
         with open(args.config, "rb") as handle:
@@ -36,8 +38,8 @@ def main():
     except (OSError, ValueError, KeyError, TypeError, StopIteration) as error:
         print(f"macro power FAIL: {args.report} gives no power_mw of a power check: {error!r}")
         return 2
-    if name != args.macro:
-        print(f"macro power FAIL: {args.report} is the run of {name}, not of {args.macro}")
+    if name != expected:
+        print(f"macro power FAIL: {args.report} is the run of {name}, not of {expected}")
         return 2
     if power.get("status") != "pass":
         print(f"macro power FAIL: the power check of {args.report} says {power.get('status')}, not pass")

@@ -15,7 +15,7 @@ R2_VARS = BUILD=$(R2) R2=$(R2) CHECKS_LAYOUT=release-2.0 THREADS=$(THREADS) TOP_
   CHAN_DESIGN=$(R2_SRC)/design_chan.json TOP_DESIGN=$(R2_SRC)/design_top.json \
   CHAN_IN_TOP=$(R2_SRC)/design_chan_in_top.json \
   CHAN_SDC=constraints/hma_chan_fast TOP_SDC_BASE=constraints/hma_top_fast \
-  CHAN_SIGNOFF=signoff/hma_chan_fast.toml TOP_SIGNOFF=signoff/hma_top_fast.toml \
+  CHAN_SIGNOFF=signoff/hma_chan_fast.toml TOP_SIGNOFF=signoff/hma_top_fast.toml CHAN_RUN_NAME=hma_chan-fast \
   FLAT_CORE_PERIOD=8.6956 FLAT_LITE_PERIOD=17.3912 FLAT_CORE_SHORT=7.6956 FLAT_LITE_SHORT=15.3912 FLAT_CORE_HALF=4.3478 \
   $(R2_CLOSURE)
 # Closure of the partition (release 2.0 timing budget, section Closure): synthesis maps against
@@ -29,7 +29,7 @@ r2-src: $(R2_SRC)/design_top.json
 # Patched copy and descriptions. Release 1.2's stamp stands for the content of its copy.
 $(R2_SRC)/inputs.hash: $(METAL_SRC)/design_eco.json FORCE
 	@$(STAMP) $@ $(METAL_SRC)/inputs.hash $(R2_PATCHES) $(R2_RTL) flow/release2_design.py designs/hma_chan.json \
-	  designs/hma_chan_in_top.json
+	  designs/hma_chan_in_top.json designs/tie_cells.sv
 
 $(R2_SRC)/design_top.json: $(R2_SRC)/inputs.hash
 	@rm -rf $@ $(R2_SRC)/tb $(R2_SRC)/model $(R2_SRC)/tests $(R2_SRC)/*.json
@@ -49,7 +49,8 @@ $(R2_SRC)/design_top.json: $(R2_SRC)/inputs.hash
 	$(PYTHON) flow/release2_design.py designs/hma_chan.json $(R2_SRC)/design_chan.json --copy $(R2_SRC) \
 	  --sdc constraints/hma_chan_fast_func.sdc --sdc constraints/hma_chan_fast_shift.sdc
 	$(PYTHON) flow/release2_design.py designs/hma_chan_in_top.json $(R2_SRC)/design_chan_in_top.json --copy $(R2_SRC) \
-	  --sdc constraints/hma_chan_fast_func.sdc --sdc constraints/hma_chan_fast_shift.sdc
+	  --sdc constraints/hma_chan_fast_func.sdc --sdc constraints/hma_chan_fast_shift.sdc \
+	  --bench-first designs/tie_cells.sv --bench-first rtl/release-2.0/hma_release.sv
 	$(PYTHON) flow/release2_design.py $(R2_SRC)/design.json $@ --copy $(R2_SRC) \
 	  --sdc constraints/hma_top_fast_func.sdc --sdc constraints/hma_top_fast_shift.sdc
 

@@ -41,6 +41,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--copy", required=True)
     parser.add_argument("--sdc", action="append", default=[])
+    parser.add_argument("--bench-first", action="append", default=[],
+                        help="a file that the bench reads ahead of its own, such as cell models")
     args = parser.parse_args()
 
     with open(args.base) as handle:
@@ -49,7 +51,7 @@ def main():
     strip = lambda path: path[len(args.copy) + 1:] if path.startswith(args.copy + "/") else path
     design["files"] = [rtl_path(strip(path)) for path in design["files"]]
     bench = design["bench"]
-    bench["files"] = [copy_path(args.copy, strip(path)) for path in bench["files"]]
+    bench["files"] = args.bench_first + [copy_path(args.copy, strip(path)) for path in bench["files"]]
     bench["data"] = [copy_path(args.copy, strip(path)) for path in bench["data"]]
     design["model"] = copy_path(args.copy, strip(design["model"]))
 

@@ -14,6 +14,21 @@ hma_chan,setup_slack_ns,1.22459
 hma_chan,synth_cells,18729
 hma_chan,timed_endpoints,17964
 hma_chan,wire_length_um,1.16605e+06
+hma_chan-fast,bench_accumulate_end_ns,70364.2
+hma_chan-fast,bench_accumulate_start_ns,9492.2
+hma_chan-fast,bench_cycles,7000
+hma_chan-fast,cell_area_um2,388831
+hma_chan-fast,core_area_um2,2.68124e+06
+hma_chan-fast,die_area_um2,2.71003e+06
+hma_chan-fast,excepted_endpoints,0
+hma_chan-fast,exceptions,4
+hma_chan-fast,hold_slack_ns,0.034452
+hma_chan-fast,period_ns,8.6956
+hma_chan-fast,power_mw,55.6137
+hma_chan-fast,setup_slack_ns,0.280914
+hma_chan-fast,synth_cells,18888
+hma_chan-fast,timed_endpoints,18348
+hma_chan-fast,wire_length_um,1.12486e+06
 hma_top,bench_accumulate_end_ns,83367.4
 hma_top,bench_accumulate_start_ns,25119.5
 hma_top,bench_cycles,6000

@@ -105,8 +105,8 @@ extra_rules = false
 # testbench's workload over the same window, so that the drop includes the partitions'
 # current: without this entry the top's power report gave each partition 0 W. The figure is
 # power_mw of that run rounded to 0.01 mW, which make signoff checks before the top's run
-# starts (power-macro).
-macro_mw.hma_chan = 45.91
+# starts (power-macro). At 115 MHz it is release 2.0's partition in release 2.0's top.
+macro_mw.hma_chan = 55.63
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
