@@ -128,5 +128,9 @@ release-2.0: r2-signoff r2-negative
 r2-handoff-all:
 	@$(MAKE) --no-print-directory $(R2_VARS) handoff power-report
 
+# make signoff and make handoff cover release 2.0 too, unless WITHOUT_R2 is set, which leaves
+# the released layouts' sign-off and views alone
+ifndef WITHOUT_R2
 signoff: release-2.0
 handoff: r2-handoff-all
+endif
