@@ -11,7 +11,9 @@ R2 ?= $(BUILD)/fast
 R2_SRC := $(R2)/src
 R2_PATCHES := $(sort $(wildcard eco/release-2.0/*.patch))
 R2_RTL := $(sort $(wildcard rtl/release-2.0/*.sv))
-R2_VARS = BUILD=$(R2) R2=$(R2) CHECKS_LAYOUT=release-2.0 THREADS=$(THREADS) TOP_SPARES=1 \
+# Release 2.0's layouts were made with eight threads, which every run must keep to repeat them
+R2_THREADS ?= 8
+R2_VARS = BUILD=$(R2) R2=$(R2) CHECKS_LAYOUT=release-2.0 THREADS=$(R2_THREADS) TOP_SPARES=1 \
   CHAN_DESIGN=$(R2_SRC)/design_chan.json TOP_DESIGN=$(R2_SRC)/design_top.json \
   CHAN_IN_TOP=$(R2_SRC)/design_chan_in_top.json \
   CHAN_SDC=constraints/hma_chan_fast TOP_SDC_BASE=constraints/hma_top_fast \

@@ -69,6 +69,26 @@ hma_top-eco,setup_slack_ns,0.92402
 hma_top-eco,synth_cells,18264
 hma_top-eco,timed_endpoints,22162
 hma_top-eco,wire_length_um,3.74273e+06
+hma_top-fast,bench_accumulate_end_ns,74676.9
+hma_top-fast,bench_accumulate_start_ns,22500.9
+hma_top-fast,bench_cycles,6000
+hma_top-fast,bench_idle_end_ns,64511.3
+hma_top-fast,bench_idle_start_ns,21031.3
+hma_top-fast,bench_readout_latency_cycles,18
+hma_top-fast,bench_samples_per_cycle,1
+hma_top-fast,cell_area_um2,471294
+hma_top-fast,core_area_um2,1.46718e+07
+hma_top-fast,die_area_um2,1.48366e+07
+hma_top-fast,excepted_endpoints,32
+hma_top-fast,exceptions,18
+hma_top-fast,hold_slack_ns,0.104457
+hma_top-fast,max_delays_ns,44.0868
+hma_top-fast,period_ns,8.6956
+hma_top-fast,power_mw,295.206
+hma_top-fast,setup_slack_ns,0.257082
+hma_top-fast,synth_cells,17923
+hma_top-fast,timed_endpoints,21426
+hma_top-fast,wire_length_um,3.66273e+06
 hma_top-metal,bench_accumulate_end_ns,83367.4
 hma_top-metal,bench_accumulate_start_ns,25119.5
 hma_top-metal,bench_cycles,6000
