@@ -9,7 +9,10 @@ the core and lite domains. Cases E1 to E8 come from a review of release 1.1, the
 ``ID`` added by ECO, against the change request and the change itself. Cases E9 to E14 come
 from a review of release 1.2, the release number changed in metal alone, worked the same way
 on its stage, its layout and its testbench. Case E15 comes from a later review of release
-1.2's corrected goals. Each fix is part of
+1.2's corrected goals. Cases T1 to T10 come from a review of the release 2.0 timing budget,
+written after the first trial layout at 8.6956 ns and before closure, and case T11 records
+release 2.0's one change to the testbench. Each
+fix is part of
 *Gaillardia-HMA specification*, or of the flow where the row says so. The last column
 names the test or run that must cover the case. Test names are runs of the top-level
 testbench unless stated otherwise.
@@ -266,6 +269,88 @@ testbench unless stated otherwise.
      - ``make signoff-metal`` on run release-7: ``goals`` items ``cells_added``,
        ``cells_removed``, ``cells_resized``, ``cells_moved`` and ``nets_rerouted``;
        ``frozen`` items ``placement`` and ``base_layers``; ``equiv`` and ``rtl``.
+   * - T1
+     - Delaying the SRAM capture registers' clock was said to help hold into them. It costs
+       hold into them instead, and the tight hold paths into ``read_word`` are the scan
+       inputs (+0.135 ns on ``read_word[28]/SCD`` at release 1.0).
+     - medium
+     - The budget's text is corrected. Closure did not need the delay: the read capture
+       closed with the tree as built, so no capture register's clock was moved.
+     - Sign-off ``slack`` at the fast corner in both modes on hma_chan-fast, and flat
+       timing's shift hold.
+   * - T2
+     - The coverage adder decision was left until sign-off, though release 1.0 lost 0.37 ns
+       between the layout's estimate and flat timing on that path, and synthesis never saw
+       that the upper 23 bits only increment, since the term registers were 32 bits wide.
+     - high
+     - Release 2.0's bank takes the term width as a parameter. The coverage banks carry 9-bit
+       terms and add them with a 9-bit adder whose carry selects the upper word or its
+       increment, in the same cycle, and keep the 33rd bit for the wrap flag.
+     - Top testbench ``overflow`` and ``edges``, ``make r2-coverage-wrap``, sign-off
+       ``equiv`` on hma_top-fast, and the class ``coverage accumulate loop`` of ``make
+       r2-class-slack``.
+   * - T3
+     - The trial column of the budget mixed placed and routed figures and did not name its
+       run.
+     - medium
+     - The budget gives routed figures with propagated clocks and names each run.
+     - ``make r2-class-slack``, figures in the budget's tables.
+   * - T4
+     - The release 1.0 column came from the layout's wire estimate, not from sign-off, and
+       differed from it both ways.
+     - low
+     - The budget shows the sign-off figure beside the estimate for each class.
+     - Release 1.0's sign-off timing reports, read class by class.
+   * - T5
+     - The SRAM read arithmetic holds (0.267 ns after the macro's derated 7.815 ns and the
+       flop's 0.322 ns setup), and most of the skew against it is derate on the branches that
+       the macro and its capture registers do not share.
+     - medium
+     - None was needed. The read capture closed at +0.2 ns or better at sign-off, so the
+       shared branch and the useful skew stay as the fallbacks that the budget names.
+     - Sign-off ``slack`` on hma_chan-fast and hma_top-fast; flat timing.
+   * - T6
+     - The AXI4-Lite figure was given as a floor where it is a ceiling, and the class's worst
+       paths run from lite to core, which the text left out.
+     - low
+     - The text names lite-to-lite, lite-to-core and core-to-lite paths and gives the bound.
+     - ``make r2-class-slack``; sign-off ``slack``.
+   * - T7
+     - The crossing margin quoted for the 4.0/4.0 split belongs to the scan ports. The data
+       crossings keep far more.
+     - low
+     - The text separates the two. The split stands.
+     - Sign-off ``slack`` on both levels of release 2.0.
+   * - T8
+     - Nothing checks the SRAM's own cycle time at 8.6956 ns. Its Liberty view has no
+       minimum period, and the derated access takes 90% of the period.
+     - medium
+     - Listed as unchecked in the budget, with its reason. The kit gives no figure.
+     - None available (open item).
+   * - T9
+     - Endpoint groups that do not limit the clock were missing from the budget, and one
+       class pattern repeated the read capture.
+     - low
+     - The budget lists them with their estimates; the class pattern excludes ``read_word``.
+     - ``make r2-class-slack``.
+   * - T10
+     - The thin classes (readout ``m_axis_tready``, background multiplier, refit multiplier)
+       had no fallback, and the latency headroom was not stated.
+     - medium
+     - The refit multiplier gets operand registers of its own, and the partition's synthesis
+       and repair work to a wider margin. Latency stays 15 of 20 cycles, so a pipeline stage
+       remains the fallback for the background evaluator.
+     - Flat timing at both corners and modes (``make r2-flat-timing``); ``make r2-latency``.
+   * - T11
+     - Release 2.0 reads 0x484D0200 in ``ID``. Release 1.2's testbench expects 0x484D0102.
+     - sound
+     - The testbench's one change is the expected ``ID`` in ``tb/hma_tb_pkg.sv``
+       (``eco/release-2.0/tb.patch``, one line). The model's release number changes with it
+       (``eco/release-2.0/model.patch``), and the registers case, which the model writes,
+       changes in its two ``ID`` reads (``eco/release-2.0/cases.patch``, written by
+       ``tests/gen_cases.py`` from the patched model). The runs and their lengths are release
+       1.2's, at 8.6956 ns.
+     - Top testbench ``registers`` and ``resets`` on hma_top-fast; ``make r2-function``.
 
 Checked and found sound in the first review: the pixel split and bank mapping (map centre and
 clamped edges included), forwarding at distances 1 to 3, the SRAM read path and hold, the

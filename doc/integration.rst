@@ -822,6 +822,95 @@ views, the LEF abstract, both SDC files, the pass-through pin order and every pa
 are byte for byte release 1.1's. ``make handoff`` writes this comparison of the two
 releases' manifests to ``build/handoff/release-1.2/compare.txt``.
 
+Release 2.0, the 115 MHz speed grade
+====================================
+
+Release 2.0 takes release 1.2's place on the chip without a change to the floorplan. Its
+outlines, the top's 702 pins with their layers, positions and order, the pass-through pin
+order for both neighbours (``doc/pins/``), the four partition places, the SRAM places and the
+supply taps are release 1.0's, which ``make r2-dropin`` checks on the routed layouts. ``ID``
+reads 0x484D0200. The layouts are new at both levels, so every view is new, and they are
+collected by ``make r2-handoff-all`` in ``build/fast/handoff/`` as release 1.0's are in
+``build/handoff/``.
+
+What differs for the integrator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Release 2.0
+   * - ``core_clk``
+     - 115 MHz (8.6956 ns). The setup uncertainty stays 0.2913 ns and hold 50 ps.
+   * - ``lite_clk``
+     - 57.5 MHz (17.3912 ns), ``core_clk`` divided by two outside the block, each rising edge
+       with a rising edge of ``core_clk``. Setup uncertainty 0.5825 ns.
+   * - ``pt_clk``, shift
+     - unchanged: 125 MHz, and 20 MHz in shift mode
+   * - port budgets
+     - unchanged in nanoseconds: samples 3.9, readout 5.3, AXI4-Lite 9.7, pass-through 3.6
+   * - constraints
+     - ``hma_top_func.sdc`` of the hand-off differs from release 1.0's in the two clock
+       periods and the bounds on ``core_rst_n`` and ``lite_rst_n`` (one period each);
+       ``hma_top_shift.sdc`` is release 1.0's
+   * - Liberty
+     - new views at the three corners, from release 2.0's routed top, checked against it by
+       ``make r2-handoff-lib-check``; every arc differs from release 1.2's
+   * - power
+     - from final-netlist activity at 115 MHz, typical corner, without the pass-through
+       (run release-8, ``build/fast/handoff/power.rst``): full load 284.5 mW (each partition
+       55.63 mW), two channels 172.3 mW (60.6%), idle 13.0 mW (4.6%). With the pass-through,
+       the full-load sign-off figure is 295.2 mW, against 249.7 mW at release 1.0.
+   * - supply current
+     - 246.0 mA a rail at full load (208.1 mA at release 1.0), 307.5 mA at 1.25 times
+       full load. Static drop at 1.25 times full load, both levels added: VDD 0.811%,
+       VSS 0.748%.
+
+The current per tap, counted by ``make r2-tap-current`` from the top's sign-off IR analysis
+in run release-8, in mA (1.25 times full load in parentheses). The centre taps at the spine
+again carry about a quarter of each rail.
+
+.. list-table:: Current per supply tap of release 2.0 at full load, mA, run release-8
+   :header-rows: 1
+   :widths: 14 14 14 14 14 14 16
+
+   * - Rail, edge
+     - x = 449 / 419
+     - 1210 / 1195
+     - 1970
+     - 2731 / 2746
+     - 3491 / 3522
+     - Sum
+   * - ``VDD``, south
+     - 12.0 (15.0)
+     - 17.4 (21.8)
+     - 61.5 (76.8)
+     - 18.5 (23.1)
+     - 12.4 (15.5)
+     - 121.8
+   * - ``VDD``, north
+     - 12.3 (15.3)
+     - 18.3 (22.8)
+     - 61.8 (77.3)
+     - 19.3 (24.2)
+     - 12.6 (15.8)
+     - 124.3
+   * - ``VSS``, south
+     - 11.6 (14.5)
+     - 18.2 (22.8)
+     - 59.1 (73.9)
+     - 18.2 (22.8)
+     - 11.9 (14.9)
+     - 119.0
+   * - ``VSS``, north
+     - 12.2 (15.2)
+     - 19.8 (24.7)
+     - 62.3 (77.8)
+     - 20.1 (25.1)
+     - 12.6 (15.7)
+     - 127.0
+
 Open items
 ==========
 
@@ -847,3 +936,13 @@ configuration (section Identification register). These stay open at release 1.2:
   nets reach them by Metal1 stubs. A later spare placement should keep those tracks.
 - The moved nets' old Metal3 wires could be kept and joined from the spares, which might leave
   Via2 and Metal3 unchanged. This was not tried.
+
+Open or not run at release 2.0:
+
+- Nothing checks the SRAM's own cycle time at 8.6956 ns. The macro's Liberty view has no
+  minimum period and the kit gives no cycle time, while the derated access takes 90% of the
+  period.
+- The kit's extra DRC rules and the density rules were not run on release 2.0's top; the
+  partition's release run leaves the extra rules out as well.
+- Release 2.0's RTL files in ``rtl/release-2.0/`` are whole copies of their release 1.0
+  namesakes with the changes in them, so a fix to a shared line must be made in both.

@@ -55,3 +55,17 @@ signoff-metal-2,47bbb58,hma_top (release 1.2),sign-off,0.924,0.000,0.110,,0,4812
 release-6,47bbb58,all,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,release 1.2: make signoff and make handoff on a clean clone in 9870 s and 31 s: SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) and hma_top-eco (32); hma_top-metal SIGNOFF FAIL at the release bars on the two tool rows alone (31 passed) and accepted by make signoff-metal as not signed off; layouts 1.0 and 1.1 rebuilt identical (f933f3ec58e3 86b903d09b88 fa098feb57f6); release 1.2 DEF 72b8a4a425a2; every own check and negative PASS on all three tops
 drc-extra-1,cbe3ef2,hma_top (release 1.2),drc with the extra rules,,,,,0,,,make drc-extra at the ordinary bars with its own output folder and a 4 h cap: drc PASS (862 rules including the extra ones; 0 markers counted) in 2521 s; SIGNOFF PARTIAL as the other checks were left out; one M4.d marker in the deck file extra5.lyrdb inside black box u_chan3 not counted by the command
 release-7,cbe3ef2,all,sign-off,0.924,0.000,0.110,0 (lane 0),0,,,release 1.2 signed off: make signoff and make handoff on a clean clone in 9410 s and 34 s: SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) hma_top-eco (32) and hma_top-metal (32; goals cells_added 2 cells_removed 2 resized 0 moved 0 nets_rerouted 2); layouts 1.0 1.1 and 1.2 rebuilt identical (f933f3ec58e3 86b903d09b88 fa098feb57f6 72b8a4a425a2); every own check and negative PASS on three tops
+trial-1,9ecf5bd+,both (release 2.0),routed,0.193,0.000,0.040,0,0,1428320,,release 1.0's RTL and flow at 8.6956 ns with ID 0x0200; flow figures partition +0.193 / top +0.179 setup; flat timing func slow -0.177 ns (refit multiplier; background -0.161; banks -0.013); eight threads
+trial-2,9ecf5bd+,both (release 2.0),routed,0.230,0.000,0.036,0,0,1438566,,partition repair to 0.4 ns setup margin; flat func slow -0.080 ns (refit multiplier; background -0.004)
+trial-3,9ecf5bd+,both (release 2.0),routed,0.219,0.000,0.029,0,0,1437617,,and the RTL changes (coverage carry select; refit multiplier operands); flat func slow +0.015 ns at the top (request_write to channel_copy); four threads
+trial-4,9ecf5bd+,both (release 2.0),routed,0.284,0.000,0.037,0,0,1445500,,and partition synthesis against 0.5 ns more setup uncertainty; flat timing passes in both modes at both corners (func slow +0.204 ns); four threads
+route-chan-r2,113f36d,hma_chan (release 2.0),routed,0.284,0.000,0.037,0,0,1445500,22870,trial-4 rebuilt in build/fast with eight threads; DEF a3291ff5d3c7; utilization 53.9%
+route-top-r2,113f36d,hma_top (release 2.0),routed,0.247,0.000,0.101,0,0,12368074,26424,trial-4's top in build/fast with eight threads and spare ties; DEF bff9646ae978; flat func slow +0.204 hold +0.092 (fast); drop-in and release ties pass
+signoff-chan-r2-1,9ecf5bd+,hma_chan (release 2.0),sign-off,0.224,0.000,,,,,,trial-1's partition at the ordinary bars: every check it reached passed (mutants LVS slack among them); stopped during the extra DRC rules when trial-1 was replaced
+signoff-chan-r2-2,113f36d,hma_chan (release 2.0),sign-off,0.281,0.000,0.034,0,0,388831,22870,--release: SIGNOFF FAIL on the record alone (no rows for hma_chan-fast); 29 passed
+record-chan-r2,113f36d+,hma_chan (release 2.0),record,0.281,0.000,0.034,,,388831,22870,--record --only bench size placement routing power slack exceptions constrained: rows of hma_chan-fast written (committed in c9ff448)
+signoff-chan-r2-3,c9ff448,hma_chan (release 2.0),sign-off,0.281,0.000,0.034,0,0,388831,22870,--release: SIGNOFF PASS 30 passed; coverage 99.7% / 99.5%; mutants 26 of 30 and 17 of 20; IR 0.060%; 55.61 mW
+signoff-top-r2-1,c9ff448,hma_top (release 2.0),sign-off,0.257,0.000,0.104,,0,471294,26424,ordinary bars with --record: 27 passed; power ir and levels could not read the partition's report which signoff-chan-r2-3 was renewing beside it; rows written (committed in 563b719)
+record-top-r2-power,c9ff448+,hma_top (release 2.0),record,,,,,,,,--record --only power ir: power 295.21 mW with the pass-through; ir pass; power row written (563b719)
+ci-r2-1,c9ff448,all,CI,,,,,,,,clean clone: 14 passed 0 failed in 1270 s beside two sign-off runs
+release-8,563b719,both (release 2.0),sign-off,0.257,0.000,0.104,0 (lane 0),0,,,release 2.0 on a clean clone: make release-2.0 layouts-identical layouts-identical-test in 5222 s and make r2-handoff-all in 21 s exit 0: SIGNOFF PASS at the release bars for hma_chan-fast (30 passed) and hma_top-fast (31); layouts a3291ff5d3c7 bff9646ae978 and releases 1.0 to 1.2 as released; own checks and negative cases PASS; power 284.5 mW two-channel 60.6% idle 4.6%; IR at 1.25 x 0.811% / 0.748%; taps 11.6 to 62.3 mA

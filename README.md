@@ -1,7 +1,7 @@
 # Gaillardia-HMA
 
 Gaillardia-HMA is the haze map accumulator of an unpatterned-wafer scanner's processing ASIC,
-built in IHP SG13G2 at 103 MHz. It takes one haze sample per core cycle, turns its polar
+built in IHP SG13G2 at 103 MHz (releases 1.0 to 1.2) and at 115 MHz (release 2.0). It takes one haze sample per core cycle, turns its polar
 position into a pixel of a 64 x 64 wafer map with bilinear weights, adds the weights into a
 coverage map and, for each of four detector channels, adds the haze less a radial background
 into that channel's map. The background polynomial is refitted by recursive least squares at
@@ -15,6 +15,23 @@ and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverag
 ![Routed top level: four partitions around the spine](doc/layout_top.png)
 
 ## Status
+
+**Release 2.0** is the 115 MHz speed grade of release 1.2: `core_clk` at 8.6956 ns, `lite_clk`
+at 17.3912 ns divided from it, `pt_clk` at 8 ns, and `ID` reads 0x484D0200. Its function is
+release 1.2's, and it is a drop-in: release 1.0's outlines, top pins, pin order and
+pass-through pin order, partition places, SRAM places and supply taps (`make r2-dropin`). Both
+levels have layouts of their own, made by release 1.0's flow in `build/fast` with release
+2.0's RTL (`rtl/release-2.0/`), constraints and sign-off configurations `hma_chan-fast` and
+`hma_top-fast`. The plan is `doc/budget_2.0.rst` and the closure record `runs/release2.rst`.
+It is **signed off at the release bars on run release-8**: `make release-2.0`,
+`make layouts-identical` and `make r2-handoff-all` on a clean clone of commit 563b719 passed
+(5,222 s and 21 s, exit 0), `hma_chan-fast` ended SIGNOFF PASS (30 passed) and `hma_top-fast`
+SIGNOFF PASS (31 passed, its levels check on the partition's run beside it), and every project
+check and negative case passed on release 2.0's layouts. The same run rebuilt the layouts of
+releases 1.0, 1.1 and 1.2 identical to the released ones, and release 2.0's own identical to
+those of the working runs (DEF SHA-256 a3291ff5d3c7 and bff9646ae978). The released four
+configurations are signed off again in run release-9, a second clean clone of the same commit
+(section Release 2.0 below).
 
 **Release 1.2** reads 0x484D0102 in `ID` (release number 0x0102). It is release 1.1's routed
 top with the release number changed in metal alone: the load nets of bits 0 and 1 moved to
@@ -126,6 +143,41 @@ of release 1.0. Figures come from signoff-metal-1 (the change's whole sign-off w
 | testbench coverage and mutants (patched RTL and testbench) | 90%; 85% of 30, 70% of 20 | 99.0% and 98.8%; 26 of 30 and 19 of 20 |
 | `ID` read | 0x484D0102 OKAY | in every read, including the first lite cycle after power-up, after each reset and after all three together (testbench `registers` and `resets`) |
 
+### Release 2.0
+
+Release 2.0 has layouts of its own at both levels, signed off by `signoff/hma_chan_fast.toml`
+(`hma_chan-fast`) and `signoff/hma_top_fast.toml` (`hma_top-fast`) with the levels' locked
+limits and goals on both periods. Figures come from the sign-off runs at the ordinary bars on
+commit c9ff448's tree (signoff-chan-r2-3 for the partition, signoff-top-r2-1 for the top) and
+from the project's checks on the same layouts (DEF SHA-256 a3291ff5d3c7 and bff9646ae978),
+unless a row names another run. Run release-8 rebuilt both layouts identical, and its record
+check found the sign-off figures within 2% of these.
+
+| target | limit or goal | partition `hma_chan`, release 2.0 | top `hma_top`, release 2.0 |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS at the release bars | **PASS** at the release bars, 30 passed (release-8) | **PASS** at the release bars, 31 passed (release-8) |
+| clock periods | `core_clk` at most 8.6956 ns, `lite_clk` at most 17.3912 ns | 8.6956 ns (goal passed) | 8.6956 ns and 17.3912 ns (goals passed) |
+| setup slack, slow corner, 5% OCV | >= 0 | +0.281 ns | +0.257 ns |
+| hold slack, fast corner | >= 0 | +0.034 ns (`sc_addr[12]` into its port register, as at 1.0) | +0.104 ns |
+| flat timing across the hierarchy, both modes, both corners | >= 0 | | func: setup +0.204 ns (slow), +1.963 ns (fast); hold +0.257 ns (slow), +0.092 ns (fast); shift: hold +0.338 ns (slow), +0.101 ns (fast), setup +4.474 ns (`make r2-flat-timing`) |
+| clock insertion delay and skew, slow corner | | latency 1.014 ns, skew 0.091 ns, port skew 0.053 ns | latency 2.426 ns, skew 0.320 ns, port skew 0.075 ns |
+| SRAM read capture (the budget's binding path) | >= 0 | +0.281 ns, the partition's worst setup path (`read_word[28]` of bank 1) | +0.257 ns, the top's worst setup path (coverage bank 1, `read_word[7]`) |
+| throughput | 1 sample a cycle | | 1.000 (bench workload) |
+| sample input to SRAM write | <= 20 cycles | | 15 cycles to the partitions' banks, 12 to the coverage banks (`make r2-latency`) |
+| cells | estimate 17,000 / 13,000 | 18,888 synthesized, 22,870 placed | 17,923 own cells synthesized, 26,424 placed |
+| utilization, routed | measured | 53.9% (sign-off `placement`) | 84.3% of the core with the partitions |
+| outline, pins, pin order, partition and SRAM places, supply taps | release 1.0's | equal (`make r2-dropin`) | equal (`make r2-dropin`) |
+| release ties | one a bit with an abutting open spare | | 16 of 16, giving 0x0200 (`make r2-spares`) |
+| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass |
+| static IR drop at full load | 0.4% / 1.2% | 0.060% | VDD 0.600%, VSS 0.539%, partitions at full load (release-8) |
+| static IR drop at 1.25 x full load | 2% per rail | | VDD 0.811%, VSS 0.748%, both levels added (release-8, `make r2-power-report`) |
+| full-load power at 115 MHz | | 55.61 mW on its own testbench, 55.63 mW in place | 284.5 mW without the pass-through, the basis of the ratios; 295.2 mW with it, the sign-off figure that the drop uses (release-8) |
+| idle and two-channel power | <= 15%, <= 65% of full load | | idle 4.6% (13.0 of 284.5 mW), two-channel 60.6% (172.3 of 284.5 mW) (release-8) |
+| current per supply tap | | | 11.6 to 62.3 mA, 77.8 mA at most at 1.25 x full load; 246.0 mA a rail (release-8, `make r2-tap-current`) |
+| testbench coverage | 90% lines and branches | 99.7% and 99.5% | 99.0% and 98.8% |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 17 of 20 | 26 of 30 and 19 of 20 |
+| `ID` read | 0x484D0200 OKAY | | every read in testbench runs `registers` and `resets` |
+
 ## Size
 
 The plan estimated about 81,000 cells: 17,000 in each partition and 13,000 in the top. The
@@ -141,6 +193,23 @@ registers (2,500) and the coverage banks (1,700). The figures and their runs are
 runs/synthesis.rst. The design is neither padded nor cut to come nearer the estimate.
 
 ## Closed, open and not run
+
+Release 2.0: the timing budget at 8.6956 ns with its review (cases T1 to T11 of
+`doc/design_review.rst`), the RTL changes that closure called for, both levels' layouts and
+sign-off configurations, flat timing in both modes at both corners, the drop-in check against
+release 1.0, the release ties with their spares, and release 1.0's project checks with their
+negative cases on release 2.0's layouts are closed. Open or not run for release 2.0:
+
+- Nothing checks the SRAM's own cycle time at 8.6956 ns. Its Liberty view gives no minimum
+  period and the kit no cycle time, while the derated access takes 90% of the period (review
+  case T8).
+- The kit's extra DRC rules and the density rules have not been run on release 2.0's top; the
+  partition's release run leaves the extra rules out as well (above 10,000 cells).
+- Flat timing reads each level's parasitics as the layout flow extracts them, which puts long
+  datapaths about 0.4 ns slower than the sign-off command's own extraction. The partition was
+  closed to that margin rather than to the sign-off figure (`runs/release2.rst`).
+- The RTL files of `rtl/release-2.0/` are whole copies of their release 1.0 namesakes with
+  the changes in them, so a later fix to a shared line must be made in both.
 
 Release 1.2: the metal-only stage with its request checks and negative cases, the change's
 sign-off configuration with its `[frozen]` table, layers and goals, the project's checks on its
@@ -216,7 +285,11 @@ runs/layout_top.rst); it changes no logic, and the bench passes unchanged.
 - `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and
   a record of each run that decided something; runs/metal.rst records release 1.2's metal-only
   change, runs/eco.rst release 1.1's ECO,
-  runs/release.rst release 1.0 and runs/closure.rst the closure work before it
+  runs/release.rst release 1.0 and runs/closure.rst the closure work before it; runs/release2.rst
+  records release 2.0's trials and sign-off
+- `doc/budget_2.0.rst`: release 2.0's timing budget at 8.6956 ns and its closure
+- `rtl/release-2.0/`: release 2.0's RTL files that replace their namesakes in `rtl/`, each
+  whole; `eco/release-2.0/` holds release 2.0's patches to the model, cases and testbench
 - `eco/`: release 1.1's patches to the RTL, model, cases and testbench, and in
   `eco/release-1.2/` release 1.2's, which go on top of them
 - `tb/README.rst`: the testbenches' runs and what they leave out
@@ -252,19 +325,36 @@ views of each release: release 1.0's in `build/handoff/`, release 1.1's in
 file-by-file comparison of the last two (`compare.txt`).
 
 The hand-off views of a level are its GDS, LEF, Liberty and SPEF per corner, netlist, SDC,
-and the pass-through pin order. On this machine (15 cores) the two commands take about
-160 minutes together, all three releases included (run release-7). The main targets by stage are `synth-chan`,
+and the pass-through pin order. On this machine (15 cores) the two commands took about
+160 minutes together for releases 1.0 to 1.2 (run release-7); release 2.0 adds about 90 minutes (`make release-2.0` with the released layouts' rebuild, run release-8).
+The main targets by stage are `synth-chan`,
 `floorplan-chan`, `place-chan`, `cts-chan`, `route-chan`, `gds-chan`, `views-chan` for the
 partition and `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `gds-top`,
 `views-top` for the top. Results go to `build/`, which may be a link to a cache folder. A stage
 is redone when the content of its inputs changes. `THREADS` sets the thread count of every step
-(default 4; the layouts of every release were made with 4).
+(default 4; the layouts of releases 1.0 to 1.2 were made with 4). Release 2.0's stages take
+theirs from `R2_THREADS` instead (default 8, with which its layouts were made); with another
+count the layouts need not repeat.
 
 Each release's sign-off runs by a target of its own: `signoff-chan` (the partition),
 `signoff-top` (release 1.0's top), `signoff-eco` (release 1.1's) and `signoff-metal`
 (release 1.2's). The metal-only stage takes the release number as `METAL_NUMBER` (for example
 `make metal-route METAL_NUMBER=0x0103`, in a build folder of its own), and
 `make metal-src` refuses a number that the patched RTL does not hold.
+
+Release 2.0 builds in `build/fast` by release 1.0's stages: `make r2-TARGET` runs any of the
+targets above for release 2.0 (`r2-route-chan`, `r2-gds-top`, `r2-signoff-chan`,
+`r2-flat-timing` and so on), with release 2.0's RTL, constraints and sign-off configurations.
+`make release-2.0` signs off both levels of release 2.0 at the release bars and runs every
+project check on its layouts with their negative cases, the release tie check (`r2-spares`)
+and the drop-in check against release 1.0 (`r2-dropin`); `make r2-handoff-all` collects its
+views and power report in `build/fast/handoff/`. `make signoff` and `make handoff` include
+release 2.0; with `WITHOUT_R2` set to any value they leave it out and cover the released
+layouts alone. `make r2-class-slack` reports the worst setup slack of each class of path on
+both levels. `make r2-function`, which continuous integration runs, applies release 2.0's
+patches and runs the patched model's tests and both testbenches at 115 MHz through the
+sign-off command's `lock`, `design` and `bench` checks alone, so each of its two runs ends
+`SIGNOFF PARTIAL`, which is its expected result.
 
 The project's own checks, beside the sign-off command, all run in `make signoff`:
 
