@@ -111,3 +111,11 @@ ties, the drop-in and their negative cases. Power at 115 MHz, without the pass-t
 load 284.5 mW, two channels 60.6% of it, idle 4.6%. Static drop at 1.25 times full load: VDD
 0.811%, VSS 0.748%. The top's sign-off run took about 38 minutes, beside run release-9 on the
 same machine.
+
+Run release-9 is a second clean clone of the same commit, started beside release-8, for the
+released configurations alone: ``make signoff WITHOUT_R2=1`` (10,072 s, exit 0) and ``make
+handoff WITHOUT_R2=1`` (30 s, exit 0). ``hma_chan`` (30 passed), ``hma_top`` (31),
+``hma_top-eco`` (32) and ``hma_top-metal`` (32) ended SIGNOFF PASS at the release bars, the
+layouts of releases 1.0 to 1.2 rebuilt as released, and every project check and negative case
+passed. Together the two runs cover all six configurations on commit 563b719. Continuous
+integration passed on commit db683fe's clean clone, 14 of 14 in 1,280 s (run ci-r2-2).

@@ -69,3 +69,5 @@ signoff-top-r2-1,c9ff448,hma_top (release 2.0),sign-off,0.257,0.000,0.104,,0,471
 record-top-r2-power,c9ff448+,hma_top (release 2.0),record,,,,,,,,--record --only power ir: power 295.21 mW with the pass-through; ir pass; power row written (563b719)
 ci-r2-1,c9ff448,all,CI,,,,,,,,clean clone: 14 passed 0 failed in 1270 s beside two sign-off runs
 release-8,563b719,both (release 2.0),sign-off,0.257,0.000,0.104,0 (lane 0),0,,,release 2.0 on a clean clone: make release-2.0 layouts-identical layouts-identical-test in 5222 s and make r2-handoff-all in 21 s exit 0: SIGNOFF PASS at the release bars for hma_chan-fast (30 passed) and hma_top-fast (31); layouts a3291ff5d3c7 bff9646ae978 and releases 1.0 to 1.2 as released; own checks and negative cases PASS; power 284.5 mW two-channel 60.6% idle 4.6%; IR at 1.25 x 0.811% / 0.748%; taps 11.6 to 62.3 mA
+release-9,563b719,all (releases 1.0 to 1.2),sign-off,0.924,0.000,0.110,0 (lane 0),0,,,the released configurations on a second clean clone beside release-8: make signoff WITHOUT_R2=1 in 10072 s and make handoff WITHOUT_R2=1 in 30 s exit 0: SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) hma_top-eco (32) and hma_top-metal (32); layouts as released; own checks and negative cases PASS
+ci-r2-2,db683fe,all,CI,,,,,,,,clean clone: 14 passed 0 failed in 1280 s beside run release-9

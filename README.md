@@ -30,8 +30,11 @@ SIGNOFF PASS (31 passed, its levels check on the partition's run beside it), and
 check and negative case passed on release 2.0's layouts. The same run rebuilt the layouts of
 releases 1.0, 1.1 and 1.2 identical to the released ones, and release 2.0's own identical to
 those of the working runs (DEF SHA-256 a3291ff5d3c7 and bff9646ae978). The released four
-configurations are signed off again in run release-9, a second clean clone of the same commit
-(section Release 2.0 below).
+configurations were signed off again in run release-9, a second clean clone of the same
+commit beside it: `make signoff WITHOUT_R2=1` and `make handoff WITHOUT_R2=1` passed (10,072 s
+and 30 s, exit 0), with SIGNOFF PASS at the release bars for `hma_chan` (30 passed), `hma_top`
+(31), `hma_top-eco` (32) and `hma_top-metal` (32), the layouts of releases 1.0 to 1.2 rebuilt
+as released, and every project check and negative case passing.
 
 **Release 1.2** reads 0x484D0102 in `ID` (release number 0x0102). It is release 1.1's routed
 top with the release number changed in metal alone: the load nets of bits 0 and 1 moved to
@@ -302,7 +305,7 @@ and on `PATH` the sign-off command, the four tools that `tools/README.rst` names
 KLayout and Verilator. Python 3 needs NumPy and pytest, which `.ci/run` installs when they are
 missing. From a clean checkout:
 
-    bash .ci/run       # the test command, about 15 minutes
+    bash .ci/run       # the test command, about 20 minutes
     make signoff       # every release, rebuilt and signed off
     make handoff       # the hand-off views of every release
 
