@@ -40,8 +40,17 @@ CHAN_FILES ?= $(if $(wildcard $(CHAN_DESIGN)),$(shell $(PYTHON) flow/design_file
 CHAN_FLOW_SDC := $(CHAN_SDC)_flow.sdc $(CHAN_SDC)_func.sdc
 CHAN_SETTINGS := flow/hma_chan.tcl flow/setup.tcl flow/wire_rc.tcl
 CHAN_SETUP_MARGIN ?=
+# Hold margin of the registers that the partition's inputs feed, where it is set
+CHAN_PORT_HOLD_MARGIN ?=
+# Hold margin at the SRAMs' pins, where it is set (0.1 ns otherwise)
+CHAN_SRAM_HOLD_MARGIN ?=
 CHAN_ENV = FLOW_DESIGN=hma_chan THREADS=$(THREADS) FLOW_SDC=$(CHAN_SDC)_flow.sdc \
-  $(if $(CHAN_SETUP_MARGIN),FLOW_SETUP_MARGIN=$(CHAN_SETUP_MARGIN))
+  $(if $(CHAN_SETUP_MARGIN),FLOW_SETUP_MARGIN=$(CHAN_SETUP_MARGIN)) \
+  $(if $(CHAN_PORT_HOLD_MARGIN),FLOW_PORT_HOLD_MARGIN=$(CHAN_PORT_HOLD_MARGIN)) \
+  $(if $(CHAN_SRAM_HOLD_MARGIN),FLOW_SRAM_HOLD_MARGIN=$(CHAN_SRAM_HOLD_MARGIN))
+CHAN_MARGINS = $(if $(CHAN_SETUP_MARGIN),--set "margin=$(CHAN_SETUP_MARGIN)") \
+  $(if $(CHAN_PORT_HOLD_MARGIN),--set "port_hold=$(CHAN_PORT_HOLD_MARGIN)") \
+  $(if $(CHAN_SRAM_HOLD_MARGIN),--set "sram_hold=$(CHAN_SRAM_HOLD_MARGIN)")
 # Corners of the stages from the clock tree on, slow first
 CHAN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
@@ -91,7 +100,7 @@ $(CHAN)/place/place.odb: $(CHAN)/place/inputs.hash
 
 # Clock tree, port budgets from the tree, and setup and hold repair at both corners
 $(CHAN)/cts/inputs.hash: $(CHAN)/place/place.odb FORCE
-	@$(STAMP) $@ $(if $(CHAN_SETUP_MARGIN),--set "margin=$(CHAN_SETUP_MARGIN)") $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/cts.tcl
+	@$(STAMP) $@ $(CHAN_MARGINS) $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/cts.tcl
 
 $(CHAN)/cts/cts.odb: $(CHAN)/cts/inputs.hash
 	$(call run,$(CHAN)/cts/cts.log,env $(CHAN_ENV) FLOW_CORNERS="$(CHAN_CORNERS)" FLOW_OUT=$(CHAN)/cts \
@@ -100,7 +109,7 @@ $(CHAN)/cts/cts.odb: $(CHAN)/cts/inputs.hash
 
 # Global route (which stops on overflow), repair, antennas, detailed route and fill
 $(CHAN)/route/inputs.hash: $(CHAN)/cts/cts.odb FORCE
-	@$(STAMP) $@ $(if $(CHAN_SETUP_MARGIN),--set "margin=$(CHAN_SETUP_MARGIN)") $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/route.tcl
+	@$(STAMP) $@ $(CHAN_MARGINS) $< $(CHAN_SETTINGS) $(CHAN_FLOW_SDC) flow/route.tcl
 
 $(CHAN)/route/route.odb: $(CHAN)/route/inputs.hash
 	$(call run,$(CHAN)/route/route.log,env $(CHAN_ENV) FLOW_CORNERS="$(CHAN_CORNERS)" FLOW_OUT=$(CHAN)/route \
@@ -227,5 +236,8 @@ ifndef CHECKS_LAYOUT
 -include flow/metal_src.mk
 -include flow/metal.mk
 -include flow/release2.mk
+-include flow/release21.mk
+-include flow/power_budget.mk
 endif
+-include flow/lp_checks.mk
 -include flow/eco_checks.mk

@@ -412,6 +412,9 @@ accepts a sample.
 All channels take the spine stage at E11, although only the south pair needs it, so that
 channels stay aligned. The latency from sample acceptance to the last SRAM write is 15
 cycles, against the limit of 20.
+From release 2.1 a coalesced write holds the terms of up to six samples, and it counts from the
+earliest of them. A channel map term then reaches its SRAM within 20 cycles and a coverage term
+within 17 (section Banks and forwarding).
 
 .. list-table:: Latencies
    :header-rows: 1
@@ -469,6 +472,21 @@ to leave the write intact. Operations at distance 3 or more read the memory. ``h
 asserts that port A never reads the address that port B writes on the same edge. Skipping
 the read also saves most read energy in steady scanning, where successive samples hit the
 same pixels.
+
+From release 2.1 a bank also coalesces writes. When the operation one behind accumulates onto
+the same word, its sum replaces the one now on port B at the next edge, so port B skips that
+write (``MEN`` low) and the next operation takes the sum from the write register, as any
+distance-1 operation does. At most five writes in a row are skipped, then one is made. A term
+therefore reaches the memory at most five cycles after release 2.0 would have written it, and
+the memory holds release 2.0's contents at the end of every run of operations on one word. The
+skip is decided from registers alone (the distance-1 match of the operation behind, which the
+read stage already holds, and a three-bit count of skipped writes), so port B's enable gains two
+gates and the accumulate loop is unchanged. A readout clear is never skipped over a pending sum,
+because readout never follows an accumulate to the same word by fewer than three operations.
+A clear's own write of zero can be skipped when an accumulate onto the same word follows it
+directly, which then writes ``0 + term``. A core reset clears the pipeline, and the clear sweep
+that follows writes every word, so a skipped write that is pending at reset changes nothing that
+is kept. In ``test_mode`` both ports stay disabled, as before.
 
 Sums wrap modulo 2^32. A sticky overflow flag for each map records a wrap, as an unsigned
 carry for coverage and a signed overflow for the channel maps. Readout uses the same two

@@ -165,7 +165,10 @@ proc describe_path {path check mode corner} {
       set wires [expr {$wires + $step}]
       if {$step > $longest} {
         set longest $step
-        set longest_net [get_full_name [get_property $pin net]]
+        # A step that ends on a partition's boundary pin has no flat net: name the pin
+        if {[catch {get_full_name [get_property $pin net]} longest_net]} {
+          set longest_net "the pin [get_full_name $pin]"
+        }
       }
     }
   }

@@ -95,3 +95,6 @@ if {[info exists ::env(FLOW_SETUP_MARGIN)]} { set setup_margin $::env(FLOW_SETUP
 set hold_margin 0.03
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
+# Release 2.1 raises it (FLOW_SRAM_HOLD_MARGIN) so that the partition keeps 0.1 ns of hold at
+# sign-off, where the write data into port B was 0.086 ns with 0.1
+if {[info exists ::env(FLOW_SRAM_HOLD_MARGIN)]} { set sram_hold_margin $::env(FLOW_SRAM_HOLD_MARGIN) }

@@ -125,6 +125,9 @@ r2-negative: r2-spares-test r2-dropin-test
 
 release-2.0: r2-signoff r2-negative
 
+# Release 2.0's layouts are among the released ones that every checkout must rebuild exactly
+layouts-identical layouts-identical-test: r2-route-top
+
 # Hand-off views of release 2.0, in $(R2)/handoff, with its power report at 115 MHz
 .PHONY: r2-handoff-all
 r2-handoff-all:

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Design description of release 2.0, the 115 MHz speed grade, from a description of release
-1.0 or 1.2.
+"""Design description of release 2.0, the 115 MHz speed grade, or of a later release on it,
+from a description of release 1.0 or 1.2.
 
-    release2_design.py BASE OUT --copy DIR [--sdc FILE ...]
+    release2_design.py BASE OUT --copy DIR [--sdc FILE ...] [--rtl FOLDER ...]
 
-RTL files come from rtl/release-2.0/ where that folder holds a file of the same name, and from
-rtl/ otherwise. Testbench, cases and model come from DIR, the patched copy of release 1.2's
+RTL files come from the first --rtl folder (rtl/release-2.0/ if none is given) that holds a file
+of the same name, and from rtl/ otherwise. Testbench, cases and model come from DIR, the patched copy of release 1.2's
 with release 2.0's patches applied. The clocks get release 2.0's periods and targets; the sign-off
 command gives each bench run the first clock's period as +period_ns. Every path that the result names must exist.
 """
@@ -14,15 +14,16 @@ import json
 import os
 import sys
 
-RELEASE_RTL = "rtl/release-2.0"
+RELEASE_RTL = ["rtl/release-2.0"]
 # Release 1.0's period of each clock, and release 2.0's
 PERIODS = {"core_clk": (9.7087, 8.6956), "lite_clk": (19.4175, 17.3912), "pt_clk": (8.0, 8.0)}
 
 
 def rtl_path(path):
     name = os.path.basename(path)
-    if os.path.exists(os.path.join(RELEASE_RTL, name)):
-        return f"{RELEASE_RTL}/{name}"
+    for folder in RELEASE_RTL:
+        if os.path.exists(os.path.join(folder, name)):
+            return f"{folder}/{name}"
     return f"rtl/{name}"
 
 
@@ -43,7 +44,11 @@ def main():
     parser.add_argument("--sdc", action="append", default=[])
     parser.add_argument("--bench-first", action="append", default=[],
                         help="a file that the bench reads ahead of its own, such as cell models")
+    parser.add_argument("--rtl", action="append", default=[],
+                        help="a folder of whole RTL files that replace their namesakes, first found wins")
     args = parser.parse_args()
+    if args.rtl:
+        RELEASE_RTL[:] = args.rtl
 
     with open(args.base) as handle:
         design = json.load(handle)
@@ -75,8 +80,8 @@ def main():
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=1)
         handle.write("\n")
-    print(f"release 2.0 description {args.out}: {len(design['files'])} RTL files, "
-          f"{sum(path.startswith(RELEASE_RTL) for path in design['files'])} of release 2.0's own")
+    own = sum(any(path.startswith(folder + "/") for folder in RELEASE_RTL) for path in design["files"])
+    print(f"description {args.out}: {len(design['files'])} RTL files, {own} from {' '.join(RELEASE_RTL)}")
 
 
 if __name__ == "__main__":

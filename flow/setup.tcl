@@ -50,6 +50,17 @@ proc set_sram_hold_margin {} {
   set macros [get_cells -filter "ref_name == $sram_master"]
   set clock_pins [get_pins -of_objects $macros -filter "name == A_CLK || name == B_CLK"]
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $clock_pins
+
+  # Release 2.1 gives the port registers (every input is registered in a *_q register) a hold
+  # margin of their own, since their paths start at a minimum input delay of 0 and the tree
+  # leaves them only the repair's margin
+  if {[info exists ::env(FLOW_PORT_HOLD_MARGIN)]} {
+    set port_registers [get_cells -quiet {bg_*_q* sc_*_q* cfg_*_q* ro_*_q*}]
+    set port_pins [get_pins -quiet -of_objects $port_registers -filter "name == CLK"]
+    if {[llength $port_pins] == 0} { error "port hold margin: no port registers found" }
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(FLOW_PORT_HOLD_MARGIN) - $hold_margin}] $port_pins
+    puts "port hold margin: $::env(FLOW_PORT_HOLD_MARGIN) ns on [llength $port_pins] clock pins"
+  }
 }
 
 proc save_stage {name} {
