@@ -238,6 +238,8 @@ ifndef CHECKS_LAYOUT
 -include flow/release2.mk
 -include flow/release21.mk
 -include flow/power_budget.mk
+-include flow/power_compare.mk
 endif
 -include flow/lp_checks.mk
+-include flow/review21.mk
 -include flow/eco_checks.mk

@@ -2,20 +2,22 @@
 Gaillardia-HMA design review
 ==============================
 
-Gaillardia-HMA was reviewed as a plan before design work, against the requirements and the
-plan alone, by working concrete cases through it. Cases R1 to R9 come from that review. Cases
-S1 and S2 come from a second review of the refit arithmetic and of the reset scheme between
-the core and lite domains. Cases E1 to E8 come from a review of release 1.1, the register
-``ID`` added by ECO, against the change request and the change itself. Cases E9 to E14 come
-from a review of release 1.2, the release number changed in metal alone, worked the same way
-on its stage, its layout and its testbench. Case E15 comes from a later review of release
-1.2's corrected goals. Cases T1 to T10 come from a review of the release 2.0 timing budget,
-written after the first trial layout at 8.6956 ns and before closure, and case T11 records
-release 2.0's one change to the testbench. Each
-fix is part of
-*Gaillardia-HMA specification*, or of the flow where the row says so. The last column
-names the test or run that must cover the case. Test names are runs of the top-level
-testbench unless stated otherwise.
+Gaillardia-HMA was reviewed as a plan before design work, against the requirements and the plan
+alone, by working concrete cases through it. Cases R1 to R9 come from that review. Cases S1 and
+S2 come from a second review of the refit arithmetic and of the reset scheme between the core
+and lite domains. Cases E1 to E8 come from a review of release 1.1, the register ``ID`` added
+by ECO, against the change request and the change itself. Cases E9 to E14 come from a review of
+release 1.2, the release number changed in metal alone, worked the same way on its stage, its
+layout and its testbench. Case E15 comes from a later review of release 1.2's corrected goals.
+Cases T1 to T10 come from a review of the release 2.0 timing budget, written after the first
+trial layout at 8.6956 ns and before closure, and case T11 records release 2.0's one change to
+the testbench. Cases P1 to P21 come from a review of the release 2.1 power budget and its one
+design change, write coalescing in the accumulate banks, worked case by case on the bank's RTL,
+its checks and the first layout of release 2.1's partition, before release 2.1 was signed off,
+and case P22 records release 2.1's one change to the testbench. Each fix is part of
+*Gaillardia-HMA specification*, or of the flow where the row says so. The last column names the
+test or run that must cover the case. Test names are runs of the top-level testbench unless
+stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +353,231 @@ testbench unless stated otherwise.
        ``tests/gen_cases.py`` from the patched model). The runs and their lengths are release
        1.2's, at 8.6956 ns.
      - Top testbench ``registers`` and ``resets`` on hma_top-fast; ``make r2-function``.
+   * - P1
+     - Runs of 1 to 20 operations on one word, each closed by another word, by one idle cycle
+       or by two. A run of n must write ceil(n / 6) times, the sixth operation after five
+       skips must write, and the memory must reach release 2.0's contents within five cycles
+       and hold them at the end of every run.
+     - none
+     - None needed. The port B enable matched the model on every cycle, 562 writes were forced
+       by the limit, no skipped run exceeded five, and no word lagged release 2.0's contents
+       by more than five cycles.
+     - ``make lp-bank-review`` (``tb/hma_bank_review_tb.sv``, a channel and a coverage bank
+       against a model, 5,763 operations); ``make lp-write-latency`` (worst 20 cycles for the
+       partitions' banks and 17 for coverage).
+   * - P2
+     - Alternating words (A B A B), pairs (A A B B), runs broken by one other operation
+       (A A A B A A) and three words in turn. A skip without a distance-1 hit, or a
+       distance-2 forward from a sum that was never written, would corrupt the map.
+     - none
+     - None needed. A write is skipped only when the next operation is an accumulate on the
+       same word, so an operation at distance 2 from a skipped one is at distance 1 from its
+       successor and takes the write register. Every memory read returned the model's word.
+     - ``make lp-bank-review`` (1,426 memory reads compared, 94 of them by clears; copies that
+       skip on any operation or on a distance-2 hit fail on read data alone); top testbench
+       ``workload``, ``edges`` and ``rings`` on release 2.1's RTL at 8.6956 ns.
+   * - P3
+     - A write skipped on the last cycle before an idle gap would leave a sum in the write
+       register after the partition's clock gate closes or the readout drains.
+     - none
+     - None needed. The skip needs the next operation in the following cycle, so the last
+       operation before a gap always writes, at the edge where release 2.0 writes it. No sum
+       outlives the pipeline, and neither ``st_busy`` nor the readout's drain
+       (``samples_in_flight`` over all sixteen stages) needs a change.
+     - ``make lp-bank-review`` (every run length closed by one and two idle cycles);
+       ``make lp-write-latency`` (runs closed by an idle cycle).
+   * - P4
+     - A core reset 20 operations into a 40-operation run, with a coalesced sum held back.
+       The reset also raises port B's enable asynchronously in a skipped cycle, since
+       ``sweep_active`` resets to 1, where release 2.0 kept it high.
+     - none
+     - None needed. The reset clears both stages and ``skip_count``, and the sweep then writes
+       zero to every word, as it overwrote release 2.0's written sums. A marginal write at the
+       edge of the reset can only reach a word that the sweep writes again.
+     - ``make lp-bank-review`` (every sweep write checked, then all 2,048 words of both banks
+       zero); ``make lp-write-latency`` (reset in a run); top testbench ``resets`` on release
+       2.1's RTL.
+   * - P5
+     - A readout clear within two operations of an accumulate on its word would read the
+       memory while the sum is held back.
+     - none
+     - None needed. Such a clear is illegal, and ``hma_bank`` asserts on it. The write before a
+       clear is never skipped, because ``read_use_write`` excludes clears. A clear three
+       operations after a coalesced run read the run's final sum.
+     - ``make lp-bank-review`` (a clear three operations after a nine-operation run); the bank
+       assertion, which fails the run (a copy of the bench with one clear a cycle earlier
+       fails); top testbench ``workload`` and ``readout_backpressure`` on release 2.1's RTL.
+   * - P6
+     - An accumulate directly after a clear of the same word skips the clear's write of zero.
+     - none
+     - None needed. The accumulate takes zero from the write register and writes 0 + term,
+       and the clear's own read is unaffected. The case cannot arise in the top, where samples
+       resume only after the last beat, and the bank handles it all the same.
+     - ``make lp-bank-review`` (24 skipped clears, each followed by a run on its word).
+   * - P7
+     - Readout commanded while accumulation is running or has just stopped.
+     - none
+     - None needed. ``smp_ready`` falls on the cycle after the command, the sequencer waits for
+       ``samples_in_flight``, and ``hma_chan`` asserts that a sample and a readout request never
+       share a cycle. Coalescing adds no stage, so the drain covers every held-back sum.
+     - Top testbench ``workload``, ``rings``, ``registers`` and ``readout_backpressure`` on
+       release 2.1's RTL; partition testbench in the sign-off of hma_chan-lp (``bench``, 10 of 10);
+       ``make lp-write-latency`` (a readout commanded in a run).
+   * - P8
+     - Overflow on a skipped write, on the write forced by the limit and on a single
+       operation, in both signs for the channel maps and at 2^32 for coverage. A skip must not
+       change whether or when a sticky flag is set.
+     - none
+     - None needed. ``wrapped`` comes from the same base and term on every operation, written
+       or not, and is registered one cycle after the add as in release 2.0, so the sticky flags
+       of ``hma_chan`` and ``hma_coverage`` rise on the same cycle.
+     - ``make lp-bank-review`` (``overflow`` compared on every cycle, 10 wraps, 4 of them on
+       skipped writes; a copy with the flag tied low fails on all 10); top testbench
+       ``overflow`` and ``make lp-coverage-wrap`` on release 2.1's RTL.
+   * - P9
+     - ``test_mode`` held, and scan shift. Capture is not a supported mode (*Gaillardia-HMA
+       integration notes*, section Modes). Each bank adds three ``skip_count`` flops, 12 a
+       partition and 12 in the top, while the section Scan chains of the integration notes
+       still gives release 1.0's lengths (731 flops a partition chain).
+     - low
+     - The skip only lowers port B's enable, and ``hma_bank_ram`` holds both enables low in
+       ``test_mode``, so nothing new reaches the macro. The integration notes give release
+       2.1's chain lengths from its scan check.
+     - ``make lp-bank-review`` (both enables low at both macros in ``test_mode``; a copy of
+       ``hma_bank_ram`` without the gate on port B fails); ``make lp-scan-chan`` and
+       ``lp-scan-top`` in ``make lp-signoff`` (not run in this review).
+   * - P10
+     - ``test_mode`` entered on the edge after a run's last operation. Writes stop at once in
+       both releases, but release 2.1 had held back the whole run where release 2.0 had
+       written its first three sums. After shift every register is arbitrary, and a
+       ``skip_count`` of 6 or 7 would allow seven skips, since the bank compares with ``!=``.
+     - low
+     - The integration notes state that ``func`` after ``test_mode`` starts with a core reset,
+       whose sweep clears both releases alike (no document says so today, for any release).
+     - ``make lp-bank-review`` (the run cut by ``test_mode`` leaves both words behind release
+       2.0, and the reset after it clears them). The requirement itself is not tested.
+   * - P11
+     - Port B's enable at 115 MHz, with the skip compare and two more gates in front of
+       ``B_MEN``.
+     - none
+     - None needed. On the partition's layout of trial lp-1, sign-off gives ``B_MEN`` at
+       least +5.523 ns of setup at the slow corner (release 2.0: +6.370 ns), with
+       ``skip_count[0]`` starting the worst path in two banks, and at least +0.164 ns of hold
+       at the fast corner (release 2.0: +0.114 ns). The read capture still binds (+0.271 ns).
+     - Sign-off ``slack`` of hma_chan-lp. The coverage banks (+5.091 ns of setup in release
+       2.0's top) wait for the top's sign-off in ``make lp-signoff``.
+   * - P12
+     - The budget's area of about 280 µm² a bank, 1,120 µm² a partition.
+     - none
+     - None needed. Synthesis of the partition grew by 30 cells, 12 of them registers, and by
+       37 µm² (18,888 to 18,918 cells by sign-off's count), so the budget's figure is an upper
+       bound. The cell area of the routed partition fell from 388,831 to 383,326 µm², because
+       its clock tree came out with smaller buffers (P13).
+     - Synthesis logs of ``make r2-synth-chan`` and ``make lp-synth-chan``; sign-off ``size``
+       of hma_chan-fast and hma_chan-lp.
+   * - P13
+     - The estimate keeps every cell other than the SRAMs and the skip logic at release 2.0's
+       figure, but release 2.1 is a new layout. In trial lp-1 the partition in place draws
+       30.50 mW against 34.53 mW estimated. The SRAMs match (8.107 mW against 8.104 mW), and
+       the clock buffers make up most of the 3.9 mW difference. Release 2.0's tree has 254
+       ``buf_16`` and 199 ``buf_8`` cells, release 2.1's 486 ``buf_4``, 28 ``buf_8`` and 12
+       ``buf_16`` cells, which draw 9.46 and 5.46 mW on the partition's own testbench
+       (sign-off ``power``, 55.61 and 30.64 mW in all). The budget names the tree as a risky
+       measure for later, and the rebuilt tree changes it anyway.
+     - low
+     - The measured section of the budget reports coalescing and the tree change apart, and
+       the record of release 2.1 compares the tree's power, insertion delay and the read
+       capture's slack with release 2.0's.
+     - Sign-off ``power`` of hma_chan-lp, on its own testbench and in place (workload);
+       ``make lp-power-breakdown`` on release 2.1's runs (not yet run).
+   * - P14
+     - The idle and two-channel ratios as full load falls. The two-channel estimate applies
+       the workload's write ratio to the ``two_channel`` run, which was not counted.
+     - low
+     - The estimate holds. Counted on the ``two_channel`` run of both releases, the twelve
+       running banks write 20.66% as often as in release 2.0, against 20.61% assumed, which
+       moves 109.0 mW by 0.04 mW (60.9%). Idle stays at 13.005 mW and reaches 15% only below
+       86.7 mW of full load. ``flow/bank_counts.py table`` refuses the ``two_channel`` logs,
+       because the disabled partitions' banks have no edge in the window, so it should accept
+       such banks and ``make lp-bank-counts`` should count ``two_channel`` too.
+     - ``make signoff-power`` on release 2.1's layouts in ``make lp-signoff`` (not yet run).
+       The two-channel count here is a run of ``hma_tb`` with ``tb/hma_bank_counts.sv`` bound,
+       as ``make lp-bank-counts`` makes for ``workload``.
+   * - P15
+     - How far the 20% rests on the workload's runs of 11.3 operations a word.
+     - none
+     - None needed. By the budget's method the target holds while port B writes at most 56.9%
+       of the operations, which runs of about 1.8 operations on average give. The workload is
+       the specification's full load, and it writes 20.6%.
+     - ``make lp-bank-counts`` (lp-bank-counts-1).
+   * - P16
+     - The limit of five spends the whole latency headroom of the channel maps (20 of 20
+       cycles). *Gaillardia-HMA release 2.0 timing budget* keeps a stage in the background
+       evaluator as the fallback on the strength of that headroom, and the budget under review
+       does not say that the fallback is gone.
+     - medium
+     - The limit stays five, and the budget and the specification state that the channel maps
+       have no latency left (coverage keeps 3 cycles), so a later pipeline stage in the channel
+       path must lower the limit with it. Counted on ``workload`` with a limit of four, port B
+       writes 24.1% as often as release 2.0, which gives about 183.7 mW (-35.4%) by the
+       budget's method; a limit of three gives 28.7% and about 189.8 mW.
+     - ``make lp-write-latency`` and ``make lp-write-latency-negative`` (set to the chosen
+       limit).
+   * - P17
+     - The mutant check of hma_chan-lp (trial lp-1) leaves two survivors in the new counter:
+       bit 2 of ``skip_count + 1`` inverted, which lowers the limit to one (46,200 port B
+       writes instead of 18,900 in the write latency check's stimulus), and bit 0 of the
+       incremented value inverted, which holds the count at zero and removes the limit.
+       Neither is visible at the ports, and the write latency check catches only the second.
+     - medium
+     - ``make lp-bank-review``, which checks port B's enable against the schedule on every
+       cycle, joins ``make lp-signoff`` and is named as the cover of both survivors.
+     - ``make lp-bank-review`` and ``make lp-bank-review-negative`` (a limit of four fails,
+       while the write latency check passes it; a copy with the first mutant's change fails
+       too, which was run in this review but is not among the negative runs).
+   * - P18
+     - The assertion in ``hma_bank_ram`` sees only the writes that are made, so a read that met
+       a held-back sum would go unflagged.
+     - none
+     - None needed. A held-back sum of a word exists only while the word's next operation is
+       one cycle behind, and every operation within two of it forwards, so no read can meet
+       it. The assertion still guards every write that is made.
+     - ``make lp-bank-review`` (every memory read against the model; the copies that skip
+       wrongly fail on read data with the write checks turned off).
+   * - P19
+     - Disabled channels, and the sweep after a core reset with channels disabled.
+     - none
+     - None needed. A disabled channel's partition receives no operation and its gate stays
+       closed, so its skip logic is idle, and the sweep runs whatever the enables.
+     - Top testbench ``two_channel``, ``rings`` and ``partitions`` on release 2.1's RTL.
+   * - P20
+     - *Gaillardia-HMA specification*, section Clock gating and power, says that synthesis
+       adds gates for register enables, but release 2.0's netlists hold only the six root
+       gates (``sg13g2_slgcp_1``), as the budget says. The same section expects the SRAMs to
+       take about two thirds of full load, and after coalescing they take 23% by the budget's
+       estimate.
+     - low
+     - The section says that register enables are mapped as multiplexers, and its SRAM share
+       follows the measured release.
+     - None (document).
+   * - P21
+     - The budget's runs lp-breakdown-1 and lp-bank-counts-1 are not in the table of runs.
+       "21.263 mW in each partition" is the fall per level, while 8.104 mW a partition and
+       8.065 mW in the top remain. The specification gives the readout rule as the reason that
+       no clear meets a held-back sum, where it is the exclusion of clears from
+       ``read_use_write`` that keeps the write before a clear.
+     - low
+     - The runs are recorded, and the two sentences are reworded.
+     - None (document).
+   * - P22
+     - Release 2.1 reads 0x484D0201 in ``ID``. Release 2.0's testbench expects 0x484D0200.
+     - sound
+     - The testbench's one change is the expected ``ID`` in ``tb/hma_tb_pkg.sv``
+       (``eco/release-2.1/tb.patch``, one line). The model's release number changes with it
+       (``eco/release-2.1/model.patch``), and so do the two ``ID`` reads of the registers case
+       (``eco/release-2.1/cases.patch``, written by ``tests/gen_cases.py`` from the patched
+       model). The runs and their lengths are release 2.0's, at 8.6956 ns.
+     - Top testbench ``registers`` and ``resets`` on hma_top-lp; ``make lp-function``.
 
 Checked and found sound in the first review: the pixel split and bank mapping (map centre and
 clamped edges included), forwarding at distances 1 to 3, the SRAM read path and hold, the

@@ -395,11 +395,23 @@ the bank registers' measured 5.2 µW, 3.2 µW of clock tree per sink and 15 µW 
      - 189.7
      - -35.7%
 
-The SRAMs fall from 146.796 mW to 40.482 mW, 21.263 mW in each partition and as much in the
-top. A partition bank falls from 9.36 mW to about 4.08 mW and a coverage bank from 8.66 mW to
+The SRAMs fall from 146.796 mW to 40.482 mW, by 21.263 mW in each partition and by as much in
+the top. A partition bank falls from 9.36 mW to about 4.08 mW and a coverage bank from 8.66 mW to
 about 3.38 mW. After coalescing the SRAMs take 23% of full load, the clock tree 26% and the
 registers 44%, so the clock becomes the larger target. The static drop and the tap currents
 fall with the SRAMs' current, which has not been estimated.
+
+Latency
+-------
+
+A limit of five skipped writes uses the whole headroom of the channel maps: a term reaches
+their SRAMs at most 20 cycles after its sample, the limit, where release 2.0 writes at 15.
+Coverage keeps three cycles (17 of 20). A later stage in the channel path, such as the
+fallback stage of the background evaluator in *Gaillardia-HMA release 2.0 timing budget*, must
+lower the limit with it. A limit of four would keep one cycle for about 183.7 mW, and a limit
+of three about 189.8 mW, both counted on the workload in the review (case P16 of
+*Gaillardia-HMA design review*). ``make lp-write-latency`` checks the bound on the RTL, and its
+negative runs with limits of six and seven and with none must fail.
 
 Timing at 115 MHz
 -----------------

@@ -414,7 +414,8 @@ channels stay aligned. The latency from sample acceptance to the last SRAM write
 cycles, against the limit of 20.
 From release 2.1 a coalesced write holds the terms of up to six samples, and it counts from the
 earliest of them. A channel map term then reaches its SRAM within 20 cycles and a coverage term
-within 17 (section Banks and forwarding).
+within 17 (section Banks and forwarding). The channel maps have no cycle left, so a later stage
+in the channel path must lower the limit of skipped writes with it.
 
 .. list-table:: Latencies
    :header-rows: 1
@@ -481,8 +482,9 @@ therefore reaches the memory at most five cycles after release 2.0 would have wr
 the memory holds release 2.0's contents at the end of every run of operations on one word. The
 skip is decided from registers alone (the distance-1 match of the operation behind, which the
 read stage already holds, and a three-bit count of skipped writes), so port B's enable gains two
-gates and the accumulate loop is unchanged. A readout clear is never skipped over a pending sum,
-because readout never follows an accumulate to the same word by fewer than three operations.
+gates and the accumulate loop is unchanged. The write ahead of a readout clear is never skipped,
+because a clear takes no sum from the write register, and readout never follows an accumulate to
+the same word by fewer than three operations anyway.
 A clear's own write of zero can be skipped when an accumulate onto the same word follows it
 directly, which then writes ``0 + term``. A core reset clears the pipeline, and the clear sweep
 that follows writes every word, so a skipped write that is pending at reset changes nothing that
@@ -746,8 +748,8 @@ It is closed otherwise. The enable is set no later than E1 of the first sample, 
 partition's clock has its E2 edge. The coverage gate feeds the coverage banks' logic and is
 open during reset, the sweep, while samples are in flight and during the readout of map 0.
 The front-end gate feeds the CORDIC and scatter pipeline and is open while it holds samples.
-Synthesis adds gates for register enables. The scatter registers of a disabled channel hold
-still.
+Below these gates, a register with an enable takes it as logic ahead of its input, and no
+further clock gates are inferred. The scatter registers of a disabled channel hold still.
 
 Full load is four channels at one sample per cycle with ring refits running and the
 pass-through bus toggling at half rate. With clocks running and no samples, the power is
@@ -771,8 +773,9 @@ count cell and SRAM power from final-netlist activity and leave out the pass-thr
      - 100%
      - testbench run ``workload``
 
-The SRAMs are expected to take about two thirds of full load, so two channels come to about 60%
-and the top's share must stay near one partition's. Measured figures will be recorded in
+The SRAMs were expected to take about two thirds of full load, so two channels come to about
+60% and the top's share must stay near one partition's. Release 2.0 measured about half, and
+release 2.1, which skips most writes, about a quarter. Measured figures will be recorded in
 runs/.
 
 

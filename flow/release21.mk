@@ -118,18 +118,21 @@ lp-dropin-test: lp-route-top $(TOP)/route/routed.odb
 	@echo "lp-dropin-test PASS: a moved pin and a moved partition failed"
 
 # Sign-off of release 2.1: both levels and every project check of release 1.0 on release 2.1's
-# layouts, the release ties, the drop-in and the write latency bound, each with its negative case
-lp-signoff: lp-spares lp-dropin lp-write-latency
+# layouts, the release ties, the drop-in, the write latency bound and the bank's write schedule,
+# each with its negative case
+lp-signoff: lp-spares lp-dropin lp-write-latency lp-bank-review
 	@$(MAKE) --no-print-directory $(LP_VARS) signoff class-slack
 
-lp-negative: lp-spares-test lp-dropin-test lp-write-latency-negative
+lp-negative: lp-spares-test lp-dropin-test lp-write-latency-negative lp-bank-review-negative
 
 release-2.1: lp-signoff lp-negative
 
-# Hand-off views of release 2.1, in $(LP)/handoff, with its power report at 115 MHz
+# Hand-off views of release 2.1, in $(LP)/handoff, with its power report at 115 MHz and its
+# comparison with release 2.0's by unit and class
 .PHONY: lp-handoff-all
 lp-handoff-all:
 	@$(MAKE) --no-print-directory $(LP_VARS) handoff power-report
+	@$(MAKE) --no-print-directory lp-power-compare
 
 # make signoff and make handoff cover release 2.1 too, unless WITHOUT_LP is set
 ifndef WITHOUT_LP

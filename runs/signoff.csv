@@ -29,6 +29,21 @@ hma_chan-fast,setup_slack_ns,0.280914
 hma_chan-fast,synth_cells,18888
 hma_chan-fast,timed_endpoints,18348
 hma_chan-fast,wire_length_um,1.12486e+06
+hma_chan-lp,bench_accumulate_end_ns,70364.2
+hma_chan-lp,bench_accumulate_start_ns,9492.2
+hma_chan-lp,bench_cycles,7000
+hma_chan-lp,cell_area_um2,383326
+hma_chan-lp,core_area_um2,2.68124e+06
+hma_chan-lp,die_area_um2,2.71003e+06
+hma_chan-lp,excepted_endpoints,0
+hma_chan-lp,exceptions,4
+hma_chan-lp,hold_slack_ns,0.120869
+hma_chan-lp,period_ns,8.6956
+hma_chan-lp,power_mw,30.6423
+hma_chan-lp,setup_slack_ns,0.270711
+hma_chan-lp,synth_cells,18918
+hma_chan-lp,timed_endpoints,18420
+hma_chan-lp,wire_length_um,1.16272e+06
 hma_top,bench_accumulate_end_ns,83367.4
 hma_top,bench_accumulate_start_ns,25119.5
 hma_top,bench_cycles,6000
