@@ -104,6 +104,26 @@ hma_top-fast,setup_slack_ns,0.257082
 hma_top-fast,synth_cells,17923
 hma_top-fast,timed_endpoints,21426
 hma_top-fast,wire_length_um,3.66273e+06
+hma_top-lp,bench_accumulate_end_ns,74676.9
+hma_top-lp,bench_accumulate_start_ns,22500.9
+hma_top-lp,bench_cycles,6000
+hma_top-lp,bench_idle_end_ns,64511.3
+hma_top-lp,bench_idle_start_ns,21031.3
+hma_top-lp,bench_readout_latency_cycles,18
+hma_top-lp,bench_samples_per_cycle,1
+hma_top-lp,cell_area_um2,476746
+hma_top-lp,core_area_um2,1.46718e+07
+hma_top-lp,die_area_um2,1.48366e+07
+hma_top-lp,excepted_endpoints,32
+hma_top-lp,exceptions,18
+hma_top-lp,hold_slack_ns,0.103649
+hma_top-lp,max_delays_ns,44.0868
+hma_top-lp,period_ns,8.6956
+hma_top-lp,power_mw,173.687
+hma_top-lp,setup_slack_ns,0.08121
+hma_top-lp,synth_cells,18041
+hma_top-lp,timed_endpoints,21486
+hma_top-lp,wire_length_um,3.65979e+06
 hma_top-metal,bench_accumulate_end_ns,83367.4
 hma_top-metal,bench_accumulate_start_ns,25119.5
 hma_top-metal,bench_cycles,6000
