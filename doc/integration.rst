@@ -911,6 +911,93 @@ again carry about a quarter of each rail.
      - 12.6 (15.7)
      - 127.0
 
+Release 2.1, release 2.0 with less power
+========================================
+
+Release 2.1 takes release 2.0's place without a change to the floorplan, the clocks, the
+constraints or the port budgets: its outlines, top pins and their order, pass-through pin
+order, partition places, SRAM places and supply taps are release 1.0's, which ``make lp-dropin``
+checks on the routed layouts. ``ID`` reads 0x484D0201. The hand-off SDC files are release 2.0's,
+since the constraint files are the same. The layouts are new at both levels, so the LEF,
+Liberty, SPEF, netlists and GDS are new, and ``make lp-handoff-all`` collects them in
+``build/lp/handoff/`` with the power report and its comparison with release 2.0.
+
+What differs for the integrator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Release 2.1
+   * - power
+     - from final-netlist activity at 115 MHz, typical corner, without the pass-through:
+       full load 162.7 mW (each partition 30.50 mW, the top's own logic 40.7 mW), two
+       channels 100.9 mW (62.0%), idle 13.3 mW (8.2%). With the pass-through the full-load
+       sign-off figure is 173.7 mW, against 295.2 mW at release 2.0. The SRAM writes fell to
+       27.9 mW from 135.2 mW.
+   * - supply current
+     - 144.7 mA a rail at full load (246.0 mA at release 2.0), 180.9 mA at 1.25 times full
+       load. Static drop at 1.25 times full load, both levels added: VDD 0.575%, VSS 0.636%.
+   * - write latency
+     - a coalesced write reaches the SRAM up to five cycles later than release 2.0's: within
+       20 cycles of its earliest sample for the channel maps and 17 for coverage. Readout
+       results are unchanged, since the readout still waits for the pipeline to drain.
+   * - scan chains
+     - each bank adds three flops. A partition chain holds 750 flops (747 at release 2.0),
+       and the top's core-domain chains 890, 891, 891 and 891; the lite and pass-through chains
+       keep 98 and 386 (``make lp-scan-chan lp-scan-top``).
+   * - ``test_mode``
+     - a run back in ``func`` after ``test_mode`` or scan shift must start with a core reset,
+       whose clear sweep sets every word and clears the banks' skip counts. Without one, a
+       skip count shifted in as 6 or 7 allows seven skipped writes in a row until the next
+       reset, and up to five sums held back when ``test_mode`` was entered are lost.
+
+The current per tap, counted by ``make lp-tap-current`` from the top's sign-off IR analysis in
+run record-top-lp (the same layout as the release runs), in mA (1.25 times full load in
+parentheses). The centre taps at the spine carry about half of each rail, since the SRAMs'
+share has fallen.
+
+.. list-table:: Current per supply tap of release 2.1 at full load, mA, run record-top-lp
+   :header-rows: 1
+   :widths: 14 14 14 14 14 14 16
+
+   * - Rail, edge
+     - x = 449 / 419
+     - 1210 / 1195
+     - 1970
+     - 2731 / 2746
+     - 3491 / 3522
+     - Sum
+   * - ``VDD``, south
+     - 6.9 (8.7)
+     - 10.1 (12.6)
+     - 35.7 (44.6)
+     - 10.9 (13.6)
+     - 7.3 (9.1)
+     - 70.9
+   * - ``VDD``, north
+     - 7.2 (9.0)
+     - 10.8 (13.4)
+     - 36.7 (45.8)
+     - 11.6 (14.6)
+     - 7.5 (9.4)
+     - 73.8
+   * - ``VSS``, south
+     - 6.8 (8.5)
+     - 10.6 (13.2)
+     - 34.4 (43.0)
+     - 10.8 (13.5)
+     - 7.0 (8.8)
+     - 69.6
+   * - ``VSS``, north
+     - 7.2 (8.9)
+     - 11.6 (14.5)
+     - 36.9 (46.1)
+     - 12.1 (15.1)
+     - 7.5 (9.4)
+     - 75.3
+
 Open items
 ==========
 
@@ -946,3 +1033,12 @@ Open or not run at release 2.0:
   partition's release run leaves the extra rules out as well.
 - Release 2.0's RTL files in ``rtl/release-2.0/`` are whole copies of their release 1.0
   namesakes with the changes in them, so a fix to a shared line must be made in both.
+
+Open or not run at release 2.1:
+
+- The channel maps have no latency left (20 of 20 cycles), so a later stage in the channel
+  path must lower the banks' skip limit with it.
+- The kit's extra DRC rules and the density rules were not run on release 2.1's top, and the
+  SRAM's cycle time stays unchecked, as at release 2.0.
+- Release 2.1's RTL files in ``rtl/release-2.1/`` are whole copies as well, of release 2.0's
+  bank and release number.

@@ -571,5 +571,46 @@ same 8 mW from each running partition in both cases and lower the ratio.
 Release 2.1 measured
 ====================
 
-The post-layout figures of release 2.1 (full load, partition, top, idle and two-channel ratios)
-are to be measured.
+Release 2.1's layouts (lp-2) were measured as release 2.0's were, by the sign-off command's power
+checks on final-netlist activity, the partition in place in the top's workload run. The
+comparison is ``make lp-power-compare`` on runs hma_chan-workload and record-top-lp.
+
+.. list-table:: Full load, estimate and measurement (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level or class
+     - 2.0 (release-8)
+     - 2.1, estimate
+     - 2.1, measured
+   * - Partition, each
+     - 55.633
+     - 34.53
+     - 30.499
+   * - Top's own, without pass-through
+     - 61.954
+     - 40.85
+     - 40.749
+   * - Full load, without pass-through
+     - 284.485
+     - 178.97
+     - 162.744 (-42.8%)
+   * - Full load with pass-through (the power check's figure)
+     - 295.2
+     - 189.7
+     - 173.687
+   * - SRAM write
+     - 135.170
+     - 27.852
+     - 27.870
+   * - Clock tree
+     - 47.223
+     - 47.2
+     - 31.033
+
+The SRAMs came out as estimated. The rest of the difference is the clock tree, 16.2 mW below
+release 2.0's, which no measure asked for: the tree builder chose smaller leaf buffers on the
+new netlists with the same settings. Registers and logic stayed within 0.8 mW. The ratios came
+out at 8.2% idle (13.3 mW) and 62.0% two-channel (100.9 mW), against estimates of 7.3% and
+60.9%. The two-channel run was not broken down by class, so what moved its ratio is not
+known.

@@ -71,3 +71,16 @@ ci-r2-1,c9ff448,all,CI,,,,,,,,clean clone: 14 passed 0 failed in 1270 s beside t
 release-8,563b719,both (release 2.0),sign-off,0.257,0.000,0.104,0 (lane 0),0,,,release 2.0 on a clean clone: make release-2.0 layouts-identical layouts-identical-test in 5222 s and make r2-handoff-all in 21 s exit 0: SIGNOFF PASS at the release bars for hma_chan-fast (30 passed) and hma_top-fast (31); layouts a3291ff5d3c7 bff9646ae978 and releases 1.0 to 1.2 as released; own checks and negative cases PASS; power 284.5 mW two-channel 60.6% idle 4.6%; IR at 1.25 x 0.811% / 0.748%; taps 11.6 to 62.3 mA
 release-9,563b719,all (releases 1.0 to 1.2),sign-off,0.924,0.000,0.110,0 (lane 0),0,,,the released configurations on a second clean clone beside release-8: make signoff WITHOUT_R2=1 in 10072 s and make handoff WITHOUT_R2=1 in 30 s exit 0: SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) hma_top-eco (32) and hma_top-metal (32); layouts as released; own checks and negative cases PASS
 ci-r2-2,db683fe,all,CI,,,,,,,,clean clone: 14 passed 0 failed in 1280 s beside run release-9
+lp-breakdown-1,f14765e,both (release 2.0),power,,,,,,,,flow/power_breakdown.py on run release-8's full-load power runs: full load 284.485 mW; SRAM write 135.170 mW (47.5%) registers 77.679 clock tree 47.223 comb. 12.787 SRAM read 9.847
+lp-bank-counts-1,f14765e,both (releases 2.0 and 2.1),RTL simulation,,,,,,,,make lp-bank-counts: workload at 8.6956 ns with the monitor in every bank; per bank 5987 operations 529 to 538 reads; writes 5985 in release 2.0 and 1230 to 1240 in release 2.1 (20.6%); BENCH PASS on both
+place-chan-lp-1,f14765e,hma_chan (release 2.1),placement,0.174,0.000,-0.295,,,1424972,,placed setup at the slow corner with scan flops OCV and uncertainty; release 2.0's partition +0.175; bound -0.435 (5% of the period)
+lp-1,f14765e,both (release 2.1),routed,0.213,0.000,0.107,0,0,,,first layout with port hold margin 0.13 ns: partition flow +0.261 / +0.057; top flow +0.213 / +0.107; flat func slow +0.158 fast hold +0.071
+signoff-chan-lp-1,f14765e,hma_chan (release 2.1),sign-off,0.266,0.000,0.086,0,0,382680,,lp-1 partition --release: SIGNOFF FAIL on the record alone (no rows for hma_chan-lp); 29 passed; 30.64 mW; hold into bank 1's SRAM write data
+lp-2,4f5a421,both (release 2.1),routed,0.069,0.000,0.076,0,0,12373526,26685,and SRAM hold margin 0.14 ns: partition flow +0.263 / +0.052; top flow +0.069 / +0.076; flat func slow +0.035 (u_background in u_chan1) fast hold +0.048; release 2.1's layout
+record-chan-lp,4f5a421,hma_chan (release 2.1),record,0.271,0.000,0.121,,,383326,23047,--record --only size placement bench slack routing power exceptions constrained: rows of hma_chan-lp written (committed in 4f5a421)
+signoff-chan-lp-2,4f5a421,hma_chan (release 2.1),sign-off,0.271,0.000,0.121,0,0,383326,23047,--release: SIGNOFF PASS 30 passed; coverage 99.7% / 99.5%; mutants 26 of 30 and 16 of 20; IR 0.075%; 30.64 mW (goal 44.49)
+power-chan-lp,4f5a421,hma_chan (release 2.1),power,,,,,,,,in place: workload 30.499 mW (macro_mw 30.50 checked); two_channel 30.346; idle 0.007; disabled u_chan1 and u_chan3 0.007
+signoff-top-lp-1,4f5a421,hma_top (release 2.1),sign-off,0.081,0.000,0.104,,0,476746,26685,--release: 30 passed; failed on the record alone (no rows for hma_top-lp yet); 173.69 mW (goal 236.2); folder later emptied by a stopped rerun
+record-top-lp,4f5a421,hma_top (release 2.1),record,0.081,0.000,0.104,,0,476746,26685,ordinary bars with --record: SIGNOFF PASS 30 passed; rows written (committed in 7b09dc6); coverage 99.0% / 98.9%; mutants 26 of 30 and 17 of 20; IR 0.425% / 0.451%; taps 6.8 to 36.9 mA
+power-top-lp,4f5a421,hma_top (release 2.1),power,,,,,,,,full load 162.744 mW without the pass-through (-42.8%); two-channel 100.884 (62.0%); idle 13.309 (8.2%); IR at 1.25 x VDD 0.575% VSS 0.636%
+review-lp,4f5a421,both (release 2.1),review,,,,,,,,review of the power budget: cases P1 to P22; make lp-bank-review and its negative runs PASS; all 11 top bench runs PASS on release 2.1's RTL

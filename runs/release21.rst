@@ -1,0 +1,129 @@
+=================================================
+Release 2.1: release 2.0 with less power
+=================================================
+
+Release 2.1 is release 2.0's function, clocks and drop-in with ``ID`` = 0x484D0201 and one
+power measure: a bank skips its port B write when the next operation accumulates onto the same
+word, at most five times in a row (*Gaillardia-HMA specification*, section Banks and
+forwarding). ``make lp-TARGET`` runs release 1.0's stages for it in ``build/lp``
+(``flow/release21.mk``) with release 2.0's constraints, and the sign-off configurations are
+``signoff/hma_chan_lp.toml`` (``hma_chan-lp``) and ``signoff/hma_top_lp.toml``
+(``hma_top-lp``), with goals of at most 44.49 mW and 236.2 mW on ``power_mw``. The plan is
+*Gaillardia-HMA release 2.1 power budget*, which estimated full load at 179.0 mW against the
+target of 227.6 mW.
+
+Trials
+======
+
+The measure was judged at placement on timing: the partition placed with its scan flops,
+uncertainty and 5% OCV at +0.174 ns of setup at the slow corner, against +0.175 ns for release
+2.0's partition and a bound of 5% of the period (-0.435 ns). Its power was not measured on the
+placed netlist, because the sign-off command's power check needs routed nets and the project
+has no power flow of its own before routing. It was judged on the first routed layout instead,
+lp-1, about five minutes for both levels.
+
+.. list-table:: Trials of release 2.1
+   :header-rows: 1
+   :widths: 10 32 29 29
+
+   * - Run
+     - Change
+     - Partition (sign-off command)
+     - Flat timing, functional mode
+   * - lp-1
+     - release 2.1's RTL on release 2.0's flow, with a hold margin of 0.13 ns at the
+       partition's 162 port registers
+     - setup +0.266 ns, hold +0.086 ns (write data into bank 1's SRAM), 30.64 mW
+     - setup +0.158 ns (slow), hold +0.071 ns (fast)
+   * - lp-2
+     - and a hold margin of 0.14 ns at the SRAMs, in place of 0.1 ns
+     - setup +0.271 ns, hold +0.121 ns, 30.64 mW
+     - setup +0.035 ns (slow, ``u_background.product_high`` in ``u_chan1``), hold +0.048 ns
+       (fast, ``smp_data[7]`` at the top)
+
+The partition's power fell from 55.61 mW to 30.64 mW on its own testbench and from 55.63 mW to
+30.50 mW in place, 45% in both, against the budget's estimate of 34.5 mW. The SRAMs came within
+0.01 mW of the estimate (8.107 mW against 8.104 mW in a partition, by the breakdown), and the
+rest of the gap is the rebuilt clock tree, whose leaves are smaller buffers than release 2.0's.
+
+At release 2.0 the partition's worst hold path was ``sc_addr`` into its port register, at
++0.034 ns, which the hold repair's margin of 0.03 ns set. A margin of 0.13 ns on the port
+registers alone (the flow's ``FLOW_PORT_HOLD_MARGIN``, a hold uncertainty on their clock pins
+during repair) took those paths above 0.1 ns, and the worst hold path moved to the write data
+into the SRAMs, at +0.086 ns under the SRAM margin of 0.1 ns. Raising that margin to 0.14 ns
+(``FLOW_SRAM_HOLD_MARGIN``) gave +0.121 ns. The repair inserted 383 hold buffers in lp-2's
+partition, against 378 in release 2.0's. Flat setup fell from +0.158 ns to +0.035 ns, on a path
+in the background evaluator that the margins do not touch, so we read it as the rebuilt
+partition's placement. Lp-2 became release 2.1's layout.
+
+Sign-off
+========
+
+Run signoff-chan-lp-1, on lp-1's partition at the release bars, failed on the record alone,
+since runs/signoff.csv had no rows for the new configuration. Run record-chan-lp wrote them
+on lp-2's partition with ``--record`` and ``--only`` on the checks that give the main figures,
+and run signoff-chan-lp-2 on the same layout ended::
+
+    SIGNOFF PASS hma_chan-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Run signoff-top-lp-1, the top at the release bars with its levels check on that partition run,
+passed 30 checks and failed on the record, as the partition had, since the top's rows did not
+exist yet. Run record-top-lp, the same layout at the ordinary bars with ``--record``, passed
+all 30 checks and wrote the rows::
+
+    SIGNOFF PASS hma_top-lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The sign-off command's figures: partition setup +0.271 ns, hold +0.121 ns, 30.64 mW on its own
+testbench; top setup +0.081 ns, hold +0.104 ns, 173.69 mW with the partitions at ``macro_mw``
+(30.50 mW, checked against the partition's run in place by ``make lp-power-macro``). Both power
+goals passed. The top's setup slack is the thinnest of the releases at 115 MHz (+0.257 ns at
+release 2.0), on the rebuilt top, and flat timing keeps +0.035 ns.
+
+.. list-table:: Power at 115 MHz without the pass-through, mW (``make lp-power-ratios``)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Case
+     - Top's own
+     - Partitions
+     - Total
+     - Share
+   * - full load
+     - 40.749
+     - 4 x 30.499
+     - 162.744
+     - 100% (release 2.0: 284.485)
+   * - two-channel
+     - 40.177
+     - 2 x 30.346, 2 x 0.007
+     - 100.884
+     - 62.0% (limit 65%)
+   * - idle
+     - 13.280
+     - 4 x 0.007
+     - 13.309
+     - 8.2% (limit 15%)
+
+The static drop at 1.25 times full load, both levels added, is 0.575% on VDD and 0.636% on VSS
+against 2%. The supply taps carry 6.8 to 36.9 mA, 144.7 mA a rail.
+
+A ``make lp-tap-current`` started after the top's release run ran that run again, since the
+sign-off targets always run, and was stopped once it had emptied the run's folder. The power
+report, the tap currents and the power comparison above were therefore taken from run
+record-top-lp, which is the same layout and the same power and IR checks.
+
+The project's checks on release 2.1's layouts, run in ``build/lp`` on the working tree: the
+write latency bound (worst 20 cycles into the channel maps and 17 into coverage, limit 20) and
+the bank's write schedule against a model, each with its negative runs, flat timing in both
+modes and corners, and the old latency check (15 and 12 cycles to a sample's own write).
+
+Release run
+===========
+
+Three clean clones of commit 7b09dc6 run side by side, each with a bare environment (``env -i``
+with ``PATH``, an empty ``HOME`` and ``TERM=dumb``). Run release-10 signs off release 2.1:
+``make release-2.1 layouts-identical layouts-identical-test``, then ``make lp-handoff-all``. Run
+release-12 signs off release 2.0 (``make release-2.0``, then ``make r2-handoff-all``), and run
+release-11 the four configurations of releases 1.0 to 1.2 (``make signoff`` and ``make handoff``
+with ``WITHOUT_R2`` and ``WITHOUT_LP``). The released six are split over two runs, since in one
+they take about four hours, more than the time that was left for them.

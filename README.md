@@ -1,7 +1,7 @@
 # Gaillardia-HMA
 
 Gaillardia-HMA is the haze map accumulator of an unpatterned-wafer scanner's processing ASIC,
-built in IHP SG13G2 at 103 MHz (releases 1.0 to 1.2) and at 115 MHz (release 2.0). It takes one haze sample per core cycle, turns its polar
+built in IHP SG13G2 at 103 MHz (releases 1.0 to 1.2) and at 115 MHz (releases 2.0 and 2.1). It takes one haze sample per core cycle, turns its polar
 position into a pixel of a 64 x 64 wafer map with bilinear weights, adds the weights into a
 coverage map and, for each of four detector channels, adds the haze less a radial background
 into that channel's map. The background polynomial is refitted by recursive least squares at
@@ -15,6 +15,18 @@ and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverag
 ![Routed top level: four partitions around the spine](doc/layout_top.png)
 
 ## Status
+
+**Release 2.1** is release 2.0 with less power: the same function, clocks, limits and drop-in,
+`ID` reading 0x484D0201, and one measure. A bank skips its port B write when the next
+operation accumulates onto the same word, at most five times in a row, so that a term still
+reaches its SRAM within 20 cycles of its sample (*Gaillardia-HMA specification*, section Banks
+and forwarding). Full load at 115 MHz fell from 284.5 mW to **162.7 mW (-42.8%)** without the
+pass-through, against the target of 227.6 mW, and the sign-off command's figure of the top from
+295.2 mW to 173.7 mW (goal 236.2 mW). Both levels have layouts of their own, made in `build/lp`
+with release 2.1's RTL (`rtl/release-2.1/`) and signed off by `hma_chan-lp` and `hma_top-lp`.
+The plan is `doc/power_budget_2.1.rst`, reviewed in cases P1 to P22 of
+`doc/design_review.rst`, and the closure record is `runs/release21.rst`.
+Its release runs on clean clones of commit 7b09dc6 are recorded in `runs/release21.rst`.
 
 **Release 2.0** is the 115 MHz speed grade of release 1.2: `core_clk` at 8.6956 ns, `lite_clk`
 at 17.3912 ns divided from it, `pt_clk` at 8 ns, and `ID` reads 0x484D0200. Its function is
@@ -181,6 +193,37 @@ check found the sign-off figures within 2% of these.
 | mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 17 of 20 | 26 of 30 and 19 of 20 |
 | `ID` read | 0x484D0200 OKAY | | every read in testbench runs `registers` and `resets` |
 
+### Release 2.1
+
+Release 2.1's figures come from the working runs on commit 4f5a421's tree in `build/lp` (layout
+lp-2: signoff-chan-lp-2 for the partition, signoff-top-lp-1 and record-top-lp for the top, and
+the project's checks on the same layouts), unless a row names another run.
+
+| target | limit or goal | partition `hma_chan`, release 2.1 | top `hma_top`, release 2.1 |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS at the release bars | **PASS** at the release bars, 30 passed (signoff-chan-lp-2) | 30 passed at the release bars, failed on the record alone before its rows existed (signoff-top-lp-1); **PASS** at the ordinary bars, 30 passed (record-top-lp) |
+| full-load power at 115 MHz | partition <= 44.49 mW, top <= 236.2 mW (goals), full load <= 227.6 mW | 30.64 mW on its own testbench (goal passed), 30.50 mW in place | 173.69 mW with the pass-through (goal passed); 162.74 mW without it, the basis of the ratios, against 284.49 mW at release 2.0 (-42.8%) |
+| idle and two-channel power | <= 15%, <= 65% of full load | | idle 8.2% (13.3 of 162.7 mW), two-channel 62.0% (100.9 of 162.7 mW) |
+| clock periods | `core_clk` at most 8.6956 ns, `lite_clk` at most 17.3912 ns | 8.6956 ns (goal passed) | 8.6956 ns and 17.3912 ns (goals passed) |
+| setup slack, slow corner, 5% OCV | >= 0 | +0.271 ns | +0.081 ns |
+| hold slack, fast corner | >= 0; partition >= 0.1 ns | +0.121 ns (write data into an SRAM; port registers above it) | +0.104 ns |
+| flat timing across the hierarchy, both modes, both corners | >= 0 | | func: setup +0.035 ns (slow), +1.834 ns (fast); hold +0.261 ns (slow), +0.048 ns (fast); shift: hold +0.302 ns (slow), +0.048 ns (fast), setup +4.256 ns (`make lp-flat-timing`) |
+| clock insertion delay and skew, slow corner | | latency 1.234 ns, skew 0.091 ns, port skew 0.056 ns | latency 2.621 ns, skew 0.347 ns, port skew 0.107 ns |
+| sample input to SRAM write, strict reading | <= 20 cycles, from the earliest sample of a coalesced sum | | 20 cycles into the channel maps, 17 into coverage (`make lp-write-latency`, with its negative runs) |
+| throughput | 1 sample a cycle | | 1.000 (bench workload) |
+| port B writes at full load | | 20.6% of release 2.0's (`make lp-bank-counts`) | 20.6% in the coverage banks |
+| cells | estimate 17,000 / 13,000 | 18,918 synthesized, 23,047 placed | 18,041 own cells synthesized, 26,685 placed |
+| utilization, routed | measured | 53.7% | 84.3% of the core with the partitions |
+| outline, pins, pin order, partition and SRAM places, supply taps | release 1.0's | equal (`make lp-dropin`) | equal (`make lp-dropin`) |
+| release ties | one a bit with an abutting open spare | | 16 of 16, giving 0x0201 (`make lp-spares`) |
+| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass |
+| static IR drop at full load | 0.4% / 1.2% | VDD 0.035%, VSS 0.058% in place | VDD 0.425%, VSS 0.451% |
+| static IR drop at 1.25 x full load | 2% per rail | | VDD 0.575%, VSS 0.636%, both levels added (`make lp-power-report`) |
+| current per supply tap | | | 6.8 to 36.9 mA, 46.1 mA at most at 1.25 x full load; 144.7 mA a rail (`make lp-tap-current`) |
+| testbench coverage | 90% lines and branches | 99.7% and 99.5% | 99.0% and 98.9% |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 16 of 20 | 26 of 30 and 17 of 20 |
+| `ID` read | 0x484D0201 OKAY | | every read in testbench runs `registers` and `resets` |
+
 ## Size
 
 The plan estimated about 81,000 cells: 17,000 in each partition and 13,000 in the top. The
@@ -196,6 +239,27 @@ registers (2,500) and the coverage banks (1,700). The figures and their runs are
 runs/synthesis.rst. The design is neither padded nor cut to come nearer the estimate.
 
 ## Closed, open and not run
+
+Release 2.1: the power budget with its review (cases P1 to P22), the write coalescing, both
+levels' layouts and sign-off configurations with their power goals, the strict latency bound
+and the bank's write schedule with their negative runs, flat timing in both modes at both
+corners, the partition's hold of at least 0.1 ns, the drop-in and release tie checks, and
+release 1.0's project checks on release 2.1's layouts are closed. Open or not run for release
+2.1:
+
+- The channel maps have no latency left: a term reaches their SRAMs at 20 of 20 cycles. A
+  later stage in the channel path must lower the skip limit with it (review case P16).
+- The measure was judged at placement on timing alone; the placed netlist's power was not
+  measured, since the project has no power flow before routing (`runs/release21.rst`).
+- The clock tree of release 2.1's layouts draws 16.2 mW less than release 2.0's, which no
+  measure asked for. It comes from the tree builder's own choice on the new netlists and was
+  not investigated further.
+- A scanned-in skip count of 6 or 7 allows seven skips until the next core reset, and no
+  document requires a core reset after `test_mode` (review case P10); `doc/integration.rst`
+  now states it.
+- The kit's extra DRC rules and the density rules were not run on release 2.1's top, as on
+  release 2.0's. The SRAM's own cycle time stays unchecked.
+- None of release 2.1's three new benches has been run in Verilator.
 
 Release 2.0: the timing budget at 8.6956 ns with its review (cases T1 to T11 of
 `doc/design_review.rst`), the RTL changes that closure called for, both levels' layouts and
@@ -291,6 +355,11 @@ runs/layout_top.rst); it changes no logic, and the bench passes unchanged.
   runs/release.rst release 1.0 and runs/closure.rst the closure work before it; runs/release2.rst
   records release 2.0's trials and sign-off
 - `doc/budget_2.0.rst`: release 2.0's timing budget at 8.6956 ns and its closure
+- `doc/power_budget_2.1.rst`: release 2.1's power budget; `runs/release21.rst` records its
+  trials and sign-off, and `runs/power_breakdown_2.0.tsv` (generated) release 2.0's full load by
+  unit and class
+- `rtl/release-2.1/`: release 2.1's RTL files that replace their namesakes in `rtl/release-2.0/`
+  and `rtl/`; `eco/release-2.1/` holds its patches on top of release 2.0's
 - `rtl/release-2.0/`: release 2.0's RTL files that replace their namesakes in `rtl/`, each
   whole; `eco/release-2.0/` holds release 2.0's patches to the model, cases and testbench
 - `eco/`: release 1.1's patches to the RTL, model, cases and testbench, and in
@@ -358,6 +427,18 @@ both levels. `make r2-function`, which continuous integration runs, applies rele
 patches and runs the patched model's tests and both testbenches at 115 MHz through the
 sign-off command's `lock`, `design` and `bench` checks alone, so each of its two runs ends
 `SIGNOFF PARTIAL`, which is its expected result.
+
+Release 2.1 builds the same way in `build/lp`: `make lp-TARGET` runs any target for release
+2.1 with release 2.1's RTL (release 2.0's constraints) and the configurations `hma_chan-lp` and
+`hma_top-lp`, with eight threads (`LP_THREADS`). `make release-2.1` signs off both levels at the
+release bars and runs every project check on its layouts, the release ties (`lp-spares`), the
+drop-in (`lp-dropin`), the strict latency bound (`lp-write-latency`) and the bank's write
+schedule against a model (`lp-bank-review`), each with its negative case. `make lp-handoff-all`
+collects its views and power report in `build/lp/handoff/`, with `power_compare.rst`, release
+2.1's full load against release 2.0's by unit and class (`make lp-power-compare`).
+`make lp-bank-counts` and `make lp-power-breakdown` give the power budget's counts and
+breakdown. `make signoff` and `make handoff` include release 2.1 unless `WITHOUT_LP` is set;
+`make lp-function` is continuous integration's step for it, and ends `SIGNOFF PARTIAL`.
 
 The project's own checks, beside the sign-off command, all run in `make signoff`:
 
