@@ -105,7 +105,17 @@ release 2.0), on the rebuilt top, and flat timing keeps +0.035 ns.
      - 8.2% (limit 15%)
 
 The static drop at 1.25 times full load, both levels added, is 0.575% on VDD and 0.636% on VSS
-against 2%. The supply taps carry 6.8 to 36.9 mA, 144.7 mA a rail.
+against 2% (top 0.425% and 0.451% at full load, the partition in place 0.035% and 0.058%; the
+partition's own run gave 0.075%). The supply taps carry 6.8 to 36.9 mA, 46.1 mA at most at 1.25
+times full load, 144.7 mA a rail.
+
+Other figures of the same runs: the partition's utilization 53.7%, clock latency 1.234 ns,
+skew 0.091 ns and port skew 0.056 ns; the top's utilization 84.3%, latency 2.621 ns, skew
+0.347 ns and port skew 0.107 ns (slow corner). Flat timing on lp-2 (``make lp-flat-timing``):
+functional setup +0.035 ns (slow) and +1.834 ns (fast), functional hold +0.261 ns (slow) and
++0.048 ns (fast), shift hold +0.302 ns (slow) and +0.048 ns (fast), shift setup +4.256 ns
+(slow). The coverage banks write 1,233 to 1,240 times in the power window against 5,988 at
+release 2.0 (20.6%, run lp-bank-counts-1).
 
 A ``make lp-tap-current`` started after the top's release run ran that run again, since the
 sign-off targets always run, and was stopped once it had emptied the run's folder. The power

@@ -23,7 +23,10 @@ reaches its SRAM within 20 cycles of its sample (*Gaillardia-HMA specification*,
 and forwarding). Full load at 115 MHz fell from 284.5 mW to **162.7 mW (-42.8%)** without the
 pass-through, against the target of 227.6 mW, and the sign-off command's figure of the top from
 295.2 mW to 173.7 mW (goal 236.2 mW). Both levels have layouts of their own, made in `build/lp`
-with release 2.1's RTL (`rtl/release-2.1/`) and signed off by `hma_chan-lp` and `hma_top-lp`.
+with release 2.1's RTL (`rtl/release-2.1/`) and judged by the configurations `hma_chan-lp` and
+`hma_top-lp`. In the working runs the partition ended SIGNOFF PASS at the release bars and the
+top SIGNOFF PASS at the ordinary bars, its run at the release bars having failed only on the
+record rows that did not exist yet.
 The plan is `doc/power_budget_2.1.rst`, reviewed in cases P1 to P22 of
 `doc/design_review.rst`, and the closure record is `runs/release21.rst`.
 Its release runs on clean clones of commit 7b09dc6 are recorded in `runs/release21.rst`.
@@ -374,15 +377,20 @@ and on `PATH` the sign-off command, the four tools that `tools/README.rst` names
 KLayout and Verilator. Python 3 needs NumPy and pytest, which `.ci/run` installs when they are
 missing. From a clean checkout:
 
-    bash .ci/run       # the test command, about 20 minutes
+    bash .ci/run       # the test command, about 25 minutes
+    make test          # the model's and the project scripts' tests alone, about 2 minutes
     make signoff       # every release, rebuilt and signed off
     make handoff       # the hand-off views of every release
 
 The test command is `bash .ci/run`. It runs the model tests, both levels' testbenches with coverage
-and mutants, release 1.1's and release 1.2's patches (which must apply exactly) with their model
-tests and testbenches, the partition's flow through placement with its checks and equivalence, the early
+and mutants, the patches of releases 1.1, 1.2, 2.0 and 2.1 (which must apply exactly) with their
+model tests and testbenches, release 2.0's and release 2.1's partitions through placement with
+their early sign-off, the partition's flow through placement with its checks and equivalence, the early
 sign-off of both levels, and the top's placement with the spine lane's track count and the
-sign-off supply taps against the floorplan's. It ends with a line `N passed, M failed`.
+sign-off supply taps against the floorplan's. It uses eight threads (`CI_THREADS` sets
+another count) and ends with a line `N passed, M failed`. The sign-off command compares the
+project's locked files with the specification's copy only where that copy lies beside the
+checkout; elsewhere its `lock` check reports N/A.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command
 on each, whole and at the release bars (`--release`), then the project's own checks, the
@@ -433,7 +441,12 @@ Release 2.1 builds the same way in `build/lp`: `make lp-TARGET` runs any target 
 `hma_top-lp`, with eight threads (`LP_THREADS`). `make release-2.1` signs off both levels at the
 release bars and runs every project check on its layouts, the release ties (`lp-spares`), the
 drop-in (`lp-dropin`), the strict latency bound (`lp-write-latency`) and the bank's write
-schedule against a model (`lp-bank-review`), each with its negative case. `make lp-handoff-all`
+schedule against a model (`lp-bank-review`), each with its negative case (`lp-spares-test`,
+`lp-dropin-test`, `lp-write-latency-negative`, `lp-bank-review-negative`). The last two read
+the RTL folders directly and take no `lp-` prefix of the stage kind. Release 2.1's stages run
+with `LP_THREADS` (8) whatever `THREADS` says, since its layouts repeat only with that count;
+on a smaller machine they still run, only more slowly. `make release-2.1` takes about 90 minutes
+on this machine, with the released layouts' rebuild that its drop-in check needs. `make lp-handoff-all`
 collects its views and power report in `build/lp/handoff/`, with `power_compare.rst`, release
 2.1's full load against release 2.0's by unit and class (`make lp-power-compare`).
 `make lp-bank-counts` and `make lp-power-breakdown` give the power budget's counts and
