@@ -130,10 +130,32 @@ modes and corners, and the old latency check (15 and 12 cycles to a sample's own
 Release run
 ===========
 
-Three clean clones of commit 7b09dc6 run side by side, each with a bare environment (``env -i``
-with ``PATH``, an empty ``HOME`` and ``TERM=dumb``). Run release-10 signs off release 2.1:
-``make release-2.1 layouts-identical layouts-identical-test``, then ``make lp-handoff-all``. Run
-release-12 signs off release 2.0 (``make release-2.0``, then ``make r2-handoff-all``), and run
-release-11 the four configurations of releases 1.0 to 1.2 (``make signoff`` and ``make handoff``
-with ``WITHOUT_R2`` and ``WITHOUT_LP``). The released six are split over two runs, since in one
-they take about four hours, more than the time that was left for them.
+Three clean clones of commit 7b09dc6 ran side by side, each with a bare environment (``env -i``
+with ``PATH``, an empty ``HOME`` and ``TERM=dumb``). The released six configurations were split
+over two of them, since in one run they take about four hours, more than the time that was
+left for them.
+
+Run release-10 signed off release 2.1: ``make release-2.1 layouts-identical
+layouts-identical-test`` (5,544 s, exit 0), then ``make lp-handoff-all`` (32 s, exit 0)::
+
+    SIGNOFF PASS hma_chan-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hma_top-lp: 31 passed; not applicable: frozen, rebuilt, faults
+    layouts PASS: 6 layouts rebuilt as released
+    power compare PASS: full load 284.485 mW in release 2.0, 162.744 mW in release 2.1 (-121.741 mW, -42.8%)
+
+Both levels were rebuilt with DEF SHA-256 ``339a03fcafc7`` (partition) and ``b338bbb5a398``
+(top), the layouts of lp-2, and releases 1.0, 1.1, 1.2 and 2.0 with their released hashes. Every
+project check and negative case of release 1.0 on release 2.1's layouts passed, as did the
+release ties, the drop-in, the write latency bound and the bank's write schedule with their
+negative cases. The power figures, ratios, drops and the comparison with release 2.0 equal
+those of the working runs above.
+
+Run release-12 signed off release 2.0 on the same commit: ``make release-2.0`` (5,351 s, exit
+0) and ``make r2-handoff-all`` (20 s, exit 0), with ``hma_chan-fast`` (30 passed) and
+``hma_top-fast`` (31) at SIGNOFF PASS at the release bars, its layouts rebuilt as released
+(``a3291ff5d3c7``, ``bff9646ae978``) and every check and negative case passing.
+
+Run release-11 takes the four configurations of releases 1.0 to 1.2 (``make signoff`` and
+``make handoff`` with ``WITHOUT_R2`` and ``WITHOUT_LP``). It was still running when this record was written: ``hma_chan`` (30 passed) and ``hma_top``
+(31) had ended SIGNOFF PASS at the release bars, with release 1.0's checks and negative cases
+passing, and releases 1.1 and 1.2 were in progress.

@@ -24,12 +24,18 @@ and forwarding). Full load at 115 MHz fell from 284.5 mW to **162.7 mW (-42.8%)*
 pass-through, against the target of 227.6 mW, and the sign-off command's figure of the top from
 295.2 mW to 173.7 mW (goal 236.2 mW). Both levels have layouts of their own, made in `build/lp`
 with release 2.1's RTL (`rtl/release-2.1/`) and judged by the configurations `hma_chan-lp` and
-`hma_top-lp`. In the working runs the partition ended SIGNOFF PASS at the release bars and the
-top SIGNOFF PASS at the ordinary bars, its run at the release bars having failed only on the
-record rows that did not exist yet.
-The plan is `doc/power_budget_2.1.rst`, reviewed in cases P1 to P22 of
+`hma_top-lp`. The plan is `doc/power_budget_2.1.rst`, reviewed in cases P1 to P22 of
 `doc/design_review.rst`, and the closure record is `runs/release21.rst`.
-Its release runs on clean clones of commit 7b09dc6 are recorded in `runs/release21.rst`.
+It is **signed off at the release bars on run release-10**: `make release-2.1`,
+`make layouts-identical layouts-identical-test` and `make lp-handoff-all` on a clean clone of
+commit 7b09dc6 passed (5,544 s and 32 s, exit 0), `hma_chan-lp` ended SIGNOFF PASS (30 passed)
+and `hma_top-lp` SIGNOFF PASS (31 passed, its levels check on the partition's run beside it),
+and every project check and negative case passed on release 2.1's layouts (DEF SHA-256
+339a03fcafc7 and b338bbb5a398, those of the working runs). The same run rebuilt the layouts of
+releases 1.0 to 2.0 identical to the released ones. Release 2.0 was signed off again beside it
+on a second clean clone of the same commit (run release-12, SIGNOFF PASS at the release bars
+for `hma_chan-fast` and `hma_top-fast`). The four configurations of releases 1.0 to 1.2 were
+signed off again on the same commit in run release-11 (`runs/release21.rst`).
 
 **Release 2.0** is the 115 MHz speed grade of release 1.2: `core_clk` at 8.6956 ns, `lite_clk`
 at 17.3912 ns divided from it, `pt_clk` at 8 ns, and `ID` reads 0x484D0200. Its function is
@@ -200,11 +206,13 @@ check found the sign-off figures within 2% of these.
 
 Release 2.1's figures come from the working runs on commit 4f5a421's tree in `build/lp` (layout
 lp-2: signoff-chan-lp-2 for the partition, signoff-top-lp-1 and record-top-lp for the top, and
-the project's checks on the same layouts), unless a row names another run.
+the project's checks on the same layouts), unless a row names another run. Run release-10
+rebuilt both layouts identical, and its record check found the sign-off figures within 2% of
+these.
 
 | target | limit or goal | partition `hma_chan`, release 2.1 | top `hma_top`, release 2.1 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at the release bars | **PASS** at the release bars, 30 passed (signoff-chan-lp-2) | 30 passed at the release bars, failed on the record alone before its rows existed (signoff-top-lp-1); **PASS** at the ordinary bars, 30 passed (record-top-lp) |
+| sign-off verdict | SIGNOFF PASS at the release bars | **PASS** at the release bars, 30 passed (release-10; signoff-chan-lp-2 before it) | **PASS** at the release bars, 31 passed (release-10); in the working runs 30 passed at the release bars with the record failing before its rows existed (signoff-top-lp-1), and **PASS** at the ordinary bars (record-top-lp) |
 | full-load power at 115 MHz | partition <= 44.49 mW, top <= 236.2 mW (goals), full load <= 227.6 mW | 30.64 mW on its own testbench (goal passed), 30.50 mW in place | 173.69 mW with the pass-through (goal passed); 162.74 mW without it, the basis of the ratios, against 284.49 mW at release 2.0 (-42.8%) |
 | idle and two-channel power | <= 15%, <= 65% of full load | | idle 8.2% (13.3 of 162.7 mW), two-channel 62.0% (100.9 of 162.7 mW) |
 | clock periods | `core_clk` at most 8.6956 ns, `lite_clk` at most 17.3912 ns | 8.6956 ns (goal passed) | 8.6956 ns and 17.3912 ns (goals passed) |
@@ -446,7 +454,8 @@ schedule against a model (`lp-bank-review`), each with its negative case (`lp-sp
 the RTL folders directly and take no `lp-` prefix of the stage kind. Release 2.1's stages run
 with `LP_THREADS` (8) whatever `THREADS` says, since its layouts repeat only with that count;
 on a smaller machine they still run, only more slowly. `make release-2.1` takes about 90 minutes
-on this machine, with the released layouts' rebuild that its drop-in check needs. `make lp-handoff-all`
+on this machine, with the released layouts' rebuild that its drop-in check needs (5,544 s in
+run release-10, beside two other release runs). `make lp-handoff-all`
 collects its views and power report in `build/lp/handoff/`, with `power_compare.rst`, release
 2.1's full load against release 2.0's by unit and class (`make lp-power-compare`).
 `make lp-bank-counts` and `make lp-power-breakdown` give the power budget's counts and
