@@ -34,8 +34,8 @@ and every project check and negative case passed on release 2.1's layouts (DEF S
 339a03fcafc7 and b338bbb5a398, those of the working runs). The same run rebuilt the layouts of
 releases 1.0 to 2.0 identical to the released ones. Release 2.0 was signed off again beside it
 on a second clean clone of the same commit (run release-12, SIGNOFF PASS at the release bars
-for `hma_chan-fast` and `hma_top-fast`). The four configurations of releases 1.0 to 1.2 were
-signed off again on the same commit in run release-11 (`runs/release21.rst`).
+for `hma_chan-fast` and `hma_top-fast`). Run release-11 takes the four configurations of releases
+1.0 to 1.2 on the same commit; its state is recorded in `runs/release21.rst`.
 
 **Release 2.0** is the 115 MHz speed grade of release 1.2: `core_clk` at 8.6956 ns, `lite_clk`
 at 17.3912 ns divided from it, `pt_clk` at 8 ns, and `ID` reads 0x484D0200. Its function is
