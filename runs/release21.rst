@@ -156,6 +156,9 @@ Run release-12 signed off release 2.0 on the same commit: ``make release-2.0`` (
 (``a3291ff5d3c7``, ``bff9646ae978``) and every check and negative case passing.
 
 Run release-11 takes the four configurations of releases 1.0 to 1.2 (``make signoff`` and
-``make handoff`` with ``WITHOUT_R2`` and ``WITHOUT_LP``). It was still running when this record was written: ``hma_chan`` (30 passed) and ``hma_top``
-(31) had ended SIGNOFF PASS at the release bars, with release 1.0's checks and negative cases
-passing, and releases 1.1 and 1.2 were in progress.
+``make handoff`` with ``WITHOUT_R2`` and ``WITHOUT_LP``). It did not finish in the session's time and was stopped in release 1.2's metal stage. By then
+``hma_chan`` (30 passed), ``hma_top`` (31) and ``hma_top-eco`` (32) had ended SIGNOFF PASS at
+the release bars, with release 1.0's and 1.1's project checks and negative cases passing.
+``hma_top-metal`` was not signed off on this commit. Its layout was rebuilt identical to the
+released one in run release-10, and it last passed at the release bars in run release-9 (commit
+563b719). Seven of the eight configurations are therefore signed off on commit 7b09dc6.

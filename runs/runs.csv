@@ -87,3 +87,4 @@ review-lp,4f5a421,both (release 2.1),review,,,,,,,,review of the power budget: c
 release-10,7b09dc6,both (release 2.1),sign-off,0.081,0.000,0.104,0 (lane 0),0,,,release 2.1 on a clean clone: make release-2.1 layouts-identical layouts-identical-test in 5544 s and make lp-handoff-all in 32 s exit 0: SIGNOFF PASS at the release bars for hma_chan-lp (30 passed) and hma_top-lp (31); layouts 339a03fcafc7 b338bbb5a398 and releases 1.0 to 2.0 as released; own checks and negative cases PASS; power 162.7 mW (-42.8%) two-channel 62.0% idle 8.2%; IR at 1.25 x 0.575% / 0.636%
 release-12,7b09dc6,both (release 2.0),sign-off,0.257,0.000,0.104,0 (lane 0),0,,,release 2.0 on a second clean clone beside release-10: make release-2.0 in 5351 s and make r2-handoff-all in 20 s exit 0: SIGNOFF PASS at the release bars for hma_chan-fast (30 passed) and hma_top-fast (31); layouts a3291ff5d3c7 bff9646ae978 as released; own checks and negative cases PASS
 ci-lp-1,2e828ae,all,CI,,,,,,,,clean clone: 16 passed 0 failed in 1442 s beside run release-11
+release-11,7b09dc6,all (releases 1.0 to 1.2),sign-off,0.924,0.000,0.110,0 (lane 0),0,,,third clean clone beside release-10 and release-12: make signoff WITHOUT_R2=1 WITHOUT_LP=1 stopped in release 1.2's metal stage when the session's time ran out; SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) and hma_top-eco (32) with release 1.0's and 1.1's checks and negative cases passing; hma_top-metal not reached

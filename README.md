@@ -34,8 +34,10 @@ and every project check and negative case passed on release 2.1's layouts (DEF S
 339a03fcafc7 and b338bbb5a398, those of the working runs). The same run rebuilt the layouts of
 releases 1.0 to 2.0 identical to the released ones. Release 2.0 was signed off again beside it
 on a second clean clone of the same commit (run release-12, SIGNOFF PASS at the release bars
-for `hma_chan-fast` and `hma_top-fast`). Run release-11 takes the four configurations of releases
-1.0 to 1.2 on the same commit; its state is recorded in `runs/release21.rst`.
+for `hma_chan-fast` and `hma_top-fast`). In run release-11, a third clean clone of the same commit, `hma_chan`,
+`hma_top` and `hma_top-eco` ended SIGNOFF PASS at the release bars. The run was stopped in
+release 1.2's metal stage for lack of time, so `hma_top-metal` is not signed off on this commit
+(its layout rebuilt identical in release-10; last signed off in run release-9).
 
 **Release 2.0** is the 115 MHz speed grade of release 1.2: `core_clk` at 8.6956 ns, `lite_clk`
 at 17.3912 ns divided from it, `pt_clk` at 8 ns, and `ID` reads 0x484D0200. Its function is
@@ -271,6 +273,9 @@ release 1.0's project checks on release 2.1's layouts are closed. Open or not ru
 - The kit's extra DRC rules and the density rules were not run on release 2.1's top, as on
   release 2.0's. The SRAM's own cycle time stays unchecked.
 - None of release 2.1's three new benches has been run in Verilator.
+- `hma_top-metal` was not signed off on release 2.1's commit, since run release-11 ran out of
+  time; seven of the eight configurations were. Release 2.1's own layout hashes are not yet
+  among the released ones in `runs/released_layouts.txt`.
 
 Release 2.0: the timing budget at 8.6956 ns with its review (cases T1 to T11 of
 `doc/design_review.rst`), the RTL changes that closure called for, both levels' layouts and
