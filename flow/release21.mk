@@ -134,6 +134,9 @@ lp-handoff-all:
 	@$(MAKE) --no-print-directory $(LP_VARS) handoff power-report
 	@$(MAKE) --no-print-directory lp-power-compare
 
+# Release 2.1's layouts join the released ones that every checkout must rebuild exactly
+layouts-identical layouts-identical-test: lp-route-top
+
 # make signoff and make handoff cover release 2.1 too, unless WITHOUT_LP is set
 ifndef WITHOUT_LP
 signoff: release-2.1
