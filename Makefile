@@ -243,3 +243,7 @@ endif
 -include flow/lp_checks.mk
 -include flow/review21.mk
 -include flow/eco_checks.mk
+-include flow/lp_verilator.mk
+-include flow/test_mode_reset.mk
+-include flow/placed_power.mk
+-include flow/tree_compare.mk

@@ -609,8 +609,43 @@ comparison is ``make lp-power-compare`` on runs hma_chan-workload and record-top
      - 31.033
 
 The SRAMs came out as estimated. The rest of the difference is the clock tree, 16.2 mW below
-release 2.0's, which no measure asked for: the tree builder chose smaller leaf buffers on the
-new netlists with the same settings. Registers and logic stayed within 0.8 mW. The ratios came
+release 2.0's, which no measure asked for. Of it, 16.0 mW lies in the partitions, whose tree
+fell from 9.46 to 5.46 mW each, and 0.2 mW in the top (the breakdowns of runs release-8 and
+release-10). The tree builder sized the partition's tree differently on the new placement
+with the same settings. ``make tree-compare`` builds both placed partitions' trees again as the
+flow does:
+
+.. list-table:: Partition clock tree as built from the placed database (make tree-compare, run tree-1)
+   :header-rows: 1
+
+   * - Placement and settings
+     - Cells of the tree
+     - Leaves
+     - Latency, skew
+   * - Release 2.0, flow settings
+     - 453: 254 ``buf_16``, 199 ``buf_8``
+     - 379, 363 of them driving 8 sinks
+     - 0.97 to 1.07 ns, 105 ps
+   * - Release 2.1, flow settings
+     - 526: 486 ``buf_4``, 28 ``buf_8``, 12 ``buf_16``
+     - 430, 358 driving 7 or 8
+     - 1.23 to 1.33 ns, 107 ps
+   * - Release 2.0, skew bound 0.2 ns
+     - 565: 530 ``buf_4``
+     - 472, mostly 6 or 7
+     - 1.11 to 1.26 ns, 153 ps
+   * - Release 2.0, ``buf_4`` alone
+     - 482 ``buf_4``
+     - 403, 279 driving 8
+     - 1.47 to 1.54 ns, 63 ps
+
+The hold margins of release 2.1 play no part, since the tree comes out the same with and without
+them (they are set only after the tree is built). Under the skew bound of 0.15 ns the builder
+took large cells on release 2.0's placement and small ones on release 2.1's. On release 2.0's
+placement it also builds a tree of ``buf_4`` cells, with a wider bound or with ``buf_4`` alone,
+so the saving is open to either release and does not come from coalescing. The smaller cells
+cost about 0.26 ns more insertion delay, which the partition's timing views carry to the top.
+Registers and logic stayed within 0.8 mW. The ratios came
 out at 8.2% idle (13.3 mW) and 62.0% two-channel (100.9 mW), against estimates of 7.3% and
 60.9%. The two-channel run was not broken down by class, so what moved its ratio is not
 known.

@@ -45,6 +45,11 @@ The partition's power fell from 55.61 mW to 30.64 mW on its own testbench and fr
 30.50 mW in place, 45% in both, against the budget's estimate of 34.5 mW. The SRAMs came within
 0.01 mW of the estimate (8.107 mW against 8.104 mW in a partition, by the breakdown), and the
 rest of the gap is the rebuilt clock tree, whose leaves are smaller buffers than release 2.0's.
+``make tree-compare`` builds both placed partitions' trees again: on release 2.0's placement the
+builder takes 254 ``buf_16`` and 199 ``buf_8`` cells, on release 2.1's 486 ``buf_4`` cells, and on
+release 2.0's it also takes ``buf_4`` cells with a skew bound of 0.2 ns or with ``buf_4`` alone.
+The saving is therefore the builder's choice on each placement, not a result of coalescing
+(power budget, section Release 2.1 measured).
 
 At release 2.0 the partition's worst hold path was ``sc_addr`` into its port register, at
 +0.034 ns, which the hold repair's margin of 0.03 ns set. A margin of 0.13 ns on the port

@@ -88,3 +88,4 @@ release-10,7b09dc6,both (release 2.1),sign-off,0.081,0.000,0.104,0 (lane 0),0,,,
 release-12,7b09dc6,both (release 2.0),sign-off,0.257,0.000,0.104,0 (lane 0),0,,,release 2.0 on a second clean clone beside release-10: make release-2.0 in 5351 s and make r2-handoff-all in 20 s exit 0: SIGNOFF PASS at the release bars for hma_chan-fast (30 passed) and hma_top-fast (31); layouts a3291ff5d3c7 bff9646ae978 as released; own checks and negative cases PASS
 ci-lp-1,2e828ae,all,CI,,,,,,,,clean clone: 16 passed 0 failed in 1442 s beside run release-11
 release-11,7b09dc6,all (releases 1.0 to 1.2),sign-off,0.924,0.000,0.110,0 (lane 0),0,,,third clean clone beside release-10 and release-12: make signoff WITHOUT_R2=1 WITHOUT_LP=1 stopped in release 1.2's metal stage when the session's time ran out; SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) and hma_top-eco (32) with release 1.0's and 1.1's checks and negative cases passing; hma_top-metal not reached
+tree-1,16d0500,hma_chan (releases 2.0 and 2.1),clock tree,,,,,,,,make tree-compare THREADS=2 in the working tree: the partition trees rebuilt from both placed databases; release 2.0 254 buf_16 and 199 buf_8 and release 2.1 486 buf_4 with the flow settings; release 2.0 takes buf_4 with a 0.2 ns skew bound (530) or buf_4 alone (482)
