@@ -450,12 +450,20 @@ stated otherwise.
      - ``test_mode`` entered on the edge after a run's last operation. Writes stop at once in
        both releases, but release 2.1 had held back the whole run where release 2.0 had
        written its first three sums. After shift every register is arbitrary, and a
-       ``skip_count`` of 6 or 7 would allow seven skips, since the bank compares with ``!=``.
+       ``skip_count`` of 6 allows seven skips and 7 allows six, since the bank compares with
+       ``!=``. The count clears on the first cycle without a skip, so only the first run after
+       shift can exceed the bound.
      - low
      - The integration notes state that ``func`` after ``test_mode`` starts with a core reset,
        whose sweep clears both releases alike (no document says so today, for any release).
      - ``make lp-bank-review`` (the run cut by ``test_mode`` leaves both words behind release
-       2.0, and the reset after it clears them). The requirement itself is not tested.
+       2.0, and the reset after it clears them); ``make lp-test-mode-reset`` (the write latency
+       check from 12 random two-state starts of hma_top, 60 of the 240 skip counts at 6 or 7,
+       each followed by a core reset alone: every term within 20 cycles, with the figures of the
+       four-state run) and ``make lp-test-mode-reset-negative`` (counts of 6 and 7 set at each
+       bank's first run, with no reset after them: 32 and 16 terms late, worst 22 and 21
+       cycles). A count also clears itself on the first cycle without a skip, so a copy of the
+       bank whose reset leaves ``skip_count`` alone passes as well (four seeds run).
    * - P11
      - Port B's enable at 115 MHz, with the skip compare and two more gates in front of
        ``B_MEN``.

@@ -949,9 +949,11 @@ What differs for the integrator:
        keep 98 and 386 (``make lp-scan-chan lp-scan-top``).
    * - ``test_mode``
      - a run back in ``func`` after ``test_mode`` or scan shift must start with a core reset,
-       whose clear sweep sets every word and clears the banks' skip counts. Without one, a
-       skip count shifted in as 6 or 7 allows seven skipped writes in a row until the next
-       reset, and up to five sums held back when ``test_mode`` was entered are lost.
+       whose clear sweep sets every word and clears the banks' skip counts. Without one, up to
+       five sums held back when ``test_mode`` was entered are lost, and a bank's first run may
+       skip too long: a skip
+       count shifted in as 6 allows seven skipped writes in a row and 7 allows six. The count
+       clears on the first cycle without a skip, so only that first run can be late.
 
 The current per tap, counted by ``make lp-tap-current`` from the top's sign-off IR analysis in
 run record-top-lp (the same layout as the release runs), in mA (1.25 times full load in

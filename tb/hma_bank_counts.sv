@@ -128,11 +128,14 @@ module hma_bank_counts (
   endfunction
 
   function automatic void report(string scope, realtime start_ns, realtime end_ns, counts_t total);
-    string lengths = "";
+    string lengths;
     string line;
 
-    for (int length = 1; length <= LONGEST_BIN; length++)
-      lengths = {lengths, $sformatf("%s%0d", length == 1 ? "" : ",", total.run_length[length])};
+    // Verilator makes "" as wide as "," where a condition chooses between them, and prints its
+    // zero byte as a blank, so the first count is written apart
+    lengths = $sformatf("%0d", total.run_length[1]);
+    for (int length = 2; length <= LONGEST_BIN; length++)
+      lengths = {lengths, $sformatf(",%0d", total.run_length[length])};
     line = $sformatf("BANK %s %s start_ns=%0.1f end_ns=%0.1f edges=%0d operations=%0d clears=%0d",
                      path, scope, start_ns, end_ns, total.edges, total.operations, total.clears);
     line = {line, $sformatf(" reads=%0d forwarded_1=%0d forwarded_2=%0d writes=%0d sweep_writes=%0d",

@@ -265,14 +265,21 @@ release 1.0's project checks on release 2.1's layouts are closed. Open or not ru
 - The measure was judged at placement on timing alone; the placed netlist's power was not
   measured, since the project has no power flow before routing (`runs/release21.rst`).
 - The clock tree of release 2.1's layouts draws 16.2 mW less than release 2.0's, which no
-  measure asked for. It comes from the tree builder's own choice on the new netlists and was
-  not investigated further.
-- A scanned-in skip count of 6 or 7 allows seven skips until the next core reset, and no
-  document requires a core reset after `test_mode` (review case P10); `doc/integration.rst`
-  now states it.
+  measure asked for. `make tree-compare` shows it to be the tree builder's choice of cell
+  sizes on each placement (small cells on release 2.1's, large ones on release 2.0's under the
+  same skew bound), open to release 2.0 as well, and not a result of coalescing (run tree-1).
+- A skip count shifted in as 6 allows seven skips in a bank's first run after `test_mode`, and
+  7 allows six (review case P10). The integration notes require a core reset after
+  `test_mode`, and `make lp-test-mode-reset` shows the bound held from 12 random starts with
+  that reset. The count also clears itself on the first cycle without a skip, so the test
+  passes a bank whose reset leaves the count alone as well; the reset is needed for the sums
+  held back and the maps, not for the bound.
 - The kit's extra DRC rules and the density rules were not run on release 2.1's top, as on
   release 2.0's. The SRAM's own cycle time stays unchecked.
-- None of release 2.1's three new benches has been run in Verilator.
+- In Verilator (`make lp-benches-verilator`) release 2.1's three new benches repeat the
+  simulator's result lines, but for the write latency bench's count of clear and sweep writes,
+  which follows the start state. In two states their checks for unknown values can't fire, so
+  those rest on the simulator's runs alone.
 - `hma_top-metal` was not signed off on release 2.1's commit, since run release-11 ran out of
   time; seven of the eight configurations were. Release 2.1's own layout hashes are not yet
   among the released ones in `runs/released_layouts.txt`.
@@ -464,7 +471,10 @@ run release-10, beside two other release runs). `make lp-handoff-all`
 collects its views and power report in `build/lp/handoff/`, with `power_compare.rst`, release
 2.1's full load against release 2.0's by unit and class (`make lp-power-compare`).
 `make lp-bank-counts` and `make lp-power-breakdown` give the power budget's counts and
-breakdown. `make signoff` and `make handoff` include release 2.1 unless `WITHOUT_LP` is set;
+breakdown. `make lp-benches-verilator` runs the write latency, bank review and bank counts
+benches in Verilator after their runs in the simulator and compares their result lines with
+those runs' logs (negative case `lp-benches-verilator-negative`).
+`make signoff` and `make handoff` include release 2.1 unless `WITHOUT_LP` is set;
 `make lp-function` is continuous integration's step for it, and ends `SIGNOFF PARTIAL`.
 
 The project's own checks, beside the sign-off command, all run in `make signoff`:
