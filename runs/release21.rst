@@ -18,9 +18,42 @@ Trials
 The measure was judged at placement on timing: the partition placed with its scan flops,
 uncertainty and 5% OCV at +0.174 ns of setup at the slow corner, against +0.175 ns for release
 2.0's partition and a bound of 5% of the period (-0.435 ns). Its power was not measured on the
-placed netlist, because the sign-off command's power check needs routed nets and the project
-has no power flow of its own before routing. It was judged on the first routed layout instead,
-lp-1, about five minutes for both levels.
+placed netlist during closure, because the sign-off command's power check needs routed nets and
+the project had no power flow of its own before routing. It was judged on the first routed
+layout instead, lp-1, about five minutes for both levels.
+
+The placed measurement was added after sign-off as ``make placed-power`` (run placed-power-1):
+each release's placed and routed partition is simulated at the gate level under its own bench
+over the full-load window, and the layout tool reports power at the typical corner with that
+activity and placement or extracted parasitics.
+
+.. list-table:: Partition power at placement and after routing, own bench (mW, run placed-power-1)
+   :header-rows: 1
+
+   * - Stage
+     - Release 2.0
+     - Release 2.1
+     - 2.1 / 2.0
+   * - Placed, no clock tree (registers, logic, SRAMs)
+     - 40.81
+     - 19.82
+     - 0.486
+   * - Routed, by the same method
+     - 50.18
+     - 25.23
+     - 0.503
+   * - Routed, sign-off command (hma_chan-fast, hma_chan-lp)
+     - 55.61
+     - 30.64
+     - 0.551
+
+Judged at placement, the measure takes the SRAMs from 29.56 to 8.43 mW and leaves registers and
+logic within 0.1 mW, so the placed netlist would have shown the saving before any tree or route.
+On the routed netlists the method reads 5.4 mW below the sign-off command in both releases, all
+of it in the registers (8.9 against 14.4 mW), while clock, logic and SRAMs agree within 0.1 mW.
+The layout tool's report gives the flops' clock pins less internal power than the sign-off
+command's timer, which we have not resolved, so the placed figures are good for comparing
+releases and not as absolute power.
 
 .. list-table:: Trials of release 2.1
    :header-rows: 1

@@ -262,8 +262,11 @@ release 1.0's project checks on release 2.1's layouts are closed. Open or not ru
 
 - The channel maps have no latency left: a term reaches their SRAMs at 20 of 20 cycles. A
   later stage in the channel path must lower the skip limit with it (review case P16).
-- The measure was judged at placement on timing alone; the placed netlist's power was not
-  measured, since the project has no power flow before routing (`runs/release21.rst`).
+- The measure was judged at placement on timing alone during closure. The placed netlist's
+  power was measured afterwards (`make placed-power`, run placed-power-1): 19.82 mW against
+  release 2.0's 40.81 mW a partition without a clock tree. The method reads the registers
+  5.5 mW below the sign-off command on the routed netlists, so its figures serve to compare
+  releases only (`runs/release21.rst`).
 - The clock tree of release 2.1's layouts draws 16.2 mW less than release 2.0's, which no
   measure asked for. `make tree-compare` shows it to be the tree builder's choice of cell
   sizes on each placement (small cells on release 2.1's, large ones on release 2.0's under the
