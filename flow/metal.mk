@@ -220,19 +220,26 @@ handoff: handoff-metal
 # leave them out above 10,000 cells, so this run has a configuration of its own: release
 # 1.2's with the line that leaves them out taken away, and its own name, which signoff/pending
 # keys its rows by. The run is capped at four hours (DRC_EXTRA_CAP); a run that reaches the
-# cap has not run, which is a failure, not a clean result.
+# cap has not run, which is a failure, not a clean result. Another release's top runs the
+# same way with the DRC_EXTRA_* variables set (lp-drc-extra).
 DRC_EXTRA_CAP ?= 4h
-DRC_EXTRA := $(SIGNOFF_OUT)/hma_top_metal_extra
+DRC_EXTRA_CONFIG ?= signoff/hma_top_metal.toml
+DRC_EXTRA_RUN ?= hma_top-metal
+DRC_EXTRA_BUILD ?= $(BUILD)
+DRC_EXTRA_GDS ?= $(METAL)/gds/hma_top.gds
+DRC_EXTRA_CHAN ?= $(SIGNOFF_OUT)/hma_chan/report.json
+DRC_EXTRA ?= $(SIGNOFF_OUT)/$(subst -,_,$(DRC_EXTRA_RUN))_extra
+DRC_EXTRA_FILE = $(DRC_EXTRA)-config/$(notdir $(DRC_EXTRA)).toml
 .PHONY: drc-extra
-drc-extra: $(METAL)/gds/hma_top.gds $(SIGNOFF_OUT)/hma_chan/report.json
+drc-extra: $(DRC_EXTRA_GDS) $(DRC_EXTRA_CHAN)
 	@mkdir -p $(DRC_EXTRA)-config
-	@sed -e '/^\[decks\]$$/d' -e '/^extra_rules = false$$/d' -e 's/^name = "hma_top-metal"$$/name = "hma_top-metal-extra"/' \
-	  signoff/hma_top_metal.toml > $(DRC_EXTRA)-config/hma_top_metal_extra.toml
-	@if grep -q 'extra_rules' $(DRC_EXTRA)-config/hma_top_metal_extra.toml || ! grep -q '^name = "hma_top-metal-extra"$$' \
-	  $(DRC_EXTRA)-config/hma_top_metal_extra.toml; then echo "drc-extra FAIL: the configuration was not derived"; exit 1; fi
+	@sed -e '/^\[decks\]$$/d' -e '/^extra_rules = false$$/d' -e 's/^name = "$(DRC_EXTRA_RUN)"$$/name = "$(DRC_EXTRA_RUN)-extra"/' \
+	  $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_FILE)
+	@if grep -q 'extra_rules' $(DRC_EXTRA_FILE) || ! grep -q '^name = "$(DRC_EXTRA_RUN)-extra"$$' \
+	  $(DRC_EXTRA_FILE); then echo "drc-extra FAIL: the configuration was not derived"; exit 1; fi
 	@rm -f $(DRC_EXTRA).verdict; start=$$(date +%s); \
-	  timeout -k 120 $(DRC_EXTRA_CAP) signoff run $(DRC_EXTRA)-config/hma_top_metal_extra.toml --only drc -j $(SIGNOFF_JOBS) \
-	    -D build=$(BUILD) --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; status=$$?; \
+	  timeout -k 120 $(DRC_EXTRA_CAP) signoff run $(DRC_EXTRA_FILE) --only drc -j $(SIGNOFF_JOBS) \
+	    -D build=$(DRC_EXTRA_BUILD) --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; status=$$?; \
 	  { tail -n 1 $(DRC_EXTRA).log; echo "exit $$status after $$(( $$(date +%s) - start )) s"; } > $(DRC_EXTRA).verdict; \
 	  grep -E '^[A-Z/]+ +drc |^ +(rule/|note: the kit)' $(DRC_EXTRA).log | head -n 60; cat $(DRC_EXTRA).verdict; \
 	  if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then echo "drc-extra FAIL: not finished within $(DRC_EXTRA_CAP)"; exit 1; fi; \

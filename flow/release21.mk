@@ -134,6 +134,13 @@ lp-handoff-all:
 	@$(MAKE) --no-print-directory $(LP_VARS) handoff power-report
 	@$(MAKE) --no-print-directory lp-power-compare
 
+# The kit's extra DRC rules on release 2.1's top GDS, at the ordinary bars, as for release 1.2
+.PHONY: lp-drc-extra
+lp-drc-extra: lp-gds-top
+	@$(MAKE) --no-print-directory drc-extra DRC_EXTRA_CONFIG=signoff/hma_top_lp.toml DRC_EXTRA_RUN=hma_top-lp \
+	  DRC_EXTRA_BUILD=$(LP) DRC_EXTRA_GDS=$(LP_TOP)/gds/hma_top.gds DRC_EXTRA_CHAN=$(LP)/signoff/hma_chan/report.json \
+	  DRC_EXTRA=$(LP)/signoff/hma_top_lp_extra
+
 # Release 2.1's layouts join the released ones that every checkout must rebuild exactly
 layouts-identical layouts-identical-test: lp-route-top
 
