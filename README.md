@@ -476,7 +476,15 @@ collects its views and power report in `build/lp/handoff/`, with `power_compare.
 `make lp-bank-counts` and `make lp-power-breakdown` give the power budget's counts and
 breakdown. `make lp-benches-verilator` runs the write latency, bank review and bank counts
 benches in Verilator after their runs in the simulator and compares their result lines with
-those runs' logs (negative case `lp-benches-verilator-negative`).
+those runs' logs (negative case `lp-benches-verilator-negative`). `make lp-test-mode-reset`
+runs the write latency bench from 12 random register states of `hma_top`, each followed by a
+core reset alone, as after `test_mode` (negative case `lp-test-mode-reset-negative`).
+`make placed-power` measures release 2.0's and release 2.1's partition placed and routed, from
+gate-level activity of its own bench (negative case `placed-power-test`, about two minutes),
+and `make tree-compare` builds both placed partitions' clock trees again to compare the cells
+that the tree builder picks. `make lp-drc-extra` runs the kit's extra DRC rules on release
+2.1's top, as `make drc-extra` does on release 1.2's (below). None of these is part of `make
+signoff`.
 `make signoff` and `make handoff` include release 2.1 unless `WITHOUT_LP` is set;
 `make lp-function` is continuous integration's step for it, and ends `SIGNOFF PARTIAL`.
 
@@ -498,7 +506,7 @@ The project's own checks, beside the sign-off command, all run in `make signoff`
 | `pin-order-check` | the committed pass-through pin order against the routed layout | `pin-order-check-test` |
 | `handoff-sdc-check` | the hand-off SDC read back with the hand-off netlist and SPEF | `handoff-sdc-test` |
 | `handoff-lib-check` | the top's Liberty against the routed top's own timing | `handoff-lib-test` |
-| `layouts-identical` | the rebuilt layouts of releases 1.0, 1.1 and 1.2 against their released DEF hashes | `layouts-identical-test` |
+| `layouts-identical` | the rebuilt layouts of releases 1.0 to 2.1 against their released DEF hashes (`runs/released_layouts.txt`) | `layouts-identical-test` |
 | `eco-spares`, `metal-spares` | the release ties: one driver a bit with one load, an open spare of the other value abutting it, the drivers giving the release number | `eco-spares-test`, `metal-spares-test` |
 | `metal-route` | the metal-only stage itself: a request that needs a change below the metal layers stops it | `metal-negative` |
 
