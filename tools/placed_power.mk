@@ -2,8 +2,11 @@
 
 include tools/simulator.mk
 
-# $(call power_netlist,DATABASE,NETLIST)
-power_netlist = env NETLIST_DB=$(1) NETLIST_OUT=$(2) $(PNR) flow/power_netlist.tcl
+# $(call power_netlist,DATABASE,NETLIST,DEF)
+power_netlist = env NETLIST_DB=$(1) NETLIST_OUT=$(2) NETLIST_DEF=$(3) $(PNR) flow/power_netlist.tcl
+
+# $(call power_parasitics,DATABASE,FOLDER): FOLDER/typ_1p20V_25C.spef of a routed database
+power_parasitics = env PARASITICS_DB=$(1) PARASITICS_OUT=$(2) $(PNR) flow/power_parasitics.tcl
 
 # $(call power_bench,FILES,PLUSARG_FILE,STATUS): the partition's bench on a netlist from X
 # The bench has no timescale of its own. After the cell models it would take their 10 ps
@@ -19,7 +22,3 @@ power_activity = $(call power_bench,$(1),$(2),$(3)) --activity $(4) --activity-s
 # $(call power_stop,STATUS): "stopped PS" where the run ended at its time limit, as the activity
 # run must; nothing otherwise
 power_stop = sed -n 's/^timeout \([0-9][0-9]*\)$$/stopped \1/p' $(1)
-
-# $(call power_report,STAGE,DATABASE,SDC,SAIF,SCOPE,FOLDER)
-power_report = env POWER_STAGE=$(1) POWER_DB=$(2) POWER_SDC=$(3) POWER_SAIF=$(4) POWER_SCOPE=$(5) \
-  POWER_OUT=$(6) THREADS=$(THREADS) $(PNR) flow/placed_power.tcl
