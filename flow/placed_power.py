@@ -259,8 +259,11 @@ def report(args):
     lines.append(prose(f"Partition power at the typical corner (1.20 V, 25 C) over the full-load window of the "
                        f"partition's own bench, run workload at {args.period} ns, for release {old} and release "
                        f"{new}, each placed and routed. The activity is a simulation of each stage's own "
-                       f"netlist from X, untimed, so glitches are left out. All figures are in mW and come "
-                       f"from this run of make placed-power."))
+                       f"netlist from X, untimed, so glitches are left out. The layout tool writes each "
+                       f"stage's netlist and DEF from its database, and the routed stage's extracted "
+                       f"parasitics; OpenROAD's timer reports the power from them, as in the sign-off "
+                       f"command's power check. All figures are in mW and come from this run of make "
+                       f"placed-power."))
     lines.append("")
     header = ["release", "stage", "registers", "combinational", "clock", "macros", "total", "unannotated pins"]
     rows = []
@@ -283,7 +286,9 @@ def report(args):
 
     lines += ["Calibration", "-----------", ""]
     lines.append(prose("The routed figures against the sign-off command's own power figure of the same routed "
-                       "netlist (the record's power_mw), from its bench run over the same window and period."))
+                       "netlist (the record's power_mw), from its bench run over the same window and period. "
+                       "Both come from OpenROAD's timer; the parasitics here are the layout tool's "
+                       "extraction, the sign-off command's are its own."))
     lines.append("")
     header = ["release", "sign-off run", "window (ns)", "sign-off", "routed here", "difference"]
     rows = []
@@ -306,8 +311,10 @@ def report(args):
             continue
         mine = by_key[(release, "route")]["groups_mw"]
         for name in COLUMNS:
+            difference = mine[name] - groups[name]
+            share = f" ({100 * difference / groups[name]:+.1f}%)" if groups[name] > 0 else ""
             rows.append([release, TITLES[name], f"{groups[name]:.3f}", f"{mine[name]:.3f}",
-                         f"{mine[name] - groups[name]:+.3f}"])
+                         f"{difference:+.3f}{share}"])
     if rows:
         lines.append("By group, from the sign-off runs' reports:")
         lines.append("")
@@ -330,8 +337,10 @@ def report(args):
                          " ".join(result["switching_without_parasitics"]) or "none"])
     lines += table(header, rows)
     lines.append(prose("Nets unknown are those that the simulation from X leaves at X for part of the window or "
-                       "all of it. Drivers without parasitics are those that the layout tool's parasitic report "
-                       "names; the ones whose net switches in the window are listed."))
+                       "all of it. Drivers without parasitics are those that the timer's parasitic annotation "
+                       "report names; the ones whose net switches in the window are listed. The DEF, and "
+                       "for a routed case the SPEF, that the report reads are written from the database "
+                       "named."))
     lines.append("")
     lines.append(prose(f"A case fails where more than {args.limit}% of its pins have no activity of their own."))
 

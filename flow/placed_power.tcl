@@ -1,10 +1,9 @@
 # Power of the placed or routed partition at the typical corner, from the activity of a
-# simulation of its own netlist
+# simulation of its own netlist, in OpenROAD's timer on the layout tool's DEF
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set stage $::env(POWER_STAGE)
-set out $::env(POWER_OUT)
 set_thread_count $::env(THREADS)
 source [file join [file dirname [info script]] hma_chan.tcl]
 
@@ -14,11 +13,11 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib
-read_db $::env(POWER_DB)
+read_def $::env(POWER_DEF)
 
 # Stage
-# The stage is named by the caller and must agree with the database, so that a placed
-# database is never read as routed or the reverse.
+# The stage is named by the caller and must agree with the layout, so that a placed layout
+# is never read as routed or the reverse.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -27,7 +26,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed != ($stage eq "route")} {
-  error "placed power: $::env(POWER_DB) is [expr {$routed ? {routed} : {not routed}}], not a $stage database"
+  error "placed power: $::env(POWER_DEF) is [expr {$routed ? {routed} : {not routed}}], not a $stage layout"
 }
 
 # Constraints
@@ -38,13 +37,9 @@ if {$routed} { set_propagated_clock [all_clocks] }
 source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Parasitics
+# A routed layout takes the SPEF that the layout tool extracted from the same database.
 if {$routed} {
-  source [file join [file dirname [info script]] spef_scale.tcl]
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/nominal.spef
-  scaled_spef $out/nominal.spef typ_1p20V_25C $out/typ_1p20V_25C.spef
-  file delete $out/nominal.spef
-  read_spef $out/typ_1p20V_25C.spef
+  read_spef $::env(POWER_SPEF)
 } else {
   set_routing_layers -signal $min_route_layer-$max_route_layer
   estimate_parasitics -placement
@@ -57,5 +52,5 @@ puts "placed power: activity of [file tail $::env(POWER_SAIF)] under $::env(POWE
 report_activity_annotation
 
 # Power
-puts "placed power: $stage, clocks [expr {$routed ? {propagated} : {ideal}}], [file tail $::env(POWER_DB)]"
+puts "placed power: $stage, clocks [expr {$routed ? {propagated} : {ideal}}], [file tail $::env(POWER_DEF)]"
 report_power -digits 6

@@ -4,6 +4,11 @@
 The simulator's SAIF holds the nets of the scope only, since it leaves out the instances of
 library cells, and the timer's SAIF reader annotates pins by name. This copies each net's
 record onto every cell pin that the netlist connects to it, as an instance of the scope.
+
+OpenROAD's reader takes net and pin names with their escapes removed but looks instance names
+up as written, so an escaped instance name such as bg_haze_q\\[0\\]\\$_DFF_PN0_ finds no
+instance and its pins go unannotated. Instance names are therefore written bare, and a name
+that the reader could not take bare stops the run.
 """
 
 import argparse
@@ -62,6 +67,16 @@ def unescape(name):
 
 def escape(name):
     return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+
+
+# Bare instance names: these characters were seen to work; '/' is the hierarchy divider
+BARE_INSTANCE = re.compile(r"[A-Za-z0-9_$.\[\]]+")
+
+
+def bare_instance(name):
+    if not BARE_INSTANCE.fullmatch(name):
+        raise SaifError(f"the instance name {name} cannot be written without escapes")
+    return name
 
 
 def entry(group):
@@ -203,7 +218,7 @@ def main():
             if key in header:
                 lines.append(f"({key} {' '.join(header[key])})".replace(" )", ")"))
         for name in scope:
-            lines.append(f"(INSTANCE {escape(name)}")
+            lines.append(f"(INSTANCE {bare_instance(name)}")
         lines.append("(NET")
         for name, record in sorted(nets.items()):
             lines.append(f"({escape(name)} " + " ".join(f"({key} {value})" for key, value in record) + ")")
@@ -217,7 +232,7 @@ def main():
                 records.append(f"({escape(pin)} " + " ".join(f"({key} {value})" for key, value in nets[net]) + ")")
             if records:
                 pins += len(records)
-                lines += [f"(INSTANCE {escape(cell)}", "(NET"] + records + [")", ")"]
+                lines += [f"(INSTANCE {bare_instance(cell)}", "(NET"] + records + [")", ")"]
         lines += [")"] * len(scope) + [")"]
         with open(args.out, "w") as handle:
             handle.write("\n".join(lines) + "\n")

@@ -22,12 +22,12 @@ placed netlist during closure, because the sign-off command's power check needs 
 the project had no power flow of its own before routing. It was judged on the first routed
 layout instead, lp-1, about five minutes for both levels.
 
-The placed measurement was added after sign-off as ``make placed-power`` (run placed-power-1):
+The placed measurement was added after sign-off as ``make placed-power`` (run placed-power-2):
 each release's placed and routed partition is simulated at the gate level under its own bench
-over the full-load window, and the layout tool reports power at the typical corner with that
-activity and placement or extracted parasitics.
+over the full-load window, and OpenROAD's timer reports power at the typical corner with that
+activity and placement estimates or the layout tool's extracted parasitics.
 
-.. list-table:: Partition power at placement and after routing, own bench (mW, run placed-power-1)
+.. list-table:: Partition power at placement and after routing, own bench (mW, run placed-power-2)
    :header-rows: 1
 
    * - Stage
@@ -35,13 +35,13 @@ activity and placement or extracted parasitics.
      - Release 2.1
      - 2.1 / 2.0
    * - Placed, no clock tree (registers, logic, SRAMs)
-     - 40.81
-     - 19.82
-     - 0.486
+     - 46.42
+     - 25.46
+     - 0.548
    * - Routed, by the same method
-     - 50.18
-     - 25.23
-     - 0.503
+     - 55.73
+     - 30.77
+     - 0.552
    * - Routed, sign-off command (hma_chan-fast, hma_chan-lp)
      - 55.61
      - 30.64
@@ -49,11 +49,12 @@ activity and placement or extracted parasitics.
 
 Judged at placement, the measure takes the SRAMs from 29.56 to 8.43 mW and leaves registers and
 logic within 0.1 mW, so the placed netlist would have shown the saving before any tree or route.
-On the routed netlists the method reads 5.4 mW below the sign-off command in both releases, all
-of it in the registers (8.9 against 14.4 mW), while clock, logic and SRAMs agree within 0.1 mW.
-The layout tool's report gives the flops' clock pins less internal power than the sign-off
-command's timer, which we have not resolved, so the placed figures are good for comparing
-releases and not as absolute power.
+On the routed netlists the method reads 0.2% (release 2.0) and 0.4% (release 2.1) above the
+sign-off command, with registers and SRAMs within 0.01 mW. Clock and logic read 0.9 to 1.8%
+high, since the layout tool's extraction gives about 3.7% more capacitance than the sign-off
+command's. A first run (placed-power-1) had the layout tool report the power itself, and its
+report gave the registers 8.9 mW where the sign-off command gives 14.4 mW on the same netlist,
+parasitics and activity. OpenROAD's timer therefore stands in for that one step.
 
 .. list-table:: Trials of release 2.1
    :header-rows: 1

@@ -263,10 +263,9 @@ release 1.0's project checks on release 2.1's layouts are closed. Open or not ru
 - The channel maps have no latency left: a term reaches their SRAMs at 20 of 20 cycles. A
   later stage in the channel path must lower the skip limit with it (review case P16).
 - The measure was judged at placement on timing alone during closure. The placed netlist's
-  power was measured afterwards (`make placed-power`, run placed-power-1): 19.82 mW against
-  release 2.0's 40.81 mW a partition without a clock tree. The method reads the registers
-  5.5 mW below the sign-off command on the routed netlists, so its figures serve to compare
-  releases only (`runs/release21.rst`).
+  power was measured afterwards (`make placed-power`, run placed-power-2): 25.46 mW against
+  release 2.0's 46.42 mW a partition without a clock tree. On the routed netlists the same
+  method reads within 0.4% of the sign-off command's figure (`runs/release21.rst`).
 - The clock tree of release 2.1's layouts draws 16.2 mW less than release 2.0's, which no
   measure asked for. `make tree-compare` shows it to be the tree builder's choice of cell
   sizes on each placement (small cells on release 2.1's, large ones on release 2.0's under the
@@ -277,8 +276,9 @@ release 1.0's project checks on release 2.1's layouts are closed. Open or not ru
   that reset. The count also clears itself on the first cycle without a skip, so the test
   passes a bank whose reset leaves the count alone as well; the reset is needed for the sums
   held back and the maps, not for the bound.
-- The kit's extra DRC rules and the density rules were not run on release 2.1's top, as on
-  release 2.0's. The SRAM's own cycle time stays unchecked.
+- The kit's extra DRC rules ran on release 2.1's top GDS at the ordinary bars (`make
+  lp-drc-extra`, run drc-extra-lp-1, 3,363 s): 862 rules, 0 markers. The density rules were not
+  run on it, since no fill is inserted, and the SRAM's own cycle time stays unchecked.
 - In Verilator (`make lp-benches-verilator`) release 2.1's three new benches repeat the
   simulator's result lines, but for the write latency bench's count of clear and sweep writes,
   which follows the start state. In two states their checks for unknown values can't fire, so
