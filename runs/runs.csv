@@ -88,4 +88,11 @@ release-10,7b09dc6,both (release 2.1),sign-off,0.081,0.000,0.104,0 (lane 0),0,,,
 release-12,7b09dc6,both (release 2.0),sign-off,0.257,0.000,0.104,0 (lane 0),0,,,release 2.0 on a second clean clone beside release-10: make release-2.0 in 5351 s and make r2-handoff-all in 20 s exit 0: SIGNOFF PASS at the release bars for hma_chan-fast (30 passed) and hma_top-fast (31); layouts a3291ff5d3c7 bff9646ae978 as released; own checks and negative cases PASS
 ci-lp-1,2e828ae,all,CI,,,,,,,,clean clone: 16 passed 0 failed in 1442 s beside run release-11
 release-11,7b09dc6,all (releases 1.0 to 1.2),sign-off,0.924,0.000,0.110,0 (lane 0),0,,,third clean clone beside release-10 and release-12: make signoff WITHOUT_R2=1 WITHOUT_LP=1 stopped in release 1.2's metal stage when the session's time ran out; SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) and hma_top-eco (32) with release 1.0's and 1.1's checks and negative cases passing; hma_top-metal not reached
-tree-1,16d0500,hma_chan (releases 2.0 and 2.1),clock tree,,,,,,,,make tree-compare THREADS=2 in the working tree: the partition trees rebuilt from both placed databases; release 2.0 254 buf_16 and 199 buf_8 and release 2.1 486 buf_4 with the flow settings; release 2.0 takes buf_4 with a 0.2 ns skew bound (530) or buf_4 alone (482)
+tree-1,dd608a9,hma_chan (releases 2.0 and 2.1),clock tree,,,,,,,,make tree-compare THREADS=2 in the working tree: the partition trees rebuilt from both placed databases; release 2.0 254 buf_16 and 199 buf_8 and release 2.1 486 buf_4 with the flow settings; release 2.0 takes buf_4 with a 0.2 ns skew bound (530) or buf_4 alone (482)
+release-13,16d0500,both (release 2.1),sign-off,0.081,0.000,0.104,0 (lane 0),0,,,release 2.1 on a clean clone beside release-14 and release-15: make release-2.1 in 5641 s and make lp-handoff-all in 38 s exit 0: SIGNOFF PASS at the release bars for hma_chan-lp (30 passed) and hma_top-lp (31); layouts 339a03fcafc7 b338bbb5a398 as released; own checks and negative cases PASS; power compare -42.8%
+release-15,16d0500,both (release 2.0),sign-off,0.257,0.000,0.104,0 (lane 0),0,,,release 2.0 on a clean clone of the same commit: make release-2.0 in 5598 s and make r2-handoff-all in 24 s exit 0: SIGNOFF PASS at the release bars for hma_chan-fast (30 passed) and hma_top-fast (31); layouts a3291ff5d3c7 bff9646ae978 as released; own checks and negative cases PASS
+drc-extra-lp-1,ff1f292,hma_top (release 2.1),drc with the extra rules,,,,,0,,,make lp-drc-extra at the ordinary bars: drc PASS (862 rules; 0 markers counted) in 3363 s; SIGNOFF PARTIAL as the other checks were left out; two M4.d markers in the deck file extra5.lyrdb 0.4 to 0.6 um inside black box u_chan2 at the pins sc_addr[31:32] and sc_weight[3:4] not counted by the command
+drc-chan-lp-1,ff1f292,hma_chan (release 2.1),drc with the extra rules,,,,,0,,,signoff run signoff/hma_chan_lp.toml --only drc -j 4 -D build=build/lp at the ordinary bars: drc PASS (862 rules; no marker in any deck file) in 1624 s
+placed-power-1,2cc4160,hma_chan (releases 2.0 and 2.1),placement and routing,,,,,,,,make placed-power THREADS=2 with the layout tool's power report: placed 40.81 and 19.82 mW; routed 50.18 and 25.23 mW against sign-off's 55.61 and 30.64 (registers 5.5 mW low); replaced by placed-power-2
+placed-power-2,19f94a1,hma_chan (releases 2.0 and 2.1),placement and routing,,,,,,,,make placed-power placed-power-test THREADS=2 with OpenROAD's power report: placed 46.42 (2.0) and 25.46 mW (2.1) without a clock tree; routed 55.73 and 30.77 mW against sign-off's 55.61 and 30.64 (+0.2% and +0.4%); 0 pins unannotated; negative case PASS
+checks-lp-1,4fdb74e,release 2.1 RTL,function,,,,,,,,make lp-write-latency lp-bank-review lp-bank-counts lp-benches-verilator lp-benches-verilator-negative lp-test-mode-reset lp-test-mode-reset-negative THREADS=2: all PASS; Verilator result lines equal to the simulator's but the clear and sweep write count; 12 random starts with 60 of 240 skip counts at 6 or 7 held the bound after a core reset

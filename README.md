@@ -216,6 +216,7 @@ these.
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS at the release bars | **PASS** at the release bars, 30 passed (release-10; signoff-chan-lp-2 before it) | **PASS** at the release bars, 31 passed (release-10); in the working runs 30 passed at the release bars with the record failing before its rows existed (signoff-top-lp-1), and **PASS** at the ordinary bars (record-top-lp) |
 | full-load power at 115 MHz | partition <= 44.49 mW, top <= 236.2 mW (goals), full load <= 227.6 mW | 30.64 mW on its own testbench (goal passed), 30.50 mW in place | 173.69 mW with the pass-through (goal passed); 162.74 mW without it, the basis of the ratios, against 284.49 mW at release 2.0 (-42.8%) |
+| placed netlist's power, own bench | measured at placement | 25.46 mW without a clock tree, against 46.42 mW at release 2.0 (placed-power-2, after sign-off) | |
 | idle and two-channel power | <= 15%, <= 65% of full load | | idle 8.2% (13.3 of 162.7 mW), two-channel 62.0% (100.9 of 162.7 mW) |
 | clock periods | `core_clk` at most 8.6956 ns, `lite_clk` at most 17.3912 ns | 8.6956 ns (goal passed) | 8.6956 ns and 17.3912 ns (goals passed) |
 | setup slack, slow corner, 5% OCV | >= 0 | +0.271 ns | +0.081 ns |
@@ -229,7 +230,7 @@ these.
 | utilization, routed | measured | 53.7% | 84.3% of the core with the partitions |
 | outline, pins, pin order, partition and SRAM places, supply taps | release 1.0's | equal (`make lp-dropin`) | equal (`make lp-dropin`) |
 | release ties | one a bit with an abutting open spare | | 16 of 16, giving 0x0201 (`make lp-spares`) |
-| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass |
+| DRC and LVS | clean | 0 markers, LVS pass; with the kit's extra rules 0 markers (drc-chan-lp-1) | 0 markers, LVS pass; with the kit's extra rules 0 markers counted (drc-extra-lp-1) |
 | static IR drop at full load | 0.4% / 1.2% | VDD 0.035%, VSS 0.058% in place | VDD 0.425%, VSS 0.451% |
 | static IR drop at 1.25 x full load | 2% per rail | | VDD 0.575%, VSS 0.636%, both levels added (`make lp-power-report`) |
 | current per supply tap | | | 6.8 to 36.9 mA, 46.1 mA at most at 1.25 x full load; 144.7 mA a rail (`make lp-tap-current`) |
@@ -277,8 +278,12 @@ release 1.0's project checks on release 2.1's layouts are closed. Open or not ru
   passes a bank whose reset leaves the count alone as well; the reset is needed for the sums
   held back and the maps, not for the bound.
 - The kit's extra DRC rules ran on release 2.1's top GDS at the ordinary bars (`make
-  lp-drc-extra`, run drc-extra-lp-1, 3,363 s): 862 rules, 0 markers. The density rules were not
-  run on it, since no fill is inserted, and the SRAM's own cycle time stays unchecked.
+  lp-drc-extra`, run drc-extra-lp-1, 3,363 s): 862 rules, 0 markers counted. The deck's own
+  file `extra5.lyrdb` holds two `M4.d` markers 0.4 to 0.6 um inside the black box `u_chan2`, at
+  the via stacks of its pins `sc_addr[31:32]` and `sc_weight[3:4]`, of the kind seen on release
+  1.2's top (`runs/metal.rst`); the partition's own run with the extra rules (drc-chan-lp-1)
+  found no marker. The density rules were not run on either level, since no fill is inserted,
+  and the SRAM's own cycle time stays unchecked.
 - In Verilator (`make lp-benches-verilator`) release 2.1's three new benches repeat the
   simulator's result lines, but for the write latency bench's count of clear and sweep writes,
   which follows the start state. In two states their checks for unknown values can't fire, so
