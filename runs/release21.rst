@@ -169,35 +169,66 @@ modes and corners, and the old latency check (15 and 12 cycles to a sample's own
 Release run
 ===========
 
-Three clean clones of commit 7b09dc6 ran side by side, each with a bare environment (``env -i``
-with ``PATH``, an empty ``HOME`` and ``TERM=dumb``). The released six configurations were split
-over two of them, since in one run they take about four hours, more than the time that was
-left for them.
+The release commit is 16d0500, which adds release 2.1's two layouts to the released ones that
+every checkout must rebuild (``runs/released_layouts.txt``). Three clean clones of it ran side by
+side, each with a bare environment (``env -i`` with ``PATH``, an empty ``HOME`` and
+``TERM=dumb``). ``make signoff`` and ``make handoff`` cover all eight configurations; they were
+split over the three runs, since in one run they take over five hours.
 
-Run release-10 signed off release 2.1: ``make release-2.1 layouts-identical
-layouts-identical-test`` (5,544 s, exit 0), then ``make lp-handoff-all`` (32 s, exit 0)::
+Run release-13 signed off release 2.1: ``make release-2.1`` (5,641 s, exit 0), then ``make
+lp-handoff-all`` (38 s, exit 0)::
 
     SIGNOFF PASS hma_chan-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS hma_top-lp: 31 passed; not applicable: frozen, rebuilt, faults
-    layouts PASS: 6 layouts rebuilt as released
     power compare PASS: full load 284.485 mW in release 2.0, 162.744 mW in release 2.1 (-121.741 mW, -42.8%)
 
 Both levels were rebuilt with DEF SHA-256 ``339a03fcafc7`` (partition) and ``b338bbb5a398``
-(top), the layouts of lp-2, and releases 1.0, 1.1, 1.2 and 2.0 with their released hashes. Every
-project check and negative case of release 1.0 on release 2.1's layouts passed, as did the
-release ties, the drop-in, the write latency bound and the bank's write schedule with their
-negative cases. The power figures, ratios, drops and the comparison with release 2.0 equal
-those of the working runs above.
+(top), the layouts of lp-2, with the sign-off figures of the working runs (setup +0.271 and
++0.081 ns, hold +0.121 and +0.104 ns, 30.64 and 173.69 mW). Every project check and negative
+case of release 1.0 on release 2.1's layouts passed, as did the release ties, the drop-in, the
+write latency bound and the bank's write schedule with their negative cases.
 
-Run release-12 signed off release 2.0 on the same commit: ``make release-2.0`` (5,351 s, exit
-0) and ``make r2-handoff-all`` (20 s, exit 0), with ``hma_chan-fast`` (30 passed) and
+Run release-15 signed off release 2.0 on the same commit: ``make release-2.0`` (5,598 s, exit
+0) and ``make r2-handoff-all`` (24 s, exit 0), with ``hma_chan-fast`` (30 passed) and
 ``hma_top-fast`` (31) at SIGNOFF PASS at the release bars, its layouts rebuilt as released
 (``a3291ff5d3c7``, ``bff9646ae978``) and every check and negative case passing.
 
-Run release-11 takes the four configurations of releases 1.0 to 1.2 (``make signoff`` and
-``make handoff`` with ``WITHOUT_R2`` and ``WITHOUT_LP``). It did not finish in the session's time and was stopped in release 1.2's metal stage. By then
-``hma_chan`` (30 passed), ``hma_top`` (31) and ``hma_top-eco`` (32) had ended SIGNOFF PASS at
-the release bars, with release 1.0's and 1.1's project checks and negative cases passing.
-``hma_top-metal`` was not signed off on this commit. Its layout was rebuilt identical to the
-released one in run release-10, and it last passed at the release bars in run release-9 (commit
-563b719). Seven of the eight configurations are therefore signed off on commit 7b09dc6.
+Run release-14 took the four configurations of releases 1.0 to 1.2: ``make signoff`` and
+``make handoff`` with ``WITHOUT_R2`` and ``WITHOUT_LP``, in 11,109 s and 28 s, exit 0::
+
+    SIGNOFF PASS hma_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hma_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS hma_top-eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS hma_top-metal: 32 passed; not applicable: rebuilt, faults
+    layouts PASS: 8 layouts rebuilt as released
+
+Every project check and negative case of releases 1.0, 1.1 and 1.2 passed, and the eight
+released layouts, release 2.1's two among them, rebuilt to their DEF hashes. All eight
+configurations are therefore SIGNOFF PASS at the release bars on commit 16d0500.
+
+An earlier round on commit 7b09dc6 (runs release-10, release-11 and release-12) signed off
+seven of the eight configurations; release-11 was stopped in release 1.2's metal stage for
+lack of time, so ``hma_top-metal`` was not signed off on that commit.
+
+Checks added after sign-off
+===========================
+
+These run outside ``make signoff`` and were run on the working tree after the release commit.
+
+- ``make tree-compare`` (run tree-1) builds both releases' partition clock trees again from
+  their placed databases. It shows the 16 mW tree saving to be the tree builder's choice of cell
+  sizes on each placement (power budget, section Release 2.1 measured).
+- ``make lp-benches-verilator`` runs the write latency, bank review and bank counts benches in
+  Verilator, whose result lines equal the simulator's apart from the count of clear and sweep
+  writes, which follows the start state. ``make lp-test-mode-reset`` runs the write latency
+  bench from 12 random register states of ``hma_top`` (60 of the 240 skip counts at 6 or 7),
+  each followed by a core reset alone, and the bound held; with counts of 6 and 7 kept and no
+  reset, 32 and 16 terms came late (review case P10). Both with their negative cases (run
+  checks-lp-1).
+- ``make lp-drc-extra`` (run drc-extra-lp-1, 3,363 s) ran the kit's extra DRC rules on release
+  2.1's top GDS: 862 rules, 0 markers counted. The deck's own file ``extra5.lyrdb`` holds two
+  ``M4.d`` markers 0.4 to 0.6 um inside the black box ``u_chan2``, at the via stacks of its
+  pins ``sc_addr[31:32]`` and ``sc_weight[3:4]``, like the one on release 1.2's top
+  (``runs/metal.rst``). The partition's own run with the extra rules (drc-chan-lp-1, 1,624 s)
+  found no marker.
+- ``make placed-power`` (runs placed-power-1 and placed-power-2), above under Trials.

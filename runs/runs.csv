@@ -96,3 +96,5 @@ drc-chan-lp-1,ff1f292,hma_chan (release 2.1),drc with the extra rules,,,,,0,,,si
 placed-power-1,2cc4160,hma_chan (releases 2.0 and 2.1),placement and routing,,,,,,,,make placed-power THREADS=2 with the layout tool's power report: placed 40.81 and 19.82 mW; routed 50.18 and 25.23 mW against sign-off's 55.61 and 30.64 (registers 5.5 mW low); replaced by placed-power-2
 placed-power-2,19f94a1,hma_chan (releases 2.0 and 2.1),placement and routing,,,,,,,,make placed-power placed-power-test THREADS=2 with OpenROAD's power report: placed 46.42 (2.0) and 25.46 mW (2.1) without a clock tree; routed 55.73 and 30.77 mW against sign-off's 55.61 and 30.64 (+0.2% and +0.4%); 0 pins unannotated; negative case PASS
 checks-lp-1,4fdb74e,release 2.1 RTL,function,,,,,,,,make lp-write-latency lp-bank-review lp-bank-counts lp-benches-verilator lp-benches-verilator-negative lp-test-mode-reset lp-test-mode-reset-negative THREADS=2: all PASS; Verilator result lines equal to the simulator's but the clear and sweep write count; 12 random starts with 60 of 240 skip counts at 6 or 7 held the bound after a core reset
+ci-lp-2,19f94a1,all,CI,,,,,,,,clean clone: 16 passed 0 failed in 1331 s beside run release-14
+release-14,16d0500,all (releases 1.0 to 1.2),sign-off,0.924,0.000,0.110,0 (lane 0),0,,,third clean clone beside release-13 and release-15: make signoff WITHOUT_R2=1 WITHOUT_LP=1 in 11109 s and make handoff WITHOUT_R2=1 WITHOUT_LP=1 in 28 s exit 0: SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) hma_top-eco (32) and hma_top-metal (32); 8 layouts rebuilt as released; own checks and negative cases PASS

@@ -26,18 +26,19 @@ pass-through, against the target of 227.6 mW, and the sign-off command's figure 
 with release 2.1's RTL (`rtl/release-2.1/`) and judged by the configurations `hma_chan-lp` and
 `hma_top-lp`. The plan is `doc/power_budget_2.1.rst`, reviewed in cases P1 to P22 of
 `doc/design_review.rst`, and the closure record is `runs/release21.rst`.
-It is **signed off at the release bars on run release-10**: `make release-2.1`,
-`make layouts-identical layouts-identical-test` and `make lp-handoff-all` on a clean clone of
-commit 7b09dc6 passed (5,544 s and 32 s, exit 0), `hma_chan-lp` ended SIGNOFF PASS (30 passed)
-and `hma_top-lp` SIGNOFF PASS (31 passed, its levels check on the partition's run beside it),
-and every project check and negative case passed on release 2.1's layouts (DEF SHA-256
-339a03fcafc7 and b338bbb5a398, those of the working runs). The same run rebuilt the layouts of
-releases 1.0 to 2.0 identical to the released ones. Release 2.0 was signed off again beside it
-on a second clean clone of the same commit (run release-12, SIGNOFF PASS at the release bars
-for `hma_chan-fast` and `hma_top-fast`). In run release-11, a third clean clone of the same commit, `hma_chan`,
-`hma_top` and `hma_top-eco` ended SIGNOFF PASS at the release bars. The run was stopped in
-release 1.2's metal stage for lack of time, so `hma_top-metal` is not signed off on this commit
-(its layout rebuilt identical in release-10; last signed off in run release-9).
+It is **signed off at the release bars on run release-13**: `make release-2.1` and
+`make lp-handoff-all` on a clean clone of commit 16d0500 passed (5,641 s and 38 s, exit 0),
+`hma_chan-lp` ended SIGNOFF PASS (30 passed) and `hma_top-lp` SIGNOFF PASS (31 passed, its
+levels check on the partition's run beside it), and every project check and negative case
+passed on release 2.1's layouts (DEF SHA-256 339a03fcafc7 and b338bbb5a398, those of the
+working runs, now among the released layouts). The other six configurations were signed off
+on two more clean clones of the same commit beside it: release 2.0 in run release-15
+(`hma_chan-fast`, `hma_top-fast`), and releases 1.0 to 1.2 in run release-14 (`make signoff`
+and `make handoff` with `WITHOUT_R2` and `WITHOUT_LP`, 11,109 s and 28 s, exit 0: `hma_chan`,
+`hma_top`, `hma_top-eco` and `hma_top-metal`), all SIGNOFF PASS at the release bars, with all
+eight released layouts rebuilt identical. An earlier round on commit 7b09dc6 (runs release-10
+to release-12) had signed off seven of the eight. The commits after 16d0500 add checks and
+measurements outside `make signoff` and `make handoff`, and records (`runs/release21.rst`).
 
 **Release 2.0** is the 115 MHz speed grade of release 1.2: `core_clk` at 8.6956 ns, `lite_clk`
 at 17.3912 ns divided from it, `pt_clk` at 8 ns, and `ID` reads 0x484D0200. Its function is
@@ -208,13 +209,13 @@ check found the sign-off figures within 2% of these.
 
 Release 2.1's figures come from the working runs on commit 4f5a421's tree in `build/lp` (layout
 lp-2: signoff-chan-lp-2 for the partition, signoff-top-lp-1 and record-top-lp for the top, and
-the project's checks on the same layouts), unless a row names another run. Run release-10
-rebuilt both layouts identical, and its record check found the sign-off figures within 2% of
-these.
+the project's checks on the same layouts), unless a row names another run. Runs release-10
+and release-13 rebuilt both layouts identical, and their record checks found the sign-off
+figures within 2% of these.
 
 | target | limit or goal | partition `hma_chan`, release 2.1 | top `hma_top`, release 2.1 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at the release bars | **PASS** at the release bars, 30 passed (release-10; signoff-chan-lp-2 before it) | **PASS** at the release bars, 31 passed (release-10); in the working runs 30 passed at the release bars with the record failing before its rows existed (signoff-top-lp-1), and **PASS** at the ordinary bars (record-top-lp) |
+| sign-off verdict | SIGNOFF PASS at the release bars | **PASS** at the release bars, 30 passed (release-13 and release-10; signoff-chan-lp-2 before them) | **PASS** at the release bars, 31 passed (release-13 and release-10); in the working runs 30 passed at the release bars with the record failing before its rows existed (signoff-top-lp-1), and **PASS** at the ordinary bars (record-top-lp) |
 | full-load power at 115 MHz | partition <= 44.49 mW, top <= 236.2 mW (goals), full load <= 227.6 mW | 30.64 mW on its own testbench (goal passed), 30.50 mW in place | 173.69 mW with the pass-through (goal passed); 162.74 mW without it, the basis of the ratios, against 284.49 mW at release 2.0 (-42.8%) |
 | placed netlist's power, own bench | measured at placement | 25.46 mW without a clock tree, against 46.42 mW at release 2.0 (placed-power-2, after sign-off) | |
 | idle and two-channel power | <= 15%, <= 65% of full load | | idle 8.2% (13.3 of 162.7 mW), two-channel 62.0% (100.9 of 162.7 mW) |
@@ -288,9 +289,6 @@ release 1.0's project checks on release 2.1's layouts are closed. Open or not ru
   simulator's result lines, but for the write latency bench's count of clear and sweep writes,
   which follows the start state. In two states their checks for unknown values can't fire, so
   those rest on the simulator's runs alone.
-- `hma_top-metal` was not signed off on release 2.1's commit, since run release-11 ran out of
-  time; seven of the eight configurations were. Release 2.1's own layout hashes are not yet
-  among the released ones in `runs/released_layouts.txt`.
 
 Release 2.0: the timing budget at 8.6956 ns with its review (cases T1 to T11 of
 `doc/design_review.rst`), the RTL changes that closure called for, both levels' layouts and
