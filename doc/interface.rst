@@ -182,13 +182,14 @@ Sample stream
 A sample is transferred at a rising edge of ``core_clk`` at which ``smp_valid`` and
 ``smp_ready`` are both high. The block reads ``smp_data`` only then, and it does not require
 ``smp_valid`` to stay high until the transfer. ``smp_ready`` is low while the core domain is
-in reset, during the clear sweep, and from the cycle after a readout command is taken until
-the readout ends. It is also low in the cycle before the edge at which the core takes a
-configuration write, so no sample is accepted at that edge. The core decides this a cycle
-ahead, for every configuration write that would be accepted at that time, so the cycle is also
-lost when a wafer's first sample is accepted in between and the write is refused. It is high
-at every other time, because the block never stalls internally, so the stream runs at one
-sample per cycle.
+in reset, during the clear sweep, from the cycle after a readout command is taken until
+the readout ends, and in release 2.2 while a memory test runs. It is also low in the cycle
+before the edge at which the core takes a configuration write or a memory test start, so no
+sample is accepted at that edge. The core decides this a cycle ahead, for every configuration
+write or start that would be accepted at that time, so the cycle is also lost when a wafer's
+first sample is accepted in between and the write or start is refused. It is high at every
+other time, because the block never stalls internally, so the stream runs at one sample per
+cycle.
 
 
 Readout stream
@@ -274,6 +275,26 @@ by byte. Reset values are those after a core reset.
      - constant
      - ``[31:16]`` block code, ``[15:8]`` major release number, ``[7:0]`` minor release
        number
+   * - 0x1C
+     - ``MBIST_CMD``
+     - write (release 2.2)
+     - reads 0
+     - the key 0x4D425354 with all four strobes starts a memory test
+   * - 0x20
+     - ``MBIST_STATUS``
+     - read (release 2.2)
+     - 0x00000000
+     - ``[0]`` test running, ``[1]`` done, ``[2]`` fail; other bits 0
+   * - 0x24
+     - ``MBIST_FAIL``
+     - read (release 2.2)
+     - 0x00000000
+     - ``[19:0]`` fail bit of each SRAM; other bits 0
+   * - 0x28
+     - ``MBIST_FIRST``
+     - read (release 2.2)
+     - 0x00000000
+     - first failure; see section Memory test registers
    * - base + 0x00 to + 0x0C
      - ``COEF_INIT0`` to ``COEF_INIT3``
      - read, write (configuration)
@@ -296,14 +317,16 @@ by byte. Reset values are those after a core reset.
      - the partition's active coefficients, Q20.12
 
 The channel words of channel c start at base = 0x40 + 0x30 * c, which is 0x40, 0x70, 0xA0
-and 0xD0 for channels 0 to 3. All other addresses are unmapped (0x1C to 0x3C, and base + 0x28
-and base + 0x2C of each channel).
+and 0xD0 for channels 0 to 3. All other addresses are unmapped. These are 0x2C to 0x3C in
+release 2.2 and 0x1C to 0x3C in earlier releases, and base + 0x28 and base + 0x2C of each
+channel.
 
-``STATUS`` bit 3 is set while a sample is in the top's pipeline or any partition is busy
-(sweep, a sample in its pipeline, a refit, or a readout in flight). Bit 1 is set from the edge
-that accepts the first sample of a wafer until its readout ends. Bit 2 is set from the edge
-that takes a readout command until the last beat has been transferred. ``STATUS`` shows a
-command or a configuration write from the edge after the one that takes it.
+``STATUS`` bit 3 is set while a sample is in the top's pipeline, any partition is busy
+(sweep, a sample in its pipeline, a refit, or a readout in flight) or a memory test runs. Bit 1
+is set from the edge that accepts the first sample of a wafer until its readout ends. Bit 2 is
+set from the edge that takes a readout command until the last beat has been transferred.
+``STATUS`` shows a command, a configuration write or a memory test start from the edge after
+the one that takes it.
 
 ``OVERFLOW``, ``RING_COUNT`` and ``SAMPLE_COUNT`` are cleared when a wafer opens and keep their
 values after its readout until the next wafer opens. The first sample of a wafer counts, so
@@ -323,6 +346,85 @@ later one reads its block code.
 coefficients from the first sample of a wafer, and a refit's result from the sample with index
 512 of the ring that started it.
 
+Memory test registers
+---------------------
+
+Release 2.2 uses the words 0x1C to 0x28 for the memory test of *Gaillardia-HMA specification*,
+section Memory test. A write to ``MBIST_CMD`` starts a test only if its data is the key
+0x4D425354 ("MBST") with all four strobes set, and only with no wafer open, no readout, no clear
+sweep and no test running. Every other write to 0x1C to 0x3C gets SLVERR and changes nothing,
+because a test overwrites every map. The key is not 0xFFFFFFFF, and the result registers read 0
+until a test has been started since the last core reset, so software that does not use the test
+sees these words as in release 2.1.
+
+.. list-table:: ``MBIST_STATUS``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Content
+   * - ``[0]``
+     - running, from the edge that takes the start until done is set
+   * - ``[1]``
+     - done, set when the results are complete
+   * - ``[2]``
+     - fail, 1 when done and any bit of ``MBIST_FAIL`` is set
+   * - ``[31:3]``
+     - 0
+
+.. list-table:: ``MBIST_FAIL``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Content
+   * - ``[3:0]``
+     - coverage banks 0 to 3
+   * - ``[19:4]``
+     - bit 4 + 4c + b for bank b of channel c
+   * - ``[31:20]``
+     - 0
+
+Each bit of ``MBIST_FAIL`` is sticky and belongs to one SRAM, and the bit's index is the SRAM's
+number. Bank 2 of channel 1, for example, is SRAM 10.
+
+.. list-table:: ``MBIST_FIRST``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Content
+   * - ``[31]``
+     - valid, a failure was seen
+   * - ``[28:24]``
+     - SRAM number
+   * - ``[20]``
+     - port that read the failing word, 0 for A and 1 for B
+   * - ``[19]``
+     - background, 0 for checkerboard and 1 for solid
+   * - ``[18:16]``
+     - march element, 0 to 5
+   * - ``[9:0]``
+     - word address
+   * - others
+     - 0
+
+``MBIST_FIRST`` holds the earliest failure in test order, and the pass is 2 x ``[19]`` +
+``[20]``. For example, if bit 0 of word 5 in bank 2 of channel 1 is stuck at 1, the first read
+that fails is element 1 of pass 0, which expects 0xAAAAAAAA there. After the test
+``MBIST_STATUS`` reads 0x00000006, ``MBIST_FAIL`` 0x00000400 and ``MBIST_FIRST`` 0x8A010005.
+A test without a fault ends with 0x00000002, 0 and 0.
+
+``MBIST_FAIL`` and ``MBIST_FIRST`` read 0 until done is 1, and are final then. While a test
+runs, ``COEF_CUR`` reads 0, because the top borrows ``st_coef`` to collect the results. Done and the results stay until the
+next start or core reset. A start clears done, fail, ``MBIST_FAIL`` and ``MBIST_FIRST``, and a
+core reset clears all three registers. A lite reset alone changes none of them.
+
+A start is decided a cycle ahead, as a configuration write is, so ``smp_ready`` is low at the
+edge that takes it (section Sample stream). While a test runs, samples are refused, ``CMD``
+writes and configuration writes get SLVERR, and ``STATUS`` shows busy. Reads are answered as
+usual, except that ``COEF_CUR`` reads 0.
+
 AXI4-Lite handshake
 -------------------
 
@@ -339,9 +441,11 @@ Responses
 ---------
 
 The configuration registers are ``CTRL``, ``COEF_INIT0`` to ``COEF_INIT3``, ``PSCALE`` and
-``LAMBDA``. ``CMD`` is not configuration. The read-only registers are ``STATUS``,
-``OVERFLOW``, ``RING_COUNT``, ``SAMPLE_COUNT``, ``ID`` and ``COEF_CUR0`` to ``COEF_CUR3``. The
-core decides an access from the state before the edge that takes it.
+``LAMBDA``. ``CMD`` and ``MBIST_CMD`` are not configuration. The read-only registers are
+``STATUS``, ``OVERFLOW``, ``RING_COUNT``, ``SAMPLE_COUNT``, ``ID``, ``COEF_CUR0`` to
+``COEF_CUR3``, and in release 2.2 ``MBIST_STATUS``, ``MBIST_FAIL`` and ``MBIST_FIRST``. The
+core decides an access from the state before the edge that takes it. Rows that name the
+memory test apply to release 2.2 only.
 
 .. list-table:: AXI4-Lite responses
    :header-rows: 1
@@ -354,27 +458,39 @@ core decides an access from the state before the edge that takes it.
    * - read of a mapped register
      - core domain out of reset
      - OKAY
-     - register value; ``CMD`` reads 0
+     - register value; ``CMD`` and ``MBIST_CMD`` read 0
    * - read of an unmapped address
      - core domain out of reset
      - OKAY
      - reads 0
    * - write of a configuration register
-     - no wafer open, no readout, no clear sweep
+     - no wafer open, no readout, no clear sweep, no memory test
      - OKAY
      - bytes with their strobe set are written
    * - write of a configuration register
-     - a wafer open, a readout running or the clear sweep running
+     - a wafer open, or a readout, the clear sweep or a memory test running
      - SLVERR
      - none
    * - write of ``CMD``
-     - no readout and no clear sweep running
+     - no readout, no clear sweep and no memory test running
      - OKAY
      - a readout starts if ``wstrb[0]`` and ``wdata[0]`` are both 1, otherwise none
    * - write of ``CMD``
-     - a readout or the clear sweep running
+     - a readout, the clear sweep or a memory test running
      - SLVERR
      - none, whatever the data
+   * - write of ``MBIST_CMD`` with 0x4D425354 and ``wstrb`` 0xF
+     - no wafer open, no readout, no clear sweep, no memory test
+     - OKAY
+     - a memory test starts
+   * - write of ``MBIST_CMD`` with 0x4D425354 and ``wstrb`` 0xF
+     - a wafer open, or a readout, the clear sweep or a memory test running
+     - SLVERR
+     - none
+   * - write of ``MBIST_CMD`` with other data or strobes
+     - any
+     - SLVERR
+     - none
    * - write of a read-only register or an unmapped address
      - any
      - SLVERR
@@ -458,7 +574,9 @@ inside the partition. Edges below are edges of the partition's clock.
    * - ``cfg_addr``
      - in
      - 3
-     - 0 to 3 initial coefficients, 4 ``PSCALE``, 5 ``LAMBDA``
+     - 0 to 3 initial coefficients, 4 ``PSCALE``, 5 ``LAMBDA``; in release 2.2 also 6, which
+       starts a memory test if ``cfg_wdata`` is the key 0x4D425354, and 7, whose
+       ``cfg_wdata[0]`` selects the result word for ``st_coef``
    * - ``cfg_wdata``
      - in
      - 32
@@ -470,7 +588,9 @@ inside the partition. Edges below are edges of the partition's clock.
    * - ``st_coef``
      - out
      - 32
-     - active coefficient ``cfg_coef_sel``, Q20.12, 0 above the order
+     - active coefficient ``cfg_coef_sel``, Q20.12, 0 above the order; in release 2.2 the
+       memory test result word instead, while the last write to word 7 had ``cfg_wdata[0]``
+       at 1
    * - ``ro_req``
      - in
      - 1
@@ -490,7 +610,8 @@ inside the partition. Edges below are edges of the partition's clock.
    * - ``st_busy``
      - out
      - 1
-     - sweep running, a sample in the pipeline, a refit running or a readout in flight
+     - sweep running, a sample in the pipeline, a refit running, a readout in flight, or in
+       release 2.2 a memory test running
    * - ``st_overflow``
      - out
      - 1
@@ -519,7 +640,8 @@ inside the partition. Edges below are edges of the partition's clock.
 The partition applies the pixel and bank rules of the top only through ``sc_addr`` and
 ``sc_weight``, so a bank operation with weight 0 adds 0. ``sc_valid`` and ``bg_valid`` of a
 disabled channel stay 0. ``bg_first`` and ``bg_ring_start`` are ignored unless ``bg_valid`` is
-high.
+high. The fields of the result word are given in *Gaillardia-HMA specification*, section
+Memory test.
 
 
 Pass-through
@@ -652,6 +774,29 @@ Requests that meet
        waits one cycle and opens the wafer with the new value.
    * - Configuration write after a readout has ended
      - OKAY. The value is used from the next wafer.
+   * - Memory test start and a wafer's first sample at the same or neighbouring edges
+     - Never taken at one edge, because ``smp_ready`` is low at the edge that takes the start.
+       A first sample accepted at the edge before, or earlier, opens the wafer, and the start
+       gets SLVERR. Otherwise the start is OKAY, and samples are refused from that edge until
+       the test has ended. A waiting sample then opens a wafer on maps of zeros.
+   * - Memory test start while a test runs
+     - SLVERR. The running test and its results are not affected.
+   * - Memory test start while a wafer is open, a readout runs or the clear sweep runs
+     - SLVERR, no effect. The drain before a readout counts as the readout.
+   * - Readout command or configuration write while a test runs
+     - SLVERR, no effect.
+   * - Register read while a test runs
+     - OKAY. ``STATUS`` reads 0x00000008 and ``MBIST_STATUS`` 0x00000001 (section Memory
+       test registers).
+   * - Memory test with channels disabled
+     - All 20 SRAMs are tested, and every map is zero afterwards, those of disabled channels
+       included.
+   * - Core reset while a test runs
+     - The test stops at once, the clear sweep follows, and every map is zero again. The
+       result registers read 0, and a start is refused until the sweep has ended.
+   * - Lite reset while a test runs
+     - No effect on the test, which runs to its end and keeps its results. A start whose
+       write the core had acknowledged has taken effect (section Resets at the ports).
    * - Samples offered during the drain or the readout
      - Not accepted (``smp_ready`` low).
    * - A readout read and a sample write on the same pixel

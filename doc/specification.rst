@@ -696,25 +696,38 @@ The read-only register ``ID`` tells software which block it is talking to and wh
 It came with release 1.1. Its address and field positions are given in *Gaillardia-HMA
 interface*, section Registers, and its values are these:
 
-.. list-table:: ``ID`` in releases 1.1 and 1.2
+.. list-table:: ``ID`` in releases 1.1 to 2.2
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 15 15 15 15 15
 
    * - Field
      - Release 1.1
      - Release 1.2
+     - Release 2.0
+     - Release 2.1
+     - Release 2.2
    * - block code
      - 0x484D, the ASCII letters "HM"
+     - 0x484D
+     - 0x484D
+     - 0x484D
      - 0x484D
    * - major release number
      - 0x01
      - 0x01
+     - 0x02
+     - 0x02
+     - 0x02
    * - minor release number
      - 0x01
      - 0x02
+     - 0x00
+     - 0x01
+     - 0x02
 
-Release 1.1 therefore reads 0x484D0101 and release 1.2 reads 0x484D0102. In release 1.0 the
-address of ``ID`` was unmapped and read 0, so a block that reads 0 there is a release 1.0 block.
+Release 1.1 therefore reads 0x484D0101 and release 1.2 reads 0x484D0102. Releases 2.0, 2.1 and
+2.2 read 0x484D0200, 0x484D0201 and 0x484D0202. In release 1.0 the address of ``ID`` was
+unmapped and read 0, so a block that reads 0 there is a release 1.0 block.
 
 The register file answers a read of ``ID`` with 0 like an unmapped word, and the lite slave
 puts the identification into the read data of an access whose held address is that of ``ID``.
@@ -728,6 +741,9 @@ Release 1.2 is such a change. It is release 1.1's layout with the release number
 0x0101 to 0x0102 in metal alone. The load nets of bits 0 and 1 moved to their spare ties, so
 bit 0 now comes from a low tie and bit 1 from a high one, and no cell was added, removed or
 moved.
+
+Releases 2.0, 2.1 and 2.2 are new layouts, so each sets its number through ``NUMBER`` (0x0200,
+0x0201 and 0x0202).
 
 
 Clock gating and power
@@ -789,6 +805,222 @@ chains (``scan_in[3:0]``, ``scan_out[3:0]``), which the top takes straight to it
 The top adds four core chains, one lite chain and one pass-through chain, with at most about
 1,200 flops in a chain. The RTL carries the scan ports with ``scan_out`` tied to 0. The port
 map is in *Gaillardia-HMA integration notes*, section Scan chains.
+
+
+Memory test
+===========
+
+Scan reaches none of the 20 SRAMs, so release 2.2 adds a memory built-in self-test. It writes
+and reads every word of every SRAM through the macro's test pins (``A_BIST_*``, ``B_BIST_*``),
+which replace the functional address, data, enables and clock inside the macro while
+``*_BIST_EN`` is 1. No logic is added on the functional paths to the SRAM pins. Software starts
+a test by writing a key to ``MBIST_CMD`` and reads the results in ``MBIST_STATUS``,
+``MBIST_FAIL`` and ``MBIST_FIRST`` (*Gaillardia-HMA interface*, section Memory test
+registers). Apart from these, release 2.2 behaves as release 2.1.
+
+One controller ``hma_mbist`` sits in each partition for its four banks and one in the top for
+the four coverage banks. All five run the same sequence at the same time, so the 20 SRAMs are
+tested together, those of disabled channels included. Each SRAM has its own comparator on the
+registered read data. Port A's read data is captured by the bank's existing read data register,
+and port B's by a capture register of its own at the macro pins, so nothing is added between
+``*_DOUT`` and its capture register. The test pins of each SRAM are driven from registers placed
+at that SRAM. ``*_BIST_CLK`` takes the same gated clock as the port's functional clock pin, and
+``*_BIST_BM`` is held at all ones.
+
+Sequence
+--------
+
+The test runs March C- over all 1024 words of every SRAM, one operation per cycle.
+
+.. list-table:: March C- elements
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Element
+     - Addresses
+     - Operations on each word
+   * - 0
+     - up
+     - write "0"
+   * - 1
+     - up
+     - read "0", write "1"
+   * - 2
+     - up
+     - read "1", write "0"
+   * - 3
+     - down
+     - read "0", write "1"
+   * - 4
+     - down
+     - read "1", write "0"
+   * - 5
+     - up
+     - read "0"
+
+The elements run four times, once in each pass below.
+
+.. list-table:: Passes
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - Pass
+     - Background
+     - Written through
+     - Read through
+   * - 0
+     - checkerboard
+     - port B
+     - port A
+   * - 1
+     - checkerboard
+     - port A
+     - port B
+   * - 2
+     - solid
+     - port B
+     - port A
+   * - 3
+     - solid
+     - port A
+     - port B
+
+The checkerboard "0" is 0x55555555 at an even word address and 0xAAAAAAAA at an odd one, so
+the bits alternate within a word and between neighbouring addresses. Its "1" is the
+complement. The solid "0" is 0x00000000 and its "1" is 0xFFFFFFFF. Each background runs once in
+each direction between the two ports, so both ports' write and read paths are tested. For
+example, in pass 1 element 1 writes 0xAAAAAAAA to word 6 through port A, and element 2 reads it
+back through port B.
+
+A read-then-write element takes two cycles on each word, so a pass takes
+1024 + 4 x 2048 + 1024 = 10,240 operation cycles and the four passes 40,960. The controllers
+add a few tens of cycles, for the idle cycles around each change of ``*_BIST_EN`` and for
+collecting the results, so a test takes about 41,000 core cycles (about 0.36 ms at 115 MHz).
+It must stay under 100,000 core cycles.
+
+A pass leaves every word at its background's "0", and the solid passes come last, so a test
+ends with every word of all 20 SRAMs at zero. No clear sweep is needed afterwards, and a wafer
+can open as soon as the test is done.
+
+Results
+-------
+
+A comparator sets a sticky fail bit for its SRAM on every read that differs from the expected
+word. Each controller also keeps the first failure it sees, with its SRAM, the port that read
+it, the background, the march element and the word address. The pass is 2 x background +
+port, with the background 0 for checkerboard and 1 for solid and the port 0 for A and 1 for B.
+The top merges the five first failures into the earliest in test order, that is by pass, then
+element, then address in the element's direction, and takes the lowest SRAM number on a tie.
+SRAMs are numbered as the bits of ``MBIST_FAIL``, with coverage banks 0 to 3 as SRAMs 0 to 3
+and bank b of channel c as SRAM 4 + 4c + b.
+
+The test detects these faults:
+
+* stuck-at and transition faults of the cells;
+* address decoder faults;
+* idempotent, inversion and state coupling faults between words, which with the two above make
+  the March C- set;
+* coupling between neighbouring bits of one word, through the checkerboard;
+* stuck read data bits of either port and faults in either port's write path, because each
+  port writes in one pass of each background and reads in the other.
+
+It does not detect these:
+
+* faults that show only at particular timing, because no pass puts the ports in contention at
+  speed or reads a word through one port in the cycle that the other port writes it;
+* data retention faults;
+* neighbourhood pattern sensitive faults in general, and coupling between bits of one word
+  other than neighbouring bits;
+* faults in the functional address, data and enable paths in front of the macro pins, which
+  the test does not use (scan and the functional tests cover them);
+* faults that act only through the ``*_DLY`` pins or the bit masks, which the test holds at all
+  ones.
+
+Control, clocks and resets
+--------------------------
+
+A test starts only with no wafer open, no readout, no clear sweep and no test running. While it
+runs the block takes no samples, readout commands or configuration writes. The register rules,
+and what happens where a start meets another request, are given in *Gaillardia-HMA interface*,
+sections Memory test registers and Requests that meet.
+
+While a test runs, every root clock gate (the four partition gates, the coverage gate and the
+front-end gate) is open whatever the channel enables in ``CTRL``. Outside a test the
+controllers' logic sits behind a clock gate with a registered enable, so the controllers add
+little to full load. That gate is also open during a core reset, because ``*_BIST_EN`` takes a
+synchronous reset and needs the clock edges.
+
+The macro switches its internal clock with ``*_BIST_EN``, and the macro's Liberty view has no
+timing arc on that pin. The controller therefore changes ``*_BIST_EN`` of a port only when the
+port's functional and test memory enables (``*_MEN``, ``*_BIST_MEN``) have been low for a full
+cycle and stay low for a full cycle after the change. ``*_BIST_EN`` of both ports rises at the
+start of a test and falls at its end, each time with several idle cycles on either side. Static
+timing cannot check this rule. A testbench assertion on every macro checks it in every run.
+
+A core reset stops a test at once. It clears ``*_BIST_MEN`` asynchronously, while ``*_BIST_EN``
+is cleared by a synchronous reset two or three core edges later, because the enable request is
+cleared asynchronously and then passes two plain flops on its way to the pin. The rule above
+thus holds when the reset arrives right after a read or write, and ``*_BIST_EN`` is low long
+before the clear sweep's first access, which comes after the reset is released. The clear sweep
+follows as after any core reset, so every word of every SRAM is zero again, and the result
+registers read 0. A lite reset alone does not affect a test.
+
+``test_mode`` changes only while the core domain is held in reset, and ``core_rst_n`` stays low
+for at least its minimum length (8 core cycles) after ``test_mode`` falls. The enable flops may
+hold ones from scan, so ``*_BIST_EN`` can pulse for two or three cycles after ``test_mode``
+falls, while every memory enable is held low by the reset. In ``shift``, ``test_mode``
+holds every ``*_BIST_EN`` and ``*_BIST_MEN`` low, as it does the functional enables, and the
+controllers' flops are on the scan chains with the others.
+
+Release 2.2 starts the clear sweep one cycle later than release 2.1. In release 2.1 the bank's
+sweep state reset to active, so port B stayed enabled on word 0 throughout a core reset, and a
+reset in mid-test would have changed ``*_BIST_EN`` next to a live access. The bank now waits in
+reset with port B off, and its first write is at the second edge after the release.
+``smp_ready`` still rises within 1040 core cycles of ``core_rst_n`` rising.
+
+Partition
+---------
+
+The partition keeps release 2.1's ports. Its test starts with a write on the configuration bus
+to word 6 with the key 0x4D425354 as data. Word 6 with any other data does nothing, and so does
+the key during the partition's clear sweep or while its test runs. A write to word 7 with
+``cfg_wdata[0]`` at 1 switches ``st_coef`` to the partition's result word, and a write with
+``cfg_wdata[0]`` at 0 switches it back to the active coefficient that ``cfg_coef_sel`` selects.
+``st_coef`` changes two edges after the edge that captures the write, as it does after
+``cfg_coef_sel``. ``st_busy`` is high from the edge after the one that captures the start
+until the controller has finished. A running test joins ``st_busy``, which keeps the partition's root
+gate open and shows in ``STATUS``.
+
+.. list-table:: Partition result word
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Content
+   * - ``[3:0]``
+     - sticky fail bits of banks 0 to 3
+   * - ``[5:4]``
+     - bank of the first failure
+   * - ``[6]``
+     - port that read the first failure, 0 for A and 1 for B
+   * - ``[7]``
+     - background of the first failure, 0 for checkerboard and 1 for solid
+   * - ``[10:8]``
+     - march element of the first failure, 0 to 5
+   * - ``[20:11]``
+     - word address of the first failure
+   * - ``[31:21]``
+     - 0
+
+The word reads 0 until a test has run since the partition's reset, and the first failure is
+valid only if a fail bit is set.
+
+The top starts its own controller and writes word 6 to all four partitions, whatever the
+channel enables. Eight cycles later it starts to watch ``st_busy``. When its controller has
+finished and ``st_busy`` of all four partitions is low, it writes word 7 with 1, captures the
+four result words six cycles later, writes word 7 with 0, waits six cycles more, merges the
+first failures and only then shows the test as done. A test leaves ``OVERFLOW``,
+``RING_COUNT``, ``SAMPLE_COUNT`` and the configuration as they were.
 
 
 Ports and budgets
