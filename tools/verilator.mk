@@ -12,3 +12,7 @@ verilator_build = $(VERILATE) --binary --timing --assert -Wno-fatal -j $(THREADS
 # $(call verilator_run,BENCH,FOLDER,PLUSARGS): the bench built in FOLDER, every register
 # starting at a value drawn from the seed
 verilator_run = $(2)/V$(1) +verilator+rand+reset+2 +verilator+seed+$(VERILATOR_SEED) $(3)
+
+# $(call verilator_run_zero,BENCH,FOLDER,PLUSARGS): the bench built in FOLDER from a zero start,
+# as the sign-off command runs benches on RTL
+verilator_run_zero = $(2)/V$(1) +verilator+rand+reset+0 +verilator+seed+$(VERILATOR_SEED) $(3)
