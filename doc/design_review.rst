@@ -14,7 +14,8 @@ trial layout at 8.6956 ns and before closure, and case T11 records release 2.0's
 the testbench. Cases P1 to P21 come from a review of the release 2.1 power budget and its one
 design change, write coalescing in the accumulate banks, worked case by case on the bank's RTL,
 its checks and the first layout of release 2.1's partition, before release 2.1 was signed off,
-and case P22 records release 2.1's one change to the testbench. Each fix is part of
+and case P22 records release 2.1's one change to the testbench. Release 2.2, the memory
+test, has a table of its own below. Each fix is part of
 *Gaillardia-HMA specification*, or of the flow where the row says so. The last column names the
 test or run that must cover the case. Test names are runs of the top-level testbench unless
 stated otherwise.
@@ -593,3 +594,170 @@ latency of 15 of 20 cycles, the gate opening before the first sample, the readou
 pin counts on the north, south and partition edges, the AXI4-Lite pins at the channel mouth
 (tight), the port budgets after uncertainty, the pass-through span, and the idle and
 two-channel power estimates (the latter with a thin margin).
+
+
+Release 2.2: memory test
+------------------------
+
+Cases R10 to R13 come from a review of the plan for the memory test, against the requirements,
+the plan, the specification and interface documents, the RTL of release 2.1, the kit's SRAM
+datasheet, Liberty view and behavioural model, and the locked cases. Cases M1 to M10 come from a
+second review of the written specification (sections Memory test and Memory test registers and
+the rules they touch) with the plan, worked edge by edge from the documents without the
+RTL. Cases M11 to M14 were found while the specification and the RTL were written.
+Bench names are files in ``tb/``, and ``name/run`` is a run of a bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - March C- leaves every word at its background's "0". With the checkerboard last, every
+       map held the checkerboard after a test, and the next wafer, or a readout with channels
+       disabled, read it.
+     - high
+     - The checkerboard passes run first and the solid ones last, so every word of all 20
+       SRAMs ends at zero.
+     - ``hma_mbist_tb/clean``: a test with two channels disabled, a readout of every map with
+       all channels enabled, and a wafer compared with the model.
+   * - R11
+     - New ``mb_`` ports on the partition left ``mb_start`` floating in the locked partition
+       bench (unknown ``*_BIST_EN`` in the four-state reset run) and broke the top's scan stub.
+     - high
+     - The partition keeps release 2.1's ports. Its test starts by a configuration write to
+       word 6, busy joins ``st_busy`` and the results come back on ``st_coef`` after a write to
+       word 7.
+     - The locked partition runs and the top's scan run on 2.2's netlists (hma_chan-bist and
+       hma_top-bist sign-off, ``make bist-signoff``), and ``hma_chan_mbist_tb``.
+   * - R12
+     - The datasheet allows no access in the cycle before or after ``*_BIST_EN`` changes, but an
+       asynchronous core reset in an "r0 w1" element cleared it in the cycle after a live read
+       and write.
+     - high
+     - The reset clears ``*_BIST_MEN`` at once and ``*_BIST_EN`` through two plain flops,
+       two or three edges later. ``test_mode`` changes only in reset. An assertion at every
+       macro checks the rule in every RTL run.
+     - ``hma_mbist_tb/resets``: a core reset in successive cycles of one march element, then the
+       sweep and a wafer compared with the model.
+   * - R13
+     - A start decided on the edge that took it could meet a first sample, whose writes the
+       macros then ignored, and a second start during a test had no defined result.
+     - high
+     - A start is decided a cycle ahead with ``smp_ready`` low at its edge, and refused with
+       SLVERR while a test runs.
+     - ``hma_mbist_tb/meet``: a start and a first sample at each relative edge from -2 to +2,
+       and a second start in mid-test.
+   * - M1
+     - Two tests in a row with a fault in the first: nothing said that the controllers clear
+       their sticky bits and first failure, so the second could report stale fails.
+     - medium
+     - A controller clears its fail bits and first failure when its start is taken
+       (specification, section Memory test, Partition).
+     - ``hma_mbist_faults_tb``, a faulty test followed by a clean one.
+   * - M2
+     - The sweep starts a cycle later in release 2.2, and nothing said that ``st_busy``,
+       ``STATUS`` bit 0 and the top's sweep flag stay high through the reset and the waiting
+       cycle. Read otherwise, ``smp_ready`` could rise for a cycle before the sweep and the
+       locked partition case ``resets`` would fail.
+     - medium
+     - A bank counts as sweeping from the reset's assertion to its last sweep write
+       (specification, section Resets), as the bank's RTL does.
+     - Locked partition run ``resets`` and top run ``resets`` on release 2.2.
+   * - M3
+     - A stuck functional address bit at one macro pin escapes both the test, which uses the
+       BIST pins, and scan, which observes nothing whose only load is a macro pin.
+     - medium
+     - Listed as not detected. A functional pattern that reaches every word would catch it;
+       none is defined for production test, which is listed as a weakness.
+     - None (document).
+   * - M4
+     - A partition whose controller never ran returns a zero result word, which read as a pass.
+     - low
+     - The result word has a finished bit, and the top counts a partition without it as failed
+       in all four of its SRAMs.
+     - ``hma_chan_mbist_tb`` (finished bit). The top's handling of a partition that never ran
+       is not exercised by a bench.
+   * - M5
+     - The checkerboard was said to detect coupling between bits of a word, but every write
+       flips all 32 bits together, and the column multiplexing may place logical neighbours
+       apart.
+     - low
+     - The claim is narrowed to state coupling between neighbouring bits of a word.
+     - ``hma_mbist_faults_tb`` (coupling between two bits of a word).
+   * - M6
+     - ``test_mode`` rising a few nanoseconds after a core reset that stops a test forces
+       ``*_BIST_EN`` low next to a live access.
+     - low
+     - ``test_mode`` rises only after ``core_rst_n`` has been low for 8 core cycles.
+     - None (a rule for the integrator, in the integration notes).
+   * - M7
+     - Leaving shift with only the core domain in reset lets state shifted into the lite
+       domain reach the core on its first edge out of reset.
+     - low
+     - All three resets are low whenever ``test_mode`` changes.
+     - ``hma_mbist_tb/scan``.
+   * - M8
+     - For a start caught by a lite reset, the outcome turns on an acknowledge that the ports
+       do not show.
+     - low
+     - The order is free, and software reads ``MBIST_STATUS`` to learn the outcome
+       (interface, section Requests that meet).
+     - None (document).
+   * - M9
+     - Partition rules were missing: a start while ``st_busy`` is high, inputs during a
+       test, the tie between banks, the reset value of the word 7 selection, the result word in
+       mid-test, and the partition's run time.
+     - low
+     - One sentence each in the specification's Partition part, and an assertion in the
+       partition against samples, scatters and readout requests during its test.
+     - ``hma_chan_mbist_tb``.
+   * - M10
+     - The ``*_BIST_EN`` rule gave no edges, the run time no end points, the Readout section
+       did not refuse a command during a test, and the run time was given at 115 MHz beside
+       the 103 MHz clock table.
+     - low
+     - The rule is stated in edges k, k + 1 and k + 2, the run time from the edge that takes
+       the start to the edge that sets done, and the sections are aligned.
+     - The assertion in ``hma_bank_ram``, and ``FIGURE mbist_cycles`` of
+       ``hma_mbist_tb/clean``.
+   * - M11
+     - Release 2.1's bank held port B enabled on word 0 throughout a core reset, since its
+       sweep state reset to active. With the test's enable falling two edges into a reset in
+       mid-test, the macro would switch its clock beside a live write.
+     - high
+     - The bank waits in reset with port B off and writes word 0 at the second edge after the
+       release. ``smp_ready`` still rises within 1040 core cycles.
+     - ``hma_mbist_tb/resets`` with the assertion active, and the locked ``resets`` runs.
+   * - M12
+     - The top borrows ``st_coef`` to collect the results, so a ``COEF_CUR`` read during a test
+       could return a result word.
+     - low
+     - ``COEF_CUR`` reads 0 while a test runs.
+     - ``hma_mbist_tb/refusals``.
+   * - M13
+     - The fail bit and the result words changed during the merge, a few cycles before done.
+     - low
+     - ``MBIST_FAIL`` and ``MBIST_FIRST`` read 0 and fail is 0 until done.
+     - ``hma_mbist_program_tb`` and ``hma_mbist_tb/clean``.
+   * - M14
+     - When ``test_mode`` falls, the enable flops may hold ones from scan, so ``*_BIST_EN`` can
+       pulse.
+     - low
+     - The pulse comes with every memory enable held low by the reset, and ``core_rst_n`` stays
+       low 8 core cycles after ``test_mode`` falls.
+     - ``hma_mbist_tb/scan``.
+
+Checked and found sound in the memory test reviews: a test on an idle block followed by a
+wafer, a start against a wafer, a readout, its drain, the sweep and a running test (a pending
+coalesced write or a running refit cannot exist at a start), a core reset in mid-test against
+the 1040-cycle bound, a lite reset in mid-test, an access in the first cycle after either reset,
+every register kind during a test, the root clock gates and the collection waits, the free
+words 6 and 7 of the locked partition cases and the 0xFFFFFFFF writes of the locked top cases,
+the enable pulse on leaving shift, the run time, the result encoding and its example, the
+partition's pin space, the cells against the ceilings, the BIST pins' setup and hold, the read
+arc of a BIST read with both clock pins on one leaf, and the port B capture register.

@@ -415,7 +415,9 @@ that fails is element 1 of pass 0, which expects 0xAAAAAAAA there. After the tes
 ``MBIST_STATUS`` reads 0x00000006, ``MBIST_FAIL`` 0x00000400 and ``MBIST_FIRST`` 0x8A010005.
 A test without a fault ends with 0x00000002, 0 and 0.
 
-``MBIST_FAIL`` and ``MBIST_FIRST`` read 0 until done is 1, and are final then. While a test
+``MBIST_FAIL`` and ``MBIST_FIRST`` read 0 until done is 1, and are final then. A partition
+whose controller did not run to its end shows all four of its bits set in ``MBIST_FAIL``, and
+``MBIST_FIRST`` does not name it. While a test
 runs, ``COEF_CUR`` reads 0, because the top borrows ``st_coef`` to collect the results. Done and the results stay until the
 next start or core reset. A start clears done, fail, ``MBIST_FAIL`` and ``MBIST_FIRST``, and a
 core reset clears all three registers. A lite reset alone changes none of them.
@@ -787,7 +789,8 @@ Requests that meet
      - SLVERR, no effect.
    * - Register read while a test runs
      - OKAY. ``STATUS`` reads 0x00000008 and ``MBIST_STATUS`` 0x00000001 (section Memory
-       test registers).
+       test registers). A read served at the edge that takes the start still shows the
+       state before it.
    * - Memory test with channels disabled
      - All 20 SRAMs are tested, and every map is zero afterwards, those of disabled channels
        included.
@@ -797,6 +800,9 @@ Requests that meet
    * - Lite reset while a test runs
      - No effect on the test, which runs to its end and keeps its results. A start whose
        write the core had acknowledged has taken effect (section Resets at the ports).
+   * - Lite reset while a start is being written
+     - The order is free. The start may have been taken though its response is lost, so
+       software reads ``MBIST_STATUS`` to learn whether a test runs.
    * - Samples offered during the drain or the readout
      - Not accepted (``smp_ready`` low).
    * - A readout read and a sample write on the same pixel

@@ -129,8 +129,11 @@ A reset of one domain alone has these effects:
 * A core reset clears the sample pipelines, the ring sums and refit state, the wafer state,
   the overflow flags and counters, and sets the configuration registers to their reset
   values. When it is released, the clear sweep writes zero to all 1024 words of all 20
-  banks, whatever the channel enables. The sweep starts on the first cycle after the reset is
-  released at the bank and takes 1024 cycles of port B writes. ``smp_ready`` stays low until
+  banks, whatever the channel enables. The sweep takes 1024 cycles of port B writes. Its
+  first write is at the first edge after the reset is released at the bank, and in release 2.2
+  at the second (section Memory test). A bank counts as sweeping from the assertion of the
+  reset to its last sweep write, so ``st_busy``, ``STATUS`` bit 0 and the top's own sweep flag
+  are 1 through the reset and the sweep without a gap. ``smp_ready`` stays low until
   every bank has finished, which the top knows from its own sweep and from ``st_busy`` of all
   four partitions. It rises no later than 1040 core cycles after ``core_rst_n`` rises.
 * A lite reset returns the AXI4-Lite slave to idle and keeps the configuration.
@@ -654,8 +657,8 @@ sample. A first sample that found the engine busy would abandon the refit in pro
 Readout
 =======
 
-A readout command is taken when ``CMD`` bit 0 is written with 1, unless a readout or the clear
-sweep runs. It is also taken with no wafer open, and then sends maps of zeros. When the
+A readout command is taken when ``CMD`` bit 0 is written with 1, unless a readout, the clear
+sweep or a memory test runs. It is also taken with no wafer open, and then sends maps of zeros. When the
 command is taken, ``smp_ready`` falls on the next cycle, and the sequencer waits until no
 sample is left in any pipeline stage of the top or the partitions. It then sends map 0
 (coverage) and then the map of each enabled channel c as map c + 1, in increasing c. A sample
@@ -895,7 +898,8 @@ back through port B.
 A read-then-write element takes two cycles on each word, so a pass takes
 1024 + 4 x 2048 + 1024 = 10,240 operation cycles and the four passes 40,960. The controllers
 add a few tens of cycles, for the idle cycles around each change of ``*_BIST_EN`` and for
-collecting the results, so a test takes about 41,000 core cycles (about 0.36 ms at 115 MHz).
+collecting the results. From the edge that takes the start to the edge that sets done, a test
+takes about 41,000 core cycles, which is 0.36 ms at release 2.0's core period of 8.6956 ns.
 It must stay under 100,000 core cycles.
 
 A pass leaves every word at its background's "0", and the solid passes come last, so a test
@@ -920,7 +924,9 @@ The test detects these faults:
 * address decoder faults;
 * idempotent, inversion and state coupling faults between words, which with the two above make
   the March C- set;
-* coupling between neighbouring bits of one word, through the checkerboard;
+* state coupling between neighbouring bits of one word, through the checkerboard, which puts
+  both values on each pair of neighbouring bits (the bits are neighbours in the word, and the
+  macro's column multiplexing may place them apart in the array);
 * stuck read data bits of either port and faults in either port's write path, because each
   port writes in one pass of each background and reads in the other.
 
@@ -929,10 +935,14 @@ It does not detect these:
 * faults that show only at particular timing, because no pass puts the ports in contention at
   speed or reads a word through one port in the cycle that the other port writes it;
 * data retention faults;
-* neighbourhood pattern sensitive faults in general, and coupling between bits of one word
-  other than neighbouring bits;
-* faults in the functional address, data and enable paths in front of the macro pins, which
-  the test does not use (scan and the functional tests cover them);
+* neighbourhood pattern sensitive faults in general, and idempotent or inversion coupling
+  between bits of one word, since every write changes all 32 bits together;
+* faults in the functional address, data, enable, bit mask and clock pins of both ports and in
+  the macro's input stage behind them, which the test does not use. Scan observes the logic in
+  front of those pins only where it also feeds a flop, so a stuck functional address bit at a
+  macro pin escapes both. A functional pattern would catch it, a wafer whose samples reach
+  every word of every bank, read out and compared with the model. No such pattern is defined
+  for production test, and this is a known weakness;
 * faults that act only through the ``*_DLY`` pins or the bit masks, which the test holds at all
   ones.
 
@@ -953,7 +963,9 @@ synchronous reset and needs the clock edges.
 The macro switches its internal clock with ``*_BIST_EN``, and the macro's Liberty view has no
 timing arc on that pin. The controller therefore changes ``*_BIST_EN`` of a port only when the
 port's functional and test memory enables (``*_MEN``, ``*_BIST_MEN``) have been low for a full
-cycle and stay low for a full cycle after the change. ``*_BIST_EN`` of both ports rises at the
+cycle and stay low for a full cycle after the change. In edges of the port's clock: if
+``*_BIST_EN`` changes between edges k and k + 1, both enables are low at edges k, k + 1 and
+k + 2. ``*_BIST_EN`` of both ports rises at the
 start of a test and falls at its end, each time with several idle cycles on either side. Static
 timing cannot check this rule. A testbench assertion on every macro checks it in every run.
 
@@ -965,8 +977,11 @@ before the clear sweep's first access, which comes after the reset is released. 
 follows as after any core reset, so every word of every SRAM is zero again, and the result
 registers read 0. A lite reset alone does not affect a test.
 
-``test_mode`` changes only while the core domain is held in reset, and ``core_rst_n`` stays low
-for at least its minimum length (8 core cycles) after ``test_mode`` falls. The enable flops may
+``test_mode`` changes only while all three resets are held low. It rises only after
+``core_rst_n`` has been low for its minimum length (8 core cycles), so that a test stopped by
+the reset has dropped ``*_BIST_EN`` first, and ``core_rst_n`` stays low for at least that long
+after ``test_mode`` falls. The lite and pass-through resets are held low across the change as
+well, so that no state shifted into those domains reaches the core. The enable flops may
 hold ones from scan, so ``*_BIST_EN`` can pulse for two or three cycles after ``test_mode``
 falls, while every memory enable is held low by the reset. In ``shift``, ``test_mode``
 holds every ``*_BIST_EN`` and ``*_BIST_MEN`` low, as it does the functional enables, and the
@@ -983,13 +998,15 @@ Partition
 
 The partition keeps release 2.1's ports. Its test starts with a write on the configuration bus
 to word 6 with the key 0x4D425354 as data. Word 6 with any other data does nothing, and so does
-the key during the partition's clear sweep or while its test runs. A write to word 7 with
+the key during the partition's clear sweep or while its test runs. The top sends word 6 only
+while ``st_busy`` is low, and no sample, scatter or readout request reaches the partition
+while its test runs (an assertion in the partition checks the latter). A write to word 7 with
 ``cfg_wdata[0]`` at 1 switches ``st_coef`` to the partition's result word, and a write with
 ``cfg_wdata[0]`` at 0 switches it back to the active coefficient that ``cfg_coef_sel`` selects.
-``st_coef`` changes two edges after the edge that captures the write, as it does after
-``cfg_coef_sel``. ``st_busy`` is high from the edge after the one that captures the start
-until the controller has finished. A running test joins ``st_busy``, which keeps the partition's root
-gate open and shows in ``STATUS``.
+The selection resets to the coefficient. ``st_coef`` changes two edges after the edge that
+captures the write, as it does after ``cfg_coef_sel``. ``st_busy`` is high from the edge after
+the one that captures the start until the controller has finished, which keeps the partition's
+root gate open and shows in ``STATUS``. The partition's test takes about 40,990 core cycles.
 
 .. list-table:: Partition result word
    :header-rows: 1
@@ -1009,17 +1026,23 @@ gate open and shows in ``STATUS``.
      - march element of the first failure, 0 to 5
    * - ``[20:11]``
      - word address of the first failure
-   * - ``[31:21]``
+   * - ``[21]``
+     - finished, a test has run to its end since the partition's reset
+   * - ``[31:22]``
      - 0
 
-The word reads 0 until a test has run since the partition's reset, and the first failure is
-valid only if a fail bit is set.
+The word reads 0 until a test has been started since the partition's reset. A start clears the
+controller's fail bits and first failure, and the word is live while the test runs, with bit 21
+low. The first failure is valid only if a fail bit is set. When two banks fail on the same
+operation, the lower bank is kept.
 
 The top starts its own controller and writes word 6 to all four partitions, whatever the
 channel enables. Eight cycles later it starts to watch ``st_busy``. When its controller has
 finished and ``st_busy`` of all four partitions is low, it writes word 7 with 1, captures the
 four result words six cycles later, writes word 7 with 0, waits six cycles more, merges the
-first failures and only then shows the test as done. A test leaves ``OVERFLOW``,
+first failures and only then shows the test as done. A partition whose word lacks the finished
+bit counts as failed in all four of its SRAMs, without a first failure of its own, so a
+controller that never ran cannot pass. A test leaves ``OVERFLOW``,
 ``RING_COUNT``, ``SAMPLE_COUNT`` and the configuration as they were.
 
 
