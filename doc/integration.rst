@@ -1044,3 +1044,133 @@ Open or not run at release 2.1:
   SRAM's cycle time stays unchecked, as at release 2.0.
 - Release 2.1's RTL files in ``rtl/release-2.1/`` are whole copies as well, of release 2.0's
   bank and release number.
+
+
+Release 2.2: memory test
+========================
+
+Scan reaches none of the 20 SRAMs, so release 2.2 adds a memory built-in self-test that the
+tester or the host starts and reads over AXI4-Lite. All 20 SRAMs are tested together through
+the macros' test pins, those of disabled channels included, with March C- in four passes
+(*Gaillardia-HMA specification*, section Memory test). The block keeps release 2.1's pins and
+outline, and apart from the test it behaves as release 2.1. ``ID`` reads 0x484D0202.
+
+Running the test
+----------------
+
+A test starts only with no wafer open, no readout, no clear sweep and no test running, so it
+is best run straight after a core reset:
+
+#. Wait until ``STATUS`` (0x08) bit 0 is clear, which ends the clear sweep at most 1040 core
+   cycles after ``core_rst_n`` rises.
+#. Write the key 0x4D425354 to ``MBIST_CMD`` (0x1C) with all four strobes. The test starts when
+   the write is answered OKAY. SLVERR means that nothing started, because the data or strobes
+   were wrong or the block was busy.
+#. Poll ``MBIST_STATUS`` (0x20) until bit 1 (done) is set.
+#. Read ``MBIST_FAIL`` (0x24) and ``MBIST_FIRST`` (0x28).
+
+While the test runs, ``MBIST_STATUS`` reads 0x00000001 and ``STATUS`` 0x00000008, and
+``smp_ready`` is low. A second start, ``CMD`` writes and configuration writes get SLVERR, and
+reads are answered as usual. The test ends with every word of every SRAM at zero, so a wafer
+can open as soon as done is set, and ``OVERFLOW``, ``RING_COUNT``, ``SAMPLE_COUNT`` and the
+configuration keep their values.
+
+.. list-table:: Results of a test
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Register
+     - Pass
+     - Bit 0 of word 5 in bank 2 of channel 1 stuck at 1
+   * - ``MBIST_STATUS``
+     - 0x00000002
+     - 0x00000006, done and fail
+   * - ``MBIST_FAIL``
+     - 0x00000000
+     - 0x00000400, SRAM 10
+   * - ``MBIST_FIRST``
+     - 0x00000000
+     - 0x8A010005: valid, SRAM 10, read through port A, checkerboard, element 1, word 5
+
+Each bit of ``MBIST_FAIL`` belongs to one SRAM. Coverage bank b is SRAM b, and bank b of
+channel c is SRAM 4 + 4c + b. ``MBIST_FIRST`` holds the first failure in test order, with
+the valid bit in ``[31]``, the SRAM in ``[28:24]``, the port that read it in ``[20]`` (0 for A),
+the background in ``[19]`` (0 for checkerboard), the march element in ``[18:16]`` and the word
+address in ``[9:0]``. In the example, element 1 of the first pass expects 0xAAAAAAAA at the odd
+word 5 and reads 0xAAAAAAAB. The fields are defined in *Gaillardia-HMA interface*, section
+Memory test registers.
+
+The results stay until the next start or core reset. A core reset in mid-test stops the test,
+the clear sweep follows and the results read 0 again. A lite reset alone does not affect a
+test.
+
+Run time
+--------
+
+A test takes about 41,000 core cycles and must stay under 100,000. The memory test program
+bench (*Top-level testbench*, section Release 2.2 memory test program), run in Verilator on the
+committed program, saw done set between 40,996 and 41,030 core cycles after the start, which is
+0.357 ms at 115 MHz. The whole program, from the release of the resets through the clear sweep
+to its last read, took 42,210 core cycles (0.367 ms).
+
+The test enable rule
+--------------------
+
+The macro switches its internal clock with ``*_BIST_EN``, and the macro's Liberty view has no
+timing arc on that pin, so neither the block's static timing nor the chip's can check the
+switch. The controllers therefore change ``*_BIST_EN`` of a port only when the port's
+functional and test memory enables (``*_MEN``, ``*_BIST_MEN``) have been low for a full cycle
+and stay low for a full cycle after the change. An assertion on every macro, in the RTL's SRAM
+wrapper, checks this at every core edge of every RTL run and stops the run when it fails. The
+netlists carry no assertions, so gate-level runs do not check the rule.
+
+``test_mode``
+-------------
+
+``test_mode`` must change only while ``core_rst_n`` is held low, and ``core_rst_n`` must stay
+low for at least 8 core cycles after ``test_mode`` falls. Scan can leave ones in the test
+enable registers, so ``*_BIST_EN`` may pulse for two or three cycles after ``test_mode`` falls,
+and the reset holds every memory enable low while it does. In ``shift`` mode ``test_mode``
+holds every ``*_BIST_EN`` and ``*_BIST_MEN`` low. The rule adds to release 2.1's, which already
+asks for a core reset before a run in ``func`` after ``test_mode``.
+
+Changes from release 2.1
+------------------------
+
+What differs for the integrator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Release 2.2
+   * - registers
+     - ``MBIST_CMD`` (0x1C), ``MBIST_STATUS`` (0x20), ``MBIST_FAIL`` (0x24) and
+       ``MBIST_FIRST`` (0x28) are new, and 0x2C to 0x3C stay unmapped. Every write to 0x1C
+       to 0x3C other than a start gets SLVERR, as in release 2.1, and the result words read 0
+       until a test has been started since the last core reset.
+   * - ``COEF_CUR``
+     - reads 0 while a test runs, because the top collects the results over the partitions'
+       coefficient outputs
+   * - ``smp_ready``
+     - low while a test runs, and in the cycle before the edge that takes a start, as before a
+       configuration write
+   * - clear sweep
+     - starts one cycle later than in release 2.1, because a bank now waits in reset with port
+       B off. ``smp_ready`` still rises within 1040 core cycles of ``core_rst_n`` rising.
+   * - ``test_mode``
+     - changes only in reset, with 8 core cycles of reset after it falls (above)
+   * - pins and outline
+     - release 2.1's, with the same pins and pin order
+
+Replaying the test program
+--------------------------
+
+``tests/cases/mbist_program.txt`` holds the test as a production tester applies it after a
+core reset. Each line is a read or write with its expected data and response, a poll with its
+bound, or a wait. ``tests/gen_mbist_program.py`` writes the file, and its format is given in
+the script and in *Top-level testbench*, section Release 2.2 memory test program. The poll
+bounds are the specification's, with time for two reads added, so a tester can take each line
+over as its own bus cycles. ``make bist-program`` builds the bench in Verilator and replays the
+committed program on the RTL. The bench replays another file given as ``+program=PATH``.
