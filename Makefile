@@ -237,6 +237,7 @@ ifndef CHECKS_LAYOUT
 -include flow/metal.mk
 -include flow/release2.mk
 -include flow/release21.mk
+-include flow/release22.mk
 -include flow/power_budget.mk
 -include flow/power_compare.mk
 endif

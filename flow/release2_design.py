@@ -2,12 +2,15 @@
 """Design description of release 2.0, the 115 MHz speed grade, or of a later release on it,
 from a description of release 1.0 or 1.2.
 
-    release2_design.py BASE OUT --copy DIR [--sdc FILE ...] [--rtl FOLDER ...]
+    release2_design.py BASE OUT --copy DIR [--sdc FILE ...] [--rtl FOLDER ...] [--add-before NAME=FILE ...]
 
 RTL files come from the first --rtl folder (rtl/release-2.0/ if none is given) that holds a file
-of the same name, and from rtl/ otherwise. Testbench, cases and model come from DIR, the patched copy of release 1.2's
-with release 2.0's patches applied. The clocks get release 2.0's periods and targets; the sign-off
-command gives each bench run the first clock's period as +period_ns. Every path that the result names must exist.
+of the same name, and from rtl/ otherwise. A file that a later release adds to its RTL, one of
+its own or one that only the bench read before, goes in with --add-before ahead of every RTL or
+bench file called NAME, and once in the RTL it leaves the bench. Testbench, cases and model come
+from DIR, the patched copy of release 1.2's with release 2.0's patches applied. The clocks get
+release 2.0's periods and targets; the sign-off command gives each bench run the first clock's
+period as +period_ns. Every path that the result names must exist.
 """
 import argparse
 import json
@@ -46,6 +49,8 @@ def main():
                         help="a file that the bench reads ahead of its own, such as cell models")
     parser.add_argument("--rtl", action="append", default=[],
                         help="a folder of whole RTL files that replace their namesakes, first found wins")
+    parser.add_argument("--add-before", action="append", default=[], metavar="NAME=FILE",
+                        help="a file that a release adds, read ahead of the file called NAME")
     args = parser.parse_args()
     if args.rtl:
         RELEASE_RTL[:] = args.rtl
@@ -59,6 +64,26 @@ def main():
     bench["files"] = args.bench_first + [copy_path(args.copy, strip(path)) for path in bench["files"]]
     bench["data"] = [copy_path(args.copy, strip(path)) for path in bench["data"]]
     design["model"] = copy_path(args.copy, strip(design["model"]))
+
+    # Files that the release adds
+    for entry in args.add_before:
+        anchor, _, path = entry.partition("=")
+        if not anchor or not path:
+            raise SystemExit(f"release2_design FAIL: --add-before {entry} is not NAME=FILE")
+        added = os.path.basename(path)
+        found = 0
+        for files in (design["files"], bench["files"]):
+            places = [index for index, name in enumerate(files) if os.path.basename(name) == anchor]
+            if places and any(os.path.basename(name) == added for name in files):
+                raise SystemExit(f"release2_design FAIL: {added} is named already")
+            for index in reversed(places):
+                files.insert(index, path)
+            found += len(places)
+        if not found:
+            raise SystemExit(f"release2_design FAIL: no file {anchor} to add {path} before")
+        # A bench file that the RTL now holds is read once, as RTL
+        if path in design["files"]:
+            bench["files"] = [name for name in bench["files"] if os.path.basename(name) != added]
 
     for clock in design["clocks"]:
         old, new = PERIODS[clock["port"]]

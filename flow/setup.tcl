@@ -48,7 +48,8 @@ proc read_constraints {} {
 proc set_sram_hold_margin {} {
   global sram_master hold_uncertainty hold_margin sram_hold_margin
   set macros [get_cells -filter "ref_name == $sram_master"]
-  set clock_pins [get_pins -of_objects $macros -filter "name == A_CLK || name == B_CLK"]
+  # Release 2.2 clocks the test pins as well, from the same net
+  set clock_pins [get_pins -of_objects $macros -filter "name == A_CLK || name == B_CLK || name == A_BIST_CLK || name == B_BIST_CLK"]
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $clock_pins
 
   # Release 2.1 gives the port registers (every input is registered in a *_q register) a hold

@@ -57,7 +57,7 @@ set die [$block getDieArea]
 set root_x [expr {[[[$block findInst u_chan0] getBBox] xMax] + [dbu 350.0]}]
 set root_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set gates [lsort [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match u_clock_control.* [$inst getName]]} continue
   $inst getName
 }]]
 if {[llength $gates] != 6} { error "expected 6 root clock gates, found [llength $gates]" }
@@ -118,6 +118,41 @@ while {1} {
   estimate_parasitics -placement
 }
 puts [format "lite clock: %d delay cells, %.3f ns from the core registers" $lite_delays $gap]
+
+# Memory test clock
+# Release 2.2's coverage banks take their test registers from a gate of their own below the
+# coverage gate, so that tree starts one gate later and ends earlier than the SRAMs' clock pins.
+# Port B's read data is captured there, 7.8 ns after the SRAM's clock, and with the two trees
+# apart from the coverage gate on, the derate costs the path about 0.15 ns. Delay cells at that
+# gate's output bring its capture registers to 0.2 ns after the mean arrival at the SRAMs'
+# clock pins, which the comparator's paths from the port A registers can spare.
+set test_gate [$block findInst u_coverage.u_test_gate.u_cell]
+if {$test_gate ne "NULL"} {
+  set test_root [[$test_gate findITerm GCLK] getNet]
+  set capture_pins [lmap pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {![string match u_coverage.g_bank*u_ram.b_word* [get_full_name $pin]]} continue
+    set pin
+  }]
+  set sram_pins [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filter "name == B_CLK"] {
+    if {![string match u_coverage.* [get_full_name $pin]]} continue
+    set pin
+  }]
+  if {[llength $capture_pins] != 128 || [llength $sram_pins] != 4} {
+    error "memory test clock: [llength $capture_pins] capture registers and [llength $sram_pins] SRAM clock pins"
+  }
+  set test_delays 0
+  while {1} {
+    set gap [expr {[mean_arrival $sram_pins] + 0.2 - [mean_arrival $capture_pins]}]
+    if {$gap < 0.05 || $test_delays >= 8} break
+    set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : $gap > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $cell -net [$test_root getName] -buffer_name test_delay -net_name test_delay_net
+    incr test_delays
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "memory test clock: %d delay cells, capture registers %.3f ns short of 0.2 ns after the SRAM clock pins" \
+    $test_delays $gap]
+}
 
 # Pass-through clock
 # One tree feeds both stages at the two ends of the die. Its balance is reported and held to
