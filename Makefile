@@ -44,13 +44,25 @@ CHAN_SETUP_MARGIN ?=
 CHAN_PORT_HOLD_MARGIN ?=
 # Hold margin at the SRAMs' pins, where it is set (0.1 ns otherwise)
 CHAN_SRAM_HOLD_MARGIN ?=
+# Clock tree cell, where one alone is set (buf_4, buf_8 and buf_16 otherwise)
+CHAN_CLOCK_BUFFER ?=
+# Hold margin of the first register of each scan chain, where it is set
+CHAN_SCAN_HOLD_MARGIN ?=
+# Hold margin of every register, where it is set (0.03 ns otherwise)
+CHAN_HOLD_MARGIN ?=
 CHAN_ENV = FLOW_DESIGN=hma_chan THREADS=$(THREADS) FLOW_SDC=$(CHAN_SDC)_flow.sdc \
   $(if $(CHAN_SETUP_MARGIN),FLOW_SETUP_MARGIN=$(CHAN_SETUP_MARGIN)) \
   $(if $(CHAN_PORT_HOLD_MARGIN),FLOW_PORT_HOLD_MARGIN=$(CHAN_PORT_HOLD_MARGIN)) \
-  $(if $(CHAN_SRAM_HOLD_MARGIN),FLOW_SRAM_HOLD_MARGIN=$(CHAN_SRAM_HOLD_MARGIN))
+  $(if $(CHAN_SRAM_HOLD_MARGIN),FLOW_SRAM_HOLD_MARGIN=$(CHAN_SRAM_HOLD_MARGIN)) \
+  $(if $(CHAN_CLOCK_BUFFER),FLOW_CLOCK_BUFFER=$(CHAN_CLOCK_BUFFER)) \
+  $(if $(CHAN_SCAN_HOLD_MARGIN),FLOW_SCAN_HOLD_MARGIN=$(CHAN_SCAN_HOLD_MARGIN)) \
+  $(if $(CHAN_HOLD_MARGIN),FLOW_HOLD_MARGIN=$(CHAN_HOLD_MARGIN))
 CHAN_MARGINS = $(if $(CHAN_SETUP_MARGIN),--set "margin=$(CHAN_SETUP_MARGIN)") \
   $(if $(CHAN_PORT_HOLD_MARGIN),--set "port_hold=$(CHAN_PORT_HOLD_MARGIN)") \
-  $(if $(CHAN_SRAM_HOLD_MARGIN),--set "sram_hold=$(CHAN_SRAM_HOLD_MARGIN)")
+  $(if $(CHAN_SRAM_HOLD_MARGIN),--set "sram_hold=$(CHAN_SRAM_HOLD_MARGIN)") \
+  $(if $(CHAN_CLOCK_BUFFER),--set "clock_buffer=$(CHAN_CLOCK_BUFFER)") \
+  $(if $(CHAN_SCAN_HOLD_MARGIN),--set "scan_hold=$(CHAN_SCAN_HOLD_MARGIN)") \
+  $(if $(CHAN_HOLD_MARGIN),--set "hold=$(CHAN_HOLD_MARGIN)")
 # Corners of the stages from the clock tree on, slow first
 CHAN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 

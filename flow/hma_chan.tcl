@@ -81,6 +81,9 @@ set sync_first_stage_pattern {*stage1*}
 # Leaf clusters of 8 at most, the cells' fanout limit. The skew bound is below the 194 ps
 # (2% of the period) that the port registers may lie from the mean arrival.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Release 2.2 builds its tree of one cell (FLOW_CLOCK_BUFFER), since on its placement the
+# builder took buf_8 and buf_16 for 144 cells where release 2.1's took buf_4, for 0.4 mW more
+if {[info exists ::env(FLOW_CLOCK_BUFFER)]} { set clock_buffers [list $::env(FLOW_CLOCK_BUFFER)] }
 set clock_cluster_size 8
 set clock_max_skew 0.15
 
@@ -93,6 +96,9 @@ set setup_margin 0.05
 # repair's global-route estimate
 if {[info exists ::env(FLOW_SETUP_MARGIN)]} { set setup_margin $::env(FLOW_SETUP_MARGIN) }
 set hold_margin 0.03
+# Release 2.2 repairs all hold to a wider margin (FLOW_HOLD_MARGIN), since scan paths between
+# neighbouring registers kept only 0.093 ns at sign-off with 0.03
+if {[info exists ::env(FLOW_HOLD_MARGIN)]} { set hold_margin $::env(FLOW_HOLD_MARGIN) }
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
 # Release 2.1 raises it (FLOW_SRAM_HOLD_MARGIN) so that the partition keeps 0.1 ns of hold at

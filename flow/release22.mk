@@ -26,7 +26,11 @@ BIST_VARS = BUILD=$(BIST) R2=$(BIST) CHECKS_LAYOUT=release-2.2 THREADS=$(BIST_TH
   CHAN_SDC=constraints/hma_chan_fast TOP_SDC_BASE=constraints/hma_top_fast \
   CHAN_SIGNOFF=signoff/hma_chan_bist.toml TOP_SIGNOFF=signoff/hma_top_bist.toml CHAN_RUN_NAME=hma_chan-bist \
   FLAT_CORE_PERIOD=8.6956 FLAT_LITE_PERIOD=17.3912 FLAT_CORE_SHORT=7.6956 FLAT_LITE_SHORT=15.3912 FLAT_CORE_HALF=4.3478 \
-  $(R2_CLOSURE) $(LP_CLOSURE)
+  $(R2_CLOSURE) $(LP_CLOSURE) $(BIST_CLOSURE)
+# Closure of the partition as release 2.1's, with a clock tree of buf_4 alone (flow/hma_chan.tcl)
+# the port registers' hold margin at the head of each scan chain too, and 0.07 ns of hold margin
+# everywhere else, so that the partition keeps 0.1 ns of hold at sign-off
+BIST_CLOSURE = CHAN_CLOCK_BUFFER=sg13g2_buf_4 CHAN_SCAN_HOLD_MARGIN=0.13 CHAN_HOLD_MARGIN=0.07
 
 .PHONY: bist-src bist-function
 

@@ -62,6 +62,32 @@ proc set_sram_hold_margin {} {
     set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(FLOW_PORT_HOLD_MARGIN) - $hold_margin}] $port_pins
     puts "port hold margin: $::env(FLOW_PORT_HOLD_MARGIN) ns on [llength $port_pins] clock pins"
   }
+
+  # Release 2.2 gives the same to the first register of each scan chain, whose scan input
+  # comes straight from a port and kept only 0.097 ns at sign-off
+  if {[info exists ::env(FLOW_SCAN_HOLD_MARGIN)]} {
+    set head_pins {}
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+      if {![string match scan_in* [$bterm getName]]} continue
+      set nets [list [$bterm getNet]]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm X] getNet]
+          } else {
+            lappend head_pins [get_pins [$inst getName]/CLK]
+          }
+        }
+      }
+    }
+    if {[llength $head_pins] == 0} { error "scan hold margin: no register on a scan input found" }
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(FLOW_SCAN_HOLD_MARGIN) - $hold_margin}] $head_pins
+    puts "scan hold margin: $::env(FLOW_SCAN_HOLD_MARGIN) ns on [llength $head_pins] clock pins"
+  }
 }
 
 proc save_stage {name} {

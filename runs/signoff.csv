@@ -14,6 +14,21 @@ hma_chan,setup_slack_ns,1.22459
 hma_chan,synth_cells,18729
 hma_chan,timed_endpoints,17964
 hma_chan,wire_length_um,1.16605e+06
+hma_chan-bist,bench_accumulate_end_ns,70372.9
+hma_chan-bist,bench_accumulate_start_ns,9500.9
+hma_chan-bist,bench_cycles,7000
+hma_chan-bist,cell_area_um2,417136
+hma_chan-bist,core_area_um2,2.68124e+06
+hma_chan-bist,die_area_um2,2.71003e+06
+hma_chan-bist,excepted_endpoints,0
+hma_chan-bist,exceptions,4
+hma_chan-bist,hold_slack_ns,0.092932
+hma_chan-bist,period_ns,8.6956
+hma_chan-bist,power_mw,30.5599
+hma_chan-bist,setup_slack_ns,0.071447
+hma_chan-bist,synth_cells,19943
+hma_chan-bist,timed_endpoints,21038
+hma_chan-bist,wire_length_um,1.31141e+06
 hma_chan-fast,bench_accumulate_end_ns,70364.2
 hma_chan-fast,bench_accumulate_start_ns,9492.2
 hma_chan-fast,bench_cycles,7000

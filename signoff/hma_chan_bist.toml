@@ -76,11 +76,17 @@ files = ["tb/hma_chan_mbist_tb.sv"]
 plusargs = ["+test=start", "+test=ignored"]
 
 # Planted faults in the memory test: the comparator and the controller's address counter.
-# Each must fail the memory test bench, which passes without it.
+# Each must fail the injected-fault runs of the memory test (make bist-faults), which pass
+# without it. The memory test benches above count at a release neither for the bench check nor
+# for coverage, so the faults are judged by those runs, which locate every injected fault.
 [[fault]]
+name = "comparator_bit"
 patch = "tests/faults/bist_compare_bit.patch"
-fails = "bench"
+command = "make bist-faults THREADS=4"
+says = "bist-faults FAIL"
 
 [[fault]]
+name = "address_short"
 patch = "tests/faults/bist_address_short.patch"
-fails = "bench"
+command = "make bist-faults THREADS=4"
+says = "bist-faults FAIL"
