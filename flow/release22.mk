@@ -198,3 +198,38 @@ bist-program-negative: bist-program
 	  tail -n 3 $(BIST_BENCHES)/program/damaged.log; echo "$@ FAIL: a wrong expected MBIST_STATUS passed"; exit 1; fi
 	@grep -m 1 '^BENCH FAIL' $(BIST_BENCHES)/program/damaged.log
 	@echo "$@ PASS: the damaged program failed"
+
+# Power and static drop during a memory test: each level's power check on the test's run of the
+# memory test bench, from the edge that starts the test to the one that ends it, the partition
+# in place as channel 0 and the top with each partition at that figure; then the drop of both
+# levels at 1.25 times that power, and the current of each supply tap
+CHAN_SIGNOFF_BIST := signoff/hma_chan_bist.toml
+TOP_SIGNOFF_BIST := signoff/hma_top_bist.toml
+BIST_TEST_WINDOW = -D power_run=test=power -D power_from=test_start_ns -D power_to=test_end_ns
+.PHONY: bist-test-power
+
+bist-test-power: $(BIST_SRC)/design_top.json
+	@mkdir -p $(BIST)/signoff
+	@signoff run $(CHAN_SIGNOFF_BIST) --only power,ir -j $(THREADS) -D build=$(BIST) $(BIST_TEST_WINDOW) \
+	  -D chan_design=$(BIST_SRC)/design_chan_in_top_test.json --out $(BIST)/signoff/hma_chan-test \
+	  > $(BIST)/signoff/hma_chan-test.log 2>&1; tail -n 2 $(BIST)/signoff/hma_chan-test.log
+	@grep -q '^PASS  power' $(BIST)/signoff/hma_chan-test.log || { echo "$@ FAIL: the partition's test power run"; exit 1; }
+	@$(PYTHON) flow/test_power.py config $(TOP_SIGNOFF_BIST) hma_chan $(BIST)/signoff/hma_chan-test/report.json \
+	  $(BIST)/signoff/hma_top_bist_test.toml
+	@signoff run $(BIST)/signoff/hma_top_bist_test.toml --only power,ir -j $(THREADS) -D build=$(BIST) $(BIST_TEST_WINDOW) \
+	  -D top_design=$(BIST_SRC)/design_top_test.json --out $(BIST)/signoff/hma_top-test \
+	  > $(BIST)/signoff/hma_top-test.log 2>&1; tail -n 2 $(BIST)/signoff/hma_top-test.log
+	@grep -q '^PASS  power' $(BIST)/signoff/hma_top-test.log || { echo "$@ FAIL: the top's test power run"; exit 1; }
+	@$(PYTHON) flow/test_power.py drop $(BIST)/signoff/hma_chan-test/report.json $(BIST)/signoff/hma_top-test/report.json
+	@$(PYTHON) flow/tap_current.py $(TOP_SIGNOFF_BIST) $(BIST)/signoff/hma_top-test
+
+# The drop check must fail on a top run whose drop is raised to 1.5% a rail
+.PHONY: bist-test-power-test
+bist-test-power-test:
+	@mkdir -p $(BIST)/negative
+	@$(PYTHON) -c "import json, re, sys; report = json.load(open(sys.argv[1])); \
+	  [item.update(text=re.sub(r'^\s*[0-9.]+ %', '1.5 %', item['text'])) for item in report['checks']['ir']['items']]; \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(BIST)/signoff/hma_top-test/report.json $(BIST)/negative/test_drop.json
+	@if $(PYTHON) flow/test_power.py drop $(BIST)/signoff/hma_chan-test/report.json $(BIST)/negative/test_drop.json \
+	  > $(BIST)/negative/test_drop.log; then cat $(BIST)/negative/test_drop.log; echo "$@ FAIL: a drop of 1.5% a rail passed"; exit 1; fi
+	@grep -m 1 FAIL $(BIST)/negative/test_drop.log; echo "$@ PASS: a raised drop failed"

@@ -114,9 +114,9 @@ extra_rules = false
 # testbench's workload over the same window, so that the drop includes the partitions'
 # current: without this entry the top's power report gave each partition 0 W. The figure is
 # power_mw of that run rounded to 0.01 mW, which make signoff checks before the top's run
-# starts (power-macro). The figure is still release 2.1's partition in release 2.1's top, and
-# is measured again on release 2.2's partition in release 2.2's top.
-macro_mw.hma_chan = 30.50
+# starts (power-macro). It is release 2.2's partition in release 2.2's top. The memory test's
+# power runs (make bist-test-power) count the partition at its test figure in a copy of this file.
+macro_mw.hma_chan = 30.29
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
