@@ -140,15 +140,16 @@ plusargs = ["+program=tests/cases/mbist_program.txt"]
 # Planted faults in the memory test: the comparator and the controller's address counter.
 # Each must fail the injected-fault runs of the memory test (make bist-faults), which pass
 # without it. The memory test benches above count at a release neither for the bench check nor
-# for coverage, so the faults are judged by those runs, which locate every injected fault.
+# for coverage, so the faults are judged by those runs, which locate every injected fault. The
+# command drops the make variables of a make signoff around it, which would name another build.
 [[fault]]
 name = "comparator_bit"
 patch = "tests/faults/bist_compare_bit.patch"
-command = "make bist-faults THREADS=4"
+command = "env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make bist-faults THREADS=4"
 says = "bist-faults FAIL"
 
 [[fault]]
 name = "address_short"
 patch = "tests/faults/bist_address_short.patch"
-command = "make bist-faults THREADS=4"
+command = "env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make bist-faults THREADS=4"
 says = "bist-faults FAIL"
