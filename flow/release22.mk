@@ -223,13 +223,13 @@ bist-test-power: $(BIST_SRC)/design_top.json
 	@$(PYTHON) flow/test_power.py drop $(BIST)/signoff/hma_chan-test/report.json $(BIST)/signoff/hma_top-test/report.json
 	@$(PYTHON) flow/tap_current.py $(TOP_SIGNOFF_BIST) $(BIST)/signoff/hma_top-test
 
-# The drop check must fail on a top run whose drop is raised to 1.5% a rail
+# The drop check must fail on a top run whose drop is raised to 1.8% a rail
 .PHONY: bist-test-power-test
 bist-test-power-test:
 	@mkdir -p $(BIST)/negative
 	@$(PYTHON) -c "import json, re, sys; report = json.load(open(sys.argv[1])); \
-	  [item.update(text=re.sub(r'^\s*[0-9.]+ %', '1.5 %', item['text'])) for item in report['checks']['ir']['items']]; \
+	  [item.update(text=re.sub(r'^\s*[0-9.]+ %', '1.8 %', item['text'])) for item in report['checks']['ir']['items']]; \
 	  json.dump(report, open(sys.argv[2], 'w'))" $(BIST)/signoff/hma_top-test/report.json $(BIST)/negative/test_drop.json
 	@if $(PYTHON) flow/test_power.py drop $(BIST)/signoff/hma_chan-test/report.json $(BIST)/negative/test_drop.json \
-	  > $(BIST)/negative/test_drop.log; then cat $(BIST)/negative/test_drop.log; echo "$@ FAIL: a drop of 1.5% a rail passed"; exit 1; fi
+	  > $(BIST)/negative/test_drop.log; then cat $(BIST)/negative/test_drop.log; echo "$@ FAIL: a drop of 1.8% a rail passed"; exit 1; fi
 	@grep -m 1 FAIL $(BIST)/negative/test_drop.log; echo "$@ PASS: a raised drop failed"

@@ -141,15 +141,16 @@ plusargs = ["+program=tests/cases/mbist_program.txt"]
 # Each must fail the injected-fault runs of the memory test (make bist-faults), which pass
 # without it. The memory test benches above count at a release neither for the bench check nor
 # for coverage, so the faults are judged by those runs, which locate every injected fault. The
-# command drops the make variables of a make signoff around it, which would name another build.
+# command drops the variables of a make signoff around it (flow/fresh_make.sh), which would name
+# another build and leave the release 2.2 targets out.
 [[fault]]
 name = "comparator_bit"
 patch = "tests/faults/bist_compare_bit.patch"
-command = "env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make bist-faults THREADS=4"
+command = "bash flow/fresh_make.sh bist-faults THREADS=4"
 says = "bist-faults FAIL"
 
 [[fault]]
 name = "address_short"
 patch = "tests/faults/bist_address_short.patch"
-command = "env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make bist-faults THREADS=4"
+command = "bash flow/fresh_make.sh bist-faults THREADS=4"
 says = "bist-faults FAIL"
