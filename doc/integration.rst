@@ -1113,6 +1113,19 @@ committed program, saw done set between 40,996 and 41,030 core cycles after the 
 0.357 ms at 115 MHz. The whole program, from the release of the resets through the clear sweep
 to its last read, took 42,210 core cycles (0.367 ms).
 
+Power and supply current during a test
+--------------------------------------
+
+Every SRAM works in every cycle of a test, so the block draws more than at full load. The
+sign-off command's power check on the memory test bench's ``power`` run, from the edge that
+starts the test to the one that ends it (``make bist-test-power``, run bist-test-power-1 on
+release 2.2's working layouts), gave 45.43 mW for a partition in place and 240.26 mW for the
+block with each partition at that figure, against 174.62 mW at full load. The static drop at
+1.25 times that power, both levels added, is 0.652% on VDD and 0.596% on VSS, within the 2% per
+rail, so all 20 SRAMs are tested at once. Each supply tap carries 9.5 to 50.4 mA during a test,
+63.0 mA at most at 1.25 times, and each rail 200.2 mA; the two taps in the middle of the north
+and south edges carry the most.
+
 The test enable rule
 --------------------
 
@@ -1127,8 +1140,9 @@ netlists carry no assertions, so gate-level runs do not check the rule.
 ``test_mode``
 -------------
 
-``test_mode`` must change only while ``core_rst_n`` is held low, and ``core_rst_n`` must stay
-low for at least 8 core cycles after ``test_mode`` falls. Scan can leave ones in the test
+``test_mode`` must change only while all three resets are held low, rise only after
+``core_rst_n`` has been low for 8 core cycles, and ``core_rst_n`` must stay low for at least 8
+core cycles after ``test_mode`` falls. Scan can leave ones in the test
 enable registers, so ``*_BIST_EN`` may pulse for two or three cycles after ``test_mode`` falls,
 and the reset holds every memory enable low while it does. In ``shift`` mode ``test_mode``
 holds every ``*_BIST_EN`` and ``*_BIST_MEN`` low. The rule adds to release 2.1's, which already

@@ -98,3 +98,15 @@ placed-power-2,19f94a1,hma_chan (releases 2.0 and 2.1),placement and routing,,,,
 checks-lp-1,4fdb74e,release 2.1 RTL,function,,,,,,,,make lp-write-latency lp-bank-review lp-bank-counts lp-benches-verilator lp-benches-verilator-negative lp-test-mode-reset lp-test-mode-reset-negative THREADS=2: all PASS; Verilator result lines equal to the simulator's but the clear and sweep write count; 12 random starts with 60 of 240 skip counts at 6 or 7 held the bound after a core reset
 ci-lp-2,19f94a1,all,CI,,,,,,,,clean clone: 16 passed 0 failed in 1331 s beside run release-14
 release-14,16d0500,all (releases 1.0 to 1.2),sign-off,0.924,0.000,0.110,0 (lane 0),0,,,third clean clone beside release-13 and release-15: make signoff WITHOUT_R2=1 WITHOUT_LP=1 in 11109 s and make handoff WITHOUT_R2=1 WITHOUT_LP=1 in 28 s exit 0: SIGNOFF PASS at the release bars for hma_chan (30 passed) hma_top (31) hma_top-eco (32) and hma_top-metal (32); 8 layouts rebuilt as released; own checks and negative cases PASS
+bist-benches-1,a39ddb4,release 2.2 RTL,function,,,,,,,,make bist-faults bist-program bist-program-negative THREADS=4: 6 fault runs PASS with 25 faults located and one listed as missed; tester's program replayed in 40996 to 41030 cycles; damaged program failed at line 14
+bist-place-chan-1,5ab9ce5,hma_chan (release 2.2),placement,0.003,0.000,-0.552,,,1456456,19943,make bist-place-chan: SRAM read path into bank 2's read data register; 54.4% utilization; placed checks PASS in both modes
+bist-route-2,475bd6d,hma_top (release 2.2),route,-0.047,-0.380,0.106,0,,,20166,coverage bank 2's port B capture register on the test clock against its SRAM's B_CLK across trees parted at the coverage gate; fixed by delay cells at the test gate's output (two cells)
+try-chan-workload-1,475bd6d,hma_chan (release 2.2),power,,,,,,,,partition in place at full load 31.268 mW over its goal of 31.25 (tree of 116 buf_8 and 28 buf_16); with a tree of buf_4 alone 30.388 mW
+nonrelease-chan-1,bbe6653,hma_chan (release 2.2),function,,,,,,,,signoff --only coverage mutants at the ordinary bars with the memory test bench: lines 98.75% branches 97.9%; mutants 25 of 30 (fail) and 17 of 20
+nonrelease-top-1,bbe6653,hma_top (release 2.2),function,,,,,,,,signoff --only coverage mutants at the ordinary bars with the memory test benches: lines 98.1% branches 97.6%; mutants 22 of 30 (fail) and 17 of 20
+ci-bist-1,bbe6653,all,CI,,,,,,,,clean clone with CI_THREADS=4 beside layout runs: 16 passed 0 failed in 1929 s
+bist-work-1,74b63e4,hma_chan (release 2.2),sign-off,0.086,0.000,0.092,0,0,416757,19943,make -k release-2.2 in the working tree: SIGNOFF FAIL 28 passed; failed coverage and mutants (open) and faults (command inside make found no target); 30.47 mW own bench; 30.29 mW in place; release 1.0 layouts rebuilt identical for the drop-in
+bist-work-1,74b63e4,hma_top (release 2.2),sign-off,0.146,0.000,0.109,0,0,535484,20166,SIGNOFF FAIL 25 passed; failed coverage mutants gatesim (BIST_EN assertion from random starts) slack (partition view minimum period 8.715 ns) levels faults record; 174.62 mW; drop 0.452% and 0.459%; flat timing func slow -0.013 ns in u_chan3
+try-faults-1,0cc0ee5,hma_chan (release 2.2),faults,,,,,,,,signoff --only faults at the ordinary bars: both planted faults fail make bist-faults (PASS)
+ci-bist-2,0cc0ee5,all,CI,,,,,,,,clean clone with CI_THREADS=4 beside run bist-work-1: 16 passed 0 failed in 1969 s
+bist-test-power-1,74b63e4,both levels (release 2.2),power,,,,,,,,make bist-test-power: partition 45.43 mW in place and top 240.26 mW during a memory test; drop at 1.25 x VDD 0.652% VSS 0.596% (limit 2%); taps 9.5 to 50.4 mA; negative case PASS at 1.8%

@@ -1,0 +1,166 @@
+==============================================
+Release 2.2: memory test of all 20 SRAMs
+==============================================
+
+Release 2.2 is release 2.1 with a memory built-in self-test (*Gaillardia-HMA specification*,
+section Memory test). ``make bist-TARGET`` runs release 1.0's stages for it in ``build/bist``
+(``flow/release22.mk``) with release 2.0's constraints, and the sign-off configurations are
+``signoff/hma_chan_bist.toml`` (``hma_chan-bist``) and ``signoff/hma_top_bist.toml``
+(``hma_top-bist``), with goals of at most 31.25 mW and 177.2 mW on ``power_mw``.
+
+Function
+========
+
+The memory test benches ran on the RTL in Verilator from a zero start (``tb/README.rst``). All
+15 runs passed: ``hma_mbist_tb`` clean, refusals, meet, resets, scan and power,
+``hma_chan_mbist_tb`` start, ignored and power, and ``hma_mbist_faults_tb`` cells, decoder,
+coupling, ports, merge and shift. The clean run measured 41,015 core cycles from the start to
+done, and the test program bench 40,996 to 41,030 from the write to the poll that saw done
+(``make bist-program``). ``make bist-faults`` located 25 injected faults and listed one as
+missed: a state coupling between bits 4 and 6 of one word, which both backgrounds write with
+equal values. ``make bist-program-negative`` failed a copy of the program whose expected
+``MBIST_STATUS`` was 0x6 at line 14.
+
+Placement
+=========
+
+The partition placed with its scan flops, uncertainty and 5% OCV at +0.003 ns of setup at the
+slow corner (the read path of bank 2, ``A_DOUT[1]`` into its read data register), within the
+bound of 5% of the period, at 54.4% utilization. A first draft of the port B capture register
+had an enable, which put two gates between ``B_DOUT`` and the register (placed +0.106 ns on that
+path); the register now loads on every edge of the test clock, which is gated off outside a
+test.
+
+Routing and closure
+===================
+
+First top route (bist-route-2): setup -0.047 ns at ``u_coverage.g_bank[2].u_bank.u_ram.b_word[30]``.
+The capture register sits on the coverage banks' test clock, a gate below the coverage gate,
+and the SRAM's ``B_CLK`` on the coverage gate's own tree. The two trees part at the coverage
+gate, so 5% OCV on about 1.6 ns of separate tree on each side cost the path about 0.15 ns
+beyond the 0.115 ns by which bank 2's capture registers were early. The top's clock step now
+puts delay cells at the test gate's output until its capture registers arrive 0.2 ns after the
+mean arrival at the coverage SRAMs' clock pins (two cells); the top then routed at +0.028 ns.
+
+The first top clock step also stopped on its own check, which counted seven ``sg13g2_slgcp_1``
+cells as root gates; the memory test's gate in ``u_coverage`` is not one. Root gates are now
+those under ``u_clock_control``, which selects the same six in every earlier release.
+
+Partition power and hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - layout
+     - in-place full load
+     - own bench
+     - worst hold (fast)
+   * - tree of buf_4, buf_8 and buf_16, hold margin 0.03 ns
+     - 31.268 mW (try-chan-workload)
+     - 31.442 mW (signoff-chan-bist-1)
+     - +0.097 ns, scan input into a chain head
+   * - tree of buf_4 alone, margin 0.03 ns
+     - 30.388 mW
+     - 30.560 mW (record-chan)
+     - +0.093 ns
+   * - buf_4, margin 0.07 ns, 0.13 ns at chain heads
+     - not measured
+     - 30.466 mW
+     - +0.092 ns, scan path between refit registers
+   * - buf_4, margin 0.12 ns
+     - 30.359 mW
+     - 30.532 mW
+     - +0.048 ns, port B write data of bank 1
+
+The first layout missed the partition goal of 31.25 mW by 0.02 mW in place. Against release
+2.1 the clock took 0.40 mW more and the SRAMs 0.33 mW more. The SRAMs' share is their
+``*_BIST_CLK`` pins, now on the functional clock as the plan requires. The clock's share came
+from the tree builder, which on this placement took 116 buf_8 and 28 buf_16 where release
+2.1's partition had 28 and 12, the choice that *Gaillardia-HMA release 2.1 power budget* records
+for release 2.0. A tree of buf_4 alone took the partition to 30.39 mW in place, below release
+2.1's 30.50 mW.
+
+The partition's hold target of 0.1 ns was missed in all three attempts. With the default margin
+the worst was a scan input into the head of chain 1. A margin of 0.13 ns at the four chain heads
+cured that path, and scan paths between neighbouring registers were left at 0.092 to 0.094 ns
+with a margin of 0.07 ns. A margin of 0.12 ns moved the port B inputs of bank 1 to 0.048 ns,
+since the repair at global route no longer matched the routed layout there. The released layout
+is the one with the 0.07 ns margin.
+
+Sign-off in the working tree (run bist-work-1)
+==============================================
+
+``make -k release-2.2`` on the working tree of commit 74b63e4 (with the fault command of 0cc0ee5
+put in before the top's run) rebuilt release 1.0's partition and top for the drop-in, both
+identical to the released layouts (DEF SHA-256 f933f3ec58e3 and 86b903d09b88), so the flow's
+changes for release 2.2 leave release 1.0's layouts as they were. The release ties gave 0x0202
+and the drop-in passed at both levels.
+
+The partition at the release bars (bist-work-1, ``build/bist/signoff/hma_chan``)::
+
+    SIGNOFF FAIL hma_chan-bist (not signed off): 28 passed; failed: coverage, mutants, faults
+
+Setup +0.086 ns (bank 3's ``A_DOUT[0]`` into its read data register), hold +0.092 ns, 30.47 mW
+on its own testbench (goal 31.25 mW), DRC and LVS clean, drop 0.044% and 0.059%. The faults
+check could not run its command inside ``make``: the copy's make inherited the release's make
+variables and found no ``bist-faults`` target. The same check alone at the ordinary bars passed
+(try-faults: both planted faults fail ``make bist-faults``, which passes without them), and the
+command now runs through ``flow/fresh_make.sh``, which drops those variables.
+
+The top at the release bars (bist-work-1, ``build/bist/signoff/hma_top``)::
+
+    SIGNOFF FAIL hma_top-bist (not signed off): 25 passed; failed: coverage, mutants, gatesim, slack,
+    levels, faults, record
+
+Setup +0.146 ns, hold +0.109 ns, 174.62 mW (goal 177.2 mW), DRC and LVS clean, drop 0.452% and
+0.459%. Besides coverage and mutants, which only the locked testbench decides at a release, and
+the partition's run that the levels check reads:
+
+- ``slack``: the partition's timing view gives a minimum period of 8.715 ns at ``core_clk``,
+  0.0195 ns over the period. The partition's own run times its worst path, the SRAM read into
+  bank 3's read data register, at +0.086 ns. On that path the SRAM's clock pin is reached
+  0.18 ns after the register's, through a tree of buf_4 alone whose first level drives 165 fF;
+  release 2.1's view gave 8.431 ns. The next attempt is a tree that reaches the SRAM clock pins
+  no later than their read data registers.
+- ``gatesim``: the top's gate-level runs simulate the partitions by their RTL, and from random
+  and all-ones starts the ``*_BIST_EN`` assertion fired in the first edges of the reset, before
+  the reset had reached the registers that drive the pins. A guard that judges only edges next to
+  one with the reset high (the reset holds every enable low) was tried on the RTL: the locked
+  top bench's idle and resets runs pass from three random starts and from ones, and a copy with
+  release 2.1's fault R12 (the enable cleared at once by the reset) still fails the memory test
+  bench's resets run. It waits for the next layout.
+- ``faults``: as at the partition. ``record``: no rows yet for ``hma_top-bist``.
+
+Power and drop during a memory test (``make bist-test-power``)
+--------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - partition
+     - top
+   * - power during a test, from start to done
+     - 45.43 mW in place
+     - 240.26 mW, each partition at 45.43 mW
+   * - static drop at 1.25 x that power, both levels added
+     - VDD 0.048%, VSS 0.057%
+     - VDD 0.652%, VSS 0.596% (limit 2%)
+   * - supply tap current
+     -
+     - 9.5 to 50.4 mA, 63.0 mA at most at 1.25 x; 200.2 mA a rail
+
+The plan estimated about 290 mW and 0.9%. The partitions are tested together, since the drop
+is well within the limit. ``make bist-test-power-test`` failed a top run whose drop was raised
+to 1.8% a rail.
+
+Flat timing (``make bist-flat-timing`` in bist-work-1) failed at the slow corner in function
+mode by 0.013 ns, inside ``u_chan3`` from ``u_background.residual_step[10][5]`` to
+``g_bank[2].u_bank.read_term[24]`` (6.108 ns of logic in 29 cells and 1.128 ns in three repair
+buffers); hold there was +0.236 ns. Release 2.1 met it at +0.035 ns. Both misses at the top's
+level, this one and the view's minimum period, come from the partition's layout with the tree
+of buf_4 alone, which saved 0.9 mW. The next layout keeps larger cells in the tree's upper
+levels and buf_4 at the leaves, and brings the SRAM clock pins no later than their read data
+registers.

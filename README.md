@@ -1,7 +1,7 @@
 # Gaillardia-HMA
 
 Gaillardia-HMA is the haze map accumulator of an unpatterned-wafer scanner's processing ASIC,
-built in IHP SG13G2 at 103 MHz (releases 1.0 to 1.2) and at 115 MHz (releases 2.0 and 2.1). It takes one haze sample per core cycle, turns its polar
+built in IHP SG13G2 at 103 MHz (releases 1.0 to 1.2) and at 115 MHz (releases 2.0 to 2.2). It takes one haze sample per core cycle, turns its polar
 position into a pixel of a 64 x 64 wafer map with bilinear weights, adds the weights into a
 coverage map and, for each of four detector channels, adds the haze less a radial background
 into that channel's map. The background polynomial is refitted by recursive least squares at
@@ -12,9 +12,34 @@ neighbours through two pipeline stages on its own clock.
 The top level `hma_top` holds four copies of the hardened partition `hma_chan`, one per channel,
 and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverage).
 
-![Routed top level: four partitions around the spine](doc/layout_top.png)
+![Routed top level of release 2.2: four partitions around the spine](doc/layout_top.png)
 
 ## Status
+
+**Release 2.2** is release 2.1 with a memory built-in self-test of all 20 SRAMs through the
+macros' own BIST pins: March C- on every word, checkerboard then solid background, each written
+through one port and read through the other and then the other way round, in about 41,000 core
+cycles (*Gaillardia-HMA specification*, section Memory test). Software starts it with a key
+written to `MBIST_CMD` (0x1C) and reads running, done, fail, one fail bit per SRAM and the first
+failure in three more words (*Gaillardia-HMA interface*, section Memory test registers).
+Everything else that a user sees is release 2.1's: function, clocks, limits, pins and outline
+(`make bist-dropin` passes), and `ID` reads 0x484D0202. One controller `hma_mbist` sits in each
+partition and one in the top, behind clock gates of their own, and the partition keeps its
+ports: its test starts by a configuration write to word 6. The plan's review cases R10 to R13
+and the specification's review cases M1 to M14 are in `doc/design_review.rst`. Both levels have
+layouts of their own in `build/bist` (`rtl/release-2.2/`, `flow/release22.mk`), judged by
+`hma_chan-bist` and `hma_top-bist`; the closure record is `runs/release22.rst`.
+Release 2.2 is **not signed off**. In run bist-work-1 at the release bars the partition passed
+28 checks and the top 25. Open are coverage and mutants at both levels, which at a release only
+the locked testbenches decide, and these never start a memory test (the memory test benches
+cover the controllers at the ordinary bars, and starting a test from the locked ones would take
+a change to a locked file); the partition's timing view, whose minimum period is 0.0195 ns over
+the top's clock period; and the top's gate-level runs, in which the `*_BIST_EN` assertion of the
+partitions' RTL fired from random starts before the reset had acted. Each stands in `tb/pending`
+with its cause and next step. The full-load and memory test power, the drop during a test, the
+drop-in, DRC and LVS pass. The partition's hold target of 0.1 ns was missed in three attempts.
+No release run on a clean clone has been made, and release 2.2's layouts have not joined the
+released ones.
 
 **Release 2.1** is release 2.0 with less power: the same function, clocks, limits and drop-in,
 `ID` reading 0x484D0201, and one measure. A bank skips its port B write when the next
@@ -239,6 +264,36 @@ figures within 2% of these.
 | mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 16 of 20 | 26 of 30 and 17 of 20 |
 | `ID` read | 0x484D0201 OKAY | | every read in testbench runs `registers` and `resets` |
 
+### Release 2.2
+
+Release 2.2's figures come from run bist-work-1 (`make -k release-2.2` in the working tree of
+commit 74b63e4, `build/bist/signoff/hma_chan` and `hma_top`) and the runs that a row names;
+`runs/release22.rst` holds them with their causes.
+
+| target | limit or goal | partition `hma_chan`, release 2.2 | top `hma_top`, release 2.2 |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS at the release bars | **FAIL**, 28 passed; coverage and mutants open (`tb/pending`), faults not run inside `make` (passed alone, try-faults) | **FAIL**, 25 passed; coverage, mutants, the partition view's minimum period and the gate-level runs open (`tb/pending`), levels on the partition's run, faults as at the partition, record not written yet |
+| full-load power at 115 MHz | partition <= 31.25 mW, top <= 177.2 mW (goals) | 30.47 mW on its own testbench (goal passed), 30.29 mW in place | 174.62 mW with the pass-through (goal passed) |
+| power during a memory test | measured | 45.43 mW in place | 240.26 mW (`make bist-test-power`) |
+| static IR drop at 1.25 x test power | 2% per rail, both levels added | VDD 0.048%, VSS 0.057% | VDD 0.652%, VSS 0.596% in all |
+| current per supply tap during a test | | | 9.5 to 50.4 mA, 63.0 mA at most at 1.25 x; 200.2 mA a rail |
+| clock periods | `core_clk` 8.6956 ns, `lite_clk` 17.3912 ns | 8.6956 ns (goal passed) | both goals passed; the partition view's minimum period 8.715 ns fails `slack` by 0.0195 ns |
+| setup slack, slow corner, 5% OCV | >= 0 | +0.086 ns (SRAM read into bank 3's read data register) | +0.146 ns |
+| flat timing across the hierarchy | >= 0 in both modes at both corners | | func slow: setup **-0.013 ns** inside `u_chan3` (`residual_step` into a bank's `read_term`, 29 cells of logic), hold +0.236 ns (`make bist-flat-timing`, bist-work-1) |
+| placed setup, slow corner | within 5% of the period | +0.003 ns at 54.4% (bist-place-chan) | |
+| hold slack, fast corner | >= 0; partition >= 0.1 ns | +0.092 ns, **missed** in three attempts (best +0.097 ns) | +0.109 ns |
+| static IR drop at full load | 0.4% / 1.2% | VDD 0.044%, VSS 0.059% | VDD 0.452%, VSS 0.459% |
+| memory test run time | < 100,000 core cycles | 40,990 cycles (`hma_chan_mbist_tb` start) | 41,015 cycles (`hma_mbist_tb` clean); 40,996 to 41,030 from the tester's write (`make bist-program`) |
+| injected faults located | every fault of the list | | 25 of 25 listed faults with SRAM, port, element and address; a coupling between two bits of a word that are not neighbours is missed, as specified (`make bist-faults`) |
+| planted faults | each fails a passing test | both fail `make bist-faults` (try-faults) | as the partition |
+| outline, pins, pin order, partition and SRAM places, supply taps | release 1.0's | equal (`make bist-dropin`) | equal (`make bist-dropin`) |
+| release ties | one a bit with an abutting open spare | | 16 of 16, giving 0x0202 (`make bist-spares`) |
+| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass |
+| testbench coverage | 90% lines and branches | 92.1% and 88.4% by the locked testbench (release bars); 98.8% and 97.9% with the memory test bench (nonrelease-chan-1) | 89.5% and 88.0% by the locked testbench; 98.1% and 97.6% with the memory test benches (nonrelease-top-1) |
+| mutants caught | 85% of 30, 70% of 20 | 20 of 30 and 12 of 20 by the locked testbench; 25 of 30 and 17 of 20 with the memory test bench (nonrelease-chan-1) | 21 of 30 and 13 of 20 by the locked testbench; 22 of 30 and 17 of 20 with the memory test benches (nonrelease-top-1) |
+| cells | estimate 17,000 / 13,000 | 19,943 synthesized | 20,166 own cells synthesized |
+| `ID` read | 0x484D0202 OKAY | | every read in testbench runs `registers` and `resets`, and the tester's program |
+
 ## Size
 
 The plan estimated about 81,000 cells: 17,000 in each partition and 13,000 in the top. The
@@ -254,6 +309,44 @@ registers (2,500) and the coverage banks (1,700). The figures and their runs are
 runs/synthesis.rst. The design is neither padded nor cut to come nearer the estimate.
 
 ## Closed, open and not run
+
+Release 2.2: the specification of the memory test and its review (cases R10 to R13 and M1 to
+M14), the model's register-level behaviour, the RTL, the memory test benches, the injected
+faults, the tester's program, both levels' layouts with their power goals, the drop-in and the
+release ties are done. Open or not run for release 2.2:
+
+- Coverage and mutants at the release bars (`tb/pending`): only the locked testbenches count
+  there, and they never start a test. At the partition's release run the locked testbench alone
+  reached 92.1% of lines and 88.4% of branches and caught 20 of 30 mutants and 12 of 20 in
+  control logic; with the memory test bench at the ordinary bars (run nonrelease-chan-1) 98.8%,
+  97.9%, 25 of 30 and 17 of 20. The five survivors there are four in release 2.1's refit,
+  background and divider code and the memory test's clock gate held open, which no port shows.
+- The partition's hold target of at least 0.1 ns: +0.097 ns on the first layout (whose power
+  was over its goal), +0.092 ns on the layout kept, +0.048 ns with a wider repair margin
+  (`runs/release22.rst`). The sign-off bar of 0 is met.
+- The `*_BIST_EN` rule rests on an assertion at every macro in the RTL runs. Static timing
+  can't check it, and the netlists carry no assertion. The top's gate-level runs simulate the
+  partitions by their RTL, and there, from random and all-ones starts, the assertion fired in
+  the first edges of the reset, before the reset had reached the registers that drive the pins
+  (`hma_top-bist:gatesim` in `tb/pending`). A guard that judges only edges next to one with the
+  reset high passed the locked top bench from three random starts and from ones, and still
+  caught review case R12's fault; it is not in the RTL yet (`runs/release22.rst`).
+- Flat timing across the hierarchy misses by 0.013 ns at the slow corner in the partition's
+  weighting path (`u_background.residual_step` into a bank's `read_term`), which release 2.1
+  met at +0.035 ns. Flat timing reads the partition's paths with the layout tool's
+  extraction, about 0.4 ns slower than its own sign-off.
+- The partition's timing view gives a minimum period 0.0195 ns over the period
+  (`hma_top-bist:slack:...` in `tb/pending`), from the SRAM read path, on which the buf_4 tree
+  reaches the SRAM's clock pin later than its read data register.
+- The test detects neither a fault at a macro's functional pins nor one in its input stage
+  behind them (review case M3), and no functional pattern that reaches every word is defined
+  for production test. A state coupling between bits of one word that are not neighbours is
+  missed (one case of `make bist-faults`).
+- A partition whose controller never finishes is reported as failed in all four SRAMs, which no
+  bench exercises. Release 2.1's bank review bench was not run on release 2.2's bank, whose
+  sweep starts a cycle later and which has new ports.
+- No release run on clean clones has been made, so release 2.2's layouts are not among the
+  released ones, and `make signoff` and `make handoff` do not build it yet.
 
 Release 2.1: the power budget with its review (cases P1 to P22), the write coalescing, both
 levels' layouts and sign-off configurations with their power goals, the strict latency bound
@@ -409,8 +502,8 @@ missing. From a clean checkout:
     make handoff       # the hand-off views of every release
 
 The test command is `bash .ci/run`. It runs the model tests, both levels' testbenches with coverage
-and mutants, the patches of releases 1.1, 1.2, 2.0 and 2.1 (which must apply exactly) with their
-model tests and testbenches, release 2.0's and release 2.1's partitions through placement with
+and mutants, the patches of releases 1.1, 1.2, 2.0, 2.1 and 2.2 (which must apply exactly) with their
+model tests and testbenches, release 2.0's and release 2.2's partitions through placement with
 their early sign-off, the partition's flow through placement with its checks and equivalence, the early
 sign-off of both levels, and the top's placement with the spine lane's track count and the
 sign-off supply taps against the floorplan's. It uses eight threads (`CI_THREADS` sets
@@ -490,6 +583,19 @@ that the tree builder picks. `make lp-drc-extra` runs the kit's extra DRC rules 
 signoff`.
 `make signoff` and `make handoff` include release 2.1 unless `WITHOUT_LP` is set;
 `make lp-function` is continuous integration's step for it, and ends `SIGNOFF PARTIAL`.
+
+Release 2.2 builds the same way in `build/bist`: `make bist-TARGET` runs any target for it, and
+`make release-2.2` signs both levels off at the release bars with every project check on its
+layouts, the release ties (`bist-spares`), the drop-in (`bist-dropin`) and the strict latency
+bound (`bist-write-latency`), each with its negative case. `make bist-faults` runs the injected
+faults of the memory test on the RTL (the planted faults of both configurations use it),
+`make bist-program` replays the tester's program `tests/cases/mbist_program.txt` (written by
+`tests/gen_mbist_program.py`; negative case `bist-program-negative`), and `make
+bist-test-power` measures both levels' power during a test with the static drop at 1.25 times
+that power and the current of each supply tap (negative case `bist-test-power-test`).
+`make bist-function` is continuous integration's step for release 2.2, in place of release
+2.1's, and ends `SIGNOFF PARTIAL`. `make signoff` and `make handoff` do not include release 2.2
+yet.
 
 The project's own checks, beside the sign-off command, all run in `make signoff`:
 
