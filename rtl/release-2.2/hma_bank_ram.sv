@@ -194,21 +194,27 @@ module hma_bank_ram (
 
   // BIST_EN switches the macro's clock, so each port's functional and test enables must be low
   // at the edges on both sides of a change and at the edge after. No timing check sees this.
+  // While the core reset is low every enable is held low by it, so the rule is judged at edges
+  // next to one with the reset high. This also leaves out the first edges of a simulation, in
+  // which registers have not yet taken the reset.
   logic a_quiet;
   logic b_quiet;
 
-  assign a_quiet = !a_men && !a_bist_men;
-  assign b_quiet = !b_men && !b_bist_men;
+  assign a_quiet = (!a_men && !a_bist_men) || !rst_n;
+  assign b_quiet = (!b_men && !b_bist_men) || !rst_n;
 
-  // An unknown enable before reset has acted is not judged
   always_ff @(posedge clk) begin
-    assert ($isunknown({a_bist_en, $past(a_bist_en)}) || a_bist_en == $past(a_bist_en) || (a_quiet && $past(a_quiet)))
+    assert (!(rst_n || $past(rst_n)) || $isunknown({a_bist_en, $past(a_bist_en)}) || a_bist_en == $past(a_bist_en)
+            || (a_quiet && $past(a_quiet)))
       else $error("hma_bank_ram: A_BIST_EN changes to %b beside a port A access", a_bist_en);
-    assert ($isunknown({$past(a_bist_en), $past(a_bist_en, 2)}) || $past(a_bist_en) == $past(a_bist_en, 2) || a_quiet)
+    assert (!($past(rst_n) || $past(rst_n, 2)) || $isunknown({$past(a_bist_en), $past(a_bist_en, 2)})
+            || $past(a_bist_en) == $past(a_bist_en, 2) || a_quiet)
       else $error("hma_bank_ram: port A access in the cycle after A_BIST_EN changed");
-    assert ($isunknown({b_bist_en, $past(b_bist_en)}) || b_bist_en == $past(b_bist_en) || (b_quiet && $past(b_quiet)))
+    assert (!(rst_n || $past(rst_n)) || $isunknown({b_bist_en, $past(b_bist_en)}) || b_bist_en == $past(b_bist_en)
+            || (b_quiet && $past(b_quiet)))
       else $error("hma_bank_ram: B_BIST_EN changes to %b beside a port B access", b_bist_en);
-    assert ($isunknown({$past(b_bist_en), $past(b_bist_en, 2)}) || $past(b_bist_en) == $past(b_bist_en, 2) || b_quiet)
+    assert (!($past(rst_n) || $past(rst_n, 2)) || $isunknown({$past(b_bist_en), $past(b_bist_en, 2)})
+            || $past(b_bist_en) == $past(b_bist_en, 2) || b_quiet)
       else $error("hma_bank_ram: port B access in the cycle after B_BIST_EN changed");
   end
 
