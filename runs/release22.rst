@@ -129,8 +129,10 @@ the partition's run that the levels check reads:
   one with the reset high (the reset holds every enable low) was tried on the RTL: the locked
   top bench's idle and resets runs pass from three random starts and from ones, and a copy with
   release 2.1's fault R12 (the enable cleared at once by the reset) still fails the memory test
-  bench's resets run. It waits for the next layout.
-- ``faults``: as at the partition. ``record``: no rows yet for ``hma_top-bist``.
+  bench's resets run. It went into the RTL after this run (commit 3f03914); the top's gate-level
+  runs have not been made with it.
+- ``faults``: as at the partition. ``record``: no rows yet for ``hma_top-bist``, which run
+  record-top-bist-1 then wrote at the ordinary bars (slack open, 7 passed).
 
 Power and drop during a memory test (``make bist-test-power``)
 --------------------------------------------------------------
@@ -164,3 +166,17 @@ level, this one and the view's minimum period, come from the partition's layout 
 of buf_4 alone, which saved 0.9 mW. The next layout keeps larger cells in the tree's upper
 levels and buf_4 at the leaves, and brings the SRAM clock pins no later than their read data
 registers.
+
+The project's checks in the same run passed, but flat timing: scan shift through every chain
+of both levels, the four-state reset runs, the latency bound, the coverage wrap, the floorplan,
+lane and tap checks, the pin order and the hand-off SDC and Liberty comparisons, each with its
+negative case. The power ratios::
+
+    power: workload: ... partitions 121.171 mW (u_chan0 u_chan1 u_chan2 u_chan3 30.293 each), 163.733 mW counted
+    power: idle / workload = 8.8% (limit 15%) PASS
+    power: two_channel / workload = 62.5% (limit 65%) PASS
+    power: IR drop VDD at 1.25 x full load: top 0.564% + partition 0.045% = 0.609% (limit 2%) PASS
+    power: IR drop VSS at 1.25 x full load: top 0.574% + partition 0.057% = 0.630% (limit 2%) PASS
+
+Full load without the pass-through is 163.73 mW against release 2.1's 162.74 mW and the target
+of 166.0 mW. The run took 5,221 s, with the partition's and top's layouts already built.

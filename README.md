@@ -272,8 +272,11 @@ commit 74b63e4, `build/bist/signoff/hma_chan` and `hma_top`) and the runs that a
 
 | target | limit or goal | partition `hma_chan`, release 2.2 | top `hma_top`, release 2.2 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at the release bars | **FAIL**, 28 passed; coverage and mutants open (`tb/pending`), faults not run inside `make` (passed alone, try-faults) | **FAIL**, 25 passed; coverage, mutants, the partition view's minimum period and the gate-level runs open (`tb/pending`), levels on the partition's run, faults as at the partition, record not written yet |
-| full-load power at 115 MHz | partition <= 31.25 mW, top <= 177.2 mW (goals) | 30.47 mW on its own testbench (goal passed), 30.29 mW in place | 174.62 mW with the pass-through (goal passed) |
+| sign-off verdict | SIGNOFF PASS at the release bars | **FAIL**, 28 passed; coverage and mutants open (`tb/pending`), faults not run inside `make` (passed alone, try-faults) | **FAIL**, 25 passed; coverage, mutants, the partition view's minimum period and the gate-level runs open (`tb/pending`), levels on the partition's run, faults as at the partition, and the record, whose rows run record-top-bist-1 wrote afterwards |
+| full-load power at 115 MHz | partition <= 31.25 mW, top <= 177.2 mW (goals), full load without the pass-through <= 166.0 mW | 30.47 mW on its own testbench (goal passed), 30.29 mW in place | 174.62 mW with the pass-through (goal passed); 163.73 mW without it, against 162.74 mW at release 2.1 (+0.6%) |
+| idle and two-channel power | <= 15%, <= 65% of full load | | idle 8.8%, two-channel 62.5% (`make bist-power-ratios` in bist-work-1) |
+| static IR drop at 1.25 x full load | 2% per rail | | VDD 0.609%, VSS 0.630%, both levels added |
+| current per supply tap at full load | | | 145.5 mA a rail (`make bist-tap-current`) |
 | power during a memory test | measured | 45.43 mW in place | 240.26 mW (`make bist-test-power`) |
 | static IR drop at 1.25 x test power | 2% per rail, both levels added | VDD 0.048%, VSS 0.057% | VDD 0.652%, VSS 0.596% in all |
 | current per supply tap during a test | | | 9.5 to 50.4 mA, 63.0 mA at most at 1.25 x; 200.2 mA a rail |
@@ -293,6 +296,7 @@ commit 74b63e4, `build/bist/signoff/hma_chan` and `hma_top`) and the runs that a
 | mutants caught | 85% of 30, 70% of 20 | 20 of 30 and 12 of 20 by the locked testbench; 25 of 30 and 17 of 20 with the memory test bench (nonrelease-chan-1) | 21 of 30 and 13 of 20 by the locked testbench; 22 of 30 and 17 of 20 with the memory test benches (nonrelease-top-1) |
 | cells | estimate 17,000 / 13,000 | 19,943 synthesized | 20,166 own cells synthesized |
 | `ID` read | 0x484D0202 OKAY | | every read in testbench runs `registers` and `resets`, and the tester's program |
+| project checks | pass, with their negative cases | scan shift through every chain, four-state reset run, floorplan and taps: PASS | scan, four-state reset, latency, coverage wrap, lane, taps, power ratios, tap current, pin order, hand-off SDC and Liberty: PASS; flat timing FAIL (above); every negative case PASS (bist-work-1) |
 
 ## Size
 
@@ -330,7 +334,8 @@ release ties are done. Open or not run for release 2.2:
   the first edges of the reset, before the reset had reached the registers that drive the pins
   (`hma_top-bist:gatesim` in `tb/pending`). A guard that judges only edges next to one with the
   reset high passed the locked top bench from three random starts and from ones, and still
-  caught review case R12's fault; it is not in the RTL yet (`runs/release22.rst`).
+  caught review case R12's fault. It is in the RTL since commit 3f03914, after run bist-work-1,
+  and the top's gate-level runs have not been made with it (`runs/release22.rst`).
 - Flat timing across the hierarchy misses by 0.013 ns at the slow corner in the partition's
   weighting path (`u_background.residual_step` into a bank's `read_term`), which release 2.1
   met at +0.035 ns. Flat timing reads the partition's paths with the layout tool's
