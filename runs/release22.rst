@@ -129,8 +129,9 @@ the partition's run that the levels check reads:
   one with the reset high (the reset holds every enable low) was tried on the RTL: the locked
   top bench's idle and resets runs pass from three random starts and from ones, and a copy with
   release 2.1's fault R12 (the enable cleared at once by the reset) still fails the memory test
-  bench's resets run. It went into the RTL after this run (commit 3f03914); the top's gate-level
-  runs have not been made with it.
+  bench's resets run. It went into the RTL after this run (commit 3f03914), and the top's
+  gate-level runs then passed, 22 of 22 (run try-gatesim-top-1, ``signoff run --only gatesim``,
+  whose only failure was the pending row under which nothing failed any more).
 - ``faults``: as at the partition. ``record``: no rows yet for ``hma_top-bist``, which run
   record-top-bist-1 then wrote at the ordinary bars (slack open, 7 passed).
 

@@ -34,9 +34,10 @@ Release 2.2 is **not signed off**. In run bist-work-1 at the release bars the pa
 the locked testbenches decide, and these never start a memory test (the memory test benches
 cover the controllers at the ordinary bars, and starting a test from the locked ones would take
 a change to a locked file); the partition's timing view, whose minimum period is 0.0195 ns over
-the top's clock period; and the top's gate-level runs, in which the `*_BIST_EN` assertion of the
-partitions' RTL fired from random starts before the reset had acted. Each stands in `tb/pending`
-with its cause and next step. The full-load and memory test power, the drop during a test, the
+the top's clock period. Each stands in `tb/pending` with its cause and next step. The top's
+gate-level runs failed in bist-work-1, since the `*_BIST_EN` assertion of the partitions' RTL
+fired from random starts before the reset had acted; with the assertion guarded since then they
+pass (run try-gatesim-top-1). The full-load and memory test power, the drop during a test, the
 drop-in, DRC and LVS pass. The partition's hold target of 0.1 ns was missed in three attempts.
 No release run on a clean clone has been made, and release 2.2's layouts have not joined the
 released ones.
@@ -272,7 +273,7 @@ commit 74b63e4, `build/bist/signoff/hma_chan` and `hma_top`) and the runs that a
 
 | target | limit or goal | partition `hma_chan`, release 2.2 | top `hma_top`, release 2.2 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at the release bars | **FAIL**, 28 passed; coverage and mutants open (`tb/pending`), faults not run inside `make` (passed alone, try-faults) | **FAIL**, 25 passed; coverage, mutants, the partition view's minimum period and the gate-level runs open (`tb/pending`), levels on the partition's run, faults as at the partition, and the record, whose rows run record-top-bist-1 wrote afterwards |
+| sign-off verdict | SIGNOFF PASS at the release bars | **FAIL**, 28 passed; coverage and mutants open (`tb/pending`), faults not run inside `make` (passed alone, try-faults) | **FAIL**, 25 passed; coverage, mutants and the partition view's minimum period open (`tb/pending`), gate-level runs failed (passed since, 22 of 22, try-gatesim-top-1), levels on the partition's run, faults as at the partition, and the record, whose rows run record-top-bist-1 wrote afterwards |
 | full-load power at 115 MHz | partition <= 31.25 mW, top <= 177.2 mW (goals), full load without the pass-through <= 166.0 mW | 30.47 mW on its own testbench (goal passed), 30.29 mW in place | 174.62 mW with the pass-through (goal passed); 163.73 mW without it, against 162.74 mW at release 2.1 (+0.6%) |
 | idle and two-channel power | <= 15%, <= 65% of full load | | idle 8.8%, two-channel 62.5% (`make bist-power-ratios` in bist-work-1) |
 | static IR drop at 1.25 x full load | 2% per rail | | VDD 0.609%, VSS 0.630%, both levels added |
@@ -335,7 +336,7 @@ release ties are done. Open or not run for release 2.2:
   (`hma_top-bist:gatesim` in `tb/pending`). A guard that judges only edges next to one with the
   reset high passed the locked top bench from three random starts and from ones, and still
   caught review case R12's fault. It is in the RTL since commit 3f03914, after run bist-work-1,
-  and the top's gate-level runs have not been made with it (`runs/release22.rst`).
+  and with it the top's gate-level runs passed, 22 of 22 (run try-gatesim-top-1).
 - Flat timing across the hierarchy misses by 0.013 ns at the slow corner in the partition's
   weighting path (`u_background.residual_step` into a bank's `read_term`), which release 2.1
   met at +0.035 ns. Flat timing reads the partition's paths with the layout tool's
