@@ -106,7 +106,8 @@ on its own testbench (goal 31.25 mW), DRC and LVS clean, drop 0.044% and 0.059%.
 check could not run its command inside ``make``: the copy's make inherited the release's make
 variables and found no ``bist-faults`` target. The same check alone at the ordinary bars passed
 (try-faults: both planted faults fail ``make bist-faults``, which passes without them), and the
-command now runs through ``flow/fresh_make.sh``, which drops those variables.
+command now runs through ``flow/fresh_make.sh``, which drops those variables; with the variables
+of a ``make signoff`` in its environment the check then passed (try-faults-2).
 
 The top at the release bars (bist-work-1, ``build/bist/signoff/hma_top``)::
 

@@ -112,3 +112,4 @@ ci-bist-2,0cc0ee5,all,CI,,,,,,,,clean clone with CI_THREADS=4 beside run bist-wo
 bist-test-power-1,74b63e4,both levels (release 2.2),power,,,,,,,,make bist-test-power: partition 45.43 mW in place and top 240.26 mW during a memory test; drop at 1.25 x VDD 0.652% VSS 0.596% (limit 2%); taps 9.5 to 50.4 mA; negative case PASS at 1.8%
 record-top-bist-1,4302519,hma_top (release 2.2),sign-off,0.146,0.000,0.109,0,,535484,20166,signoff --record --only bench size placement routing slack exceptions constrained power at the ordinary bars: 7 passed and slack open (the partition view's minimum period); rows written to runs/signoff.csv
 try-gatesim-top-1,3f03914,hma_top (release 2.2),gatesim,,,,,,,,signoff --only gatesim with the guarded BIST_EN assertion: 22 of 22 runs pass on the synthesized and final netlists from three random starts and ones; pending row removed
+try-faults-2,008d768,hma_chan (release 2.2),faults,,,,,,,,signoff --only faults with the command through flow/fresh_make.sh and CHECKS_LAYOUT BUILD and MAKEFLAGS of a make signoff in the environment: both planted faults caught (PASS)
