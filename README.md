@@ -273,7 +273,7 @@ commit 74b63e4, `build/bist/signoff/hma_chan` and `hma_top`) and the runs that a
 
 | target | limit or goal | partition `hma_chan`, release 2.2 | top `hma_top`, release 2.2 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at the release bars | **FAIL**, 28 passed; coverage and mutants open (`tb/pending`), faults not run inside `make` (passed alone, try-faults) | **FAIL**, 25 passed; coverage, mutants and the partition view's minimum period open (`tb/pending`), gate-level runs failed (passed since, 22 of 22, try-gatesim-top-1), levels on the partition's run, faults as at the partition, and the record, whose rows run record-top-bist-1 wrote afterwards |
+| sign-off verdict | SIGNOFF PASS at the release bars | **FAIL**, 28 passed; coverage and mutants open (`tb/pending`), faults not run inside `make` (passed since through `flow/fresh_make.sh`, try-faults-2) | **FAIL**, 25 passed; coverage, mutants and the partition view's minimum period open (`tb/pending`), gate-level runs failed (passed since, 22 of 22, try-gatesim-top-1), levels on the partition's run, faults as at the partition, and the record, whose rows run record-top-bist-1 wrote afterwards |
 | full-load power at 115 MHz | partition <= 31.25 mW, top <= 177.2 mW (goals), full load without the pass-through <= 166.0 mW | 30.47 mW on its own testbench (goal passed), 30.29 mW in place | 174.62 mW with the pass-through (goal passed); 163.73 mW without it, against 162.74 mW at release 2.1 (+0.6%) |
 | idle and two-channel power | <= 15%, <= 65% of full load | | idle 8.8%, two-channel 62.5% (`make bist-power-ratios` in bist-work-1) |
 | static IR drop at 1.25 x full load | 2% per rail | | VDD 0.609%, VSS 0.630%, both levels added |
