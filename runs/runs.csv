@@ -113,3 +113,4 @@ bist-test-power-1,74b63e4,both levels (release 2.2),power,,,,,,,,make bist-test-
 record-top-bist-1,4302519,hma_top (release 2.2),sign-off,0.146,0.000,0.109,0,,535484,20166,signoff --record --only bench size placement routing slack exceptions constrained power at the ordinary bars: 7 passed and slack open (the partition view's minimum period); rows written to runs/signoff.csv
 try-gatesim-top-1,3f03914,hma_top (release 2.2),gatesim,,,,,,,,signoff --only gatesim with the guarded BIST_EN assertion: 22 of 22 runs pass on the synthesized and final netlists from three random starts and ones; pending row removed
 try-faults-2,008d768,hma_chan (release 2.2),faults,,,,,,,,signoff --only faults with the command through flow/fresh_make.sh and CHECKS_LAYOUT BUILD and MAKEFLAGS of a make signoff in the environment: both planted faults caught (PASS)
+ci-bist-3,3f03914,all,CI,,,,,,,,clean clone with CI_THREADS=4: 16 passed 0 failed in 1711 s; the commits after it change records and documents only
