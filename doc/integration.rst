@@ -112,6 +112,8 @@ Clocks
      - shift mode, from the tester; no relation needed, because every chain stays in one
        domain
 
+``pt_clk`` may stop at any time, because only the pass-through stages use it.
+
 Every path between the core and lite domains is timed at the core period with the two clocks
 aligned at the pins. A difference in arrival between ``core_clk`` and ``lite_clk`` at the pins
 therefore counts against the slack of those paths. Flat timing of the routed top with the

@@ -182,8 +182,9 @@ Sample stream
 A sample is transferred at a rising edge of ``core_clk`` at which ``smp_valid`` and
 ``smp_ready`` are both high. The block reads ``smp_data`` only then, and it does not require
 ``smp_valid`` to stay high until the transfer. ``smp_ready`` is low while the core domain is
-in reset, during the clear sweep, from the cycle after a readout command is taken until
-the readout ends, and in release 2.2 while a memory test runs. It is also low in the cycle
+in reset, during the clear sweep, from the cycle after a readout command is taken until the
+edge after the one that transfers the readout's last beat, and in release 2.2 while a memory
+test runs. It is also low in the cycle
 before the edge at which the core takes a configuration write or a memory test start, so no
 sample is accepted at that edge. The core decides this a cycle ahead, for every configuration
 write or start that would be accepted at that time, so the cycle is also lost when a wafer's
@@ -635,14 +636,27 @@ inside the partition. Edges below are edges of the partition's clock.
    * - ``cfg_*``
      - driven by a top register and captured at the next edge
    * - ``st_coef``
-     - follows ``cfg_coef_sel`` after two edges (input register, output register)
+     - follows ``cfg_coef_sel`` after two edges (input register, output register). Each
+       coefficient register loads where the Horner pipeline first uses it, so ``st_coef``
+       shows coefficient k of a set that a sample loads or switches to from edge
+       E2 + max(1, 2(N - k)) + 1 of that sample, N being the order. At order 3, c3 shows
+       from E2 + 2 and c0 from E2 + 7.
    * - ``st_busy``, ``st_overflow``
      - registered outputs
 
 The partition applies the pixel and bank rules of the top only through ``sc_addr`` and
 ``sc_weight``, so a bank operation with weight 0 adds 0. ``sc_valid`` and ``bg_valid`` of a
 disabled channel stay 0. ``bg_first`` and ``bg_ring_start`` are ignored unless ``bg_valid`` is
-high. The fields of the result word are given in *Gaillardia-HMA specification*, section
+high. Configuration words reset to the top's register reset values (coefficients 0,
+``PSCALE`` 1000.0, ``LAMBDA`` 1.0).
+
+The partition relies on two spacing rules that the top keeps:
+
+* ``ro_req`` never reads a word that one of the three bank operations before it touched. An
+  assertion in the partition stops a second read of a word within three operations.
+* The partition captures ``bg_first`` no sooner than two edges after it captures the last
+  ``cfg_write``. The top never sends a wafer's first sample sooner than that after a
+  configuration write. The fields of the result word are given in *Gaillardia-HMA specification*, section
 Memory test.
 
 

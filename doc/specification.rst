@@ -442,8 +442,11 @@ in the channel path must lower the limit of skipped writes with it.
      - 1 core
    * - readout command taken to the first beat offered
      - at most 40 core
-   * - gap between beats of one map, ``m_axis_tready`` high
-     - 0
+   * - gap between beats of one map, ``m_axis_tready`` high, also after it has been low
+     - 0: the next beat is offered at the edge after each taken beat that is not the last
+       of its map
+   * - last beat transferred to ``smp_ready`` high
+     - 1 core
    * - gap between maps, ``m_axis_tready`` high
      - at most 8 core
    * - command or configuration write taken to ``STATUS`` showing it
@@ -605,7 +608,7 @@ left to right exactly in the order written.
    is set (``-0`` included), ``s = +0``.
 #. ``tr = P_00``, then ``tr = tr + P_ii`` for i = 1 to N. ``lam = LAMBDA`` if
    ``tr <= 4096.0`` (2^12, ``0x45800000``), else ``lam = 1.0`` and the guard is held. A NaN
-   or infinite trace gives 1.0 and holds the guard.
+   or +inf trace gives 1.0 and holds the guard.
 #. ``d = lam + s`` and ``rr = 1.0 / d``.
 #. ``k_i = g_i * rr`` for every i.
 #. ``yh = theta_0 * phi_0``, then ``yh = yh + theta_i * phi_i`` for i = 1 to N, and
@@ -674,7 +677,8 @@ The sequencer issues reads against credit into a skid buffer, so ``m_axis_tready
 any time without loss or duplication. A partition captures a request at edge R and presents
 the data from a register loaded at R + 3, and the top captures it at R + 4. The readout ends
 when the last beat of the last map has been transferred. The wafer then closes, the flags and
-counters keep their values until the next wafer opens, and ``smp_ready`` rises again.
+counters keep their values until the next wafer opens, and ``smp_ready`` rises at the next
+edge.
 
 
 Configuration
@@ -1003,8 +1007,8 @@ while ``st_busy`` is low, and no sample, scatter or readout request reaches the 
 while its test runs (an assertion in the partition checks the latter). A write to word 7 with
 ``cfg_wdata[0]`` at 1 switches ``st_coef`` to the partition's result word, and a write with
 ``cfg_wdata[0]`` at 0 switches it back to the active coefficient that ``cfg_coef_sel`` selects.
-The selection resets to the coefficient. ``st_coef`` changes two edges after the edge that
-captures the write, as it does after ``cfg_coef_sel``. ``st_busy`` is high from the edge after
+The selection resets to the coefficient. ``st_coef`` changes at the second edge after the
+edge that captures the write, one edge later than after a change of ``cfg_coef_sel``. ``st_busy`` is high from the edge after
 the one that captures the start until the controller has finished, which keeps the partition's
 root gate open and shows in ``STATUS``. The partition's test takes about 40,990 core cycles.
 
