@@ -648,7 +648,8 @@ The partition applies the pixel and bank rules of the top only through ``sc_addr
 ``sc_weight``, so a bank operation with weight 0 adds 0. ``sc_valid`` and ``bg_valid`` of a
 disabled channel stay 0. ``bg_first`` and ``bg_ring_start`` are ignored unless ``bg_valid`` is
 high. Configuration words reset to the top's register reset values (coefficients 0,
-``PSCALE`` 1000.0, ``LAMBDA`` 1.0).
+``PSCALE`` 1000.0, ``LAMBDA`` 1.0). The fields of the result word are given in
+*Gaillardia-HMA specification*, section Memory test.
 
 The partition relies on two spacing rules that the top keeps:
 
@@ -656,8 +657,7 @@ The partition relies on two spacing rules that the top keeps:
   assertion in the partition stops a second read of a word within three operations.
 * The partition captures ``bg_first`` no sooner than two edges after it captures the last
   ``cfg_write``. The top never sends a wafer's first sample sooner than that after a
-  configuration write. The fields of the result word are given in *Gaillardia-HMA specification*, section
-Memory test.
+  configuration write.
 
 
 Pass-through
