@@ -889,10 +889,10 @@ module hma_tb;
           && !(s_axil_arvalid && s_axil_arready))
     else fail("AXI4-Lite transfer accepted before the third lite edge after lite_rst_n rose");
 
-  a_lite_in_core_reset: assert property (@(posedge lite_clk) !core_rst_n
+  a_lite_in_core_reset: assert property (@(posedge lite_clk) !core_rst_n && $past(!core_rst_n) && $past(!core_rst_n, 2)
       |-> !(s_axil_awvalid && s_axil_awready) && !(s_axil_wvalid && s_axil_wready)
           && !(s_axil_arvalid && s_axil_arready))
-    else fail("AXI4-Lite transfer accepted while core_rst_n is low");
+    else fail("AXI4-Lite transfer accepted from the third lite edge of a core reset");
 
   a_write_response_hold: assert property (@(posedge lite_clk) disable iff (!lite_rst_n)
       s_axil_bvalid && !s_axil_bready |=> s_axil_bvalid && $stable(s_axil_bresp))

@@ -49,7 +49,6 @@ module hma_top (
   logic core_reset_n;
   logic core_crossing_reset_n;
   logic lite_reset_n;
-  logic core_reset_lite_n;
   logic pt_reset_n;
 
   // Clocks
@@ -162,7 +161,6 @@ module hma_top (
     .core_reset_n          (core_reset_n),
     .core_crossing_reset_n (core_crossing_reset_n),
     .lite_reset_n          (lite_reset_n),
-    .core_reset_lite_n     (core_reset_lite_n),
     .pt_reset_n            (pt_reset_n)
   );
 
@@ -300,7 +298,6 @@ module hma_top (
   hma_lite_slave u_lite_slave (
     .clk               (lite_clk),
     .rst_n             (lite_reset_n),
-    .core_reset_n      (core_reset_lite_n),
     .core_in_reset     (~core_crossing_reset_n),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
