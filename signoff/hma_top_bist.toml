@@ -41,11 +41,11 @@ gds = "$build/hma_top/gds/hma_top.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/hma_top_fast_func.sdc"]
+sdc = ["constraints/hma_top_bist_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/hma_top_fast_shift.sdc"]
+sdc = ["constraints/hma_top_bist_shift.sdc"]
 
 # The hardened partition, by the abstract and timing views of its routed layout, its GDS and
 # its own sign-off run on that GDS, which the top's levels check and LVS both read
@@ -91,7 +91,7 @@ reason = "the registers are whole 32-bit words, and the interface ignores the tw
 scheme = "reset"
 from = ["core_rst_n", "lite_rst_n", "pt_rst_n"]
 modes = ["func"]
-reason = "each reset is asynchronous and enters two-stage synchronizers in its own clock domain"
+reason = "each reset is asynchronous and enters two-stage synchronizers in its own clock domain and nothing else; the lite slave sees the core reset only through the core domain's synchronous-assertion synchronizer, so its readies and responses change on lite_clk edges"
 
 [[crossing]]
 scheme = "other"
