@@ -345,7 +345,7 @@ $(ECO_SDC)/readback.txt eco-handoff-sdc-test: private HANDOFF_VIEWS_hma_top = $(
 $(ECO_SDC)/readback.txt: $(ECO_SDC_FILES) flow/handoff_sdc_check.tcl
 	@rm -f $@ && mkdir -p $(ECO_SDC)/readback
 	@failed=0; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call sdc_readback,hma_top,$(ECO_SDC)/hma_top_$(mode).sdc,$(corner),$(ECO_SDC)/readback/hma_top_$(mode)_$(corner).log); \
+	  $(call sdc_readback,hma_top,$(ECO_SDC)/hma_top_$(mode).sdc,$(corner),$(ECO_SDC)/readback/hma_top_$(mode)_$(corner).log,constraints/hma_top_$(mode).sdc); \
 	  $(call readback_judge,$(ECO_SDC)/readback/hma_top_$(mode)_$(corner).log);)) \
 	  if [ $$failed -ne 0 ]; then echo "eco-handoff-sdc-check FAIL"; exit 1; fi
 	@grep -h '^handoff sdc:' $(ECO_SDC)/readback/*.log > $@.new && echo "eco-handoff-sdc-check PASS" >> $@.new && mv $@.new $@
@@ -356,7 +356,7 @@ eco-handoff-sdc-test: $(ECO_SDC)/hma_top_func.sdc flow/handoff_sdc_check.tcl
 	@sed '/^set_output_delay.*{smp_ready}/d' $< > $(ECO_SDC)/negative/no_output_delay.sdc
 	@if cmp -s $< $(ECO_SDC)/negative/no_output_delay.sdc; then \
 	  echo "eco-handoff-sdc-test FAIL: the fault was not applied"; exit 1; fi
-	@failed=0; $(call sdc_readback,hma_top,$(ECO_SDC)/negative/no_output_delay.sdc,typ_1p20V_25C,$(ECO_SDC)/negative/no_output_delay.log); \
+	@failed=0; $(call sdc_readback,hma_top,$(ECO_SDC)/negative/no_output_delay.sdc,typ_1p20V_25C,$(ECO_SDC)/negative/no_output_delay.log,constraints/hma_top_func.sdc); \
 	  $(call readback_judge,$(ECO_SDC)/negative/no_output_delay.log); \
 	  if [ $$failed -eq 0 ]; then echo "eco-handoff-sdc-test FAIL: the SDC without them passed"; exit 1; \
 	  elif grep -q '^  smp_ready$$' $(ECO_SDC)/negative/no_output_delay.log; then \

@@ -77,10 +77,15 @@ HANDOFF_CHAN_hma_chan =
 HANDOFF_VIEWS_hma_top = $(TOP_VIEWS)
 HANDOFF_CHAN_hma_top = $(CHAN)/views
 
-# $(call sdc_write,LEVEL,MODE,DATABASE)
+# Constraints that the build of each level used, by mode
+HANDOFF_SOURCE_hma_chan = $(CHAN_SDC)
+HANDOFF_SOURCE_hma_top = $(TOP_SDC_BASE)
+
+# $(call sdc_write,LEVEL,MODE,DATABASE[,SOURCE SDC,OUTPUT])
 sdc_write = env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_DB=$(3) \
   HANDOFF_SPEF=$(HANDOFF_VIEWS_$(1))/$(1)_$(HANDOFF_SDC_CORNER).spef HANDOFF_CHAN=$(HANDOFF_CHAN_$(1)) \
-  HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_OUT=$(HANDOFF_SDC)/$(1)_$(2).sdc $(PNR) flow/handoff_sdc.tcl
+  HANDOFF_SDC=$(or $(4),$(HANDOFF_SOURCE_$(1))_$(2).sdc) HANDOFF_OUT=$(or $(5),$(HANDOFF_SDC)/$(1)_$(2).sdc) \
+  $(PNR) flow/handoff_sdc.tcl
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
@@ -95,10 +100,11 @@ $(HANDOFF_SDC)/hma_top_%.sdc: $(TOP_SDC_BASE)_%.sdc $(TOP)/route/routed.odb $(TO
 	$(call run,$(@D)/hma_top_$*.log,$(call sdc_write,hma_top,$*,$(TOP)/route/routed.odb))
 
 # Read-back of each hand-off SDC with the hand-off netlist and parasitics, one corner a
-# session. A run fails on any warning in its log, an unconstrained endpoint among them, and
-# on a connected driver without parasitics.
-# $(call sdc_readback,LEVEL,SDC,CORNER,LOG)
-sdc_readback = env HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(2) \
+# session. A run fails on any warning in its log, an unconstrained endpoint among them, on a
+# connected driver without parasitics, and on a clock whose period differs from the one in the
+# constraints that the build used.
+# $(call sdc_readback,LEVEL,SDC,CORNER,LOG,SOURCE SDC)
+sdc_readback = env HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(2) HANDOFF_SOURCE=$(5) \
   HANDOFF_NETLIST=$(HANDOFF_VIEWS_$(1))/$(1).v HANDOFF_SPEF=$(HANDOFF_VIEWS_$(1))/$(1)_$(3).spef \
   HANDOFF_CHAN=$(HANDOFF_CHAN_$(1)) $(PNR) flow/handoff_sdc_check.tcl > $(4) 2>&1
 # $(call readback_judge,LOG): the exit status, one PASS line and no warning or error of the timer
@@ -116,10 +122,11 @@ readback_judge = status=$$?; grep '^handoff sdc:' $(1); \
 handoff-sdc-check: $(HANDOFF_SDC)/readback.txt
 	@cat $<
 
-$(HANDOFF_SDC)/readback.txt: $(HANDOFF_SDC_FILES) flow/handoff_sdc_check.tcl
+$(HANDOFF_SDC)/readback.txt: $(HANDOFF_SDC_FILES) flow/handoff_sdc_check.tcl $(foreach level,hma_chan hma_top,\
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SOURCE_$(level))_$(mode).sdc))
 	@rm -f $@ && mkdir -p $(HANDOFF_SDC)/readback
 	@failed=0; $(foreach level,hma_chan hma_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call sdc_readback,$(level),$(HANDOFF_SDC)/$(level)_$(mode).sdc,$(corner),$(HANDOFF_SDC)/readback/$(level)_$(mode)_$(corner).log); \
+	  $(call sdc_readback,$(level),$(HANDOFF_SDC)/$(level)_$(mode).sdc,$(corner),$(HANDOFF_SDC)/readback/$(level)_$(mode)_$(corner).log,$(HANDOFF_SOURCE_$(level))_$(mode).sdc); \
 	  $(call readback_judge,$(HANDOFF_SDC)/readback/$(level)_$(mode)_$(corner).log);))) \
 	  if [ $$failed -ne 0 ]; then echo "handoff-sdc-check FAIL"; exit 1; fi
 	@grep -h '^handoff sdc:' $(HANDOFF_SDC)/readback/*.log > $@.new && echo "handoff-sdc-check PASS" >> $@.new && mv $@.new $@
@@ -130,13 +137,31 @@ handoff-sdc-test: $(HANDOFF_SDC)/hma_top_func.sdc flow/handoff_sdc_check.tcl
 	@sed '/^set_output_delay.*{smp_ready}/d' $< > $(HANDOFF_SDC)/negative/no_output_delay.sdc
 	@if cmp -s $< $(HANDOFF_SDC)/negative/no_output_delay.sdc; then \
 	  echo "handoff-sdc-test FAIL: the fault was not applied"; exit 1; fi
-	@failed=0; $(call sdc_readback,hma_top,$(HANDOFF_SDC)/negative/no_output_delay.sdc,typ_1p20V_25C,$(HANDOFF_SDC)/negative/no_output_delay.log); \
+	@failed=0; $(call sdc_readback,hma_top,$(HANDOFF_SDC)/negative/no_output_delay.sdc,typ_1p20V_25C,$(HANDOFF_SDC)/negative/no_output_delay.log,$(TOP_SDC_BASE)_func.sdc); \
 	  $(call readback_judge,$(HANDOFF_SDC)/negative/no_output_delay.log); \
 	  if [ $$failed -eq 0 ]; then echo "handoff-sdc-test FAIL: the SDC without them passed"; exit 1; \
 	  elif grep -q '^  smp_ready$$' $(HANDOFF_SDC)/negative/no_output_delay.log; then \
 	    grep -B 3 '^  smp_ready$$' $(HANDOFF_SDC)/negative/no_output_delay.log | grep '^Warning'; \
 	    echo "handoff-sdc-test PASS: the SDC without them failed on smp_ready"; \
 	  else tail -n 5 $(HANDOFF_SDC)/negative/no_output_delay.log; echo "handoff-sdc-test FAIL: not failed on smp_ready"; exit 1; fi
+
+# A release whose clocks differ from release 1.0's: the read-back must fail on the top's
+# functional SDC written from release 1.0's constraints, naming core_clk's period
+.PHONY: handoff-sdc-period-test
+handoff-sdc-period-test: OTHER_SDC = constraints/hma_top_func.sdc
+handoff-sdc-period-test: OTHER_OUT = $(HANDOFF_SDC)/negative/other/hma_top_func.sdc
+handoff-sdc-period-test: $(TOP)/route/routed.odb $(TOP_VIEWS)/hma_top.lef flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl
+	@if cmp -s constraints/hma_top_func.sdc $(TOP_SDC_BASE)_func.sdc; then \
+	  echo "handoff-sdc-period-test FAIL: this build uses release 1.0's constraints, so there is no other period"; exit 1; fi
+	@mkdir -p $(HANDOFF_SDC)/negative/other
+	$(call run,$(HANDOFF_SDC)/negative/other_write.log,$(call sdc_write,hma_top,func,$(TOP)/route/routed.odb,$(OTHER_SDC),$(OTHER_OUT)))
+	@failed=0; $(call sdc_readback,hma_top,$(HANDOFF_SDC)/negative/other/hma_top_func.sdc,typ_1p20V_25C,$(HANDOFF_SDC)/negative/other_period.log,$(TOP_SDC_BASE)_func.sdc); \
+	  $(call readback_judge,$(HANDOFF_SDC)/negative/other_period.log); \
+	  if [ $$failed -eq 0 ]; then echo "handoff-sdc-period-test FAIL: the SDC from release 1.0's constraints passed"; exit 1; \
+	  elif grep -q '^handoff sdc: clock core_clk period' $(HANDOFF_SDC)/negative/other_period.log; then \
+	    grep '^handoff sdc: clock ' $(HANDOFF_SDC)/negative/other_period.log; \
+	    echo "handoff-sdc-period-test PASS: the SDC from release 1.0's constraints failed on core_clk's period"; \
+	  else tail -n 5 $(HANDOFF_SDC)/negative/other_period.log; echo "handoff-sdc-period-test FAIL: not failed on core_clk's period"; exit 1; fi
 
 # The top's Liberty against the routed top
 # At each corner the routed top (netlist, SPEF) and the Liberty cell under a wrapper with the

@@ -43,6 +43,34 @@ with_output_to_variable gaps { check_setup -verbose }
 puts -nonewline $gaps
 set warnings [regexp -all -line {^Warning} $gaps]
 
+# Clock periods against the constraints that the build used
+set source_file [open $::env(HANDOFF_SOURCE)]
+set source [read $source_file]
+close $source_file
+set clocks 0
+set wrong_clocks 0
+foreach line [split $source \n] {
+  if {![regexp {^\s*create_clock\s} $line]} continue
+  if {![regexp -- {-name\s+(\S+)} $line -> name] || ![regexp -- {-period\s+([0-9.]+)} $line -> period]} {
+    puts "handoff sdc: clock line not read in [file tail $::env(HANDOFF_SOURCE)]: $line"
+    incr wrong_clocks
+    continue
+  }
+  incr clocks
+  set clock [get_clocks -quiet $name]
+  if {$clock eq ""} {
+    puts "handoff sdc: clock $name of [file tail $::env(HANDOFF_SOURCE)] is missing"
+    incr wrong_clocks
+  } elseif {abs([get_property $clock period] - $period) > 1e-4} {
+    puts "handoff sdc: clock $name period [get_property $clock period] ns, [file tail $::env(HANDOFF_SOURCE)] gives $period ns"
+    incr wrong_clocks
+  }
+}
+if {$clocks == 0} {
+  puts "handoff sdc: no clock read from [file tail $::env(HANDOFF_SOURCE)]"
+  incr wrong_clocks
+}
+
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
 with_output_to_variable setup { report_worst_slack -max -digits 3 }
@@ -50,8 +78,9 @@ with_output_to_variable hold { report_worst_slack -min -digits 3 }
 set setup [lindex $setup end]
 set hold [lindex $hold end]
 puts "handoff sdc: $level [file tail $::env(HANDOFF_SDC)] at $corner: $warnings gaps in the constraints,\
-  $unannotated connected drivers without parasitics, worst setup slack $setup ns, hold $hold ns"
-if {$warnings || $unannotated} {
+  $unannotated connected drivers without parasitics, $clocks clocks of which $wrong_clocks differ from\
+  [file tail $::env(HANDOFF_SOURCE)], worst setup slack $setup ns, hold $hold ns"
+if {$warnings || $unannotated || $wrong_clocks} {
   puts "handoff sdc FAIL"
 } else {
   puts "handoff sdc PASS"

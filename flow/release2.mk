@@ -121,7 +121,7 @@ r2-dropin-test: r2-route-top $(TOP)/route/routed.odb
 r2-signoff: r2-spares r2-dropin
 	@$(MAKE) --no-print-directory $(R2_VARS) signoff class-slack
 
-r2-negative: r2-spares-test r2-dropin-test
+r2-negative: r2-spares-test r2-dropin-test r2-handoff-sdc-period-test
 
 release-2.0: r2-signoff r2-negative
 

@@ -123,7 +123,7 @@ lp-dropin-test: lp-route-top $(TOP)/route/routed.odb
 lp-signoff: lp-spares lp-dropin lp-write-latency lp-bank-review
 	@$(MAKE) --no-print-directory $(LP_VARS) signoff class-slack
 
-lp-negative: lp-spares-test lp-dropin-test lp-write-latency-negative lp-bank-review-negative
+lp-negative: lp-spares-test lp-dropin-test lp-write-latency-negative lp-bank-review-negative lp-handoff-sdc-period-test
 
 release-2.1: lp-signoff lp-negative
 
