@@ -6,7 +6,8 @@
 # rtl/release-2.0/, rtl/release-2.1/ and rtl/release-2.2/ in place of their namesakes, the later
 # release first, and the memory test's controllers, which only rtl/release-2.2/ has. The
 # testbench, model and cases are release 2.1's patched copy with the patches of eco/release-2.2/
-# on top, in $(BIST_SRC). Constraints are release 2.0's, since the clocks and limits are the same.
+# on top, in $(BIST_SRC). The partition's constraints are release 2.0's, since the clocks and
+# limits are the same. The top's bound each reset into its synchronizers alone.
 
 BIST ?= $(BUILD)/bist
 BIST_SRC := $(BIST)/src
@@ -23,7 +24,7 @@ BIST_THREADS ?= 8
 BIST_VARS = BUILD=$(BIST) R2=$(BIST) CHECKS_LAYOUT=release-2.2 THREADS=$(BIST_THREADS) TOP_SPARES=1 \
   CHAN_DESIGN=$(BIST_SRC)/design_chan.json TOP_DESIGN=$(BIST_SRC)/design_top.json \
   CHAN_IN_TOP=$(BIST_SRC)/design_chan_in_top.json \
-  CHAN_SDC=constraints/hma_chan_fast TOP_SDC_BASE=constraints/hma_top_fast \
+  CHAN_SDC=constraints/hma_chan_fast TOP_SDC_BASE=constraints/hma_top_bist \
   CHAN_SIGNOFF=signoff/hma_chan_bist.toml TOP_SIGNOFF=signoff/hma_top_bist.toml CHAN_RUN_NAME=hma_chan-bist \
   FLAT_CORE_PERIOD=8.6956 FLAT_LITE_PERIOD=17.3912 FLAT_CORE_SHORT=7.6956 FLAT_LITE_SHORT=15.3912 FLAT_CORE_HALF=4.3478 \
   $(R2_CLOSURE) $(LP_CLOSURE) $(BIST_CLOSURE)
@@ -64,7 +65,7 @@ $(BIST_SRC)/design_top.json: $(BIST_SRC)/inputs.hash
 	  --sdc constraints/hma_chan_fast_shift.sdc \
 	  --bench-first designs/tie_cells.sv --bench-first rtl/release-2.2/hma_release.sv
 	$(PYTHON) flow/release2_design.py $(BIST_SRC)/design.json $@ --copy $(BIST_SRC) $(BIST_RTL_FOLDERS) $(BIST_MBIST) \
-	  $(BIST_MBIST_TOP) --sdc constraints/hma_top_fast_func.sdc --sdc constraints/hma_top_fast_shift.sdc
+	  $(BIST_MBIST_TOP) --sdc constraints/hma_top_bist_func.sdc --sdc constraints/hma_top_bist_shift.sdc
 	$(PYTHON) flow/test_design.py $(BIST_SRC)/design_chan_in_top.json $(BIST_SRC)/design_chan_in_top_test.json \
 	  --bench-top hma_mbist_tb --bench-file $(BIST_SRC)/tb/hma_tb_pkg.sv --bench-file tb/hma_mbist_tb.sv --plusargs +test=power
 	$(PYTHON) flow/test_design.py $@ $(BIST_SRC)/design_top_test.json \
@@ -148,7 +149,7 @@ bist-write-latency-negative:
 bist-signoff: bist-spares bist-dropin bist-write-latency
 	@$(MAKE) --no-print-directory $(BIST_VARS) signoff class-slack
 
-bist-negative: bist-spares-test bist-dropin-test bist-write-latency-negative
+bist-negative: bist-spares-test bist-dropin-test bist-write-latency-negative bist-handoff-sdc-period-test
 
 release-2.2: bist-signoff bist-negative
 
