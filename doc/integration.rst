@@ -208,7 +208,8 @@ since each is synchronized inside the block. The clocks must run during the mini
 time. The lengths and their reasons are given in *Gaillardia-HMA specification*, section
 Resets.
 
-Each reset pin drives only its domain's synchronizers, and its constraints bound that wire
+Each reset pin drives only its domain's synchronizers (in releases 1.0 to 2.1 ``core_rst_n``
+also reaches the AXI4-Lite readies, section Open items), and its constraints bound that wire
 alone: an input delay of 0 ns against its own clock, at most 10 ns from the pin to the
 synchronizers and no minimum, so the chip needs no timing of its own on the three pins. The
 synchronized core reset is released on a ``core_clk`` edge and reaches the top's 2,882
@@ -303,8 +304,12 @@ analysis, the derates, the driving cells and loads, and the exceptions.
 the SPEF of each corner, one corner a session, twelve sessions in all. A session fails on any
 warning or error of the timer, on every gap that ``check_setup`` finds (an unconstrained
 endpoint, a port without a delay, a loop, an unclocked register) and on a driver with loads
-but no parasitics. ``make handoff-sdc-test`` removes the output delays of ``smp_ready`` from
-the top's functional file, and the read-back must then fail on that port.
+but no parasitics, and on a clock whose period differs from the constraint file that the
+layout was built with. ``make handoff-sdc-test`` removes the output delays of ``smp_ready`` from
+the top's functional file, and the read-back must then fail on that port. For releases 2.0 to
+2.2, ``make r2-handoff-sdc-period-test``, ``lp-handoff-sdc-period-test`` and
+``bist-handoff-sdc-period-test`` write the top's functional file from
+release 1.0's constraints, and the read-back must then fail on the period of ``core_clk``.
 
 .. list-table:: Read-back and worst slack, run release-3
    :header-rows: 1
@@ -854,8 +859,9 @@ What differs for the integrator:
      - unchanged in nanoseconds: samples 3.9, readout 5.3, AXI4-Lite 9.7, pass-through 3.6
    * - constraints
      - ``hma_top_func.sdc`` of the hand-off differs from release 1.0's in the two clock
-       periods and the bounds on ``core_rst_n`` and ``lite_rst_n`` (one period each);
-       ``hma_top_shift.sdc`` is release 1.0's
+       periods and the bounds on ``core_rst_n`` and ``lite_rst_n`` (one period each), and
+       ``hma_chan_func.sdc`` in the period and the 4.0 ns port budgets; the shift files are
+       release 1.0's
    * - Liberty
      - new views at the three corners, from release 2.0's routed top, checked against it by
        ``make r2-handoff-lib-check``; every arc differs from release 1.2's
@@ -1005,8 +1011,24 @@ share has fallen.
 Open items
 ==========
 
-No item is open at release 1.0. Not run are the DRC of release 1.0's top with the kit's extra
-rules and the top's density (sections Metal fill and density, DRC deck as run).
+Releases 1.0 to 2.1 share two faults of the AXI4-Lite slave, which release 2.2 mends (section
+Changes from release 2.1). Their layouts stay as released.
+
+- A core reset drops ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` the moment
+  ``core_rst_n`` falls, at any point of the lite period, because the slave takes them from a
+  lite-domain flop pair that the pin clears. If the pin falls inside the setup or hold window
+  of a ``lite_clk`` edge, the master and the slave can disagree on a handshake: a read that
+  the master counts as taken then gets no response until a lite reset, or the slave answers
+  an address that the master still offers. The constraints bound ``core_rst_n`` by one period
+  as an input into synchronizers, so static timing does not show this path. With these
+  releases, ``core_rst_n`` should fall only while the AXI4-Lite master offers nothing, or
+  together with ``lite_rst_n``.
+- A read that the core serves at the first core edge after ``core_rst_n`` falls is answered
+  OKAY with the value inside the reset (``STATUS`` reads 0x00000009, ``SAMPLE_COUNT`` 0)
+  instead of SLVERR with read data 0.
+
+Not run at release 1.0 are the DRC of release 1.0's top with the kit's extra rules and the
+top's density (sections Metal fill and density, DRC deck as run).
 
 At release 1.1 three items stayed open. The first, a metal-only change of the release number
 with no flow step or configuration of its own, is closed by release 1.2's stage and
@@ -1177,6 +1199,14 @@ What differs for the integrator:
        B off. ``smp_ready`` still rises within 1040 core cycles of ``core_rst_n`` rising.
    * - ``test_mode``
      - changes only in reset, with 8 core cycles of reset after it falls (above)
+   * - AXI4-Lite in a core reset
+     - The readies fall at the third ``lite_clk`` edge after ``core_rst_n`` falls, not when
+       the pin falls, and a handshake at the first two edges is answered SLVERR with read
+       data 0. A read that the core serves after the pin has fallen is answered SLVERR with
+       read data 0 (*Gaillardia-HMA interface*, section Resets at the ports).
+   * - constraints
+     - The top's SDC bounds each reset pin only into its synchronizers' pins, since nothing
+       else takes a raw reset. The clocks and port budgets are release 2.0's.
    * - pins and outline
      - release 2.1's, with the same pins and pin order
 

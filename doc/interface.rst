@@ -435,8 +435,11 @@ The slave holds at most one write and one read. It takes the write address and t
 data independently, and a write is waiting once it holds both. A read is waiting once it holds
 the address. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the
 slave holds the item or its response has not yet been taken, while the lite domain is in
-reset and while the core domain is in reset. ``s_axil_bvalid`` and ``s_axil_rvalid`` stay high
-until taken. The core serves one access at a time, and when a write and a read are both
+reset, and from the third ``lite_clk`` edge after ``core_rst_n`` falls until the core domain is
+out of reset. The slave may still complete a handshake at the first two ``lite_clk`` edges
+after ``core_rst_n`` falls, and answers it with SLVERR and read data 0. Every output of the
+slave changes only at ``lite_clk`` rising edges. ``s_axil_bvalid`` and ``s_axil_rvalid`` stay
+high until taken. The core serves one access at a time, and when a write and a read are both
 waiting, the write is served first. Response latency is given in *Gaillardia-HMA
 specification*, section Pipeline and latency.
 
@@ -498,12 +501,14 @@ memory test apply to release 2.2 only.
      - any
      - SLVERR
      - none
-   * - read or write waiting when the core domain enters reset, not yet acknowledged
+   * - read or write waiting when the core domain enters reset, not yet acknowledged, or
+       taken at the first two ``lite_clk`` edges after ``core_rst_n`` falls
      - see section Resets at the ports
      - SLVERR, read data 0
      - none
    * - any
-     - core domain in reset
+     - from the third ``lite_clk`` edge after ``core_rst_n`` falls until the core domain is
+       out of reset
      - not accepted
      -
 
@@ -693,9 +698,11 @@ soon as the pin falls.
        partial map is lost, so the receiver must be reset with the block or discard it.
      - No beat is sent until the next readout command.
    * - AXI4-Lite
-     - Nothing is accepted. An access that the core has not acknowledged is answered with
-       SLVERR and read data 0 and has no effect. One that the lite side has already seen
-       acknowledged gets its normal response. Nothing written before the reset survives it,
+     - The slave may still complete a handshake at the first two ``lite_clk`` edges after
+       ``core_rst_n`` falls, and answers it with SLVERR and read data 0. From the third edge
+       it accepts nothing until the core domain is out of reset. An access that the core had
+       not acknowledged when the pin fell is answered with SLVERR and read data 0 and has no
+       effect, and one that the core acknowledged earlier gets its normal response. Nothing written before the reset survives it,
        since the configuration returns to its reset values.
      - An access offered in the first cycle after release is accepted once the lite side
        sees the core domain out of reset, and is served under the clear-sweep rules (reads

@@ -101,6 +101,8 @@ fully synchronous reset. Its assertion and its release both pass a plain two-flo
 synchronizer that has no asynchronous clear, so an asynchronous reset of one domain can never
 change a crossing register between two clock edges. Such a register is cleared at the third
 rising edge of its clock after the reset pin falls. The rest of each domain clears at once.
+The lite slave sees the core reset only through the core domain's synchronizer, so its readies
+and responses change only at ``lite_clk`` edges.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -113,8 +115,9 @@ rising edge of its clock after the reset pin falls. The rest of each domain clea
      - 8 core cycles
      - Two cycles pass the synchronous-assertion synchronizer and the crossing registers
        clear at the third. The remaining cycles make sure that at least two lite edges see
-       the core domain in reset, so that the lite slave answers a waiting transfer and stops
-       accepting.
+       the core domain in reset through that synchronizer, so that the lite slave stops
+       accepting and answers with SLVERR both a waiting transfer and any item it took at the
+       first two lite edges after the pin fell.
    * - ``lite_rst_n``
      - 4 lite cycles
      - Two cycles pass the synchronizer, and the crossing registers and the slave are
