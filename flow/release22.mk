@@ -234,3 +234,20 @@ bist-test-power-test:
 	@if $(PYTHON) flow/test_power.py drop $(BIST)/signoff/hma_chan-test/report.json $(BIST)/negative/test_drop.json \
 	  > $(BIST)/negative/test_drop.log; then cat $(BIST)/negative/test_drop.log; echo "$@ FAIL: a drop of 1.8% a rail passed"; exit 1; fi
 	@grep -m 1 FAIL $(BIST)/negative/test_drop.log; echo "$@ PASS: a raised drop failed"
+
+# Core resets against the AXI4-Lite slave, in Verilator from a zero start: the slave's outputs
+# change only at lite_clk edges, and a read that the core serves after the fall gets SLVERR
+BIST_LITE_RESET_RUNS := readies serve
+.PHONY: bist-lite-reset
+
+bist-lite-reset: $(BIST_SRC)/design_top.json
+	@$(call bist_bench_build,$(BIST_BENCHES)/lite_reset,hma_lite_reset_tb,$(BIST_SRC)/tb/hma_tb_pkg.sv tb/hma_lite_reset_tb.sv)
+	@failed=""; for run in $(BIST_LITE_RESET_RUNS); do \
+	  $(call verilator_run_zero,hma_lite_reset_tb,$(BIST_BENCHES)/lite_reset/obj,+test=$$run +period_ns=8.6956) \
+	    > $(BIST_BENCHES)/lite_reset/$$run.log 2>&1; status=$$?; \
+	  grep -E '^(readies|serve): [0-9]+ ' $(BIST_BENCHES)/lite_reset/$$run.log; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 20 $(BIST_BENCHES)/lite_reset/$$run.log | grep -c '^BENCH PASS')" != 1 ]; then \
+	    tail -n 8 $(BIST_BENCHES)/lite_reset/$$run.log; echo "bist-lite-reset FAIL: run $$run"; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bist-lite-reset FAIL:$$failed"; exit 1; fi
+	@echo "bist-lite-reset PASS: $(words $(BIST_LITE_RESET_RUNS)) runs"
