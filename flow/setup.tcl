@@ -48,8 +48,18 @@ proc read_constraints {} {
 proc set_sram_hold_margin {} {
   global sram_master hold_uncertainty hold_margin sram_hold_margin
   set macros [get_cells -filter "ref_name == $sram_master"]
-  # Release 2.2 clocks the test pins as well, from the same net
-  set clock_pins [get_pins -of_objects $macros -filter "name == A_CLK || name == B_CLK || name == A_BIST_CLK || name == B_BIST_CLK"]
+  # Release 2.2 clocks the test pins as well, from the same net. Earlier releases tie them low,
+  # and an uncertainty on those pins reorders hold repair there, so they are left out.
+  set clock_pins [get_pins -of_objects $macros -filter "name == A_CLK || name == B_CLK"]
+  foreach pin [get_pins -of_objects $macros -filter "name == A_BIST_CLK || name == B_BIST_CLK"] {
+    set clocked 0
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      if {![string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} { set clocked 1 }
+    }
+    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} { set clocked 1 }
+    if {$clocked} { lappend clock_pins $pin }
+  }
+  puts "sram hold margin: $sram_hold_margin ns on [llength $clock_pins] clock pins"
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $clock_pins
 
   # Release 2.1 gives the port registers (every input is registered in a *_q register) a hold
