@@ -101,7 +101,10 @@ stated otherwise.
        SLVERR, and a readout command counted as configuration, so it could never close a
        wafer.
      - medium
-     - Nothing is accepted while the core domain is in reset. During the sweep accesses
+     - Nothing is accepted from the third ``lite_clk`` edge after ``core_rst_n`` falls until
+       the core domain is out of reset, and an item taken at the first two edges is answered
+       SLVERR with read data 0 (release 2.2; earlier releases drop the readies when the pin
+       falls). During the sweep accesses
        are accepted, reads answered, and configuration writes and commands refused with
        SLVERR. ``CMD`` is not configuration.
      - ``registers``: each access kind in reset, in the sweep, with a wafer open, during a
