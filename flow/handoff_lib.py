@@ -9,6 +9,7 @@ import sys
 PORTS = re.compile(r"\[get_ports \{([^}]*)\}\]")
 CLOCK = re.compile(r"-clock \[get_clocks \{([^}]*)\}\]")
 REFERENCE = re.compile(r" -reference_pin \[get_pins \{[^}]*\}\]")
+PIN_TARGETS = re.compile(r" -to (\[list( \[get_pins \{[^}]*\}\])+\]|\[get_pins \{[^}]*\}\])")
 DECLARATION = re.compile(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*(\S+)\s*;")
 CHECKS = {"setup_rise": "setup", "setup_fall": "setup", "hold_rise": "hold", "hold_fall": "hold",
           "max_rise": "output max", "max_fall": "output max", "min_rise": "output min", "min_fall": "output min"}
@@ -19,16 +20,30 @@ def prepare(args):
     with open(args.sdc) as handle:
         lines = handle.read().splitlines()
 
-    # The Liberty was written without driving cells, and its wrapper has no registers for the
-    # budgets to count from, so both sides take the budgets from the clock ports.
-    kept = []
+    # Continued lines are read whole
+    joined = []
     for line in lines:
+        if joined and joined[-1].endswith("\\"):
+            joined[-1] = joined[-1][:-1] + " " + line.strip()
+        else:
+            joined.append(line)
+
+    # The Liberty was written without driving cells, and its wrapper has no registers for the
+    # budgets to count from, so both sides take the budgets from the clock ports. A bound from
+    # a reset port into its synchronizers' pins keeps its port alone, since the wrapper has no
+    # such pins; on the routed side the same bound then covers every path from the port.
+    kept = []
+    unbound = 0
+    for line in joined:
         if line.startswith(("set_driving_cell", "current_design")):
             continue
+        if line.startswith(("set_max_delay", "set_min_delay")) and "-from [get_ports" in line:
+            line, count = PIN_TARGETS.subn("", line)
+            unbound += count
         kept.append(REFERENCE.sub("", line))
-    left = sum("-reference_pin" in line for line in kept)
+    left = sum("get_pins" in line for line in kept)
     if left:
-        print(f"liberty compare: {left} lines of {args.sdc} keep a reference pin in a form not understood")
+        print(f"liberty compare: {left} lines of {args.sdc} name a pin in a form not understood")
         return 1
     with open(args.compare_sdc, "w") as handle:
         handle.write("\n".join(kept) + "\n")
@@ -53,7 +68,8 @@ def prepare(args):
             handle.write(f"  {direction} {width + ' ' if width else ''}{name};\n")
         connections = ",\n    ".join(f".{name}({name})" for name in names)
         handle.write(f"  hma_top u_model (\n    {connections});\nendmodule\n")
-    print(f"liberty compare: {len(names)} port declarations, {len(lines) - len(kept)} lines dropped from {args.sdc}")
+    print(f"liberty compare: {len(names)} port declarations, {len(joined) - len(kept)} lines dropped and "
+          f"{unbound} bounds from a port kept from the port alone in {args.sdc}")
     return 0
 
 
