@@ -182,3 +182,94 @@ negative case. The power ratios::
 
 Full load without the pass-through is 163.73 mW against release 2.1's 162.74 mW and the target
 of 166.0 mW. The run took 5,221 s, with the partition's and top's layouts already built.
+
+AXI4-Lite slave in a core reset (runs bist-lite-reset-before-1 to rel22-1)
+==========================================================================
+
+Two faults of the slave, and a third in the hand-off constraints, were mended on release 2.2.
+The readies were ANDed with the output of a lite-domain flop pair whose asynchronous clear is
+``core_rst_n``, so they fell the moment the pin fell, between ``lite_clk`` edges, where the
+master and the slave can disagree on a handshake. And a read that the core served at the first
+core edge after the fall was answered OKAY with the value inside the reset, because the core's
+register file acts on the synchronized crossing reset two edges later and the slave answered
+OKAY for any acknowledge without the error flag. The slave now takes the core reset only from
+the core domain's synchronizer: the readies fall at the lite edge after the first one that sees
+it, and an answer formed while the slave sees the core domain in reset is SLVERR with read data
+0. Since the core serves a request on a lite edge and the slave takes the acknowledge two core
+edges later, that answer is SLVERR exactly when the serve came after the pin fell. The
+lite-domain copy of the core reset is gone, so each reset pin reaches only its own domain's
+synchronizers, and the top's constraints (``hma_top_bist_func.sdc`` and ``_shift.sdc``) bound
+each reset into those pins alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check
+     - RTL of dda1d8e (worktree)
+     - mended RTL
+   * - ``make bist-lite-reset``, readies (152 falls over a lite period)
+     - FAIL, 136 output changes between lite edges, every fall more than 2 ns after the edge
+     - PASS, 114 items taken at each of the first two lite edges after a fall, all SLVERR
+   * - ``make bist-lite-reset``, serve (34 cases)
+     - FAIL, ``STATUS`` OKAY 0x00000009, ``SAMPLE_COUNT`` OKAY 0 and ``ID`` OKAY 0x484D0202
+       for a fall between H + 5 and H + 6
+     - PASS
+   * - top testbench with release 2.2's patch, run ``resets``
+     - FAIL, "AXI4-Lite output changed 10.870 ns after a lite_clk rising edge" (30 errors)
+     - PASS, 16 of 16 runs
+   * - ``report_checks`` from ``core_rst_n`` on the routed top
+     - (not run)
+     - only ``u_core_sync`` and ``u_core_crossing_sync.stage1``, worst +6.65 ns; no path to
+       any ``s_axil`` port
+
+The patched top testbench's sweep of core resets after an ID read behind a write ran 12 core
+cycles, all of which now precede the read's serve, so it saw no OKAY answer and failed its own
+"some of each" rule. It runs 16 cycles for release 2.2, which reaches past the serve.
+
+The hand-off SDC of releases 2.0 to 2.2 had been written from ``constraints/hma_top_func.sdc``
+and ``hma_chan_func.sdc``, release 1.0's files, whatever the build used. The rule now reads the
+build's own file, and the read-back compares every clock's period with it. Run again, the
+read-back passed 12 of 12 for each of releases 2.0, 2.1 and 2.2 with no clock that differs
+(runs r2-handoff-sdc-2, lp-handoff-sdc-1, bist-handoff-sdc-1), and the file written from release
+1.0's constraints failed on each::
+
+    handoff sdc: clock core_clk period 9.708700 ns, hma_top_bist_func.sdc gives 8.6956 ns
+    handoff sdc: clock lite_clk period 19.417400 ns, hma_top_bist_func.sdc gives 17.3912 ns
+    handoff-sdc-period-test PASS: the SDC from release 1.0's constraints failed on core_clk's period
+
+Read back at the slow corner with the new files, the partition's functional SDC of release 2.2
+gives a worst setup slack of -0.033 ns, the same SRAM read path as the view's minimum period
+below; the read-back judges gaps and periods, not slack.
+
+Rebuilding release 2.0 on this machine showed its partition no longer rebuilt as released
+(703ed5a01d61 against a3291ff5d3c7), while a worktree at f14765e did. Since 475bd6d the SRAM hold
+margin had gone on the test clock pins of every macro, and releases 1.0 to 2.1 tie them low; the
+uncertainty on those pins reordered the route stage's repair. With tied pins left out, all eight
+released layouts rebuild as released (``make layouts-identical``, run layouts-identical-2), and
+release 2.2's partition is unchanged (39fcfd77d610).
+
+Release run on a clean clone (run rel22-1)
+------------------------------------------
+
+``make -k release-2.2`` on a clean clone of commit 771f27d, beside the specification's lock, with
+an empty ``HOME``. It built release 1.0's partition and top for the drop-in (both as released)
+and release 2.2's layouts: the partition as in bist-work-1 (39fcfd77d610) and the new top
+(5072b2b5c803, 20,168 cells synthesized against 20,166). The release ties gave 0x0202 and the
+drop-in passed.
+
+The partition (``build/bist/signoff/hma_chan``)::
+
+    SIGNOFF FAIL hma_chan-bist (not signed off): 29 passed; failed: coverage, mutants; not applicable: frozen, rebuilt, levels
+
+Setup +0.086 ns, hold +0.092 ns, 30.47 mW, lock, DRC and LVS passed, and the planted faults
+now pass inside ``make`` (``flow/fresh_make.sh``). The top (``build/bist/signoff/hma_top``)::
+
+    SIGNOFF FAIL hma_top-bist (not signed off): 27 passed; failed: coverage, mutants, slack, levels, record; not applicable: frozen, rebuilt
+
+Setup +0.204 ns, hold +0.118 ns, 174.01 mW (goal 177.2 mW), and the gate-level runs 22 of 22
+with the new output assertion. ``coverage``, ``mutants`` (20 of 30 and 13 of 20) and ``slack``
+(the partition view's minimum period, 8.715 ns) are the open rows of ``tb/pending``; ``levels``
+reads the partition's run, which fails on its own open rows; ``record`` failed on the excepted
+endpoints, 24 against the recorded 32, since the reset bounds now name the synchronizers' pins
+alone. The rows were then written from the same build (run record-top-bist-4).

@@ -114,3 +114,17 @@ record-top-bist-1,4302519,hma_top (release 2.2),sign-off,0.146,0.000,0.109,0,,53
 try-gatesim-top-1,3f03914,hma_top (release 2.2),gatesim,,,,,,,,signoff --only gatesim with the guarded BIST_EN assertion: 22 of 22 runs pass on the synthesized and final netlists from three random starts and ones; pending row removed
 try-faults-2,008d768,hma_chan (release 2.2),faults,,,,,,,,signoff --only faults with the command through flow/fresh_make.sh and CHECKS_LAYOUT BUILD and MAKEFLAGS of a make signoff in the environment: both planted faults caught (PASS)
 ci-bist-3,3f03914,all,CI,,,,,,,,clean clone with CI_THREADS=4: 16 passed 0 failed in 1711 s; the commits after it change records and documents only
+bist-lite-reset-before-1,dda1d8e,hma_top (release 2.2),bench,,,,,,,,make bist-lite-reset on the RTL before the mend (worktree): readies FAIL (136 output changes between lite edges) and serve FAIL (STATUS OKAY 0x00000009 SAMPLE_COUNT OKAY 0 ID OKAY 0x484D0202 for a fall between H+5 and H+6)
+bist-bench-before-1,dda1d8e,hma_top (release 2.2),bench,,,,,,,,signoff --only lock design bench with release 2.2's new testbench patch on the RTL before the mend (worktree): run test=resets FAIL with AXI4-Lite output changed 10.870 ns after a lite_clk rising edge (30 errors)
+bist-function-3,1cc8e40,both levels (release 2.2),bench,,,,,,,,make bist-function with the mend: partition 10 of 10 and top 16 of 16 bench runs pass; make bist-lite-reset: readies (152 trials) and serve (34 cases) pass
+bist-route-top-1,771f27d,hma_top (release 2.2),route,0.194,0.000,0.106,0,,,20176,the mended lite slave and the top's own constraints; flow figures at the slow and fast corners; DEF 5072b2b5c803; report_checks from each reset pin ends only at its synchronizers and none reaches an s_axil port
+bist-handoff-sdc-1,301f8b5,both levels (release 2.2),hand-off,,,,,,,,make bist-handoff-sdc-check: 12 of 12 read-backs pass with every clock period as in hma_chan_fast_* and hma_top_bist_*; bist-handoff-sdc-period-test PASS (core_clk 9.7087 against 8.6956 and lite_clk); release 1.0's handoff-sdc-check and -test PASS
+try-r2-rebuild-1,f14765e,hma_chan (release 2.0),route,0.284,0.000,0.037,0,,,18888,worktree at the commit that recorded release 2.0: partition DEF a3291ff5d3c7 as released; on 9922f51 it came out 703ed5a01d61 (route stage repair reordered by the hold margin on the tied BIST clock pins)
+recheck-layouts-1,85baaff,partitions 1.0 2.0 2.1 2.2 and 2.0 top,route,,,,,,,,after the BIST clock pin fix: f933f3ec58e3 339a03fcafc7 a3291ff5d3c7 (released) bff9646ae978 (released) and 39fcfd77d610 (release 2.2 as before)
+r2-handoff-sdc-2,85baaff,both levels (release 2.0),hand-off,,,,,,,,hand-off SDC of release 2.0 written from its own constraint files: r2-handoff-sdc-check 12 of 12 pass with 0 clocks that differ; r2-handoff-sdc-period-test PASS
+lp-handoff-sdc-1,771f27d,both levels (release 2.1),hand-off,,,,,,,,hand-off SDC of release 2.1 written from its own constraint files: lp-handoff-sdc-check 12 of 12 pass; lp-handoff-sdc-period-test PASS
+layouts-identical-2,85baaff,all released,route,,,,,,,,make layouts-identical after the BIST clock pin fix: layouts PASS: 8 layouts rebuilt as released (1.0 partition and top 1.1 1.2 2.0 partition and top 2.1 partition and top)
+ci-lite-1,fc75f37,all,CI,,,,,,,,clean clone with CI_THREADS=4 and an empty HOME: 17 passed 0 failed in 1563 s (release22-lite-reset 24 s)
+rel22-1,771f27d,both levels (release 2.2),release run,0.204,0.000,0.118,0,0,531960,20168,make -k release-2.2 on a clean clone beside the lock (4757 s with every layout built): partition 29 passed (coverage mutants open) at +0.086/+0.092 ns 30.47 mW; top 27 passed (coverage mutants slack open; levels; record 24 excepted endpoints against 32) at 174.01 mW; gatesim 22 of 22; project checks pass but flat timing (-0.013 ns as before) and handoff-lib-check (its compare SDC named the reset synchronizers' pins)
+record-top-bist-4,771f27d,hma_top (release 2.2),sign-off,0.204,0.000,0.118,0,,531960,20168,signoff --record --only bench size placement routing slack exceptions constrained power at the ordinary bars in rel22-1's build: 7 passed and slack open; rows written to runs/signoff.csv
+bist-handoff-lib-1,f3dbc77,hma_top (release 2.2),hand-off,,,,,,,,after the comparison's fix: handoff-lib-check PASS at slow typ and fast with 6 reset bounds kept from their port alone; handoff-lib-test PASS (smp_ready 20.9 ps); release 1.0's check and test PASS

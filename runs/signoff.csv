@@ -86,19 +86,19 @@ hma_top-bist,bench_idle_end_ns,64528.7
 hma_top-bist,bench_idle_start_ns,21048.7
 hma_top-bist,bench_readout_latency_cycles,18
 hma_top-bist,bench_samples_per_cycle,1
-hma_top-bist,cell_area_um2,535484
+hma_top-bist,cell_area_um2,531960
 hma_top-bist,core_area_um2,1.46718e+07
 hma_top-bist,die_area_um2,1.48366e+07
-hma_top-bist,excepted_endpoints,32
+hma_top-bist,excepted_endpoints,24
 hma_top-bist,exceptions,18
-hma_top-bist,hold_slack_ns,0.108547
+hma_top-bist,hold_slack_ns,0.117923
 hma_top-bist,max_delays_ns,44.0868
 hma_top-bist,period_ns,8.6956
-hma_top-bist,power_mw,174.625
-hma_top-bist,setup_slack_ns,0.146017
-hma_top-bist,synth_cells,20166
-hma_top-bist,timed_endpoints,24542
-hma_top-bist,wire_length_um,3.93019e+06
+hma_top-bist,power_mw,174.01
+hma_top-bist,setup_slack_ns,0.203641
+hma_top-bist,synth_cells,20168
+hma_top-bist,timed_endpoints,24532
+hma_top-bist,wire_length_um,3.86229e+06
 hma_top-eco,bench_accumulate_end_ns,83367.4
 hma_top-eco,bench_accumulate_start_ns,25119.5
 hma_top-eco,bench_cycles,6000
