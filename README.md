@@ -29,18 +29,24 @@ ports: its test starts by a configuration write to word 6. The plan's review cas
 and the specification's review cases M1 to M14 are in `doc/design_review.rst`. Both levels have
 layouts of their own in `build/bist` (`rtl/release-2.2/`, `flow/release22.mk`), judged by
 `hma_chan-bist` and `hma_top-bist`; the closure record is `runs/release22.rst`.
-Release 2.2 is **not signed off**. In run bist-work-1 at the release bars the partition passed
-28 checks and the top 25. Open are coverage and mutants at both levels, which at a release only
-the locked testbenches decide, and these never start a memory test (the memory test benches
-cover the controllers at the ordinary bars, and starting a test from the locked ones would take
-a change to a locked file); the partition's timing view, whose minimum period is 0.0195 ns over
-the top's clock period. Each stands in `tb/pending` with its cause and next step. The top's
-gate-level runs failed in bist-work-1, since the `*_BIST_EN` assertion of the partitions' RTL
-fired from random starts before the reset had acted; with the assertion guarded since then they
-pass (run try-gatesim-top-1). The full-load and memory test power, the drop during a test, the
-drop-in, DRC and LVS pass. The partition's hold target of 0.1 ns was missed in three attempts.
-No release run on a clean clone has been made, and release 2.2's layouts have not joined the
-released ones.
+Release 2.2's AXI4-Lite slave takes the core reset only from the core domain's synchronizer,
+so its outputs change only at `lite_clk` edges: a handshake at the first two lite edges after
+`core_rst_n` falls is answered SLVERR with read data 0, nothing is accepted from the third, and
+a read that the core serves after the pin has fallen is SLVERR with 0 rather than OKAY
+(*Gaillardia-HMA interface*, section Resets at the ports). Releases 1.0 to 2.1 keep both faults,
+which `doc/integration.rst` lists under their open items. The top's constraints bound each reset
+pin only into its synchronizers, and the hand-off SDC of every release now comes from that
+release's own constraint files.
+Release 2.2 is **not signed off**. In run rel22-1, `make -k release-2.2` on a clean clone of
+commit 771f27d, the partition passed 29 checks and the top 27 at the release bars. Open are
+coverage and mutants at both levels, which at a release only the locked testbenches decide, and
+these never start a memory test (the memory test benches cover the controllers at the ordinary
+bars, and starting a test from the locked ones would take a change to a locked file), and the
+partition's timing view, whose minimum period is 0.0195 ns over the top's clock period. Each
+stands in `tb/pending` with its cause and next step. Flat timing misses by 0.013 ns inside the
+partition, and the partition's hold target of 0.1 ns was missed in three attempts. The full-load
+and memory test power, the drop during a test, the drop-in, the gate-level runs, DRC and LVS
+pass. Release 2.2's layouts have not joined the released ones.
 
 **Release 2.1** is release 2.0 with less power: the same function, clocks, limits and drop-in,
 `ID` reading 0x484D0201, and one measure. A bank skips its port B write when the next
@@ -267,37 +273,39 @@ figures within 2% of these.
 
 ### Release 2.2
 
-Release 2.2's figures come from run bist-work-1 (`make -k release-2.2` in the working tree of
-commit 74b63e4, `build/bist/signoff/hma_chan` and `hma_top`) and the runs that a row names;
-`runs/release22.rst` holds them with their causes.
+Release 2.2's figures come from run rel22-1 (`make -k release-2.2` on a clean clone of commit
+771f27d, `build/bist/signoff/hma_chan` and `hma_top`) and the runs that a row names;
+`runs/release22.rst` holds them with their causes. The partition's layout is that of run
+bist-work-1 (DEF SHA-256 39fcfd77d610), and the top's is new (5072b2b5c803).
 
 | target | limit or goal | partition `hma_chan`, release 2.2 | top `hma_top`, release 2.2 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at the release bars | **FAIL**, 28 passed; coverage and mutants open (`tb/pending`), faults not run inside `make` (passed since through `flow/fresh_make.sh`, try-faults-2) | **FAIL**, 25 passed; coverage, mutants and the partition view's minimum period open (`tb/pending`), gate-level runs failed (passed since, 22 of 22, try-gatesim-top-1), levels on the partition's run, faults as at the partition, and the record, whose rows run record-top-bist-1 wrote afterwards |
-| full-load power at 115 MHz | partition <= 31.25 mW, top <= 177.2 mW (goals), full load without the pass-through <= 166.0 mW | 30.47 mW on its own testbench (goal passed), 30.29 mW in place | 174.62 mW with the pass-through (goal passed); 163.73 mW without it, against 162.74 mW at release 2.1 (+0.6%) |
-| idle and two-channel power | <= 15%, <= 65% of full load | | idle 8.8%, two-channel 62.5% (`make bist-power-ratios` in bist-work-1) |
-| static IR drop at 1.25 x full load | 2% per rail | | VDD 0.609%, VSS 0.630%, both levels added |
-| current per supply tap at full load | | | 145.5 mA a rail (`make bist-tap-current`) |
-| power during a memory test | measured | 45.43 mW in place | 240.26 mW (`make bist-test-power`) |
-| static IR drop at 1.25 x test power | 2% per rail, both levels added | VDD 0.048%, VSS 0.057% | VDD 0.652%, VSS 0.596% in all |
-| current per supply tap during a test | | | 9.5 to 50.4 mA, 63.0 mA at most at 1.25 x; 200.2 mA a rail |
+| sign-off verdict | SIGNOFF PASS at the release bars | **FAIL**, 29 passed; coverage and mutants open (`tb/pending`) | **FAIL**, 27 passed; coverage, mutants and the partition view's minimum period open (`tb/pending`), levels on the partition's run, and the record's excepted endpoints (24 against 32, from the reset bounds' new pin lists), whose rows run record-top-bist-4 wrote afterwards |
+| full-load power at 115 MHz | partition <= 31.25 mW, top <= 177.2 mW (goals), full load without the pass-through <= 166.0 mW | 30.47 mW on its own testbench (goal passed), 30.29 mW in place | 174.01 mW with the pass-through (goal passed); 163.28 mW without it, against 162.74 mW at release 2.1 (+0.3%) |
+| idle and two-channel power | <= 15%, <= 65% of full load | | idle 8.8%, two-channel 62.4% (`make bist-power-ratios`) |
+| static IR drop at 1.25 x full load | 2% per rail | | VDD 0.599%, VSS 0.553%, both levels added |
+| current per supply tap at full load | | | 145.0 mA a rail (`make bist-tap-current`) |
+| power during a memory test | measured | 45.43 mW in place | 239.72 mW (`make bist-test-power`, run bist-test-power-2) |
+| static IR drop at 1.25 x test power | 2% per rail, both levels added | VDD 0.048%, VSS 0.057% | VDD 0.663%, VSS 0.609% in all |
+| current per supply tap during a test | | | 9.8 to 50.2 mA, 62.8 mA at most at 1.25 x; 199.8 mA a rail |
 | clock periods | `core_clk` 8.6956 ns, `lite_clk` 17.3912 ns | 8.6956 ns (goal passed) | both goals passed; the partition view's minimum period 8.715 ns fails `slack` by 0.0195 ns |
-| setup slack, slow corner, 5% OCV | >= 0 | +0.086 ns (SRAM read into bank 3's read data register) | +0.146 ns |
-| flat timing across the hierarchy | >= 0 in both modes at both corners | | func slow: setup **-0.013 ns** inside `u_chan3` (`residual_step` into a bank's `read_term`, 29 cells of logic), hold +0.236 ns (`make bist-flat-timing`, bist-work-1) |
+| setup slack, slow corner, 5% OCV | >= 0 | +0.086 ns (SRAM read into bank 3's read data register) | +0.204 ns |
+| flat timing across the hierarchy | >= 0 in both modes at both corners | | func slow: setup **-0.013 ns** inside `u_chan3` (`residual_step` into a bank's `read_term`, 29 cells of logic), hold +0.236 ns (`make bist-flat-timing`) |
 | placed setup, slow corner | within 5% of the period | +0.003 ns at 54.4% (bist-place-chan) | |
-| hold slack, fast corner | >= 0; partition >= 0.1 ns | +0.092 ns, **missed** in three attempts (best +0.097 ns) | +0.109 ns |
-| static IR drop at full load | 0.4% / 1.2% | VDD 0.044%, VSS 0.059% | VDD 0.452%, VSS 0.459% |
+| hold slack, fast corner | >= 0; partition >= 0.1 ns | +0.092 ns, **missed** in three attempts (best +0.097 ns) | +0.118 ns |
+| static IR drop at full load | 0.4% / 1.2% | VDD 0.044%, VSS 0.059% | VDD 0.444%, VSS 0.397% |
 | memory test run time | < 100,000 core cycles | 40,990 cycles (`hma_chan_mbist_tb` start) | 41,015 cycles (`hma_mbist_tb` clean); 40,996 to 41,030 from the tester's write (`make bist-program`) |
 | injected faults located | every fault of the list | | 25 of 25 listed faults with SRAM, port, element and address; a coupling between two bits of a word that are not neighbours is missed, as specified (`make bist-faults`) |
-| planted faults | each fails a passing test | both fail `make bist-faults` (try-faults) | as the partition |
+| planted faults | each fails a passing test | both fail `make bist-faults` (`faults` PASS) | as the partition |
+| core resets against the AXI4-Lite slave | outputs only at `lite_clk` edges; SLVERR and 0 for an item taken after the fall or served after it | | 152 falls over a lite period and 34 around a read's serve pass (`make bist-lite-reset`); both failed on the RTL before the mend (bist-lite-reset-before-1); the top testbench's output assertion passes in all 16 runs and at gate level |
 | outline, pins, pin order, partition and SRAM places, supply taps | release 1.0's | equal (`make bist-dropin`) | equal (`make bist-dropin`) |
 | release ties | one a bit with an abutting open spare | | 16 of 16, giving 0x0202 (`make bist-spares`) |
 | DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass |
-| testbench coverage | 90% lines and branches | 92.1% and 88.4% by the locked testbench (release bars); 98.8% and 97.9% with the memory test bench (nonrelease-chan-1) | 89.5% and 88.0% by the locked testbench; 98.1% and 97.6% with the memory test benches (nonrelease-top-1) |
-| mutants caught | 85% of 30, 70% of 20 | 20 of 30 and 12 of 20 by the locked testbench; 25 of 30 and 17 of 20 with the memory test bench (nonrelease-chan-1) | 21 of 30 and 13 of 20 by the locked testbench; 22 of 30 and 17 of 20 with the memory test benches (nonrelease-top-1) |
-| cells | estimate 17,000 / 13,000 | 19,943 synthesized | 20,166 own cells synthesized |
+| testbench coverage | 90% lines and branches | 92.1% and 88.4% by the locked testbench (release bars); 98.8% and 97.9% with the memory test bench (nonrelease-chan-1) | 89.5% and 88.0% by the locked testbench; 98.1% and 97.6% with the memory test benches (nonrelease-top-1, before the lite slave's mend) |
+| mutants caught | 85% of 30, 70% of 20 | 20 of 30 and 12 of 20 by the locked testbench; 25 of 30 and 17 of 20 with the memory test bench (nonrelease-chan-1) | 20 of 30 and 13 of 20 by the locked testbench; 22 of 30 and 17 of 20 with the memory test benches (nonrelease-top-1, before the mend) |
+| cells | estimate 17,000 / 13,000 | 19,943 synthesized | 20,168 own cells synthesized |
 | `ID` read | 0x484D0202 OKAY | | every read in testbench runs `registers` and `resets`, and the tester's program |
-| project checks | pass, with their negative cases | scan shift through every chain, four-state reset run, floorplan and taps: PASS | scan, four-state reset, latency, coverage wrap, lane, taps, power ratios, tap current, pin order, hand-off SDC and Liberty: PASS; flat timing FAIL (above); every negative case PASS (bist-work-1) |
+| project checks | pass, with their negative cases | scan shift through every chain, four-state reset run, floorplan and taps: PASS | scan, four-state reset, latency, coverage wrap, lane, taps, power ratios, tap current, pin order, hand-off SDC with its clock periods: PASS; hand-off Liberty FAIL in rel22-1 (its comparison named the reset synchronizers' pins) and PASS after the fix (bist-handoff-lib-1); flat timing FAIL (above); every negative case PASS |
 
 ## Size
 
@@ -317,26 +325,24 @@ runs/synthesis.rst. The design is neither padded nor cut to come nearer the esti
 
 Release 2.2: the specification of the memory test and its review (cases R10 to R13 and M1 to
 M14), the model's register-level behaviour, the RTL, the memory test benches, the injected
-faults, the tester's program, both levels' layouts with their power goals, the drop-in and the
-release ties are done. Open or not run for release 2.2:
+faults, the tester's program, both levels' layouts with their power goals, the drop-in, the
+release ties, the AXI4-Lite slave's behaviour in a core reset with its bench, the top's reset
+constraints and the hand-off SDC from each release's own constraints are done. Open or not run
+for release 2.2:
 
 - Coverage and mutants at the release bars (`tb/pending`): only the locked testbenches count
-  there, and they never start a test. At the partition's release run the locked testbench alone
-  reached 92.1% of lines and 88.4% of branches and caught 20 of 30 mutants and 12 of 20 in
-  control logic; with the memory test bench at the ordinary bars (run nonrelease-chan-1) 98.8%,
+  there, and they never start a test. At the partition's release run (rel22-1) the locked
+  testbench alone reached 92.1% of lines and 88.4% of branches and caught 20 of 30 mutants and
+  12 of 20 in control logic, and at the top's 89.5%, 88.0%, 20 of 30 and 13 of 20; with the
+  memory test bench at the ordinary bars (run nonrelease-chan-1) the partition reached 98.8%,
   97.9%, 25 of 30 and 17 of 20. The five survivors there are four in release 2.1's refit,
   background and divider code and the memory test's clock gate held open, which no port shows.
 - The partition's hold target of at least 0.1 ns: +0.097 ns on the first layout (whose power
   was over its goal), +0.092 ns on the layout kept, +0.048 ns with a wider repair margin
   (`runs/release22.rst`). The sign-off bar of 0 is met.
 - The `*_BIST_EN` rule rests on an assertion at every macro in the RTL runs. Static timing
-  can't check it, and the netlists carry no assertion. The top's gate-level runs simulate the
-  partitions by their RTL, and there, from random and all-ones starts, the assertion fired in
-  the first edges of the reset, before the reset had reached the registers that drive the pins
-  (`hma_top-bist:gatesim` in `tb/pending`). A guard that judges only edges next to one with the
-  reset high passed the locked top bench from three random starts and from ones, and still
-  caught review case R12's fault. It is in the RTL since commit 3f03914, after run bist-work-1,
-  and with it the top's gate-level runs passed, 22 of 22 (run try-gatesim-top-1).
+  can't check it, and the netlists carry no assertion. The top's gate-level runs, which simulate
+  the partitions by their RTL, pass 22 of 22 with it (rel22-1).
 - Flat timing across the hierarchy misses by 0.013 ns at the slow corner in the partition's
   weighting path (`u_background.residual_step` into a bank's `read_term`), which release 2.1
   met at +0.035 ns. Flat timing reads the partition's paths with the layout tool's
@@ -351,8 +357,15 @@ release ties are done. Open or not run for release 2.2:
 - A partition whose controller never finishes is reported as failed in all four SRAMs, which no
   bench exercises. Release 2.1's bank review bench was not run on release 2.2's bank, whose
   sweep starts a cycle later and which has new ports.
-- No release run on clean clones has been made, so release 2.2's layouts are not among the
-  released ones, and `make signoff` and `make handoff` do not build it yet.
+- Release 2.2 is not signed off, so its layouts are not among the released ones, and `make
+  signoff` and `make handoff` do not build it yet.
+- The AXI4-Lite bench `hma_lite_reset_tb` assumes the serve edge H + 6, which the ports do not
+  show, leaves a 2 ns window after each lite edge unjudged, and was not run at gate level or
+  from random starts in `make`. Writes served at the fall, lite resets together with a core
+  reset, and a fall exactly on a lite edge are not covered (`tb/README.rst`).
+- Read back at the slow corner with the new hand-off SDC, the partition's functional file gives
+  a worst setup slack of -0.033 ns on the same SRAM read path as the view's minimum period; the
+  read-back judges gaps and clock periods, not slack.
 
 Release 2.1: the power budget with its review (cases P1 to P22), the write coalescing, both
 levels' layouts and sign-off configurations with their power goals, the strict latency bound
@@ -510,7 +523,7 @@ missing. From a clean checkout:
 The test command is `bash .ci/run`. It runs the model tests, both levels' testbenches with coverage
 and mutants, the patches of releases 1.1, 1.2, 2.0, 2.1 and 2.2 (which must apply exactly) with their
 model tests and testbenches, release 2.0's and release 2.2's partitions through placement with
-their early sign-off, the partition's flow through placement with its checks and equivalence, the early
+their early sign-off, release 2.2's core reset bench, the partition's flow through placement with its checks and equivalence, the early
 sign-off of both levels, and the top's placement with the spine lane's track count and the
 sign-off supply taps against the floorplan's. It uses eight threads (`CI_THREADS` sets
 another count) and ends with a line `N passed, M failed`. The sign-off command compares the
@@ -598,9 +611,11 @@ faults of the memory test on the RTL (the planted faults of both configurations 
 `make bist-program` replays the tester's program `tests/cases/mbist_program.txt` (written by
 `tests/gen_mbist_program.py`; negative case `bist-program-negative`), and `make
 bist-test-power` measures both levels' power during a test with the static drop at 1.25 times
-that power and the current of each supply tap (negative case `bist-test-power-test`).
-`make bist-function` is continuous integration's step for release 2.2, in place of release
-2.1's, and ends `SIGNOFF PARTIAL`. `make signoff` and `make handoff` do not include release 2.2
+that power and the current of each supply tap (negative case `bist-test-power-test`). `make
+bist-lite-reset` puts core resets against the AXI4-Lite slave at 152 points of a lite period
+and 34 points of a register read (`hma_lite_reset_tb`, `tb/README.rst`). `make bist-function`
+and `make bist-lite-reset` are continuous integration's steps for release 2.2, in place of
+release 2.1's function step; the first ends `SIGNOFF PARTIAL`. `make signoff` and `make handoff` do not include release 2.2
 yet.
 
 The project's own checks, beside the sign-off command, all run in `make signoff`:
@@ -619,7 +634,7 @@ The project's own checks, beside the sign-off command, all run in `make signoff`
 | `power-macro` | the partition's power at the top against its full-load run in place | `power-macro-test` |
 | `tap-current` | the current of each supply tap, which must add up to the rail's | `tap-current-test` |
 | `pin-order-check` | the committed pass-through pin order against the routed layout | `pin-order-check-test` |
-| `handoff-sdc-check` | the hand-off SDC read back with the hand-off netlist and SPEF | `handoff-sdc-test` |
+| `handoff-sdc-check` | the hand-off SDC read back with the hand-off netlist and SPEF, and its clock periods against the constraint files of the build | `handoff-sdc-test`; for releases 2.0 to 2.2 also `r2-`, `lp-` and `bist-handoff-sdc-period-test` |
 | `handoff-lib-check` | the top's Liberty against the routed top's own timing | `handoff-lib-test` |
 | `layouts-identical` | the rebuilt layouts of releases 1.0 to 2.1 against their released DEF hashes (`runs/released_layouts.txt`) | `layouts-identical-test` |
 | `eco-spares`, `metal-spares` | the release ties: one driver a bit with one load, an open spare of the other value abutting it, the drivers giving the release number | `eco-spares-test`, `metal-spares-test` |
