@@ -273,3 +273,23 @@ with the new output assertion. ``coverage``, ``mutants`` (20 of 30 and 13 of 20)
 reads the partition's run, which fails on its own open rows; ``record`` failed on the excepted
 endpoints, 24 against the recorded 32, since the reset bounds now name the synchronizers' pins
 alone. The rows were then written from the same build (run record-top-bist-4).
+
+During a memory test (run bist-test-power-2, ``make bist-test-power`` in rel22-1's build) the
+partition takes 45.43 mW in place and the top 239.72 mW, with a drop at 1.25 times that power of
+VDD 0.663% and VSS 0.609% and supply taps of 9.8 to 50.2 mA (62.8 mA at 1.25 times), against
+240.26 mW, 0.652% and 0.596% on the top before the mend.
+
+``handoff-lib-check`` failed in rel22-1: the comparison's constraints, taken from the new
+hand-off SDC, named the reset synchronizers' pins, which the wrapper around the Liberty cell does
+not have. Its constraints now keep such a bound from the port alone on both sides (commit
+f3dbc77, run bist-handoff-lib-1).
+
+``make -k release-2.2 bist-handoff-all`` on a clean clone of 0bdb66a (run rel22-2, 4,846 s with
+every layout built) made the same DEFs and figures. The partition again passed 29 checks, and the
+top 28::
+
+    SIGNOFF FAIL hma_top-bist (not signed off): 28 passed; failed: coverage, mutants, slack, levels; not applicable: frozen, rebuilt
+
+Every project check passed with its negative case but flat timing, which misses by 0.013 ns as
+in bist-work-1, and the hand-off folder holds 24 files, its SDC read back at every corner with no
+clock that differs from the build's constraints.

@@ -12,7 +12,7 @@ neighbours through two pipeline stages on its own clock.
 The top level `hma_top` holds four copies of the hardened partition `hma_chan`, one per channel,
 and 20 two-port 1024 x 32 SRAMs in all (four in each partition, four for coverage).
 
-![Routed top level of release 2.2: four partitions around the spine](doc/layout_top.png)
+![Routed top level of release 2.2 (run rel22-2, commit 0bdb66a): four partitions around the spine](doc/layout_top.png)
 
 ## Status
 
@@ -37,8 +37,9 @@ a read that the core serves after the pin has fallen is SLVERR with 0 rather tha
 which `doc/integration.rst` lists under their open items. The top's constraints bound each reset
 pin only into its synchronizers, and the hand-off SDC of every release now comes from that
 release's own constraint files.
-Release 2.2 is **not signed off**. In run rel22-1, `make -k release-2.2` on a clean clone of
-commit 771f27d, the partition passed 29 checks and the top 27 at the release bars. Open are
+Release 2.2 is **not signed off**. In run rel22-2, `make -k release-2.2 bist-handoff-all` on a
+clean clone of commit 0bdb66a, the partition passed 29 checks and the top 28 at the release bars,
+and every project check but flat timing passed with its negative case. Open are
 coverage and mutants at both levels, which at a release only the locked testbenches decide, and
 these never start a memory test (the memory test benches cover the controllers at the ordinary
 bars, and starting a test from the locked ones would take a change to a locked file), and the
@@ -273,14 +274,15 @@ figures within 2% of these.
 
 ### Release 2.2
 
-Release 2.2's figures come from run rel22-1 (`make -k release-2.2` on a clean clone of commit
-771f27d, `build/bist/signoff/hma_chan` and `hma_top`) and the runs that a row names;
+Release 2.2's figures come from run rel22-2 (`make -k release-2.2 bist-handoff-all` on a clean
+clone of commit 0bdb66a, `build/bist/signoff/hma_chan` and `hma_top`; run rel22-1 on 771f27d
+gave the same figures) and the runs that a row names;
 `runs/release22.rst` holds them with their causes. The partition's layout is that of run
 bist-work-1 (DEF SHA-256 39fcfd77d610), and the top's is new (5072b2b5c803).
 
 | target | limit or goal | partition `hma_chan`, release 2.2 | top `hma_top`, release 2.2 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at the release bars | **FAIL**, 29 passed; coverage and mutants open (`tb/pending`) | **FAIL**, 27 passed; coverage, mutants and the partition view's minimum period open (`tb/pending`), levels on the partition's run, and the record's excepted endpoints (24 against 32, from the reset bounds' new pin lists), whose rows run record-top-bist-4 wrote afterwards |
+| sign-off verdict | SIGNOFF PASS at the release bars | **FAIL**, 29 passed; coverage and mutants open (`tb/pending`) | **FAIL**, 28 passed; coverage, mutants and the partition view's minimum period open (`tb/pending`), and levels on the partition's run |
 | full-load power at 115 MHz | partition <= 31.25 mW, top <= 177.2 mW (goals), full load without the pass-through <= 166.0 mW | 30.47 mW on its own testbench (goal passed), 30.29 mW in place | 174.01 mW with the pass-through (goal passed); 163.28 mW without it, against 162.74 mW at release 2.1 (+0.3%) |
 | idle and two-channel power | <= 15%, <= 65% of full load | | idle 8.8%, two-channel 62.4% (`make bist-power-ratios`) |
 | static IR drop at 1.25 x full load | 2% per rail | | VDD 0.599%, VSS 0.553%, both levels added |
@@ -305,7 +307,7 @@ bist-work-1 (DEF SHA-256 39fcfd77d610), and the top's is new (5072b2b5c803).
 | mutants caught | 85% of 30, 70% of 20 | 20 of 30 and 12 of 20 by the locked testbench; 25 of 30 and 17 of 20 with the memory test bench (nonrelease-chan-1) | 20 of 30 and 13 of 20 by the locked testbench; 22 of 30 and 17 of 20 with the memory test benches (nonrelease-top-1, before the mend) |
 | cells | estimate 17,000 / 13,000 | 19,943 synthesized | 20,168 own cells synthesized |
 | `ID` read | 0x484D0202 OKAY | | every read in testbench runs `registers` and `resets`, and the tester's program |
-| project checks | pass, with their negative cases | scan shift through every chain, four-state reset run, floorplan and taps: PASS | scan, four-state reset, latency, coverage wrap, lane, taps, power ratios, tap current, pin order, hand-off SDC with its clock periods: PASS; hand-off Liberty FAIL in rel22-1 (its comparison named the reset synchronizers' pins) and PASS after the fix (bist-handoff-lib-1); flat timing FAIL (above); every negative case PASS |
+| project checks | pass, with their negative cases | scan shift through every chain, four-state reset run, floorplan and taps: PASS | scan, four-state reset, latency, coverage wrap, lane, taps, power ratios, tap current, pin order, hand-off SDC with its clock periods and hand-off Liberty: PASS; flat timing FAIL (above); every negative case PASS, the hand-off SDC's period read-back among them; the hand-off folder holds 24 files (`make bist-handoff-all`) |
 
 ## Size
 
@@ -331,7 +333,7 @@ constraints and the hand-off SDC from each release's own constraints are done. O
 for release 2.2:
 
 - Coverage and mutants at the release bars (`tb/pending`): only the locked testbenches count
-  there, and they never start a test. At the partition's release run (rel22-1) the locked
+  there, and they never start a test. At the partition's release run (rel22-2) the locked
   testbench alone reached 92.1% of lines and 88.4% of branches and caught 20 of 30 mutants and
   12 of 20 in control logic, and at the top's 89.5%, 88.0%, 20 of 30 and 13 of 20; with the
   memory test bench at the ordinary bars (run nonrelease-chan-1) the partition reached 98.8%,
@@ -342,7 +344,7 @@ for release 2.2:
   (`runs/release22.rst`). The sign-off bar of 0 is met.
 - The `*_BIST_EN` rule rests on an assertion at every macro in the RTL runs. Static timing
   can't check it, and the netlists carry no assertion. The top's gate-level runs, which simulate
-  the partitions by their RTL, pass 22 of 22 with it (rel22-1).
+  the partitions by their RTL, pass 22 of 22 with it (rel22-2).
 - Flat timing across the hierarchy misses by 0.013 ns at the slow corner in the partition's
   weighting path (`u_background.residual_step` into a bank's `read_term`), which release 2.1
   met at +0.035 ns. Flat timing reads the partition's paths with the layout tool's
