@@ -1200,10 +1200,10 @@ What differs for the integrator:
    * - ``test_mode``
      - changes only in reset, with 8 core cycles of reset after it falls (above)
    * - AXI4-Lite in a core reset
-     - The readies fall at the third ``lite_clk`` edge after ``core_rst_n`` falls, not when
-       the pin falls, and a handshake at the first two edges is answered SLVERR with read
-       data 0. A read that the core serves after the pin has fallen is answered SLVERR with
-       read data 0 (*Gaillardia-HMA interface*, section Resets at the ports).
+     - The readies fall at the second ``lite_clk`` edge after ``core_rst_n`` falls, so a
+       handshake can complete only at the first two edges, and it is answered SLVERR with
+       read data 0. A read that the core serves after the pin has fallen is answered SLVERR
+       with read data 0 (*Gaillardia-HMA interface*, section Resets at the ports).
    * - constraints
      - The top's SDC bounds each reset pin only into its synchronizers' pins, since nothing
        else takes a raw reset. The clocks and port budgets are release 2.0's.

@@ -435,12 +435,12 @@ The slave holds at most one write and one read. It takes the write address and t
 data independently, and a write is waiting once it holds both. A read is waiting once it holds
 the address. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the
 slave holds the item or its response has not yet been taken, while the lite domain is in
-reset, and from the third ``lite_clk`` edge after ``core_rst_n`` falls until the core domain is
-out of reset. The slave may still complete a handshake at the first two ``lite_clk`` edges
-after ``core_rst_n`` falls, and answers it with SLVERR and read data 0. Every output of the
-slave changes only at ``lite_clk`` rising edges. ``s_axil_bvalid`` and ``s_axil_rvalid`` stay
-high until taken. The core serves one access at a time, and when a write and a read are both
-waiting, the write is served first. Response latency is given in *Gaillardia-HMA
+reset, and at every ``lite_clk`` edge from the third after ``core_rst_n`` falls until the core
+domain is out of reset. The slave may still complete a handshake at the first two ``lite_clk``
+edges after ``core_rst_n`` falls, and answers it with SLVERR and read data 0. Every output of
+the slave changes only at ``lite_clk`` rising edges. ``s_axil_bvalid`` and ``s_axil_rvalid``
+stay high until taken. The core serves one access at a time, and when a write and a read are
+both waiting, the write is served first. Response latency is given in *Gaillardia-HMA
 specification*, section Pipeline and latency.
 
 Responses
