@@ -132,3 +132,4 @@ bist-test-power-2,771f27d,both levels (release 2.2),power,,,,,,,,make bist-test-
 ci-lite-2,5942daa,all,CI,,,,,,,,clean clone with CI_THREADS=4 and an empty HOME: 17 passed 0 failed in 1658 s; 0c36215 after it changes a comment of .ci/run only
 rel22-2,0bdb66a,both levels (release 2.2),release run,0.204,0.000,0.118,0,0,531960,20168,make -k release-2.2 bist-handoff-all on a clean clone beside the lock (4846 s with every layout built; same DEFs as rel22-1): partition 29 passed (coverage mutants open); top 28 passed (coverage mutants slack open; levels); every project check and negative case passes but flat timing (-0.013 ns); hand-off folder of 24 files with its SDC read back at every corner (0 clocks differ)
 ci-lite-3,dcc1b72,all,CI,,,,,,,,clean clone with CI_THREADS=4 and an empty HOME: 17 passed 0 failed in 1556 s
+ci-docs39-1,c15b3de,all,CI,,,,,,,,clean clone with CI_THREADS=4 and an empty HOME: 17 passed 0 failed in 1505 s
