@@ -387,6 +387,12 @@ module hma_chan_mbist_tb;
     check_view(WORD_TEST_RESULT, 32'h1, RESULT_FINISHED, RESULT_MASK, "result view after the second test");
     read_all(1'b1, nonzero, "readout after the second test");
 
+    // Samples after a test must reach the maps, so the test must have handed the SRAMs back
+    send_samples(400, 1'b0);
+    read_all(1'b0, nonzero, "readout of the samples after the second test");
+    if (nonzero < 200)
+      fail($sformatf("only %0d words held sums after 400 samples that followed the second test", nonzero));
+
     // A reset returns the view to the coefficient, and the result word reads 0 again
     reset_partition();
     wait_sweep("sweep after the tests");
