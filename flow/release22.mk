@@ -165,9 +165,10 @@ BIST_BENCHES := $(BIST)/benches
 BIST_FAULT_RUNS := cells decoder coupling ports merge shift
 .PHONY: bist-faults bist-program bist-program-negative
 
-# $(call bist_bench_build,FOLDER,BENCH,FILES): a fresh build of BENCH on release 2.2's RTL
+# $(call bist_bench_build,FOLDER,BENCH,FILES[,DESIGN]): a fresh build of BENCH on release 2.2's
+# RTL of the top, or of the design that DESIGN describes
 bist_bench_build = rm -rf $(1) && mkdir -p $(1) && \
-  files=$$($(PYTHON) flow/bank_counts.py files $(BIST_SRC)/design_top.json | tr ' ' '\n' | grep -v '/tb/') && \
+  files=$$($(PYTHON) flow/bank_counts.py files $(or $(4),$(BIST_SRC)/design_top.json) | tr ' ' '\n' | grep -v '/tb/') && \
   { $(call verilator_build,$(2),$(CELL_MODELS) $(SRAM_MODELS) $$files $(3),$(1)/obj) > $(1)/build.log 2>&1 || \
     { tail -n 20 $(1)/build.log; echo "$@ FAIL: $(2) does not build"; exit 1; }; }
 
@@ -199,6 +200,61 @@ bist-program-negative: bist-program
 	  tail -n 3 $(BIST_BENCHES)/program/damaged.log; echo "$@ FAIL: a wrong expected MBIST_STATUS passed"; exit 1; fi
 	@grep -m 1 '^BENCH FAIL' $(BIST_BENCHES)/program/damaged.log
 	@echo "$@ PASS: the damaged program failed"
+
+# The memory test benches that the sign-off configurations list as extra benches, with the same
+# runs, in Verilator from a zero start: hma_mbist_tb at the top's ports and hma_chan_mbist_tb at
+# the partition's. The sign-off command runs extra benches only for coverage and mutants, so this
+# target is what runs them in continuous integration. Every run must end with BENCH PASS.
+BIST_TOP_BENCH_RUNS := clean refusals meet resets scan
+BIST_CHAN_BENCH_RUNS := start ignored
+.PHONY: bist-benches
+
+bist-benches: $(BIST_SRC)/design_top.json
+	@$(call bist_bench_build,$(BIST_BENCHES)/top,hma_mbist_tb,$(BIST_SRC)/tb/hma_tb_pkg.sv tb/hma_mbist_tb.sv)
+	@$(call bist_bench_build,$(BIST_BENCHES)/chan,hma_chan_mbist_tb,tb/hma_chan_mbist_tb.sv,$(BIST_SRC)/design_chan.json)
+	@failed=""; \
+	for run in $(addprefix top:,$(BIST_TOP_BENCH_RUNS)) $(addprefix chan:,$(BIST_CHAN_BENCH_RUNS)); do \
+	  level=$${run%%:*}; name=$${run#*:}; log=$(BIST_BENCHES)/$$level/$$name.log; \
+	  if [ $$level = top ]; then \
+	    $(call verilator_run_zero,hma_mbist_tb,$(BIST_BENCHES)/top/obj,+test=$$name +cases=$(BIST_SRC)/tests/cases +period_ns=8.6956) \
+	      > $$log 2>&1; status=$$?; \
+	  else \
+	    $(call verilator_run_zero,hma_chan_mbist_tb,$(BIST_BENCHES)/chan/obj,+test=$$name +period_ns=8.6956) \
+	      > $$log 2>&1; status=$$?; \
+	  fi; \
+	  grep -E '^FIGURE' $$log | sed "s/^/$$level $$name: /"; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 20 $$log | grep -c '^BENCH PASS')" != 1 ]; then \
+	    grep -m 1 -E 'BENCH FAIL|Error|Assertion' $$log | sed "s/^/$$level $$name: /"; failed="$$failed $$level:$$name"; \
+	  else echo "$$level $$name: BENCH PASS"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bist-benches FAIL:$$failed"; exit 1; fi
+	@echo "bist-benches PASS: $(words $(BIST_TOP_BENCH_RUNS) $(BIST_CHAN_BENCH_RUNS)) runs"
+
+# Each of these faults of the memory test controller must fail the benches above, in a copy of
+# the project with the fault's patch applied (tests/faults/), built apart from this one. The test
+# that ends after its first pass must fail on the test's length in the top's clean run and the
+# partition's start run, and BIST_EN left high after a test on the readout of the wafer after it
+# (clean) and of the samples after it (start). After the colon stands a pattern of the top clean
+# run's failure, with a dot for each space.
+BIST_BENCH_FAULTS := bist_done_pass:test.took bist_enable_idle:readout.beat
+.PHONY: bist-benches-negative
+
+bist-benches-negative: bist-benches
+	@for entry in $(BIST_BENCH_FAULTS); do \
+	  fault=$${entry%%:*}; says=$${entry#*:}; copy=$(abspath $(BIST_BENCHES))/negative/$$fault; \
+	  rm -rf $$copy && mkdir -p $$copy/project && \
+	  tar -c --exclude=./build --exclude=./.git . | tar -x -C $$copy/project || { echo "$@ FAIL: no copy for $$fault"; exit 1; }; \
+	  if ! patch -p1 --batch --forward --fuzz=0 -d $$copy/project < tests/faults/$$fault.patch > $$copy/patch.log 2>&1; then \
+	    cat $$copy/patch.log; echo "$@ FAIL: tests/faults/$$fault.patch does not apply"; exit 1; fi; \
+	  if bash flow/fresh_make.sh --no-print-directory -C $$copy/project BUILD=$$copy/build THREADS=$(THREADS) bist-benches \
+	    > $$copy/benches.log 2>&1; then \
+	    tail -n 9 $$copy/benches.log; echo "$@ FAIL: the benches passed with $$fault"; exit 1; fi; \
+	  if ! grep -q '^bist-benches FAIL: .*top:clean.*chan:start' $$copy/benches.log \
+	    || ! grep -Eq "^top clean: BENCH FAIL: .*$$says" $$copy/benches.log; then \
+	    tail -n 9 $$copy/benches.log; echo "$@ FAIL: $$fault did not fail as expected"; exit 1; fi; \
+	  grep -E '^(top clean|chan start): BENCH FAIL' $$copy/benches.log | sed "s/^/$$fault: /"; \
+	done
+	@echo "$@ PASS: $(words $(BIST_BENCH_FAULTS)) faults of the controller failed the benches"
 
 # Power and static drop during a memory test: each level's power check on the test's run of the
 # memory test bench, from the edge that starts the test to the one that ends it, the partition

@@ -522,15 +522,17 @@ missing. From a clean checkout:
     make signoff       # every release, rebuilt and signed off
     make handoff       # the hand-off views of every release
 
-The test command is `bash .ci/run`. It runs the model tests, both levels' testbenches with coverage
-and mutants, the patches of releases 1.1, 1.2, 2.0, 2.1 and 2.2 (which must apply exactly) with their
-model tests and testbenches, release 2.0's and release 2.2's partitions through placement with
-their early sign-off, release 2.2's core reset bench, the partition's flow through placement with its checks and equivalence, the early
-sign-off of both levels, and the top's placement with the spine lane's track count and the
-sign-off supply taps against the floorplan's. It uses eight threads (`CI_THREADS` sets
-another count) and ends with a line `N passed, M failed`. The sign-off command compares the
-project's locked files with the specification's copy only where that copy lies beside the
-checkout; elsewhere its `lock` check reports N/A.
+The test command is `bash .ci/run`. It runs the model tests, both levels' testbenches with
+coverage and mutants, the patches of releases 1.1, 1.2, 2.0, 2.1 and 2.2 (which must apply
+exactly) with their model tests and testbenches, release 2.0's and release 2.2's partitions
+through placement with their early sign-off, release 2.2's core reset bench, release 2.2's
+memory test benches with two faults that each must fail them, the partition's flow through
+placement with its checks and equivalence, the early sign-off of both levels, and the top's
+placement with the spine lane's track count and the sign-off supply taps against the
+floorplan's. It uses eight threads (`CI_THREADS` sets another count) and ends with a line `N
+passed, M failed`. The sign-off command compares the project's locked files with the
+specification's copy only where that copy lies beside the checkout; elsewhere its `lock` check
+reports N/A.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command
 on each, whole and at the release bars (`--release`), then the project's own checks, the
@@ -615,9 +617,16 @@ faults of the memory test on the RTL (the planted faults of both configurations 
 bist-test-power` measures both levels' power during a test with the static drop at 1.25 times
 that power and the current of each supply tap (negative case `bist-test-power-test`). `make
 bist-lite-reset` puts core resets against the AXI4-Lite slave at 152 points of a lite period
-and 34 points of a register read (`hma_lite_reset_tb`, `tb/README.rst`). `make bist-function`
-and `make bist-lite-reset` are continuous integration's steps for release 2.2, in place of
-release 2.1's function step; the first ends `SIGNOFF PARTIAL`. `make signoff` and `make handoff` do not include release 2.2
+and 34 points of a register read (`hma_lite_reset_tb`, `tb/README.rst`). `make bist-benches` runs
+the memory test benches that both sign-off configurations list as extra benches (`hma_mbist_tb`
+clean, refusals, meet, resets and scan, `hma_chan_mbist_tb` start and ignored), which the
+sign-off command runs only for coverage and mutants. Its negative case `bist-benches-negative`
+applies two faults of the memory test controller (`tests/faults/bist_done_pass.patch`, a test
+that ends after its first pass, and `tests/faults/bist_enable_idle.patch`, `BIST_EN` left high
+after a test) to copies of the project, each of which must fail both benches. `make
+bist-function`, `make bist-lite-reset` and `make bist-benches-negative` are continuous
+integration's steps for release 2.2, in place of release 2.1's function step; the first ends
+`SIGNOFF PARTIAL`. `make signoff` and `make handoff` do not include release 2.2
 yet.
 
 The project's own checks, beside the sign-off command, all run in `make signoff`:
