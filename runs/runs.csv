@@ -133,3 +133,6 @@ ci-lite-2,5942daa,all,CI,,,,,,,,clean clone with CI_THREADS=4 and an empty HOME:
 rel22-2,0bdb66a,both levels (release 2.2),release run,0.204,0.000,0.118,0,0,531960,20168,make -k release-2.2 bist-handoff-all on a clean clone beside the lock (4846 s with every layout built; same DEFs as rel22-1): partition 29 passed (coverage mutants open); top 28 passed (coverage mutants slack open; levels); every project check and negative case passes but flat timing (-0.013 ns); hand-off folder of 24 files with its SDC read back at every corner (0 clocks differ)
 ci-lite-3,dcc1b72,all,CI,,,,,,,,clean clone with CI_THREADS=4 and an empty HOME: 17 passed 0 failed in 1556 s
 ci-docs39-1,c15b3de,all,CI,,,,,,,,clean clone with CI_THREADS=4 and an empty HOME: 17 passed 0 failed in 1505 s
+ci-mbist42-1,2793d19,all,CI,,,,,,,,clean clone with CI_THREADS=4 and an empty HOME: 18 passed 0 failed in 1136 s; release22-memory-test passed in 110 s
+ci-mut42-done,2793d19,all,CI,,,,,,,,the same with tests/faults/bist_done_pass.patch applied: 17 passed 1 failed (release22-memory-test: six runs fail on the test's length) in 1036 s
+ci-mut42-enable,2793d19,all,CI,,,,,,,,the same with tests/faults/bist_enable_idle.patch applied: 17 passed 1 failed (release22-memory-test: top clean and meet fail on readout beats and partition start on no sums) in 1068 s
